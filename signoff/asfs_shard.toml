@@ -93,3 +93,41 @@ output_ns = [0.0, 4.0]
 [[macro]]
 name = "asfs_pll"
 model = ["models/asfs_pll.sv"]
+
+# constant and unread pins
+[[allow]]
+what = "constant_output"
+names = ["gnt_aggregate[9]"]
+reason = "local aggregate numbers end at A - 1 = 383, so bit 9 of the aggregate field is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the shard has synchronous reset pipes and no clock mux, so only the top reads test_mode. The pin stays so that the partition's ports match the top's RTL."
+
+# level synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.init_done"]
+reason = "the sweep-done flag enters the ring-domain access checks through a two-flop asfs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_access_handshake.request", "u_access_handshake.acknowledge"]
+reason = "four-phase request and acknowledge of the table-access handshake, each through a two-flop asfs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
+reason = "the table-access handshake watches the reset of its far side through a two-flop asfs_sync, and u_register_reset brings the ring reset to the core-domain shard registers the same way"
+
+# handshake data
+[[crossing]]
+scheme = "qualified"
+from = ["u_access_handshake.request_data"]
+reason = "request word held from the rise of request until the transfer ends, and loaded by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access_handshake.ack_data"]
+reason = "response word held while acknowledge is high, and loaded by the ring side on the synchronized acknowledge"

@@ -164,6 +164,7 @@ module brocket_asfs_tb;
   int  reset_cycle;
   bit  reset_from_port;
   int  port_reset_cycle;
+  bit  power_up;
   int  void_transfers;
   int  void_requests;
   bit  suspend;
@@ -380,6 +381,7 @@ module brocket_asfs_tb;
       held_valid[i] = 0;
     end
     waiting_first_ready = 1;
+    power_up = 0;
     core_resets_seen++;
     if (trace_on) begin
       $display("TR %0d NOTE core reset (%s)", cycle, reason);
@@ -420,7 +422,11 @@ module brocket_asfs_tb;
           end
           reset_cycle = ev.stamp;
           reset_from_port = 1;
-          port_reset_cycle = ev.stamp + PORT_RESET_EDGES;
+          // A second fall before the first reaches the ports must not move
+          // the window, because the ports are in reset from that edge on.
+          if (port_reset_cycle < 0) begin
+            port_reset_cycle = ev.stamp + PORT_RESET_EDGES;
+          end
         end
         EV_CORE_HIGH: begin
           if (trace_on) begin
@@ -630,14 +636,22 @@ module brocket_asfs_tb;
     end
 
     if (!model.active) begin
-      if (request_mask != 0) begin
-        fail($sformatf("cycle %0d: request accepted while the core is in reset or sweeping", cycle));
-      end
-      if (update_mask != 0) begin
-        fail($sformatf("cycle %0d: update accepted while the core is in reset or sweeping", cycle));
-      end
-      if (take != 0) begin
-        fail($sformatf("cycle %0d: grant taken while the core is in reset or sweeping", cycle));
+      // The ports keep their power-up state until the first core reset
+      // reaches them, so transfers in that window are void. After any reset
+      // has reached them, a later fall of core_rst_n opens no window.
+      if (void_edge && power_up) begin
+        void_transfers += $countones(request_mask) + $countones(take) + $countones(update_mask);
+        void_requests += $countones(request_mask);
+      end else begin
+        if (request_mask != 0) begin
+          fail($sformatf("cycle %0d: request accepted while the core is in reset or sweeping", cycle));
+        end
+        if (update_mask != 0) begin
+          fail($sformatf("cycle %0d: update accepted while the core is in reset or sweeping", cycle));
+        end
+        if (take != 0) begin
+          fail($sformatf("cycle %0d: grant taken while the core is in reset or sweeping", cycle));
+        end
       end
       model.advance(cycle, 0, 0, request_channel, 0, update_words);
     end else if (void_edge) begin
@@ -1075,7 +1089,9 @@ module brocket_asfs_tb;
     release_cycle = -1;
     reset_cycle = 0;
     reset_from_port = 1;
-    port_reset_cycle = -1;
+    // core_rst_n is low from time 0
+    port_reset_cycle = PORT_RESET_EDGES;
+    power_up = 1;
     suspend = 0;
     suspend_until = 1 << 30;
     model_checks = 1;

@@ -39,6 +39,68 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off their nets"
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets
 
+# buffers beside their loads
+# The tree builder clusters sinks without seeing the macros, and left some
+# buffers on the far side of a macro from every load. The wire round the
+# macro's end then put up to 60 ps on their leaves in the first routed run.
+# A buffer that stands farther from its nearest load than the loads' own
+# spread moves onto the load nearest their centre, which is on the loads'
+# side of the macro. The upper levels, whose loads span the shard or are
+# the two branches of an H-tree node, stay.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clkload* [$load getName]]} {
+      lappend loads [$load getLocation]
+    }
+  }
+  if {[llength $loads] < 3} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest 1e18
+  set sum_x 0.0
+  set sum_y 0.0
+  set load_xs {}
+  set load_ys {}
+  foreach location $loads {
+    lassign $location load_x load_y
+    set nearest [expr {min($nearest, abs($load_x - $x) + abs($load_y - $y))}]
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    lappend load_xs $load_x
+    lappend load_ys $load_y
+  }
+  set spread [expr {max([tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs],
+    [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys])}]
+  if {$nearest < 15 * $dbu || $nearest < $spread} {
+    continue
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set target [lindex [lsort -real -index 0 [lmap location $loads {
+    lassign $location load_x load_y
+    list [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}] $load_x $load_y
+  }]] 0]
+  $inst setLocation [lindex $target 1] [lindex $target 2]
+  puts [format "cts: %s moved from (%.1f, %.1f) to (%.1f, %.1f), nearest load was %.1f um away" \
+    [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double([lindex $target 1]) / $dbu}] [expr {double([lindex $target 2]) / $dbu}] \
+    [expr {double($nearest) / $dbu}]]
+}
+detailed_placement
+
 # SRAM clock pins on the register tree
 # Each SRAM gets a leaf buffer of its own, a copy of the nearest flop leaf
 # buffer of the same clock, fed from the same net and placed beside it, so

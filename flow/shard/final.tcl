@@ -3,7 +3,7 @@
 source flow/shard/load.tcl
 source flow/shard/measure.tcl
 set ::clock_tree_built 1
-shard_load $shard_dir/6_route.odb
+shard_load $shard_dir/6_eco.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $shard_dir/reports
@@ -37,11 +37,11 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 
 # router markers left after the last iteration
-if {![file exists $reports/route_drc.rpt]} {
-  error "final: $reports/route_drc.rpt is missing"
+if {![file exists $reports/eco_drc.rpt]} {
+  error "final: $reports/eco_drc.rpt is missing"
 }
 set markers 0
-set drc [open $reports/route_drc.rpt]
+set drc [open $reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers

@@ -31,3 +31,10 @@ for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
 }
 
 shard_save 6_route
+
+# extracted parasitics for the ECO
+# They are written after the database, because extract_parasitics drops
+# the router's patches from the session.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $shard_dir/6_route.spef

@@ -103,10 +103,11 @@ $(SHARD_DIR)/views/asfs_shard_%.lib: $(SHARD_DIR)/views.stamp
 	$(SHARD_RUN) RUN_SCRIPT=$(SHARD_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=views_$* SHARD_VIEW_CORNER=$* SHARD_VIEW_DB=$(SHARD_VIEW_DB)
 
 # clock trees, routing and stream-out
-.PHONY: shard-cts shard-grt shard-route shard-final shard-timing shard-gds shard-signoff shard-final-picture
+.PHONY: shard-cts shard-grt shard-route shard-eco shard-final shard-timing shard-gds shard-signoff shard-final-picture
 shard-cts: $(SHARD_DIR)/5_cts.odb
 shard-grt: $(SHARD_DIR)/5_grt.odb
 shard-route: $(SHARD_DIR)/6_route.odb
+shard-eco: $(SHARD_DIR)/6_eco.odb
 shard-final: $(SHARD_DIR)/6_final.odb shard-timing
 shard-gds: $(SHARD_DIR)/6_final.gds
 
@@ -132,8 +133,16 @@ $(SHARD_DIR)/route.stamp: $(SHARD_DIR)/5_grt.odb $(SHARD_FLOW)/route.tcl $(SHARD
 $(SHARD_DIR)/6_route.odb: $(SHARD_DIR)/route.stamp
 	$(SHARD_RUN) RUN_SCRIPT=$(SHARD_FLOW)/route.tcl RUN_LOG_NAME_STEM=6_route
 
+# ECO on the routed database: router markers, setup and hold on the
+# extracted parasitics, incremental route
+$(SHARD_DIR)/eco.stamp: $(SHARD_DIR)/6_route.odb $(SHARD_FLOW)/eco.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_COMMON) FORCE
+	$(shard_stamp)
+
+$(SHARD_DIR)/6_eco.odb: $(SHARD_DIR)/eco.stamp
+	$(SHARD_RUN) RUN_SCRIPT=$(SHARD_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
 # final database, DEF, SPEF and summary
-$(SHARD_DIR)/final.stamp: $(SHARD_DIR)/6_route.odb $(SHARD_FLOW)/final.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_COMMON) FORCE
+$(SHARD_DIR)/final.stamp: $(SHARD_DIR)/6_eco.odb $(SHARD_FLOW)/final.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_COMMON) FORCE
 	$(shard_stamp)
 
 $(SHARD_DIR)/6_final.odb: $(SHARD_DIR)/final.stamp
