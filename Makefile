@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
 CI_DIR := build/ci
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 RTL_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/shard/*.sv) $(wildcard rtl/top/*.sv)
 MODEL_FILES := models/fakeregfile_128x64.sv models/fakeram_256x64.sv models/asfs_pll.sv
@@ -28,14 +28,14 @@ ci: lint function model-check shard-place shard-check shard-early-ci shard-views
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-TIMESCALEMOD --top-module brocket_asfs $(RTL_FILES) $(MODEL_FILES)
 
-# bench, design and lock at both levels
+# lock, design, bench, coverage and mutants at both levels
 function: function-shard function-top
 
 function-shard:
-	$(SIGNOFF) run signoff/asfs_shard.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/shard
+	$(SIGNOFF) run signoff/asfs_shard.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/shard
 
 function-top:
-	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/top
+	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/top
 
 # constraints and taps before routing: the placed shard, the synthesized top
 .PHONY: shard-early-ci top-early-ci

@@ -1199,3 +1199,17 @@ die of 142.1 x 142.0 um. The top's die then comes to 684.4 x 342.2 um
 (runs/placement.rst, top-3): 58 um west strip, four shards and three 12 um
 channels, 22 um east strip, and two shards, one channel and the north strip
 in height.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7dd95fc, the third restructure of the S1 picker.
+Nothing under ``rtl/`` or ``models/`` has changed since, and the runs of both
+levels to GDS were made from it. The outline freezes with it: the shard die
+is 141.1 x 141.2 um (core 136.8 x 136.9 um) and the top die 680.35 x
+340.175 um, a 2.0:1 rectangle with 11.97 and 11.88 um channels
+(runs/placement.rst, shard-5 and top-4).
+
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit message names it. The flow, constraints,
+testbench and sign-off configuration are not frozen.

@@ -5,36 +5,36 @@ The top-level testbench drives ``brocket_asfs`` through its ports and checks
 every grant word, ready and valid against the reference model in the bench
 package. The same twelve runs check the shard partition in place, as
 ``dut.u_shard0`` to ``dut.u_shard7``. ``scripts/model_check.sh`` runs the
-twelve tests with ``+trace`` and replays each trace through the Python model.
+twelve tests with ``+trace`` and replays each trace through the Python
+model.
 
-The figures below are for RTL 0d3f939 (the shard picker that starts S1 from
-flops) with the bench of this record, unless a row names another.
+The figures below are for the RTL of 7dd95fc, which is unchanged up to
+c6ae0ce, with the bench of this commit, unless a row names another.
 
 Commands
 --------
 
-Every run has its own folder under ``build/`` and two threads.
+Every run has its own folder under ``build/verif2`` and three threads. The
+two ``make`` targets run exactly the checks that ``make ci`` runs for
+function (``FUNCTION_CHECKS``: lock, design, bench, coverage and mutants).
 
 .. code-block:: text
 
-   signoff run signoff/brocket_asfs.toml --only lock,design,bench,mutants --out build/verif_top -j 2
-   signoff run signoff/asfs_shard.toml --only lock,design,bench,mutants --out build/verif_shard -j 2
-   signoff run signoff/brocket_asfs.toml --only coverage --out build/verif_cov_top -j 2
-   signoff run signoff/asfs_shard.toml --only coverage --out build/verif_cov_shard -j 2
-   scripts/model_check.sh build/verif_model
-
-Both design lists (``design.json`` and ``designs/asfs_shard.json``) lacked
-``rtl/shard/asfs_prefix_or.sv``, which the picker of 7dd95fc instantiates.
-Verilator found the module through ``-Irtl/shard``, so the design and bench
-checks passed, but the read for mutants and coverage stopped at
-``unknown module 'asfs_prefix_or'``. The file was added to both lists.
+   make function-shard NUM_CORES=3 CI_DIR=build/verif2/ci
+   make function-top NUM_CORES=3 CI_DIR=build/verif2/ci
+   signoff run signoff/asfs_shard.toml --only bench,mutants --out build/verif2/mut_shard_1 -j 3
+   signoff run signoff/brocket_asfs.toml --only coverage --out build/verif2/cov_top -j 3
+   signoff run signoff/brocket_asfs.toml --only mutants --out build/verif2/mut_top_3 -j 3
 
 Bench
 -----
 
 All twelve runs pass at both levels: bench 17 of 17 for ``brocket_asfs``
-and 16 of 16 for ``asfs_shard``. The runs took 34.1 s of wall time together
-in the top's bench check (25.2 s before the cases below), against 40 s.
+and 16 of 16 for ``asfs_shard``. In the top's bench check the runs took
+35.8 s of simulation together, against 40 s, on a machine that was also
+running place and route. The same bench took 32.7 s to 38.1 s in the
+shard's checks of this record, depending on that load. The table gives
+each run's cycles and wall time in the top's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -44,48 +44,113 @@ in the top's bench check (25.2 s before the cases below), against 40 s.
      - wall (s)
    * - workload
      - 6,890
-     - 1.3
+     - 1.6
    * - consecutive
      - 24,035
-     - 4.4
+     - 4.3
    * - four_streams
      - 1,775
      - 0.3
    * - forwarding
      - 12,293
-     - 2.2
+     - 2.6
    * - drr
-     - 11,795
-     - 2.4
+     - 14,083
+     - 2.5
    * - rate
      - 18,893
      - 3.3
    * - backpressure
-     - 3,660
-     - 0.7
+     - 3,648
+     - 1.1
    * - ring_traffic
-     - 22,733
-     - 6.2
+     - 22,724
+     - 5.0
    * - parity
      - 30,551
-     - 6.4
+     - 6.5
    * - core_reset
-     - 11,341
-     - 2.3
+     - 11,712
+     - 2.8
    * - ring_reset
      - 13,512
-     - 2.5
+     - 4.2
    * - ref_reset
-     - 10,704
-     - 2.0
+     - 10,626
+     - 2.1
 
-Ring accesses are what the time goes on. One table access takes about 180
-core cycles, and packets sent together to different shards come back about
-150 cycles apart, so a read costs as much as a request burst of a few
-hundred cycles.
+The owed-round and refill cases add 2,288 cycles to ``drr`` and the
+sub-cycle core reset adds 371 to ``core_reset``. The cycles of
+``backpressure``, ``ring_traffic`` and ``ref_reset`` moved by a few dozen
+against the last record, although these runs did not change.
 
-Cases added
------------
+Cases for the survivors
+-----------------------
+
+Each case below answers one survivor of the earlier runs. They run at the
+start of ``drr``, from the state that the sweep leaves, except the last.
+Every request of the drr cases also checks that the model grants the
+aggregate the case was built for, so that a case that no longer builds its
+situation fails on the RTL instead of passing quietly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - drr
+     - owed lowering
+     - on every shard, aggregate x owes 0, 2 or 3 rounds after its grant; a
+       new turn then stops short of x and the next one passes it, and x
+       against the aggregate after it is granted only when it owes nothing
+       (x is 359 on shard 0, 309 on shard 5, 54 on shard 7, and in group 0
+       of shard 3 and group 3 of shard 4)
+   * - drr
+     - wrapped turn
+     - on shard 0, the only heads of group 0 lie below the pointer and high
+       in the group (90, then 88), so the new turn's pointer comes from the
+       wrapped search, and the next new turn must start right after 88
+   * - drr
+     - turn end in its write
+     - aggregate 72 of shard 0 group 1 ends its turn at exactly 0 with one of
+       its two heads; the request picked four cycles later, as that turn end
+       is written, must start a new turn at 75 instead of resuming 72
+   * - drr
+     - owed clear
+     - an owed pick clears group 1 of shard 0; aggregate w, whose turn stays
+       open, resumes although v comes first after the pointer, then owes a
+       round, and the next requests go to v, to u ahead of w and to w
+   * - drr
+     - lowering in decide
+     - x of shard 0 group 2 is picked twice, two cycles apart; its first
+       pick leaves two rounds owed, and a new turn passes x in the cycle in
+       which the second pick decides, so x owes one round after both
+   * - drr
+     - held then cleared
+     - aggregate 233 of shard 0 owes a round and is held until a new turn
+       passes it; then an owed pick clears group 2, and 240 is granted ahead
+       of 242
+   * - drr
+     - refill near the burst
+     - aggregate 100 of shard 4 (rate 74 a tick, burst 3,076) spends 556
+       tokens, and 25 ticks later its refill passes the burst by 1,294; the
+       token word is read back after that clamped grant, and the default
+       configuration is written back
+   * - core_reset
+     - sub-cycle core reset
+     - a 0.4 ns pulse on ``core_rst_n``, 0.1 ns after a core edge, with
+       requests waiting on every stream, gives one full reset and sweep,
+       with ``req_ready`` low throughout
+
+The refill constants were chosen so that the carry-save compare of the
+refill against the burst holds a carry in bit 10 of both partial words for
+every elapsed time from 23 to 27 ticks. A refill that passes the burst by
+less than 2,048 tokens is the only place where that carry decides the
+clamp.
+
+Cases of 4de7216
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -146,25 +211,228 @@ Mutants
      - all (bar 85%)
      - control (bar 70%)
    * - ``brocket_asfs``
-     - 8db4eae, bench before this record
+     - 8db4eae, bench before 4de7216
      - 19 of 30
      - 16 of 20
    * - ``brocket_asfs``
-     - 0d3f939, this bench
+     - 0d3f939, bench of 4de7216
      - 25 of 30
      - 17 of 20 (1 more proved equivalent)
+   * - ``brocket_asfs``
+     - 7dd95fc, this bench
+     - 28 of 30
+     - 17 of 20 (1 more proved equivalent)
    * - ``asfs_shard``
-     - 0d3f939, bench before this record
+     - 0d3f939, bench before 4de7216
      - 23 of 30
      - 17 of 20
+   * - ``asfs_shard``
+     - 7dd95fc, bench of 4de7216
+     - 23 of 30
+     - 18 of 20
+   * - ``asfs_shard``
+     - 7dd95fc, this bench without held then cleared and the sub-cycle
+       core reset
+     - 27 of 30
+     - 18 of 20
+   * - ``asfs_shard``
+     - 7dd95fc, this bench with the first refill constants (rate 27,
+       59 ticks)
+     - 28 of 30
+     - 19 of 20
 
-The first top run read the RTL a few seconds before the picker of 7dd95fc
-landed, so it judged the older picker. The draw outside the picker stayed
-the same, which lets the two top rows be compared there. The shard was not
-run again with this bench (see Open items).
+The shard's mutants sit in ``dut.u_shard0`` alone, so every case that
+answers one runs on shard 0. The last shard row differs from this bench only
+in the refill case of shard 4, which first used a rate of 27 and a wait of
+59 ticks. Its first grant then came late enough to pass the burst by far,
+but moved earlier in the run it no longer did, so the constants were changed
+to a rate of 74 and a wait of 25 ticks, with checks that the first grant is
+clamped and that the wait is kept. The shard was not run again with these
+constants.
 
-The new cases catch these mutants of the second top run, each of which
-survived the first:
+Two shard survivors of the first run with the new cases (23 and 103) were
+read in the mutated netlist. Each touches one aggregate only, 240 and 233
+of group 2, which no case had used: 23 sets the high bit of aggregate 240
+when an owed pick clears group 2, and 103 lowers aggregate 233 in every
+cycle in which no new turn passes it. Held then cleared was written for
+them.
+
+The new cases catch these survivors of the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and number
+     - change
+     - caught by
+   * - ``asfs_shard`` 0
+     - aggregate 359, a count of 0 becomes 1 when lowered
+     - owed lowering (shard 0, x = 359, no rounds owed)
+   * - ``asfs_shard`` 2
+     - bit 86 of the wrapped new-turn mask stuck at 1
+     - wrapped turn
+   * - ``asfs_shard`` 20
+     - S4's lowered view of a count of 2 taken as 0
+     - lowering in decide
+   * - ``asfs_shard`` 23
+     - aggregate 240 owes two rounds after an owed pick of its group
+     - held then cleared
+   * - ``asfs_shard`` 28
+     - the turn end of slot 72 in its write not seen by S1
+     - turn end in its write
+   * - ``asfs_shard`` 103
+     - aggregate 233 lowered in every cycle unless passed
+     - held then cleared
+   * - ``brocket_asfs`` 21
+     - ``u_shard4`` refill against burst, carry-save bit 10 of a AND b
+       stuck at 0
+     - refill near the burst (``drr``)
+   * - ``brocket_asfs`` 24
+     - north release pipe bypassed, so the request side leaves a core reset
+       two cycles early
+     - sub-cycle core reset (``core_reset``)
+   * - ``brocket_asfs`` 29
+     - ``u_shard5`` aggregate 309, owed-round lowering from 3 and 2 wrong
+     - owed lowering (shard 5, x = 309, three rounds owed) (``drr``)
+
+Survivors of this bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and number
+     - change
+     - reason it stands
+   * - ``asfs_shard`` 17
+     - source-reset synchronizer of the table-access handshake stuck high
+     - the destination side no longer sees the source side's reset, which
+       changes only whether a table write cut by a ring reset lands; the
+       specification leaves that open, so no check can fail it
+   * - ``asfs_shard`` 18
+     - config macro 1 address bit 7 stuck at 1
+     - equivalent: every read and write of aggregates 256 to 383 moves from
+       rows 0 to 127 to rows 128 to 255, which at A = 384 only the sweep
+       writes, with the same default word, and a ring access to config
+       word 384 or above is answered ERROR; rows 0 to 127 are then never
+       read
+   * - ``asfs_shard`` 108
+     - the table-access handshake goes from its acknowledge straight to
+       idle instead of through its release state
+     - not equivalent, although the last record listed it so: idle
+       waits for the acknowledge to fall as the release state does, but it
+       can start the next access in the cycle in which the acknowledge
+       falls, one source cycle earlier. The specification gives no latency
+       for a table access, and the bench takes a ring slot in whichever
+       cycle the shard takes it
+   * - ``brocket_asfs`` 25
+     - ``clk_test`` inverted at the test clock mux of one picker flop
+     - reaches the flop only with ``test_mode`` high, which no bench run
+       drives
+   * - ``brocket_asfs`` 27
+     - ring reset synchronizer, first stage never reset
+     - the ring logic leaves reset one ring cycle earlier, and no release
+       latency of the ring reset is specified
+   * - ``brocket_asfs`` 92
+     - ``u_shard3`` aggregate 292 lowered in every cycle
+     - the mutated netlist shows that it touches aggregate 292 (group 3,
+       index 4) alone, and owed lowering takes x = 40 of group 0 on
+       shard 3
+   * - ``brocket_asfs`` 101
+     - ``u_shard4`` aggregate 330 lowered at every new turn of any group
+       that passes index 42
+     - it touches aggregate 330 (group 3, index 42) alone, and owed
+       lowering takes x = 10 of group 3 on shard 4
+   * - ``brocket_asfs`` 104
+     - ``u_shard7`` aggregate 342 lowered at every new turn of its group
+     - it touches aggregate 342 (group 3, index 54) alone, and owed
+       lowering takes x = 54 of group 0 on shard 7
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines (target 90%)
+     - branches (target 90%)
+   * - ``brocket_asfs``
+     - 98.7% (1,056 of 1,070)
+     - 96.8% (425 of 439)
+   * - ``asfs_shard``
+     - 98.4% (849 of 863)
+     - 97.1% (364 of 375)
+
+The new cases reach no line or branch that the earlier bench missed, so
+the figures are those of the last record. What is not reached is small and
+mostly out of the bench's reach: the test clock and reset bypass arms
+(``test_mode`` is 0), the handshake's paths for a receiver that goes into
+reset during a transfer, the shard control's unused register decode
+default and its RETRY arms for table accesses during a sweep, the
+flow-deficit saturation at +16,383 and -16,384, the S5 token forward hold,
+and at the top the tick register's RETRY and two idle arms of the PLL and
+tick transfers.
+
+Coverage is now one of the checks that ``make function`` and so ``make ci``
+run (``FUNCTION_CHECKS`` in the Makefile), and the function targets pass
+``-j $(NUM_CORES)`` to ``signoff`` so that the thread count is fixed. The
+coverage check runs beside the bench check. At three threads it took 246 s
+at the shard level, where the bench check also took 246 s instead of 93 s
+alone, and 413 s beside a bench check of 400 s (124 s alone) at the top.
+``make function-shard`` took 23 min 19 s, against about 19 min 30 s for the
+bench and mutants alone, so coverage adds about 4 minutes there; ``make
+function-top`` took 17 min 33 s and ended in ERROR, because the Verilator
+build of the mutated top was stopped by signal 15 while the machine was
+short of memory. The top's mutant figures come from a separate run of the
+mutants check alone (``mut_top_3``, 3,056 s).
+
+``make function`` still ends in FAIL at both levels, because the mutant bars
+are now met and ``signoff/pending`` still holds the rows
+``asfs_shard:mutants:all`` and ``brocket_asfs:mutants:all``, under which
+nothing fails. The rows must be removed.
+
+Open items
+----------
+
+- ``signoff/pending`` still holds ``asfs_shard:mutants:all`` and
+  ``brocket_asfs:mutants:all``, under which nothing fails now, so both
+  mutants checks and ``make function`` fail on those rows alone.
+- The shard's mutants were not run again with the last refill constants,
+  which touch shard 4 only (see Mutants).
+- Shard survivors 17 and 108 stand because the specification sets no outcome
+  for a table write cut by a ring reset and no latency for a table access.
+  18 is equivalent. Top survivors 92, 101 and 104 each touch one aggregate
+  (292 of shard 3, 330 of shard 4 and 342 of shard 7), which the mutated
+  netlist shows; owed lowering needs x set to those three to answer them. 25
+  (the test clock mux) and 27 (the ring reset synchronizer) have no case.
+  ``make function-top`` did not reach the end of its mutants check, whose
+  build was stopped while memory was short, and neither did a second try.
+- The bench takes 33 to 38 s of the 40 s budget, depending on the load of
+  the machine. Ring accesses and the parity sweep are the dearest parts.
+- A top mutant run at three threads needs about 28 GB at its peak (the
+  Verilator build of the mutated top at 12 to 15 GB and two proofs at 8 GB
+  each), which the machine does not always have free.
+
+Earlier runs
+------------
+
+The first mutant run failed before it drew a mutant. The bench did not pass
+on the RTL as Yosys reads it: aggregate 0.133 was granted with length 0 in
+``workload`` at cycle 734. The cause was the variable part-select assignment
+of the written head field in S2, and a mask merge of the same logic passes
+in both readings (commit d62b12d). Commit 24f962f then added directed cases
+for the picker, the S3 token forward, the ring write of a deficit word and
+the ring handshake, which brought the shard to 28 of 30 and 19 of 20 on that
+RTL.
+
+Both design lists (``design.json`` and ``designs/asfs_shard.json``) lacked
+``rtl/shard/asfs_prefix_or.sv``, which the picker of 7dd95fc instantiates.
+Verilator found the module through ``-Irtl/shard``, so the design and bench
+checks passed, but the read for mutants and coverage stopped at
+``unknown module 'asfs_prefix_or'``. The file was added to both lists.
+
+The cases of 4de7216 caught these mutants of the second top run, each of
+which survived the first:
 
 .. list-table::
    :header-rows: 1
@@ -194,122 +462,3 @@ survived the first:
 Of the first top run's other survivors, the picker ones (open-turn view,
 in-flight decoder, owed-round updates) no longer exist in the new picker,
 whose draw is new.
-
-Survivors of the second top run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - number
-     - change
-     - reason it stands
-   * - 21
-     - ``u_shard4`` refill against burst, carry-save bit 10 of a AND b
-       stuck at 0
-     - changes the clamp only when T + R x elapsed exceeds B by less than
-       2,048 and both partial words and B have bit 10 set; no case builds
-       those values on shard 4
-   * - 24
-     - north release pipe bypassed, so the request side leaves a core
-       reset two cycles early
-     - the 2 ns pulse of the short core reset did not show it at the
-       ports, and we have found no port behaviour that the early release
-       changes; open
-   * - 25
-     - ``clk_test`` inverted at the test clock mux of one picker flop
-     - reaches the flop only with ``test_mode`` high, which no bench run
-       drives
-   * - 27
-     - ring reset synchronizer, first stage never reset
-     - the ring logic leaves reset one ring cycle earlier, and no release
-       latency of the ring reset is specified
-   * - 29
-     - ``u_shard5`` aggregate 309, owed-round lowering from 3 and 2 wrong
-     - needs that one aggregate to owe two or three rounds while a new
-       turn passes it; the DRR stress chooses its aggregates at random and
-       does not reach it
-   * - 92
-     - ``u_shard3``, the lowering applied to the high bit of every
-       aggregate in every cycle
-     - shard 3 groups are still backlogged by the earlier DRR cases, so the
-       DRR stress leaves them out; open
-   * - 101
-     - ``u_shard4`` group 3 lowered in every cycle
-     - as 29, the stress did not give group 3 of shard 4 an aggregate that
-       owes two rounds when it mattered; open
-   * - 104
-     - ``u_shard7`` index 54 of every group lowered at every new turn
-     - as 29; open
-
-The shard run's survivors were replayed on its mutated netlist with the
-bench as it stood before the pointer pass and the DRR stress were added,
-and none was caught. Three of them cannot be caught from the ports: 17
-(the source-reset synchronizer of the table-access handshake stuck high)
-changes only whether a table write cut by a ring reset lands, which the
-specification leaves open; 108 (the handshake's move to its release state
-replaced by a move to idle) is equivalent, since idle waits for the
-acknowledge to fall exactly as the release state does; and 18 (config
-macro 1 address bit 7 stuck at 1) aliases rows 0 to 127 onto rows 128 to
-255, which at A = 384 only the sweep writes, with the same default word.
-
-Coverage
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - lines (target 90%)
-     - branches (target 90%)
-   * - ``brocket_asfs``
-     - 98.7% (1,056 of 1,070)
-     - 96.8% (425 of 439)
-   * - ``asfs_shard``
-     - 98.4% (849 of 863)
-     - 97.1% (364 of 375)
-
-What is not reached is small and mostly out of the bench's reach: the test
-clock and reset bypass arms (``test_mode`` is 0), the handshake's paths for
-a receiver that goes into reset during a transfer, the shard control's
-unused register decode default and its RETRY arms for table accesses during
-a sweep, the flow-deficit saturation at +16,383 and -16,384, the S5 token
-forward hold, and at the top the tick register's RETRY and two idle arms of
-the PLL and tick transfers. None is a large area, so no case was added for
-coverage alone.
-
-Model check
------------
-
-``scripts/model_check.sh build/verif_model`` passes: every run gives BENCH
-PASS and the replay of every trace has 0 mismatches. The script now builds
-with two jobs instead of four.
-
-Open items
-----------
-
-- Top mutants all: 25 of 30 against 26 needed. Survivors 24, 29, 92, 101
-  and 104 need directed owed-round cases on the shards they name and a
-  port behaviour for the early north release; 21, 25 and 27 stand with the
-  reasons above.
-- The shard's mutants, run again with this bench (RTL 7dd95fc, bench of
-  4de7216): 23 of 30 (bar 26) and control 18 of 20 (bar 14). The survivors
-  are 0, 2, 17, 18, 20, 23, 28, 103 and 108: owed-round lowering and clear,
-  the settle end slot of candidate 72, one node of the turn search's
-  prefix-OR tree, and 17, 18 and 108 with the reasons above.
-- ``signoff/pending`` carries both levels' ``mutants:all`` rows with these
-  figures; the control rows are gone, since both levels meet that bar.
-- The 34.1 s of bench time leaves 6 s against the 40 s budget. The ring
-  reads are the dearest part, so further read-back should be traded against
-  them.
-
-Earlier runs
-------------
-
-The first mutant run failed before it drew a mutant. The
-bench did not pass on the RTL as Yosys reads it: aggregate 0.133 was granted
-with length 0 in ``workload`` at cycle 734. The cause was the variable
-part-select assignment of the written head field in S2, and a mask merge of
-the same logic passes in both readings (commit d62b12d). Commit 24f962f then
-added directed cases for the picker, the S3 token forward, the ring write
-of a deficit word and the ring handshake, which brought the shard to 28 of
-30 and 19 of 20 on that RTL.

@@ -218,3 +218,66 @@ antenna violation (the kit's LEF has no antenna rules). Not run on this
 database yet: the GDS, the views from the routed database, the top built on
 them, and the full sign-off run. The last setup and hold misses and the
 short are the work of a scripted ECO stage on this database.
+
+First sign-off run of the routed shard (shard-5 route)
+-------------------------------------------------------
+
+The GDS of that database was streamed (``make shard-gds``) and the full
+``signoff run`` made on it, in both modes, with 4 threads (``make
+shard-signoff``, out folder ``build/shard/signoff_r5``, commit c6ae0ce).
+It ended ``SIGNOFF FAIL asfs_shard (not signed off): 18 passed``. The
+failing and open checks, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check and figure
+     - cause
+   * - timing
+     - slack: setup -22.5 ps (func, SS), hold -0.7 ps (FF, both modes);
+       clocks: port registers up to 67.9 ps from their mean (limit 55.6),
+       one clock pin at 79.0 ps of slew at TT (limit 60); electrical: 68
+       pins over the 320 ps slew limit at SS
+     - no repair after extraction; the late leaves behind the config
+       macros; long routed nets that the placement estimate had met
+   * - layout
+     - routing: the short at config macro 1
+     - as above
+   * - logic
+     - rtl: 4,416 of 6,238 registers' next states differ from the RTL, and
+       297 RTL and 162 netlist registers have no partner; structure:
+       ``gnt_aggregate[9]`` constant and ``test_mode`` unread, not listed;
+       crossings: 148 crossings without an entry
+     - register pairing, below; configuration entries not yet written
+   * - function
+     - gatesim: every test fails from the all-ones start at cycle 3
+       ("grant taken while the core is in reset or sweeping"); mutants 23
+       of 30
+     - the bench judged transfers in the three edges before the power-up
+       reset reaches the ports, which the interface's Resets section calls
+       void; survivors as in runs/function.rst
+   * - record
+     - no row in ``runs/signoff.csv``
+     - no run with ``--record`` yet
+
+Passed: lock, design, placement, size, lvs, equiv, grid, power, ir (0.50%
+against 0.5%), parasitics, corners, bench, coverage, macros, constrained,
+exceptions, sdc and drc. The structure and crossings entries and the bench
+fix came next (commit a5855db): with them structure, crossings and gatesim
+pass on these netlists (runs with ``--only`` in their own folders).
+
+The rtl check pairs registers of the RTL and the netlist by name. The
+unpaired ones are the picker's two-dimensional arrays (``early_l_high[1]``
+and ``[2]``, ``flight_index``, ``flight_aggregate``), whose element 0 pairs
+and the rest do not although both sides print the same names, the replica
+flops of ``asfs_replica_flop`` (``outcome_copy[*].bit_copy[*].u_flop.q``)
+against the RTL's ``copy_*`` registers, and a few registers that the RTL
+side names without their module (``inject``, ``decide_rounds``). The
+registers that differ sit behind these. The equiv check (final netlist
+against the synthesized one) passes, and the bench passes on the netlist,
+so we read this as a pairing failure, not a logic difference, but that is
+not proved. The flow's synthesis renames registers after their wires but
+does not split multi-bit registers first, which sign-off's help names as
+the way to keep flop names. A synthesis script of our own that does so,
+and a new run of the shard from synthesis, are the next step.

@@ -526,6 +526,316 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Requests of one step of the owed-round cases, with the aggregate that
+  // each must be granted
+  int step_shard [$];
+  int step_group [$];
+  int step_stream [$];
+  int step_gap [$];
+  int step_want [$];
+
+  function automatic void ask(int s, int g, int want, int stream, int gap);
+    step_shard.push_back(s);
+    step_group.push_back(g);
+    step_stream.push_back(stream);
+    step_gap.push_back(gap);
+    step_want.push_back(want);
+  endfunction
+
+  // Head length that leaves aggregate a with deficit `after` when it is
+  // granted alone: a resume while its turn is open, else a new turn.
+  function automatic int length_to(int s, int a, int after);
+    int d;
+    d = model.deficit[s][a];
+    if (!model.open_turn[s][a]) begin
+      d += model.quantum[s][a / GROUP_SIZE];
+    end
+    return d - after;
+  endfunction
+
+  // deficit after a grant that leaves `rounds` owed, or 0 for a turn that
+  // ends without owing
+  function automatic int owing(int s, int a, int rounds);
+    int q;
+    q = model.quantum[s][a / GROUP_SIZE];
+    return rounds == 0 ? 0 : -(rounds - 1) * q - q / 2;
+  endfunction
+
+  // One step: the requests go out once the heads are known, each `gap`
+  // cycles after the first, and each must be granted its aggregate.
+  task automatic pick_step(string name);
+    int channel [$];
+    int used [STREAMS];
+    wait_updates(200);
+    for (int i = 0; i < STREAMS; i++) begin
+      used[i] = 0;
+    end
+    grant_log.delete();
+    log_grants = 1;
+    foreach (step_shard[k]) begin
+      channel.push_back(channel_of(step_shard[k], step_group[k], used[step_stream[k]] % 8));
+      used[step_stream[k]]++;
+      send(step_stream[k], channel[k], cycle + 2 + step_gap[k]);
+    end
+    drain(400);
+    log_grants = 0;
+    foreach (step_shard[k]) begin
+      int got;
+      got = -1;
+      foreach (grant_log[n]) begin
+        if (grant_log[n].stream == step_stream[k] && int'(grant_log[n].word[39:32]) == channel[k]
+            && grant_status(grant_log[n].word) == ST_GRANT) begin
+          got = grant_aggregate(grant_log[n].word);
+        end
+      end
+      expect_true(got == step_want[k], $sformatf("%s: shard %0d group %0d granted aggregate %0d instead of %0d",
+                                                 name, step_shard[k], step_group[k], got, step_want[k]));
+    end
+    step_shard.delete();
+    step_group.delete();
+    step_stream.delete();
+    step_gap.delete();
+    step_want.delete();
+  endtask
+
+  // Aggregate x of each shard owes `rounds` rounds (0: its turn ends at
+  // exactly 0). A new turn then stops short of x and the next one passes it,
+  // so that x owes one round less. Last, x and the aggregate after it both
+  // have a head, and x is granted only if it owes nothing.
+  task automatic owed_lowering(int group [SHARDS], int index [SHARDS], int rounds [SHARDS]);
+    int x [SHARDS];
+    int after [SHARDS][4];
+    for (int s = 0; s < SHARDS; s++) begin
+      x[s] = group[s] * GROUP_SIZE + index[s];
+      for (int j = 1; j <= 3; j++) begin
+        after[s][j] = group[s] * GROUP_SIZE + (index[s] + j) % GROUP_SIZE;
+      end
+    end
+
+    for (int s = 0; s < SHARDS; s++) begin
+      bm_add(s, x[s], 0, 1, length_to(s, x[s], owing(s, x[s], rounds[s])));
+      ask(s, group[s], x[s], s % STREAMS, 0);
+    end
+    pick_step("owed lowering, x owes");
+
+    for (int s = 0; s < SHARDS; s++) begin
+      bm_add(s, after[s][3], 0, 1, 64);
+      ask(s, group[s], after[s][3], s % STREAMS, 0);
+    end
+    pick_step("owed lowering, new turn short of x");
+
+    for (int s = 0; s < SHARDS; s++) begin
+      bm_add(s, after[s][2], 0, 1, 64);
+      ask(s, group[s], after[s][2], s % STREAMS, 0);
+    end
+    pick_step("owed lowering, new turn past x");
+
+    for (int s = 0; s < SHARDS; s++) begin
+      bm_add(s, x[s], 0, 1, 64);
+      bm_add(s, after[s][1], 0, 1, 64);
+      ask(s, group[s], rounds[s] > 1 ? after[s][1] : x[s], s % STREAMS, 0);
+    end
+    pick_step("owed lowering, x against the next aggregate");
+
+    for (int s = 0; s < SHARDS; s++) begin
+      ask(s, group[s], rounds[s] > 1 ? x[s] : after[s][1], s % STREAMS, 0);
+    end
+    pick_step("owed lowering, the head left");
+  endtask
+
+  // The only aggregates with a head lie below the pointer and high in the
+  // group, so that the new turn's pointer comes from the wrapped search. The
+  // next new turn must start right after it.
+  task automatic wrapped_turn(int s, int g);
+    int base;
+    base = g * GROUP_SIZE;
+    bm_add(s, base + 90, 0, 1, length_to(s, base + 90, 0));
+    ask(s, g, base + 90, 0, 0);
+    pick_step("wrapped turn, pointer to 90");
+    bm_add(s, base + 88, 0, 1, length_to(s, base + 88, 0));
+    ask(s, g, base + 88, 0, 0);
+    pick_step("wrapped turn, wrap to 88");
+    bm_add(s, base + 87, 0, 1, 64);
+    bm_add(s, base + 89, 0, 1, 64);
+    ask(s, g, base + 89, 0, 0);
+    ask(s, g, base + 87, 0, 8);
+    pick_step("wrapped turn, 89 before 87");
+  endtask
+
+  // Aggregate a ends its turn at exactly 0 with one of its two heads. The
+  // request whose pick falls in the cycle of that turn end's write must not
+  // resume a, and starts a new turn at b.
+  task automatic turn_end_in_write(int s, int g);
+    int a;
+    int b;
+    a = g * GROUP_SIZE + 72;
+    b = g * GROUP_SIZE + 75;
+    bm_add(s, a, 0, 1, length_to(s, a, 0));
+    bm_add(s, a, 1, 1, length_to(s, a, 0));
+    bm_add(s, b, 0, 1, 64);
+    ask(s, g, a, 0, 0);
+    ask(s, g, b, 0, 4);
+    pick_step("turn end in its write");
+    ask(s, g, a, 0, 0);
+    pick_step("turn end in its write, the head left");
+  endtask
+
+  // An owed pick of x clears every count of its group. Aggregate w keeps its
+  // turn open across it and resumes, although v comes first after x, and
+  // then owes a round. The next requests go to v, to u ahead of w, which
+  // still owes, and last to w.
+  task automatic owed_clear(int s, int g);
+    int w;
+    int u;
+    int x;
+    int v;
+    w = g * GROUP_SIZE + 20;
+    u = g * GROUP_SIZE + 30;
+    x = g * GROUP_SIZE + 40;
+    v = g * GROUP_SIZE + 50;
+    bm_add(s, w, 0, 1, 64);
+    ask(s, g, w, 0, 0);
+    pick_step("owed clear, w opens a turn");
+    bm_add(s, x, 0, 1, length_to(s, x, owing(s, x, 1)));
+    ask(s, g, x, 0, 0);
+    pick_step("owed clear, x owes");
+    bm_add(s, x, 0, 1, 64);
+    ask(s, g, x, 0, 0);
+    pick_step("owed clear, owed pick of x");
+    backlog(s, w, 1, length_to(s, w, owing(s, w, 1)));
+    bm_add(s, v, 0, 1, 64);
+    ask(s, g, w, 0, 0);
+    pick_step("owed clear, w resumes");
+    bm_add(s, u, 0, 1, 64);
+    ask(s, g, v, 0, 0);
+    ask(s, g, u, 0, 8);
+    ask(s, g, w, 0, 16);
+    pick_step("owed clear, v, u and w");
+  endtask
+
+  // S4 reads the rounds that x owes in the cycle in which a new turn passes
+  // it. x owes two rounds from its first pick, is picked again before that
+  // is known, and z's new turn passes x while the second pick decides, so
+  // that x owes one round after both.
+  task automatic lowering_in_decide(int s, int g);
+    int x;
+    int w;
+    int z;
+    int y;
+    int first;
+    x = g * GROUP_SIZE + 10;
+    w = g * GROUP_SIZE + 11;
+    z = g * GROUP_SIZE + 12;
+    y = g * GROUP_SIZE + 14;
+    bm_add(s, x, 0, 1, 64);
+    ask(s, g, x, 0, 0);
+    pick_step("lowering in decide, x opens a turn");
+    bm_add(s, y, 0, 1, 64);
+    ask(s, g, y, 0, 0);
+    pick_step("lowering in decide, pointer to y");
+    first = model.flow_deficit[s][x] >= 0 ? 0 : 1;
+    bm_add(s, x, first, 1, length_to(s, x, owing(s, x, 2)));
+    bm_add(s, x, 1 - first, 1, 64);
+    bm_add(s, z, 0, 1, 64);
+    ask(s, g, x, 0, 0);
+    ask(s, g, x, 0, 2);
+    ask(s, g, z, 0, 4);
+    pick_step("lowering in decide, x twice and z");
+    bm_add(s, x, 0, 1, 64);
+    bm_add(s, w, 0, 1, 64);
+    ask(s, g, w, 0, 0);
+    ask(s, g, x, 0, 8);
+    pick_step("lowering in decide, w before x");
+  endtask
+
+  // Aggregate a owes a round and is held until a new turn passes it, and the
+  // owed pick of b clears every count of the group, so that c is granted
+  // ahead of d right after it. The group's pointer stands below a.
+  task automatic held_then_cleared(int s, int g);
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    a = g * GROUP_SIZE + 41;
+    b = g * GROUP_SIZE + 43;
+    e = g * GROUP_SIZE + 45;
+    c = g * GROUP_SIZE + 48;
+    d = g * GROUP_SIZE + 50;
+    bm_add(s, a, 0, 1, length_to(s, a, owing(s, a, 1)));
+    ask(s, g, a, 0, 0);
+    pick_step("held then cleared, a owes");
+    bm_add(s, e, 0, 1, 64);
+    ask(s, g, e, 0, 0);
+    pick_step("held then cleared, pointer past a");
+    bm_add(s, a, 0, 1, 64);
+    bm_add(s, b, 0, 1, 64);
+    ask(s, g, b, 0, 0);
+    ask(s, g, a, 0, 8);
+    pick_step("held then cleared, b passes a");
+    bm_add(s, b, 0, 1, length_to(s, b, owing(s, b, 1)));
+    ask(s, g, b, 0, 0);
+    pick_step("held then cleared, b owes");
+    bm_add(s, b, 0, 1, 64);
+    ask(s, g, b, 0, 0);
+    pick_step("held then cleared, owed pick of b");
+    bm_add(s, c, 0, 1, 64);
+    bm_add(s, d, 0, 1, 64);
+    ask(s, g, c, 0, 0);
+    ask(s, g, d, 0, 8);
+    pick_step("held then cleared, c before d");
+  endtask
+
+  // The refill passes the burst by less than 2,048 tokens, close to where the
+  // clamp decides, which no other case builds. The first grant of aggregate
+  // a comes late enough in the run for its refill to pass the burst of 3,076
+  // by far and spends 556 of it, and 25 ticks later a rate of 74 a tick
+  // brings it 1,294 over the burst. The configuration is written beforehand,
+  // and the token word is read back after the clamped grant, together with
+  // a write of the default configuration.
+  task automatic refill_near_burst(int s, int a);
+    int since;
+    int elapsed;
+    ring_wait_idle(4000);
+    bm_add(s, a, 0, 1, 556);
+    ask(s, a / GROUP_SIZE, a, s % STREAMS, 0);
+    pick_step("refill near the burst, first grant");
+    expect_true(model.tokens[s][a] == 3076 - 556,
+                $sformatf("refill near the burst: %0d tokens after the first grant, not %0d", model.tokens[s][a],
+                          3076 - 556));
+    since = model.last_time[s][a];
+    bm_add(s, a, 0, 1, 1000);
+    wait_updates(200);
+    while (((model.now_of(cycle) - since) & 'hFFFF) < 25) begin
+      @(posedge clk_east);
+    end
+    elapsed = (model.now_of(cycle) - since) & 'hFFFF;
+    expect_true(elapsed <= 26, $sformatf("refill near the burst: %0d ticks since the first grant, not 25", elapsed));
+    ask(s, a / GROUP_SIZE, a, s % STREAMS, 0);
+    pick_step("refill near the burst, clamped grant");
+    ring_send(0, 1 + s, 1, a, 0);
+    ring_send(1, 1 + s, 5, a, make_config('hFFFF, 'h7FFFFF, 0, 0));
+  endtask
+
+  // Directed cases for the pick's masks, the rounds-owed counts and the
+  // refill clamp, from the state that the sweep leaves
+  task automatic owed_round_cases();
+    int group [SHARDS];
+    int index [SHARDS];
+    int rounds [SHARDS];
+    group = '{3, 1, 2, 0, 3, 3, 1, 0};
+    index = '{71, 30, 50, 40, 10, 21, 60, 54};
+    rounds = '{0, 2, 3, 2, 2, 3, 2, 2};
+    ring_send(1, 1 + 4, 5, GROUP_SIZE + 4, make_config(74, 3076, 0, 0));
+    owed_lowering(group, index, rounds);
+    wrapped_turn(0, 0);
+    turn_end_in_write(0, 1);
+    owed_clear(0, 1);
+    lowering_in_decide(0, 2);
+    held_then_cleared(0, 2);
+    refill_near_burst(4, GROUP_SIZE + 4);
+  endtask
+
   task automatic test_drr();
     int s;
     int x;
@@ -535,6 +845,7 @@
     int worst;
     int x_grants;
     longint unsigned value;
+    owed_round_cases();
     s = 3;
     for (int g = 1; g < 4; g++) begin
       register_write(1 + s, 3 + g, 512);
@@ -1304,23 +1615,27 @@
     end
     stop_traffic();
     arbiters_after_reset();
-    short_core_reset();
+    short_core_reset(2.0, 0.0);
+    short_core_reset(0.4, 0.1);
   endtask
 
-  // A core reset pulse of two nanoseconds, less than two core cycles, while
-  // every stream has requests waiting. The sweep must follow in full, with
-  // req_ready low until it is done.
-  task automatic short_core_reset();
+  // A core reset pulse of `low_ns`, starting `after_edge_ns` after a core
+  // edge, while every stream has requests waiting. The sweep must follow in
+  // full, with req_ready low until it is done. A pulse of 0.4 ns just after
+  // an edge clears the synchronizer but is never sampled by an edge.
+  task automatic short_core_reset(real low_ns, real after_edge_ns);
     int resets;
     for (int i = 0; i < STREAMS; i++) begin
       burst(i, i, 4'b1111, 60, cycle + 2);
     end
     wait_core(20);
     resets = core_resets_seen;
-    reset_core_port(2.0);
+    #(after_edge_ns);
+    reset_core_port(low_ns);
     wait_core(PORT_RESET_EDGES + 2);
     wait_active();
-    expect_true(core_resets_seen == resets + 1, "a 2 ns core reset pulse was not seen as one reset");
+    expect_true(core_resets_seen == resets + 1, $sformatf("a %.1f ns core reset pulse was not seen as one reset",
+                                                          low_ns));
     stop_traffic();
   endtask
 

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 # nets at the router's last markers
-# Their wires are destroyed below, so that the router lays them anew.
+# Every signal wire is laid again below, these included.
 set marker_nets {}
 if {![file exists $reports/route_drc.rpt]} {
   error "eco: $reports/route_drc.rpt is missing"
@@ -88,62 +88,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of changed nets
-set touched $marker_nets
+# wires
+# Routing only the changed nets again stopped twice in the first routed
+# shard with DRT-1231, on the scan-enable pin of a flop whose net and
+# neighbours had not changed. Every signal wire is therefore laid again
+# along the kept global-route guides.
 set changed 0
 foreach inst [$block getInsts] {
-  if {[unchanged $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-      lappend touched $net
-    }
-  }
-}
-# A new or resized cell can cover the access points of its neighbours'
-# pins, and the router then stops (DRT-1231) on a net whose wire it was not
-# asked to lay again. The nets of every cell within 2 um of a changed one
-# are routed again too.
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    incr changed
   }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![unchanged $inst] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
-          lappend touched $net
-        }
-      }
-      break
-    }
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized, moved or swapped, $neighbours neighbours, [llength $touched] nets to route again"
+puts "eco: $changed cells new, resized, moved or swapped, $rerouted nets to route again"
 global_route -end_incremental
 
 # fill and detailed route
@@ -151,17 +114,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 set_routing_layers -signal M2-M5 -clock M4-M5
-set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  # Should the router still find a pin without access, every signal wire
-  # goes, and the router lays them all again along the kept guides.
-  puts "eco: detailed route stopped ($message), routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args
-}
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
 
 shard_save 6_eco
