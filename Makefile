@@ -10,6 +10,8 @@ VERILATOR ?= verilator
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# A top-level mutant run at three jobs peaks near 28 GB of memory.
+FUNCTION_JOBS ?= 3
 
 RTL_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/shard/*.sv) $(wildcard rtl/top/*.sv)
 MODEL_FILES := models/fakeregfile_128x64.sv models/fakeram_256x64.sv models/asfs_pll.sv
@@ -32,10 +34,10 @@ lint:
 function: function-shard function-top
 
 function-shard:
-	$(SIGNOFF) run signoff/asfs_shard.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/shard
+	$(SIGNOFF) run signoff/asfs_shard.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_DIR)/shard
 
 function-top:
-	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/top
+	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_DIR)/top
 
 # constraints and taps before routing: the placed shard, the synthesized top
 .PHONY: shard-early-ci top-early-ci

@@ -1,16 +1,16 @@
 # brocket_asfs clock trees, timing repair at both corners and legalization
 source flow/top/corners.tcl
 read_db $top_build/4_place.odb
+read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_sdc flow/top/brocket_asfs.sdc
 source $platform/setRC.tcl
+
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The router keeps every clock net that drives no register (trunk, H-tree and
 # the upper levels below the taps) on M6 and M7, and the estimates use M6 for
-# them as well. Leaf nets take the signal layers. Wires of twice the width
-# and spacing on these nets took the global router from seconds to over
-# twenty minutes without converging, so they keep the default rule.
+# them as well. Leaf nets take the signal layers.
 set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
@@ -60,21 +60,23 @@ proc tree_buffer {name master x y input} {
 }
 
 # Buffers along a path of corner points: one at the start, then evenly
-# spaced along the path, no two farther apart than spacing, the last one at
-# the end
-proc tree_trunk {name master points spacing input} {
+# spaced along the path, no two farther apart than spacing. The last one
+# stands at the end, unless open is set, in which case the path ends in the
+# wire of the last buffer.
+proc tree_trunk {name master points spacing input {open 0}} {
   set length 0
   foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
     set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
   }
   set steps [expr {max(1, int(ceil(double($length) / [dbu $spacing])))}]
+  set last [expr {$open ? $steps - 1 : $steps}]
   lassign $points x y
   set net [tree_buffer ${name}_0 $master $x $y $input]
   set walked 0
   set step 1
   foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
     set segment [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    while {$step <= $steps && $step * $length / $steps <= $walked + $segment} {
+    while {$step <= $last && $step * $length / $steps <= $walked + $segment} {
       set fraction [expr {$segment == 0 ? 1.0 : double($step * $length / $steps - $walked) / $segment}]
       set net [tree_buffer ${name}_$step $master [expr {$x1 + ($x2 - $x1) * $fraction}] \
         [expr {$y1 + ($y2 - $y1) * $fraction}] $net]
@@ -85,17 +87,17 @@ proc tree_trunk {name master points spacing input} {
   return $net
 }
 
-# H-tree along the central channel: the split at the centre feeds, through
-# one repeater, a branch point in each outer column channel, and each branch
-# point one final buffer beside the clock pin of each of its four shards. It
-# returns the output nets of the repeaters and of the branch points.
-proc tree_shards {name input pin master final} {
+# H-tree along the central channel. Two legs at the centre each drive the
+# wire to a branch point in an outer column channel, and each branch point
+# one final buffer beside the clock pin of each of its four shards. It
+# returns the output nets of the legs and of the branch points.
+proc tree_shards {name input pin leg_master branch_master final} {
   global columns column_x channel_y centre_x branch_x north_bottom south_top
   set branches {}
   foreach half {0 1} {
-    set x [expr {($centre_x + [lindex $branch_x $half]) / 2}]
-    set leg [tree_buffer ${name}_leg_$half $master $x $channel_y $input]
-    set branch [tree_buffer ${name}_branch_$half BUFx24_ASAP7_75t_R [lindex $branch_x $half] $channel_y $leg]
+    set x [expr {$centre_x + ($half == 0 ? -1 : 1) * [dbu 1.0]}]
+    set leg [tree_buffer ${name}_leg_$half $leg_master $x $channel_y $input]
+    set branch [tree_buffer ${name}_branch_$half $branch_master [lindex $branch_x $half] $channel_y $leg]
     lappend branches $leg $branch
     foreach x [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]] {
       foreach shard [dict get $columns $x] {
@@ -174,16 +176,49 @@ foreach port {clk_north clk_east} {
   lappend forwarded $buffer
 }
 
-# core trunk: north from the mux in the west strip, east along the channel
-# to the split at its centre
-lassign [$mux getLocation] mux_x mux_y
-set core_sinks [take_sinks $core_root]
-set core_split [tree_trunk clock_core_trunk BUFx16f_ASAP7_75t_R \
-  [list $mux_x [expr {$mux_y + [dbu 1.0]}] $mux_x $channel_y $centre_x $channel_y] 130 $core_root]
-set core_branches [tree_shards clock_core $core_split clk BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R]
+# The mux stands at the keep-out's corner towards the die centre, and takes
+# the fastest cell of its function. The PLL pin has no drive arc, so the
+# longer wire to it costs the tree almost nothing, while every um saved on
+# the trunk does.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set mux_master [$db findMaster [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] x2_ASAP7_75t_SL]]
+if {$mux_master eq "NULL"} {
+  error "cts: no SLVT x2 cell for the test clock mux [[$mux getMaster] getName]"
+}
+$mux swapMaster $mux_master
+$mux setLocation [expr {[$keepout xMax] - [dbu 4.0] - [[$mux getMaster] getWidth]}] [expr {[$keepout yMax] + [dbu 0.5]}]
+$mux setPlacementStatus PLACED
+puts "cts: test clock mux [$mux getName] is [[$mux getMaster] getName]"
 
-# The top's core flops fall into regions: the west strip, each half of the
-# north strip, of the channels between the shards and of the east strip.
+# Core trunk: north from the mux in the west strip, then east along the
+# channel to its centre. SLVT BUFx16f every 185 um at most is about the
+# delay-optimal repeater on M6 (see the run record), and the trunk ends in
+# the wire of its last buffer, which feeds the two legs at the centre.
+lassign [$mux getLocation] mux_x mux_y
+set trunk_x [expr {$mux_x + [[$mux getMaster] getWidth] / 2}]
+set core_sinks [take_sinks $core_root]
+set trunk_spacing 185
+set core_split [tree_trunk clock_core_trunk BUFx16f_ASAP7_75t_SL \
+  [list $trunk_x [expr {$mux_y + [dbu 1.0]}] $trunk_x $channel_y $centre_x $channel_y] \
+  $trunk_spacing $core_root 1]
+set core_branches [tree_shards clock_core $core_split clk BUFx16f_ASAP7_75t_SL \
+  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+
+# The core trunk, legs and branch nets take wires of twice the width, which
+# halves their resistance. With the straps at 2.7 um on M6 and M7, a rule
+# with twice the spacing as well finds no global-route cell with room for
+# it (GRT-0273), so the spacing stays the default. The rule stays off the
+# region feeds and pads, which run beside the trunks in the central channel
+# and cluster at the centre.
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_core_(trunk_[0-9]+|leg_[01]|branch_[01])$} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+  }
+}
+
+# The top's core flops fall into regions: the west strip, the north strip
+# and the channels nearest each shard column, and the east strip.
 # Each region gets a branch of its own, ending in a tap at the middle of its
 # flops, and the tree builder makes the leaves below the tap. Left to one tap
 # across the die, the tree builder puts its buffers over the shards, where
@@ -202,15 +237,16 @@ foreach iterm $core_sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set side [expr {$x < $centre_x ? "west" : "east"}]
   if {$x < $west_edge} {
     dict lappend regions west $iterm
   } elseif {$x > $east_edge} {
     dict lappend east_flops $y $iterm
-  } elseif {$y > $north_top} {
-    dict lappend regions north_$side $iterm
   } else {
-    dict lappend regions middle_$side $iterm
+    set column 0
+    while {$column < 3 && $x > ([lindex $column_x $column] + [lindex $column_x [expr {$column + 1}]]) / 2} {
+      incr column
+    }
+    dict lappend regions [expr {$y > $north_top ? "north" : "middle"}]_$column $iterm
   }
 }
 
@@ -238,10 +274,25 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# The west strip is fed from the trunk where it turns east, the channel
-# halves from the repeaters ahead of their branch points, and the rest from
-# the split.
-set corner_net [[[$block findInst clock_core_trunk_1] findITerm Y] getNet]
+# The west strip is fed from the trunk's first wire where it turns east, the
+# channel regions from the leg of their half, and the rest
+# from the trunk's end at the centre.
+set corner_net [[[$block findInst clock_core_trunk_0] findITerm Y] getNet]
+
+# The east strip's bands share one feed along the channel, which ends in the
+# wire to their first buffers at the strip's west edge, so that only one
+# clock wire besides the trunks runs along the channel.
+set east_feed [tree_trunk clock_core_east_feed BUFx16f_ASAP7_75t_SL \
+  [list $centre_x [expr {$channel_y + [dbu 1.5]}] $east_x [expr {$channel_y + [dbu 1.5]}]] \
+  $trunk_spacing $core_split 1]
+# The north strip's regions share one feed as well, up the column channel
+# at the centre to the middle of their flops.
+set north_flops [concat {*}[lmap region [dict keys $regions] {
+  expr {[string match north_* $region] ? [dict get $regions $region] : {}}
+}]]
+set north_y [lindex [centroid $north_flops] 1]
+set north_feed [tree_trunk clock_core_north_feed BUFx16f_ASAP7_75t_SL \
+  [list $centre_x [expr {$channel_y + [dbu 1.5]}] $centre_x $north_y] $trunk_spacing $core_split 1]
 set region_taps [dict create]
 dict for {region iterms} $regions {
   lassign [centroid $iterms] tap_x tap_y
@@ -249,23 +300,23 @@ dict for {region iterms} $regions {
   switch -glob $region {
     west {
       set feed $corner_net
-      set points [list $mux_x $start_y $tap_x $tap_y]
+      set points [list $trunk_x $start_y $tap_x $tap_y]
     }
-    middle_west - middle_east {
-      set half [expr {$region eq "middle_west" ? 0 : 1}]
+    middle_* {
+      set half [expr {[string index $region end] < 2 ? 0 : 1}]
       set feed [lindex $core_branches [expr {2 * $half}]]
       set points [list [lindex $branch_x $half] $start_y $tap_x $tap_y]
     }
     north_* {
-      set feed $core_split
-      set points [list $centre_x $start_y $centre_x $tap_y $tap_x $tap_y]
+      set feed $north_feed
+      set points [list $centre_x $north_y $tap_x $north_y $tap_x $tap_y]
     }
     east_* {
-      set feed $core_split
-      set points [list $centre_x $start_y $east_x $start_y $east_x $tap_y $tap_x $tap_y]
+      set feed $east_feed
+      set points [list $east_x $start_y $east_x $tap_y $tap_x $tap_y]
     }
   }
-  set tap [tree_trunk clock_core_$region BUFx16f_ASAP7_75t_R $points 130 $feed]
+  set tap [tree_trunk clock_core_$region BUFx16f_ASAP7_75t_SL $points $trunk_spacing $feed]
   foreach iterm $iterms {
     $iterm connect $tap
   }
@@ -279,8 +330,8 @@ set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_y [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]
 set ring_sinks [take_sinks $ring_root]
 set ring_split [tree_trunk clock_ring_trunk BUFx16f_ASAP7_75t_R \
-  [list [dbu 2.0] $ring_y $west_x $ring_y $west_x $channel_y $centre_x $channel_y] 130 $ring_root]
-tree_shards clock_ring $ring_split ring_clk BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  [list [dbu 2.0] $ring_y $west_x $ring_y $west_x $channel_y $centre_x $channel_y] 130 $ring_root 1]
+tree_shards clock_ring $ring_split ring_clk BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 set ring_flops [tap_sinks clock_ring_flops BUFx12f_ASAP7_75t_R $centre_x \
   [expr {$channel_y - [dbu 1.0]}] $ring_split $ring_sinks]
 
@@ -291,11 +342,16 @@ set ref_root [[$block findBTerm pll_ref_clk] getNet]
 set ref_pin [$pll findITerm ref_clk]
 $ref_pin disconnect
 
-# leaves of the top's flops
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Leaves of the top's flops, in SLVT like the trunk, so that the east strip,
+# whose flops lie farther from the mux than any shard pin, comes no later
+# than the shard registers. The ring and reference trees share the call,
+# because a second call with other buffers in one session stops the tree
+# builder's characterization (CTS-0065). The tree builder's own rule on its
+# root nets does not fit between the straps either, so it applies none.
+set core_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets [concat [lmap tap [dict values $region_taps] {$tap getName}] \
     [list [$ring_flops getName] [$ref_root getName]]] \
-  -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
+  -buf_list $core_buffers -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none
 $ref_pin connect $ref_root
 
 # The tree builder clones a root that it takes for a clock gate when its
@@ -309,9 +365,54 @@ foreach inst [$block getInsts] {
 }
 if {[llength $clones] > 0} {
   puts "cts: trees for the cloned roots $clones"
-  clock_tree_synthesis -clk_nets $clones -buf_list $tree_buffers \
-    -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_enable
+  clock_tree_synthesis -clk_nets $clones -buf_list $core_buffers \
+    -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none
 }
+
+# Legalization moves some leaf buffers out of the shards' outline, up to
+# 100 um from flops in the column channels, and those leaf wires on the
+# signal layers then break the clock-pin slew limit. The flops farther than
+# 40 um from their leaf buffer get a copy of it beside them, fed from the
+# same net, so that they keep their depth in the tree.
+detailed_placement
+set leaf_reach [dbu 40.0]
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] isBlock] || [$driver findITerm A] eq "NULL"} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} { lappend far $iterm }
+  }
+  # far flops in groups no wider than the reach, one copy a group
+  set groups {}
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [[[lindex $groups $index 0] getInst] getLocation] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_reach} {
+        lset groups $index end+1 $iterm
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $iterm] }
+  }
+  foreach group $groups {
+    lassign [centroid $group] x y
+    foreach iterm $group { $iterm disconnect }
+    set copy [tree_buffer clock_leaf_copy_[incr copies] [[$driver getMaster] getName] $x $y \
+      [[$driver findITerm A] getNet]]
+    foreach iterm $group { $iterm connect $copy }
+  }
+}
+puts "cts: $copies leaf buffers copied beside far flops"
 
 # forwarded clocks from the nearest leaf
 set leaves [dict create]
@@ -333,24 +434,26 @@ foreach buffer $forwarded {
   puts "cts: [$buffer getName] fed from [[lindex $best 1] getName]"
 }
 
-# Latency that the shard views give inside the shard, in ps as their time
-# unit. Views written before the shard's own tree carry none.
-proc view_latency {file pin} {
+# Earliest and latest clock latency inside the shard from its slow view,
+# in ps as the view's time unit. The top's flops are balanced to the middle
+# of the two, which keeps the skew over both levels least.
+proc view_latency {file pin type} {
   set channel [open $file]
   set text [read $channel]
   close $channel
   set start [string first "pin(\"$pin\")" $text]
   set stop [string first "pin(" $text [expr {$start + 1}]]
-  set latency 0.0
-  foreach {match value} [regexp -all -inline \
-      {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-      [string range $text $start $stop]] {
-    set latency [expr {max($latency, $value)}]
+  set pattern [format {%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $type]
+  if {![regexp $pattern [string range $text $start $stop] match value]} {
+    error "cts: no $type on pin $pin in $file"
   }
-  return $latency
+  return $value
 }
-set shard_latency [view_latency $shard_abstract/asfs_shard_slow.lib clk]
-puts [format "cts: shard views give %.1f ps of clock latency at the slow corner" $shard_latency]
+set shard_early [view_latency $shard_abstract/asfs_shard_slow.lib clk min_clock_tree_path]
+set shard_late [view_latency $shard_abstract/asfs_shard_slow.lib clk max_clock_tree_path]
+set shard_latency [expr {($shard_early + $shard_late) / 2.0}]
+puts [format "cts: shard views give %.1f to %.1f ps of clock latency at the slow corner, balanced to %.1f ps" \
+  $shard_early $shard_late $shard_latency]
 
 set_propagated_clock [all_clocks]
 set flop_region [dict create]
@@ -360,39 +463,58 @@ dict for {region iterms} $regions {
 
 # Arrivals at the slow corner: the top's core flops by region, and the
 # shard clock pins
-proc core_arrivals {} {
+proc core_arrivals {{property arrival_max_rise}} {
   global flop_region
   set flops [dict create]
   foreach pin [all_registers -clock_pins -clock clk_core] {
     set name [string map [list "\\" ""] [get_full_name $pin]]
     set inst [string range $name 0 [expr {[string last / $name] - 1}]]
     if {[dict exists $flop_region $inst]} {
-      dict lappend flops [dict get $flop_region $inst] [get_property $pin arrival_max_rise]
+      dict lappend flops [dict get $flop_region $inst] [get_property $pin $property]
     }
   }
   set shards {}
   foreach pin [get_pins u_shard*/clk] {
-    lappend shards [get_property $pin arrival_max_rise]
+    lappend shards [get_property $pin $property]
   }
   return [list $flops $shards]
 }
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# One pad buffer ahead of a load, beside it
+# One pad buffer ahead of a load, beside it. Pads are SLVT like the rest of
+# the core tree, so that a padded region keeps its place at the fast corner.
 proc pad_ahead {name load} {
   set net [$load getNet]
   lassign [[$load getInst] getLocation] x y
   $load disconnect
-  set output [tree_buffer $name BUFx4_ASAP7_75t_R $x [expr {$y + [dbu 1.0]}] $net]
+  set output [tree_buffer $name BUFx4_ASAP7_75t_SL $x [expr {$y + [dbu 1.0]}] $net]
   $load connect $output
   return [[[ord::get_db_block] findInst $name] findITerm A]
 }
 
-# Balance each region's mean arrival against the shards' registers, behind
-# their clock pins. A region that comes early gets a pad ahead of its branch,
-# and a region that comes late a pad ahead of both shard branch points, until
-# every gap is less than half a pad (a pad is about 34 ps).
-set shard_loads [lmap half {0 1} {[$block findInst clock_core_branch_$half] findITerm A}]
+# The placement estimate gives every clock net M6's wire, while the router
+# puts the trunk's rule on M6 and M7 and the leaves on the signal layers. On
+# a global route the shard pins came 48 ps earlier and the flops 10 ps
+# earlier than estimated, so each region's shift against the shard pins is
+# taken from one global route here and the balance allows for it.
+set_global_routing_layer_adjustment M2-M7 0.25
+estimate_parasitics -placement
+lassign [core_arrivals] placed_flops placed_shards
+global_route -congestion_iterations 10 -allow_congestion -verbose
+estimate_parasitics -global_routing
+lassign [core_arrivals] routed_flops routed_shards
+set shard_shift [expr {[mean $routed_shards] - [mean $placed_shards]}]
+set shifts [dict map {region values} $routed_flops {
+  expr {[mean $values] - [mean [dict get $placed_flops $region]] - $shard_shift}
+}]
+puts "cts: on the global route the shard pins move [format %.1f $shard_shift] ps, the regions against them\
+  [dict map {region shift} $shifts {format %.1f $shift}]"
+
+# Balance each region's mean arrival against the middle of the shards'
+# register window behind their clock pins. A region that comes early gets a
+# pad ahead of its branch until every gap is less than half a pad (a pad is
+# about 30 ps). The shard branches are never padded, since their insertion
+# sets the limit, so a region that comes late stays late.
 set region_loads [dict create]
 foreach region [dict keys $region_taps] {
   dict set region_loads $region [[$block findInst clock_core_${region}_0] findITerm A]
@@ -402,15 +524,11 @@ for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
   lassign [core_arrivals] flops shards
   set target [expr {[mean $shards] + $shard_latency}]
-  set gaps [dict map {region values} $flops {expr {$target - [mean $values]}}]
+  set gaps [dict map {region values} $flops {expr {$target - [mean $values] - [dict get $shifts $region]}}]
   puts "cts: round $round, shard registers [format %.1f $target] ps, gaps [dict map {region gap} $gaps {format %.1f $gap}]"
-  if {[tcl::mathfunc::min {*}[dict values $gaps]] < -17.0} {
-    set shard_loads [lmap load $shard_loads {pad_ahead clock_core_pad_[incr pads] $load}]
-    continue
-  }
   set padded 0
   dict for {region gap} $gaps {
-    if {$gap > 17.0} {
+    if {$gap > 15.0} {
       dict set region_loads $region [pad_ahead clock_core_pad_[incr pads] [dict get $region_loads $region]]
       incr padded
     }
@@ -419,24 +537,28 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "cts: $pads pads"
 
-# Constraints again with the tree built, so that the port budgets count
-# from the registers' mean arrival.
+# Constraints again on the legal tree, so that the port budgets count from
+# the registers' mean arrival.
+detailed_placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/top/brocket_asfs.sdc
 set_propagated_clock [all_clocks]
-detailed_placement
-estimate_parasitics -placement
+
+# SLVT serves the clock trees only, so the resizer may not use it.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 proc report_clock_tree {label} {
-  global shard_latency
+  global shard_early shard_late
   lassign [core_arrivals] regions shards
   set flops [concat {*}[dict values $regions]]
-  set shard_registers [lmap value $shards {expr {$value + $shard_latency}}]
+  set shard_registers [concat [lmap value $shards {expr {$value + $shard_early}}] \
+    [lmap value $shards {expr {$value + $shard_late}}]]
   set all [concat $flops $shard_registers]
   puts "cts: $label"
   puts [format "  insertion to the shard clock pins      %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards]]
-  puts [format "  with the views' latency of %.1f ps      %.1f to %.1f ps" $shard_latency \
+  puts [format "  shard registers, views' %.1f to %.1f   %.1f to %.1f ps" $shard_early $shard_late \
     [tcl::mathfunc::min {*}$shard_registers] [tcl::mathfunc::max {*}$shard_registers]]
   dict for {region values} $regions {
     puts [format "  top flops, %-6s %5d                %.1f to %.1f ps, mean %.1f ps" $region [llength $values] \
@@ -450,6 +572,11 @@ proc report_clock_tree {label} {
     puts [format "  %-16s %.1f ps, slew %.1f ps" [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
   }
+  lassign [core_arrivals arrival_min_rise] regions shards
+  set flops [concat {*}[dict values $regions]]
+  puts [format "  fast corner: shard clock pins %.1f to %.1f ps, top flops %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards] \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
 }
 report_clock_tree "built tree, slow corner, placement parasitics"
 report_net -digits 2 [get_full_name [get_nets -of_objects [get_pins u_pll/clk_out]]]
@@ -474,6 +601,8 @@ write_db $top_build/5_cts.odb
 # timing at both corners
 estimate_parasitics -placement
 report_clock_tree "after repair, slow corner, placement parasitics"
+report_checks -path_delay max -corner slow -to [get_pins u_shard3/req_valid] \
+  -format full_clock_expanded -fields {cap slew fanout} -digits 1
 report_worst_slack -max
 report_worst_slack -min
 report_tns

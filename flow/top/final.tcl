@@ -2,9 +2,6 @@
 source flow/top/corners.tcl
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 read_db $top_build/6_route.odb
-set ::clock_tree_built 1
-read_sdc flow/top/brocket_asfs.sdc
-set_propagated_clock [all_clocks]
 
 # The kit has one set of extraction rules, so both corners read one SPEF.
 # The func session extracts and the shift session reads its result. The
@@ -21,10 +18,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# The constraints come after the SPEF, as in sign-off, so that the port
+# budgets count from the extracted mean arrival.
+set ::clock_tree_built 1
+read_sdc flow/top/brocket_asfs.sdc
+set_propagated_clock [all_clocks]
+
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# Latency inside the shard from its view, in ps: the late one at the slow
-# corner, the early one at the fast corner
+# Latency inside the shard from its view, in ps, earliest and latest
 proc view_latency {file type} {
   set channel [open $file]
   set text [read $channel]
@@ -47,8 +49,11 @@ foreach corner {slow fast} {
     }
   }
   set shards [lmap pin [get_pins u_shard*/clk] {get_property $pin arrival_${side}_rise}]
-  set latency [view_latency $shard_abstract/asfs_shard_$corner.lib ${side}_clock_tree_path]
-  set registers [lmap value $shards {expr {$value + $latency}}]
+  set registers {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set latency [view_latency $shard_abstract/asfs_shard_$corner.lib $type]
+    lappend registers {*}[lmap value $shards {expr {$value + $latency}}]
+  }
   set all [concat $flops $registers]
   puts [format "final: %s %s: shard clock pins %.1f to %.1f ps, shard registers %.1f to %.1f ps, top flops %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
     $mode $corner [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards] \

@@ -64,8 +64,12 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+
+# M6 and M7 straps at 2.7 um, twice the density of the M5 straps. The kit
+# allows no strap wider than 0.544 um on either layer, so the mesh gains
+# its conductance from the pitch alone.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -204,15 +208,27 @@ foreach net_name {VDDA VSS} {
       set x [um [expr {([lindex $bar 0] + [lindex $bar 2]) / 2}]]
       lappend feed_points [list VDDA M7 $x [um [expr {($bar_bottom + $bar_top) / 2}]]]
     }
+  } else {
+    set vss_feed_bar $feed_bar
   }
 }
 
-# VDD and VSS bumps on two interleaved 50 um arrays, VSS offset by 25 um in
-# x and y, none over the PLL or its keep-out. Each feed point moves to the
-# nearest point on the middle of an M7 strap of its net.
+# VDD and VSS bumps on two interleaved 50 um arrays, the VDD array offset by
+# 25 um in x and y from the VSS array. The VSS array is anchored on the
+# middle of the PLL's VSS feed bar, so that the PLL's return current meets a
+# bump just north of the keep-out, as VDDA does. No other bump sits over the
+# PLL or its 10 um keep-out. A bump is taken as a 16 um pad that lands on
+# every M7 strap of its net beneath it, and each landing is a feed point.
 set die [$block getDieArea]
 set bump_pitch 50.0
-foreach {net_name offset} {VDD 25.0 VSS 50.0} {
+set bump_pad 16.0
+set pll_box [$pll getBBox]
+set pll_keepout [list [expr {[$pll_box xMax] + [dbu 10.0]}] [expr {[$pll_box yMax] + [dbu 10.0]}]]
+set vss_anchor [list [um [expr {([lindex $vss_feed_bar 0] + [lindex $vss_feed_bar 2]) / 2}]] \
+                     [um [expr {([lindex $vss_feed_bar 1] + [lindex $vss_feed_bar 3]) / 2}]]]
+set vss_origin [lmap value $vss_anchor {expr {fmod($value, $bump_pitch)}}]
+set vdd_origin [lmap value $vss_origin {expr {fmod($value + $bump_pitch / 2, $bump_pitch)}}]
+foreach {net_name origin} [list VDD $vdd_origin VSS $vss_origin] {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -221,25 +237,22 @@ foreach {net_name offset} {VDD 25.0 VSS 50.0} {
       }
     }
   }
-  for {set x $offset} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
-      if {[dbu $x] < [$zone_box xMax] && [dbu $y] < [$zone_box yMax]} continue
-      set best {}
+  lassign $origin x_start y_start
+  for {set x $x_start} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y_start} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+      if {[dbu $x] < [lindex $pll_keepout 0] && [dbu $y] < [lindex $pll_keepout 1]} continue
+      set landed 0
       foreach box $straps {
         lassign $box x1 y1 x2 y2
+        set on_x [expr {($x1 + $x2) / 2}]
         set on_y [expr {min(max([dbu $y], $y1 + $strap / 2), $y2 - $strap / 2)}]
-        set distance [expr {abs(($x1 + $x2) / 2 - [dbu $x]) + abs($on_y - [dbu $y])}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance [um [expr {($x1 + $x2) / 2}]] [um $on_y]]
-        }
+        if {abs($on_x - [dbu $x]) > [dbu $bump_pad] / 2 || abs($on_y - [dbu $y]) > [dbu $bump_pad] / 2} continue
+        lappend feed_points [list $net_name M7 [um $on_x] [um $on_y]]
+        incr landed
       }
-      if {$best eq {}} {
-        error "pdn: no $net_name strap of M7 near the bump at $x $y"
+      if {$landed == 0} {
+        error "pdn: no $net_name strap of M7 under the bump at $x $y"
       }
-      if {[lindex $best 0] > [dbu 5.0]} {
-        error "pdn: the nearest $net_name strap of M7 lies [um [lindex $best 0]] um from the bump at $x $y"
-      }
-      lappend feed_points [list $net_name M7 {*}[lrange $best 1 2]]
     }
   }
 }
@@ -253,9 +266,33 @@ foreach point $feed_points {
 close $file
 puts "pdn: [llength $feed_points] feed points"
 
+# Supply ports with a pin at each bump. The pins that pdngen draws where the
+# straps meet the west die edge go, because the drop analysis feeds a net over
+# its pins and the die is fed at its bumps alone.
+foreach net_name {VDD VSS VDDA} {
+  set net [$block findNet $net_name]
+  set port [$block findBTerm $net_name]
+  if {$port eq "NULL"} {
+    set port [odb::dbBTerm_create $net $net_name]
+  }
+  $port setSigType [$net getSigType]
+  $port setIoType INOUT
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach point $feed_points {
+    lassign $point name layer x y
+    if {$name ne $net_name} continue
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+      [expr {[dbu $x] - $strap / 2}] [expr {[dbu $y] - $strap / 2}] \
+      [expr {[dbu $x] + $strap / 2}] [expr {[dbu $y] + $strap / 2}]
+    $pin setPlacementStatus FIRM
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
-# VDDA feeds a macro pin alone, which the checker does not count as a terminal.
-check_power_grid -net VDDA -dont_require_terminals
+check_power_grid -net VDDA
 
 write_db $top_build/3_pdn.odb

@@ -37,18 +37,18 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.odb flow/top/floorplan.tcl flow/top/
 TOP_PDN_INPUTS = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/pins.tcl $(TOP_SCAN_SCRIPTS) \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
-TOP_CTS_INPUTS = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/corners.tcl \
+TOP_CTS_INPUTS = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/hold.tcl flow/top/corners.tcl \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/corners.tcl \
-  flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl flow/top/detail.tcl \
+  flow/top/corners.tcl flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
 TOP_FINAL_INPUTS = $(TOP_BUILD)/6_route.odb flow/top/final.tcl flow/top/corners.tcl \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
 
-# The PLL is a black box with no layout and stays an empty cell in the GDS.
-# The shard's own GDS goes in once its routed run gives one; until then it
-# is left empty as well, and the GDS is not complete.
+# The PLL is a black box with no layout and stays an empty cell in the GDS,
+# as do the shard's memory macros inside the shard's own GDS. Without
+# SHARD_GDS the shard is left empty as well, and the GDS is not complete.
 SHARD_GDS ?=
-TOP_GDS_EMPTY := asfs_pll$(if $(SHARD_GDS),,|asfs_shard)
+TOP_GDS_EMPTY := asfs_pll|fake.*$(if $(SHARD_GDS),,|asfs_shard)
 TOP_GDS_INPUTS = $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_final.def $(SHARD_GDS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-final \
@@ -109,14 +109,23 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.hash
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/4_place.log; exit 1; }
 
+# The tree and the repairs in func, then hold repair in shift, one mode a
+# session
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.hash
 	$(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/5_cts.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/5_cts.log; exit 1; }
+	HOLD_STAGE=cts $(TOP_OPENROAD) flow/top/hold.tcl > $(TOP_BUILD)/5_cts_shift.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_BUILD)/5_cts_shift.log; exit 1; }
 
-# The route stage also writes the DEF that the GDS merge reads.
+# Global route and repair in func, hold repair in shift, then the detailed
+# route, which also writes the DEF that the GDS merge reads
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/route.hash
 	$(TOP_OPENROAD) flow/top/route.tcl > $(TOP_BUILD)/6_route.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/6_route.log; exit 1; }
+	HOLD_STAGE=route $(TOP_OPENROAD) flow/top/hold.tcl > $(TOP_BUILD)/6_route_shift.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_BUILD)/6_route_shift.log; exit 1; }
+	$(TOP_OPENROAD) flow/top/detail.tcl > $(TOP_BUILD)/6_route_detail.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_BUILD)/6_route_detail.log; exit 1; }
 $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_route.odb
 
 # Extracted timing in both modes. The func session extracts, writes the SPEF
@@ -127,12 +136,15 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.hash
 	SIGNOFF_MODE=shift $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/6_final_shift.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/6_final_shift.log; exit 1; }
 
-# GDS by ORFS's own merge of the DEF with the kit's cell GDS
+# GDS by ORFS's own merge of the DEF with the kit's cell GDS. The clock
+# trees' SLVT cells take that flavour's LEF and GDS, which synthesis leaves
+# out.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
 	mkdir -p $(TOP_ORFS_RESULTS)
 	cp $(TOP_BUILD)/6_final.def $(TOP_ORFS_RESULTS)/6_final.def
 	rm -f $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_ORFS_RESULTS)/6_final.gds
-	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(TOP_ORFS) do-gds ADDITIONAL_GDS='$(abspath $(SHARD_GDS))' \
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(TOP_ORFS) do-gds ASAP7_USE_VT='RVT LVT SLVT' \
+	  ADDITIONAL_GDS='$(abspath $(SHARD_GDS))' \
 	  > $(TOP_BUILD)/6_gds.log 2>&1 || { rm -f $@; tail -20 $(TOP_BUILD)/6_gds.log; exit 1; }
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
 
@@ -155,7 +167,7 @@ $(TOP_BUILD)/brocket_asfs.toml: signoff/brocket_asfs.toml FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 top-signoff: $(TOP_BUILD)/brocket_asfs.toml $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	signoff run $< --out $(TOP_SIGNOFF_DIR)
+	signoff run $< --out $(TOP_SIGNOFF_DIR) -j $(NUM_CORES)
 
 # constraints and taps of the placed top
 top-early: $(TOP_BUILD)/4_place.odb

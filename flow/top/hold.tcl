@@ -1,0 +1,49 @@
+# brocket_asfs hold repair in the shift mode, after the func session of a stage
+source flow/top/corners.tcl
+set stage $::env(HOLD_STAGE)
+set database [dict get {cts 5_cts.odb route 6_global_route.odb} $stage]
+read_db $top_build/$database
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}]
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The clocks come first, so that the router keeps the clock nets on their
+# layers. The shift constraints are then read again on the tree's own
+# parasitics, so that their port budgets count from the registers' mean
+# arrival.
+set ::env(SIGNOFF_MODE) shift
+read_sdc flow/top/brocket_asfs.sdc
+if {$stage eq "route"} {
+  global_route -congestion_iterations 50
+  set parasitics -global_routing
+} else {
+  set parasitics -placement
+}
+estimate_parasitics $parasitics
+set ::clock_tree_built 1
+read_sdc flow/top/brocket_asfs.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+
+# The func session repairs hold with scan_en held at 0, where the scan
+# inputs carry no hold check, so the ring-domain scan inputs and the chains
+# of the top are repaired here.
+# At the route stage the whole design is routed again after legalization,
+# because incremental routing stops with GRT-0228 on the trunk's rule.
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+if {$stage eq "route"} {
+  global_route -congestion_iterations 50 -congestion_report_file $top_build/6_route_congestion_shift.rpt
+}
+check_placement -verbose
+global_connect
+write_db $top_build/$database
+
+estimate_parasitics $parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -fields {cap slew fanout} -digits 1
+report_design_area
