@@ -281,3 +281,128 @@ not proved. The flow's synthesis renames registers after their wires but
 does not split multi-bit registers first, which sign-off's help names as
 the way to keep flop names. A synthesis script of our own that does so,
 and a new run of the shard from synthesis, are the next step.
+
+Shard-6: tree buffers beside their loads, and the ECO stage
+-----------------------------------------------------------
+
+The same netlist (RTL 7dd95fc, placement identical to shard-5, setup -46.8
+ps) was taken from the clock tree onward in ``build/shard6`` with 4 threads,
+with two changes to the flow.
+
+The clock-tree stage now moves a buffer that stands farther from its nearest
+load than its loads' own spread (three loads or more) onto the load nearest
+their centre. Four final-level buffers moved, among them the two beside
+config macro 0 and the two beside config macro 1, the latter up to 37.5 um:
+
+::
+
+   cts: clkbuf_5_2__f_clk moved from (32.0, 31.8) to (61.9, 35.0), nearest load was 27.6 um away
+   cts: clkbuf_5_11__f_clk moved from (91.6, 12.0) to (112.5, 40.8), nearest load was 37.5 um away
+
+A first version also moved the root and the H-tree nodes, whose two loads
+are always far apart, and was dropped before it ran on. The remaining tail
+at global route is the leaves north and east of config macro 1 (241 to 245
+ps), fed from the moved buffer over its longer input wire.
+
+The new ECO stage (``flow/shard/eco.tcl``) reads the route stage's SPEF,
+repairs slew, then setup by sizing, threshold and pin swaps (buffer removal
+crashed the resizer on extracted parasitics), then hold, legalizes only the
+changed cells, and routes again. Rerouting only the changed nets stopped
+twice with ``DRT-1231`` on the scan-enable pin of an unchanged flop, even
+with the nets of every cell within 2 um of a change rerouted too, so the
+stage now lays every signal wire again along the kept guides (about 60
+minutes on 4 threads, 19 GB). In the flow's own mode, where ``scan_en`` is
+free and its fan-out is timed at the core clock, the repair went from -33.5
+to +2.0 ps with 22 slew buffers, 61 resized cells, 11 pin swaps and 4 hold
+buffers.
+
+.. list-table:: Shard-6, slow corner for setup and fast corner for hold
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - clk_core at the slow corner (ps)
+     - markers
+   * - clock tree, placement estimate
+     - +0.8
+     - 0
+     - +9.8
+     - 180.0 to 221.2, skew 41.2
+     -
+   * - global route, after repair
+     - -12.5
+     - -296.4
+     - +10.0
+     - 188.5 to 250.0, skew 61.5
+     -
+   * - detailed route
+     - -33.5 (flow mode)
+     - -1,277
+     - +3.7
+     -
+     - 3
+   * - ECO, extracted, func
+     - -11.4
+     - -60.2
+     - +5.8
+     - 165.1 to 225.2, skew 60.1
+     - 2
+
+Against shard-5 the extracted func setup went from -22.5 to -11.4 ps and
+hold from -0.7 to +5.8 ps, and the skew over flops and SRAMs from 90.3 to
+60.1 ps (77.0 to 56.2 ps over flops alone). Shift meets with 535 ps of setup
+and 20.5 ps of hold at the slow corner. The worst setup paths are again S2,
+token macro 0's read data into ``s3_elapsed`` (-11.4 ps, nine endpoints),
+then the S4 deficit write into ``s5_deficit_fields`` (-0.6 ps). The router
+left two markers, a short and a spacing marker at the M4 pin
+``read_data[48]`` of config macro 1, on its east edge, where the shard-5
+route had its short too: every marker of both routes is at a pin of that
+macro, which is placed MY. The database holds 49,556 cells (13.6% SLVT) at
+53.65% of the core, macros counted.
+
+Sign-off run of shard-6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` on shard-6 (``build/shard6/asfs_shard.toml``, a copy of the
+configuration that names this build's files, 4 threads, ``--record``) ran
+every check but mutants, which the machine's memory could not hold beside
+the top's runs at the time; the bench of this commit catches 28 of 30 shard
+mutants in runs of its own (runs/function.rst). It ended
+``SIGNOFF FAIL asfs_shard (not signed off): 21 passed; failed: rtl,
+electrical; open: routing, slack, clocks``, and wrote the first rows of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - shard-5 route
+     - shard-6
+   * - slack
+     - setup -22.5 ps, hold -0.7 ps
+     - setup -11.4 ps (token macro 0 into ``s3_elapsed``), hold met
+   * - clocks
+     - 14 port registers up to 67.9 ps from the mean, one pin at 79.0 ps
+       of slew
+     - port registers within the bar, one pin at 79.1 ps of slew (limit 60)
+   * - electrical
+     - 68 pins over 320 ps at SS
+     - one pin at 321.2 ps
+   * - routing
+     - one short at config macro 1
+     - a short and a spacing marker at config macro 1
+   * - structure, crossings, gatesim
+     - failed
+     - pass
+   * - rtl
+     - register pairing, above
+     - unchanged
+   * - ir
+     - 0.50% (limit 0.5)
+     - pass
+
+The shard-6 views (LEF and one Liberty per corner, each in a session of its
+own) are in ``build/shard6/views``. The top of run top-6 was built on the
+views of the shard-5 route, which were the newest when it started.
