@@ -54,7 +54,7 @@ top-early-ci: build/top/1_synth.odb
 signoff:
 	$(MAKE) shard-gds shard-timing
 	$(MAKE) shard-views SHARD_VIEW_DB=6_final
-	$(MAKE) -k shard-signoff top-gds top-signoff own-checks
+	$(MAKE) -k shard-signoff top-gds top-signoff own-checks SHARD_GDS=$(SHARD_DIR)/6_final.gds
 
 # the bench against the Python reference model
 model-check:

@@ -100,6 +100,18 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 1 (short at a config macro pin)
      - 50,015
      - 18,724
+   * - shard-6
+     - ``asfs_shard``
+     - 7dd95fc
+     - tree buffers beside their loads, routed, ECO stage, extracted, GDS,
+       sign-off run (all but mutants)
+     - -11.4 (func, extracted)
+     - -0.06
+     - 5.8
+     - 0
+     - 2 (short and spacing at a config macro pin)
+     - 49,556
+     - 18,724
    * - top-1
      - ``brocket_asfs``
      - 29583c4, shard stand-in
@@ -155,5 +167,17 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 20,052
      - 209,896
+   * - top-6
+     - ``brocket_asfs``
+     - 7dd95fc, views of the shard-5 route
+     - new core tree, shift hold repair, bump-fed grid with VDDA, routed,
+       extracted, GDS with the shard's GDS, full sign-off run
+     - -64.7 (func, extracted)
+     - -0.33
+     - -44.4 (func), -17.3 (shift)
+     - 0
+     - 0 router markers
+     - 20,668
+     - 231,438
 
 The records of cause and fix are in ``placement.rst``.

@@ -1,196 +1,237 @@
-Top level to GDS (top-5)
+Top level to GDS (top-6)
 ========================
 
-The top (RTL 8db4eae, registered grant credit, A = 384) was taken from
-synthesis to a filled, routed and extracted database at 1.111 ns, with the
-slow and fast corners loaded, 5% derates and 35 ps of setup uncertainty. The
-shard views were written by the shard's own view script from the shard's
-clock-tree database of RTL 8db4eae (runs/shard_route.rst), so the
-views carry 180 ps of clock latency at the slow corner (100 ps early at the
-fast corner) and a 14 fF clock pin. The views of the placed shard that were
-tried first give the shard's clock pin 2.5 pF, which no top tree can drive
-(2.4 ns of slew at the pin), and no routed shard views existed during the
-run. Every figure below is therefore against a shard that is not routed.
+The top (RTL of 7dd95fc, whose top-level files are those of 8db4eae, A = 384) was taken from synthesis through a new core
+clock tree, global and detailed routing to an extracted database, at
+1.111 ns with the slow and fast corners, 5% derates and 35 ps of setup
+uncertainty. The shard views are those of the shard-5 route
+(copied into the build folder), whose slow view gives the clock pin 9.4 fF
+and 136 to 238 ps of latency to its registers. The power grid is the top's
+grid script as it stood at 04:11, with the M6 and M7 straps at a 2.7 um
+pitch.
 
-Placement
----------
+Core clock tree
+---------------
 
-Setup met with 18 ps to spare at the slow corner (ideal clocks, placement
-parasitics). The grant-ready path that failed in top-3 (-100.4 ps) is gone,
-because the taken grant is now registered in the east strip. The worst
-paths are two output classes, both within the top's share of the period:
+In top-5 the PLL pin reached the shard clock pins in 571 to 580 ps. Its
+path was an AO21x1 mux (37 ps), BUFx16f RVT stages every 130 um on M6
+(73 ps a stage, 0.5 ps/um), and two pads ahead of the shard branch points
+(77 ps), which were there because the east strip's top band came late.
 
-::
+The resistance per um in the platform's settings and in the extraction
+rules agree: 11.9 ohm on M6, 12.5 on M7, 19 on M5, and 51 in the platform's
+default for clock wires. M6 has 0.176 fF/um in the platform's settings. From
+the slow Liberty a BUFx16f has about 31 ps of intrinsic delay and 0.44 ps/fF
+of drive in RVT, 24 and 0.36 in LVT, and 20 and 0.30 in SLVT. With
+D = t0 + Rd (cL + Cin) + 0.38 rcL², the repeater spacing that minimises delay
+per um is sqrt((t0 + Rd Cin) / 0.38 rc):
 
-   gnt3_data[26] (output)   656.00  637.58   18.42 (MET)   FIFO read pointer, fan-out 33, to the east port
-   req2_ready (output)      576.00  550.34   25.66 (MET)   slot flop through the arbiter to the north port
-
-The tied top bit of each shard's aggregate output (``gnt_aggregate[9]``)
-is held by case analysis, so the resizer left its nets alone and two of them
-reached the east strip with 730 ps of slew. Its case analysis is now lifted
-while the nets are buffered, as for ``test_mode`` and ``scan_en``.
-
-Clock tree
-----------
-
-The core tree follows the plan: the PLL pin drives only the test clock mux
-north of the keep-out, a trunk of BUFx16f every 130 um runs north in the
-west strip and east along the central channel to its centre, and an H-tree
-feeds, through a repeater and a branch point in each outer column channel,
-one final buffer beside each shard clock pin. The clock nets that drive no
-register are routed on M6 and M7. The tree builder, given one tap for all
-3,215 top flops, put its buffers over the shards, and legalization moved
-them up to 400 um from their sinks (leaf nets of 408 ps). The top's flops are
-therefore cut into nine regions (west strip, two halves of the north strip
-and of the channels, four bands of the east strip), each with its own
-branch and tap, and padded to the shards' register arrival.
-
-.. list-table:: Core clock at the slow corner, placement parasitics (top-5)
+.. list-table:: Repeated M6 wire at the slow corner (estimate, before derate)
    :header-rows: 1
 
-   * - figure
-     - value
-   * - PLL pin to the shard clock pins
-     - 546 to 549 ps
-   * - shard registers (views' 180 ps added)
-     - 726 to 729 ps
-   * - top flops
-     - 670 to 783 ps, mean 722 ps
-   * - skew over both levels
-     - 113 ps
-   * - pads
-     - 33 (2 on the shard side)
+   * - buffer and wire
+     - best spacing
+     - delay per um
+   * - BUFx16f RVT, default wire
+     - 199 um
+     - 0.40 ps
+   * - BUFx16f SLVT, default wire
+     - 160 um
+     - 0.31 ps
+   * - BUFx16f SLVT, twice the width and spacing
+     - 219 um
+     - 0.25 ps
 
-The insertion misses the 600 ps limit and the top's 320 ps estimate. The
-path from the PLL pin to the farthest shard pin is about 600 um on this
-648 um die, against 515 um in the plan, and a BUFx16f stage of 130 um on M6
-takes 60 to 70 ps at the slow corner (0.5 ps/um). The east strip's top band
-came 53 ps later than the shard registers before balancing, which put two
-pads ahead of the shards. Wires of twice the width and spacing on the trunk
-cut the shard pins to 440 ps in the estimate, but with them held to M6 and
-M7 the global router iterated for over twenty minutes without converging,
-and they were taken out. The skew is set by the channel regions (the east
-channel half spreads over 113 ps), where leaves reach into the column
-channels.
+The delay per um changes by less than 3% between 120 and 200 um, so the
+spacing follows the floorplan. The die is now 680.4 x 340.2 um, and the path
+from the PLL pin to the farthest shard pin is about 620 um of Manhattan
+distance, whatever route the trunk takes, so the gain has to come from the
+repeaters, the wire and the stages at either end.
 
-Routing
--------
-
-The global route had no overflow once the tree builder's double-spacing
-rule was taken off its root nets. On its parasitics setup missed by 63.7 ps
-(TNS -878 ps) and hold by 22.0 ps; repair (134 hold buffers) left +6.3 ps and
-+9.1 ps. The detailed router took 46 minutes on 4 threads and ended with no
-violation after five passes (7,807 after the first). The kit's technology
-LEF has no antenna rules, so the antenna check found nothing and proves
-little. Fill is FILLER and DECAP cells.
-
-.. list-table:: Extracted timing (one SPEF, both corners), top-5
+.. list-table:: The new core tree
    :header-rows: 1
 
-   * - mode
-     - setup WNS, slow
-     - setup TNS, slow
-     - hold WNS
-   * - func
-     - -28.0 ps
-     - -236 ps
-     - -8.8 ps
-   * - shift
-     - +416.7 ps
-     - 0
-     - -81.8 ps
+   * - part
+     - cell
+     - placement
+   * - test clock mux
+     - AO21x2 SLVT (was AO21x1 RVT)
+     - north-east corner of the PLL keep-out, 28 um of wire from the PLL pin
+   * - trunk
+     - BUFx16f SLVT, three stages of 130 um
+     - north in the west strip, east along the central channel; the trunk
+       ends in the wire of its last buffer at the centre
+   * - legs
+     - two BUFx16f SLVT at the centre
+     - each drives 153 um to its branch point
+   * - branch points
+     - BUFx24 SLVT
+     - outer column channels (x = 205 and 511 um)
+   * - finals
+     - BUFx16f SLVT
+     - beside each shard clock pin
+   * - wire of trunk, legs and branches
+     - rule of twice the width (0.064 um) on M6 and M7
+     - other clock nets keep the default rule
 
-::
+The top's 3,215 core flops are cut into thirteen regions: the west strip,
+the channels and the north strip nearest each of the four columns, and four
+bands of the east strip. The bands share one feed along the channel and the
+north regions one feed up the centre's column channel, so that only the
+trunk, the ring trunk and one feed run along the central channel. Leaves
+and pads are SLVT (BUFx4, BUFx8 and BUFx12f, one tree-builder call for all
+trees, because a second call with other buffers stops with CTS-0065). Flops
+farther than 40 um from their leaf buffer after legalization get a copy of
+it beside them, fed from the same net. Each region is padded to the middle
+of the shards' register window, allowing for the shift between the
+placement estimate and a global route made in the same session. The shard
+branches are never padded.
 
-   req0_valid (in, 500 ps after the reference register at 803 ps)
-     5 hold buffers on the port, arbiter select, 3 hold buffers
-   u_dispatch.slot_channel[2]$_DFFE_PP_/D   clock 610 ps (early)   -28.0 (VIOLATED)
+The rule of twice the width and spacing in top-5 made the global router
+drop it net by net (GRT-0273), one net per round of 50 congestion
+iterations, which took the twenty minutes. The nets it dropped were the
+pads clustered at the centre and the region trunks that ran beside the core
+and ring trunks along the 12 um central channel, where M6 is the only
+horizontal clock layer. With the straps now every 1.35 um on both M6 and
+M7, no route cell keeps three free tracks, and even the trunk alone lost
+the rule (clock_core_leg_1_y and clock_core_branch_1_y). A rule of twice
+the width at the default spacing needs two tracks and routed in 32 s with
+nothing dropped. Opening M4 and M5 to the clock instead (with the rule there
+too) put the region trunks on 19 ohm/um and made the east bands 150 ps
+late, so it was dropped. The tree builder's own rule on its root nets does
+not fit either, and the tree is built with -apply_ndr none.
 
-The setup misses are all request-port inputs into the slot flops at
-mid-north. The port budget counts from the mean arrival of the top's
-registers, 767 ps after extraction, which the east strip's 2,300 flops set,
-while the mid-north branch came out about 100 ps earlier after routing than
-in the placement estimate the pads were set by. Hold misses in func are the
-first stages of two shard reset pipelines (-8.8 ps) and two shift paths
-between FIFO entries (-3.9 ps). In shift the ring-domain scan inputs miss
-hold by up to 82 ps into the ring node flops, because the flow repairs hold
-in func only, where the scan inputs carry no hold check. The extracted
-netlist also breaks the 320 ps slew limit on 49 pins, mostly buffers that
-drive two shard inputs of 22 fF each.
+Repair with incremental global routing stops with GRT-0228 (an edge usage
+of 65535, an underflow) on the first move once the trunk carries its rule.
+The repairs after global route therefore route the whole design again
+after legalization (30 to 40 s), in two rounds, because each new route moves
+the leaves by up to 25 ps. Hold in the shift mode is now repaired in a
+session of its own after the clock tree and after global route, with the
+shift constraints read on the stage's parasitics.
 
-.. list-table:: Core clock after extraction (func)
-   :header-rows: 1
+Balancing and routing results
+-----------------------------
 
-   * - corner
-     - PLL pin to shard clock pins
-     - shard registers
-     - top flops
-     - skew, both levels
-   * - slow
-     - 571 to 580 ps
-     - 751 to 760 ps
-     - 662 to 806 ps, mean 767 ps
-     - 144 ps
-   * - fast
-     - 302 to 308 ps
-     - 402 to 408 ps
-     - 322 to 434 ps
-     - 112 ps
+At the clock tree stage the new tree met the limits on the placement
+estimate, and on the first global route the shard pins came 45 ps earlier
+still. The extracted figures are further from both than in top-5, because
+the detailed router left parts of the clock nets on M2 to M5
+(clock_core_east_feed_0_y has 129 um on M4, the core trunk, legs and branch
+points 216 um on M4 out of 1,130 um), where the wire has 18 to 46 ohm/um,
+while the estimates put them on M6 and M7. In run A, whose shift-mode hold
+session routed before it read the constraints, the trunk itself had 85 um
+on M4 with an M3 jog every 4 um (23 ohm/um in the SPEF).
 
-The routed top holds 20,052 cells (RVT 19,258, LVT 794, no SLVT), 299 mm of
-signal wire, and fills 70% of the 647.9 x 324.0 um die with the macros.
-The picture (runs/brocket_asfs_route.png) shows shards, PLL, flops, logic,
-the clock buffers and, as straight lines from driver to load, the nets
-between tree buffers. It does not show the routed wires.
-
-.. list-table:: Runs (top-5, RTL 8db4eae, shard views of the shard tree database)
+.. list-table:: Core clock at the slow corner (func), shard registers from the views' 136 to 238 ps
    :header-rows: 1
 
    * - stage
-     - setup WNS (ps)
-     - TNS (ps)
-     - hold (ps)
+     - PLL pin to shard pins
+     - shard registers
+     - top flops
+     - skew, both levels
+   * - top-5, extracted
+     - 571 to 580 ps
+     - 751 to 760 ps (180 ps views)
+     - 662 to 806 ps
+     - 144 ps
+   * - clock tree, placement estimate
+     - 319.1 to 320.4 ps
+     - 455.1 to 558.8 ps
+     - 448.5 to 509.6 ps
+     - 110.3 ps
+   * - global route, after repair
+     - 271.1 to 275.8 ps
+     - 407.2 to 514.2 ps
+     - 439.6 to 504.9 ps
+     - 107.1 ps
+   * - run A, extracted
+     - 362.3 to 382.9 ps
+     - 498.4 to 621.3 ps
+     - 514.9 to 574.8 ps
+     - 122.9 ps
+   * - run B, extracted
+     - 344.1 to 358.4 ps
+     - 480.2 to 596.8 ps
+     - 479.3 to 574.2 ps, mean 548.7 ps
+     - 117.6 ps
+
+At the fast corner run B gives 234.7 to 246.4 ps to the shard pins, 303.7 to
+391.2 ps at the top flops and 135.6 ps of skew over both levels. The skew
+over both levels cannot fall below the 102 ps that the shard's own view
+spans, and the top flops now lie inside that window at the slow corner.
+
+.. list-table:: Runs (top-6, RTL 7dd95fc, shard views of the shard-5 route, grid of 04:11)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow
+     - TNS
+     - hold WNS
      - overflow
      - DRC
-     - area (um2), die with macros
    * - placement, ideal clocks
-     - +18.4
+     - +11.6 ps
      - 0
-     - -17.4
+     - -17.1 ps (before repair)
      - 0
      - not routed
-     - 146,777
-   * - clock tree, placement parasitics
-     - +8.4
+   * - clock tree, placement estimate, func
+     - +6.9 ps
      - 0
-     - +10.0
+     - +10.2 ps; shift -10.6 ps
      - not run
      - not routed
-     - 146,976
-   * - global route, after repair
-     - +6.3
-     - 0
-     - +9.1
+   * - global route after two repair rounds, func
+     - -62.8 ps
+     - not recorded
+     - -17.2 ps; shift -32.4 ps
      - 0
      - not routed
-     - 146,988
    * - detailed route, extracted, func
-     - -28.0
-     - -236
-     - -8.8
+     - -64.7 ps
+     - -332 ps
+     - -44.4 ps (ring reset pipeline); core -12.6 ps
      - 0
      - 0
-     - 146,988
+   * - detailed route, extracted, shift
+     - +318.2 ps
+     - 0
+     - -17.3 ps (ring scan input), -10.8 ps (core)
+     - 0
+     - 0
+
+::
+
+   u_shard4/upd_l_op[1] (asfs_shard)    1154.69 1219.43  -64.74 (VIOLATED)
+   u_shard4/upd_l_aggregate[9] (asfs_shard) 1143.16 1183.35  -40.19 (VIOLATED)
+   g_shard_reset[6].u_ring_reset.stage[0]$_DFF_P_/D  541.31  496.88  -44.42 (VIOLATED)
+   clock_leaf_copy_5/A                   320.00 1004.45 -684.45 (VIOLATED)
+
+The setup misses are the update words from the east strip to the far
+column (shards 0 and 4). Their capture edge at the shard pin arrives about
+200 ps before the launch in the east strip, whose flops are balanced to the
+shard registers behind the pins. Run A, routed from the same tree, met setup with
+8.1 ps to spare extracted and missed hold by 33.7 ps, so the two routes of
+one tree differ by 70 ps on these paths. The ring tree's upper net, which
+the leaf copies also hang on, reaches 1.0 ns of slew at the copies and
+three leaf buffers (34 violations in the slew, capacitance and fanout
+report), and the ring
+reset pipeline behind it misses hold by 44 ps. The routed top holds 20,668
+cells (RVT 19,128, LVT 801, SLVT 739, 3.6%) in 165,121 um2 of cells and
+macros, 71% of the 680.4 x 340.2 um die. The detailed router took about
+31 minutes on 4 threads and ended with no marker (8,248 after the first
+pass).
 
 What was not run or did not pass
 --------------------------------
 
-The sign-off run of top-5 (a copy of the configuration in the build folder that
-names this build's files and shard views) was still running when this record
-was written. DRC on the GDS passed on 429 of 2,145 windows, with both macros
-empty, and LVS, placement, macros, power, sdc, constrained, exceptions,
-corners and parasitics passed. Of the checks that had ended, these failed or
-stayed open:
+The sign-off run of run B (a copy of the configuration in the build folder
+that names this build's files and shard views) had not ended when this
+record was written. Of the checks that had ended, lock, design, size,
+structure, crossings, equiv, parasitics, corners, placement, rtl, power,
+constrained, exceptions, sdc, macros, bench, coverage and gatesim passed.
+These failed or stayed open:
 
 .. list-table::
    :header-rows: 1
@@ -199,33 +240,65 @@ stayed open:
      - checks
      - cause
    * - timing
-     - slack (setup -28 ps on the grant data outputs, hold -15 ps in func at
-       FF, -76 ps in shift on the ring scan inputs), clocks (port registers
-       up to 66 ps from the mean against 55.6 ps, 50 leaf clock pins at
-       189 ps of slew against 60 ps), electrical (49 pins over 320 ps of
-       slew, 34 ports without a buffer)
-     - the tree balanced on placement estimates, no hold repair in shift,
-       no repair after extraction
-   * - logic
-     - equiv and rtl (the 24 shard scan inputs now come from top flops, two
-       time-base registers undecided), structure (tied gnt*_data[0], unread
-       upd*_data[0]), crossings (64 crossings with no entry)
-     - scan stitching seen as a change of macro inputs, configuration entries
-       not written
+     - slack (setup -64.7 ps in func at SS, 13 endpoints; hold -44.4 ps in
+       func and -17.3 ps in shift at FF, on the ring reset pipelines),
+       clocks (28 port registers up to 64.8 ps from the mean against
+       55.6 ps at SS, 21 at TT, 10 at FF; 2 of 3,520 clock pins at 61.7 ps
+       of slew at TT), electrical (34 pins over 320 ps of slew at SS, the
+       worst on the ring tree's upper net at 1.0 ns; 30 ports without a
+       buffer)
+     - the ring tree's long upper net, the routed clock nets partly on M2
+       to M5, no repair after extraction
    * - layout
-     - routing (Min_Area on M2 to M6, 14,000 in all, and 2,100 Corner_Spacing
-       markers), ir (8.6% on VDD and 8.3% on VSS in the east strip against
-       1.5%, VDDA without a source), grid (VDDA has no feed point named)
-     - the final database was written after the extraction, which drops the
-       router's patches (final.tcl now writes it first, not rerun); a grid of
-       M6 and M7 alone over the east strip's 2,300 flops; configuration
-   * - function
-     - gatesim (every test fails at cycle 2 on the synthesised netlist)
-     - not looked into
+     - lvs (3,312 n-wells reach no tap; the five locations printed lie
+       inside shards 2 and 3, whose own GDS is merged for the first time),
+       grid, ir and routing (nothing fails under their pending rows any
+       more)
+     - the shard's layout; the pending list
+   * - not ended
+     - drc (on the merged GDS with the shard's layout) and mutants
+     -
 
-Not run or not checked: a shift-mode hold repair, a repair after extraction,
-the shard's own GDS (the shard cell is empty in the GDS, which is therefore
-not complete), views of the routed shard, and the shift simulation through
-the chains. The chain lengths (200 or 201 top flops ahead of each core
-chain, 31 or 32 ahead of each ring chain, 30 in chain 24) were read from
-the flow's log and a count on the final netlist.
+The clock tree was balanced with one global route of its own session, but
+the later global routes move the leaves by up to 50 ps, so the balance
+holds only to that. The shift-mode hold session of run B reads the
+constraints twice (once for the router's clocks, once on the parasitics),
+and at the tree stage it saw -231.8 ps before repair where run A, which
+read them once, saw -102.9 ps. The port delays of the first reading
+probably stay beside those of the second, so that session repaired against
+a wrong picture and ended at -10.6 ps. Not run: a repair after extraction,
+a picture of the routed top, the typical corner in the flow's own reports
+(the clock-pin slew at typical was read only on the placement estimate,
+none of 3,536 pins over 60 ps), and a second routing of the tree with the
+clock nets held to M6 and M7 in the detailed router.
+
+Flat timing and the clock targets
+---------------------------------
+
+The project's own scripts were run on the final database of run B and the
+database of the shard-5 route, whose views and GDS the top was built on,
+each extracted by OpenRCX:
+
+::
+
+   make flat-timing CHECK_TOP_DB=build/top6/6_final.odb CHECK_SHARD_DB=build/shard/6_final.odb
+   FAIL flat timing: setup WNS -198.3 ps, hold WNS -44.4 ps over slow and fast, func and shift
+   make targets (same databases, shard views of the shard-5 route)
+   FAIL clock insertion: 612.0 ps (u_shard5/.../u_sram_l.u_sram/rclk latest); limit at most 600 ps
+   FAIL clock skew: 195.9 ps (u_grant_merge.g_stream[3].u_fifo.entry[341] earliest); limit at most 100 ps
+   FAIL pll hold fast: worst slack -6.6 ps at u_pll/div[3]; limit 60 ps hold to clk_ref
+
+The flat setup miss is on the same update paths as the top's own run, from
+the east strip into the early-HEAD predecode of the far shards
+(``u_shard0`` and ``u_shard4``, ``u_picker.early_l_high``), but 134 ps
+worse than the -64.7 ps that the top reads at the shard pins through the
+views. That gap between the views and the flat netlist is not explained
+yet. The flat hold miss is the ring reset pipeline of the top's own run.
+The insertion target counts the SRAM clock pins inside the shards, which
+the top's own report leaves out (596.8 ps at the latest shard flop); the
+skew target spans the early east grant FIFOs to those late SRAMs. Eleven
+of the fourteen targets are met: the SLVT shares (shard 13.4%, top 3.6%,
+die 13.0%), shard utilization, channels, outline, PLL setup at both corners
+and hold at the slow one, lock synchronized into both other domains, and
+VDDA as its own net reaching only the PLL pin. The VDDA check through LVS
+is left to the sign-off run, whose lvs covers every supply net.

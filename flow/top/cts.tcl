@@ -494,8 +494,8 @@ proc pad_ahead {name load} {
 
 # The placement estimate gives every clock net M6's wire, while the router
 # puts the trunk's rule on M6 and M7 and the leaves on the signal layers. On
-# a global route the shard pins came 48 ps earlier and the flops 10 ps
-# earlier than estimated, so each region's shift against the shard pins is
+# a global route the east bands came 50 to 60 ps later against the shard
+# pins than estimated, so each region's shift against the shard pins is
 # taken from one global route here and the balance allows for it.
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -placement
