@@ -1060,8 +1060,8 @@ VDDA exists only in the top and is held to the top's share.
      - 2.1 mW
    * - logic
      - activity of the testbench workload run
-     - not yet measured
-     - not yet measured
+     - 16.3 mW (shard-5 route, typical corner)
+     - 130 mW in the shards, 11 mW in the top (top-5)
 
 The VDDA path is short enough to size by hand. Its share allows
 10.5 mV / 3 mA = 3.5 ohm from the bumps to the pin. The platform gives M6
@@ -1069,6 +1069,18 @@ about 0.0119 kohm a um at its 0.032 um width, or 0.38 ohm a square. Two
 straps 2 um wide and about 30 um long are 15 squares each, so
 15 x 0.38 = 5.7 ohm each and 2.85 ohm together. That is a drop of about
 8.6 mV, or 1.2% (estimate, vias left out).
+
+As built (run top-6), the M6 and M7 straps stand every 2.7 um, because the
+kit allows no wider strap than 0.544 um on those layers and the shards'
+current has to cross the top grid. Each bump is taken as a 16 um pad with
+a feed point on every strap of its net under it, and the VSS array is
+anchored on the PLL's VSS feed, so that the PLL's return meets a VSS bump
+just north of the keep-out. ``flow/top/sources.py`` copies the feed points
+that the grid stage writes into the sign-off configuration. The top counts
+each shard at 26.46 mW, its logic at sign-off power plus its SRAMs at the
+figures above, and reads 1.22% on VDD, 1.45% on VSS and 0.57% on VDDA. At
+the shard's full Liberty power (65.77 mW, with 49.5 mW in the SRAM views)
+the same grid, grafted onto the top-5 database, read 4.16% on VDD.
 
 Scan
 ----
