@@ -226,11 +226,18 @@ pass).
 What was not run or did not pass
 --------------------------------
 
-The sign-off run of run B (a copy of the configuration in the build folder
-that names this build's files and shard views) had not ended when this
-record was written. Of the checks that had ended, lock, design, size,
-structure, crossings, equiv, parasitics, corners, placement, rtl, power,
-constrained, exceptions, sdc, macros, bench, coverage and gatesim passed.
+The sign-off run of run B (``make top-signoff``, a copy of the
+configuration in the build folder that names this build's files and shard
+views, 4 threads) ended with its session after the gatesim check, before
+drc, mutants and the verdict line. Of the checks that had ended, lock,
+design, size, structure, crossings, equiv, parasitics, corners, placement,
+rtl, power, constrained, exceptions, sdc, macros, bench, coverage and
+gatesim passed. The drc check was then run on its own (``--only
+drc,levels,goals,faults``, out folder ``build/top6/signoff_drc``, 3
+threads), and had not ended when this record was written: the merged GDS
+with the shard layout takes far longer than top-5's, whose shard cells were
+empty. The mutants of this RTL and bench are in runs/function.rst (28 of
+30 caught).
 These failed or stayed open:
 
 .. list-table::
@@ -251,13 +258,10 @@ These failed or stayed open:
        to M5, no repair after extraction
    * - layout
      - lvs (3,312 n-wells reach no tap; the five locations printed lie
-       inside shards 2 and 3, whose own GDS is merged for the first time),
-       grid, ir and routing (nothing fails under their pending rows any
-       more)
-     - the shard's layout; the pending list
-   * - not ended
-     - drc (on the merged GDS with the shard's layout) and mutants
-     -
+       inside shards 2 and 3, whose own GDS is merged for the first time);
+       grid, ir and routing pass, and only their stale pending rows from
+       top-5 failed (removed since)
+     - the merged shard layout, not looked into
 
 The clock tree was balanced with one global route of its own session, but
 the later global routes move the leaves by up to 50 ps, so the balance
@@ -266,9 +270,8 @@ constraints twice (once for the router's clocks, once on the parasitics),
 and at the tree stage it saw -231.8 ps before repair where run A, which
 read them once, saw -102.9 ps. The port delays of the first reading
 probably stay beside those of the second, so that session repaired against
-a wrong picture and ended at -10.6 ps. Not run: a repair after extraction,
-a picture of the routed top, the typical corner in the flow's own reports
-(the clock-pin slew at typical was read only on the placement estimate,
+a wrong picture and ended at -10.6 ps. Not run: a repair after extraction, the typical corner in the flow's own reports
+(the picture runs/brocket_asfs_route.png was drawn afterwards; the clock-pin slew at typical was read only on the placement estimate,
 none of 3,536 pins over 60 ps), and a second routing of the tree with the
 clock nets held to M6 and M7 in the detailed router.
 
