@@ -154,6 +154,31 @@ proc scan_stitch {block index flops buffer_master} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_port_$index"]
+    $scan_in connect $previous
+  }
+
+  # The port buffer of scan_in. buffer_ports runs before the chains exist,
+  # so it may have left the port without one, and a chain hung on the port's
+  # own net would bypass one it made. The chain starts at the buffer's output.
+  set port_buffer NULL
+  foreach iterm [$previous getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    set port_buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_in_buffer_$index"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_$index"]
+    set box [lindex [[lindex [$scan_in getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    $port_buffer setLocation [$box xMin] [expr {min([$box yMin], [$core yMax] - 2160)}]
+    $port_buffer setPlacementStatus PLACED
+  }
+  set previous [scan_output_net $port_buffer]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [scan_net_of $inst QN]
