@@ -524,8 +524,17 @@ Top registers (node 0)
      - read, write
 
 A write of register 1 sends the value to the PLL control flops, which sample
-it on the reference clock. Register 2 is held in the core domain, and an
-access to it while the core is in reset is answered RETRY.
+it on the reference clock. Bit 2 of the status is set until they have taken
+it, and a second write sent meanwhile waits for the first to finish.
+Register 2 is held in the core domain, and an access to it while the core is
+in reset is answered RETRY.
+
+The PLL is programmed with enable cleared: one write sets the new divider and
+bandwidth with enable 0, which stops the PLL. Lock falls, the core clock stops
+and the core domain is held in reset. A second write with the same value and
+enable 1 restarts the PLL. Software then reads the status until bit 0 (lock)
+is set and after it bit 1, since the core reset reruns the sweep. While the
+core clock is stopped, bit 1 keeps the value it had when lock fell.
 
 Shard registers (node 1 + s)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1931,6 +1931,7 @@
     end
     stop_traffic();
     pll_reset_bit();
+    pll_program_disabled();
   endtask
 
   // The PLL reset bit of the control register stops the PLL, which loses
@@ -1952,4 +1953,103 @@
     wait_core(100);
     ring_read(0, 0, 0, value);
     expect_true(value[0] == 1, "PLL not locked again after its reset bit was cleared");
+  endtask
+
+  // poll one status bit
+  task automatic poll_status(int position, int limit, output int reads, output longint unsigned value);
+    reads = 0;
+    do begin
+      ring_read(0, 0, 0, value);
+      reads++;
+    end while (value[position] != 1'b1 && reads < limit);
+  endtask
+
+  // The programming sequence of the integration notes: a new divider
+  // written with the PLL disabled, then the enable, lock and sweep polled
+  // over the ring, and traffic on the new core clock. Ends at the default.
+  task automatic pll_program_disabled();
+    int divider;
+    int disabled;
+    int enabled;
+    int resets;
+    int index;
+    int reads;
+    int stopped_cycle;
+    longint unsigned value;
+    real period;
+    divider = 8;
+    disabled = divider | (4 << 6);
+    enabled = disabled | (1 << 9);
+
+    // default divider, locked
+    wait_core(100);
+    ring_read(0, 0, 1, value);
+    expect_true(value[10:0] == 11'(PLL_DEFAULT), $sformatf("PLL control %03x before programming", value[10:0]));
+    ring_read(0, 0, 0, value);
+    expect_true(value[0] == 1 && value[2] == 0, $sformatf("status %04x before programming", value[15:0]));
+    measure_core_period(period);
+    expect_true(period > 1.10 && period < 1.125, "divider 9 gives 1.111 ns before programming");
+
+    // new divider, PLL disabled
+    resets = core_resets_seen;
+    suspend = 1;
+    suspend_until = 1 << 30;
+    ring_write(0, 0, 1, disabled);
+    stopped_cycle = cycle;
+    wait_ring(40);
+    expect_true(cycle == stopped_cycle, $sformatf("%0d core edges with the PLL disabled", cycle - stopped_cycle));
+
+    // We send the status read right ahead of the enable write, without
+    // waiting for its answer, so that the answer arrives after the restart.
+    // The bench and the replay check ring answers at core edges, and one
+    // that arrives while the clock is stopped is checked before the lock
+    // reset shows on upd_resync.
+    index = ring_responses.size();
+    ring_send(0, 0, 0, 0, 0);
+    ring_send(1, 0, 0, 1, enabled);
+    ring_wait_idle(4000);
+    value = (ring_responses.size() > index) ? ring_responses[index][63:0] : '1;
+    expect_true(response_status(index) == RS_OK && value[0] == 0 && value[2] == 0,
+                $sformatf("status %04x with the PLL disabled, answered %0d", value[15:0], response_status(index)));
+    expect_true(response_status(index + 1) == RS_OK,
+                $sformatf("PLL enable write answered %0d", response_status(index + 1)));
+
+    // lock and sweep
+    poll_status(0, 100, reads, value);
+    $display("PLL locked with divider %0d after %0d status reads", divider, reads);
+    expect_true(value[0] == 1, $sformatf("status %04x, PLL not locked after the enable", value[15:0]));
+    poll_status(1, 100, reads, value);
+    expect_true(value[1] == 1, $sformatf("status %04x, sweep not done after the PLL locked", value[15:0]));
+    expect_true(core_resets_seen > resets, "disabling the PLL did not reset the core");
+    wait_active();
+    wait_core(100);
+
+    // traffic on the new clock
+    measure_core_period(period);
+    $display("core period with divider %0d programmed while disabled: %0.3f ns", divider, period);
+    expect_true(period > 1.23 && period < 1.27, "divider 8 gives 1.25 ns");
+    ring_read(0, 0, 1, value);
+    expect_true(value[10:0] == 11'(enabled), $sformatf("PLL control %03x after the enable", value[10:0]));
+    expect_resynchronized(6000);
+    random_traffic(600, 8'hFF, 2);
+    drain(4000);
+
+    // back to the default
+    resets = core_resets_seen;
+    suspend = 1;
+    suspend_until = 1 << 30;
+    register_write(0, 1, PLL_DEFAULT);
+    for (int waited = 0; waited < 4000 && core_resets_seen == resets; waited++) begin
+      @(posedge ring_clk);
+    end
+    expect_true(core_resets_seen > resets, "the return to divider 9 did not reset the core");
+    poll_status(0, 100, reads, value);
+    $display("PLL locked again at its default after %0d status reads", reads);
+    expect_true(value[0] == 1, $sformatf("status %04x, PLL not locked again at its default", value[15:0]));
+    wait_active();
+    wait_core(100);
+    measure_core_period(period);
+    $display("core period back at the default: %0.3f ns", period);
+    expect_true(period > 1.10 && period < 1.125, "PLL back at divider 9");
+    expect_resynchronized(6000);
   endtask
