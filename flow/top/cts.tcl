@@ -150,9 +150,9 @@ foreach iterm [$mux getITerms] {
 }
 
 # Forwarded clocks leave through one buffer each beside their port, fed
-# from a leaf of the built tree. Synthesis names the mux output after
+# from the tree once it is balanced. Synthesis names the mux output after
 # clk_east, so that port gets a net and a buffer of its own.
-set forwarded {}
+set forwarded [dict create]
 foreach port {clk_north clk_east} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -186,7 +186,7 @@ foreach port {clk_north clk_east} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [dbu 3.0]), [$die yMax] - [dbu 3.0])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend forwarded $buffer
+  dict set forwarded $port $buffer
 }
 
 # The mux stands at the keep-out's corner towards the die centre, and takes
@@ -279,10 +279,12 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# The west strip is fed from the trunk's first wire where it turns east, the
-# channel regions from the leg of their half, and the rest
-# from the trunk's end at the centre.
-set corner_net [[[$block findInst clock_core_trunk_0] findITerm Y] getNet]
+# The west strip and the channel regions are fed from the leg of their
+# half, the rest from the trunk's end at the centre. Fed from the trunk's
+# first wire, the west strip took 16 pads, two thirds of its insertion, and
+# came 56 ps early at the fast corner on a global route while balanced at
+# the slow one (see the pads below). On the leg it shares the trunk with the
+# shard pins and takes about as few pads as the channels.
 
 # The east strip's bands share one feed along the channel, which ends in the
 # wire to their first buffers at the strip's west edge, so that only one
@@ -304,8 +306,8 @@ dict for {region iterms} $regions {
   set start_y [expr {$channel_y + [dbu 1.5]}]
   switch -glob $region {
     west {
-      set feed $corner_net
-      set points [list $trunk_x $start_y $tap_x $tap_y]
+      set feed [lindex $core_branches 0]
+      set points [list [lindex $branch_x 0] $start_y $tap_x $tap_y]
     }
     middle_* {
       set half [expr {[string index $region end] < 2 ? 0 : 1}]
@@ -339,13 +341,16 @@ set ring_split [tree_trunk clock_ring_trunk BUFx16f_ASAP7_75t_R \
 tree_shards clock_ring $ring_split ring_clk BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 # The ring flops of the west strip get a tap of their own on the trunk's
-# first wire, and the tree builder makes their leaves. Each ring flop in the
-# channels, mostly the reset pipelines that feed the shards' ring_rst_n,
-# hangs on the final buffer of the nearest shard. One tap at the centre for
-# all of them spread a single tree-builder net over 500 um of channel (1 ns
-# of slew).
+# first wire, and the tree builder makes their leaves. The ring flops in the
+# channels, mostly the reset pipelines that feed the shards' ring_rst_n, are
+# grouped by the nearest shard's final buffer, and each group hangs on a copy
+# of that final fed from the same net. On the final itself they took the
+# shard's ring_clk pin over the view's 30 ps slew limit (32.4 ps in top-9).
+# One tap at the centre for all of them spread a single tree-builder net over
+# 500 um of channel (1 ns of slew).
 set ring_west {}
 set ring_finals [lmap shard [concat {*}[dict values $columns]] {$block findInst clock_ring_[$shard getName]}]
+set ring_channel [dict create]
 foreach iterm $ring_sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -360,12 +365,28 @@ foreach iterm $ring_sinks {
     set distance [expr {abs($final_x - $x) + abs($final_y - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $final] }
   }
-  $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+  dict lappend ring_channel [lindex $best 1] $iterm
+}
+
+# The copy stands at the flop nearest the group's centroid, since the
+# centroid of flops in two channels can fall inside a shard.
+dict for {final iterms} $ring_channel {
+  lassign [centroid $iterms] centre_x centre_y
+  set best {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+  }
+  lassign $best distance x y
+  tap_sinks [$final getName]_channel [[$final getMaster] getName] $x $y [[$final findITerm A] getNet] $iterms
+  puts [format "cts: ring, %d channel flops on %s_channel at %.1f %.1f um" \
+    [llength $iterms] [$final getName] [um $x] [um $y]]
 }
 lassign [centroid $ring_west] ring_tap_x ring_tap_y
 set ring_tap [tap_sinks clock_ring_west BUFx12f_ASAP7_75t_R $ring_tap_x $ring_tap_y \
   [[[$block findInst clock_ring_trunk_0] findITerm Y] getNet] $ring_west]
-puts [format "cts: ring, %d flops in the west strip, tap at %.1f %.1f um, %d on the shard finals" \
+puts [format "cts: ring, %d flops in the west strip, tap at %.1f %.1f um, %d in the channels" \
   [llength $ring_west] [um $ring_tap_x] [um $ring_tap_y] [expr {[llength $ring_sinks] - [llength $ring_west]}]]
 
 # Test clock: the gate near the test_clk port drives the mux through a
@@ -477,29 +498,9 @@ foreach net [$block getNets] {
 }
 puts "cts: $copies leaf buffers copied beside far flops"
 
-# forwarded clocks from the nearest leaf
-set leaves [dict create]
-foreach iterm $core_sinks {
-  set net [$iterm getNet]
-  if {![dict exists $leaves $net]} {
-    dict set leaves $net [[$net getFirstOutput] getInst]
-  }
-}
-foreach buffer $forwarded {
-  lassign [$buffer getLocation] x y
-  set best {}
-  dict for {net driver} $leaves {
-    lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
-  }
-  [$buffer findITerm A] connect [lindex $best 1]
-  puts "cts: [$buffer getName] fed from [[lindex $best 1] getName]"
-}
-
-# Earliest and latest clock latency inside the shard from its slow view,
-# in ps as the view's time unit. The top's flops are balanced to the middle
-# of the two, which keeps the skew over both levels least.
+# Earliest and latest clock latency inside the shard from its view at each
+# corner, in ps as the view's time unit. The top's flops are balanced to the
+# middle of the two, which keeps the skew over both levels least.
 proc view_latency {file pin type} {
   set channel [open $file]
   set text [read $channel]
@@ -512,11 +513,14 @@ proc view_latency {file pin type} {
   }
   return $value
 }
-set shard_early [view_latency $shard_abstract/asfs_shard_slow.lib clk min_clock_tree_path]
-set shard_late [view_latency $shard_abstract/asfs_shard_slow.lib clk max_clock_tree_path]
-set shard_latency [expr {($shard_early + $shard_late) / 2.0}]
-puts [format "cts: shard views give %.1f to %.1f ps of clock latency at the slow corner, balanced to %.1f ps" \
-  $shard_early $shard_late $shard_latency]
+set shard_window [dict create]
+foreach corner {slow fast} {
+  set early [view_latency $shard_abstract/asfs_shard_$corner.lib clk min_clock_tree_path]
+  set late [view_latency $shard_abstract/asfs_shard_$corner.lib clk max_clock_tree_path]
+  dict set shard_window $corner [list $early $late]
+  puts [format "cts: shard views give %.1f to %.1f ps of clock latency at the %s corner, balanced to %.1f ps" \
+    $early $late $corner [expr {($early + $late) / 2.0}]]
+}
 
 set_propagated_clock [all_clocks]
 set flop_region [dict create]
@@ -544,8 +548,11 @@ proc core_arrivals {{property arrival_max_rise}} {
 }
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# One pad buffer ahead of a load, beside it. Pads are SLVT like the rest of
-# the core tree, so that a padded region keeps its place at the fast corner.
+# One pad buffer ahead of a load, beside it. A chain of these pads is 1.76
+# times as slow at SS as at FF (every other buffer of the kit gave 1.68 to
+# 2.1 in its place), while the shard registers behind their pins, reached
+# through M6 wire and the shard's own tree, give 1.45. Each pad therefore
+# moves a region earlier at the fast corner against the shards.
 proc pad_ahead {name load} {
   set net [$load getNet]
   lassign [[$load getInst] getLocation] x y
@@ -559,46 +566,207 @@ proc pad_ahead {name load} {
 # puts the trunk's rule on M6 and M7 and the leaves on the signal layers. On
 # a global route the east bands came 50 to 60 ps later against the shard
 # pins than estimated, so each region's shift against the shard pins is
-# taken from one global route here and the balance allows for it.
+# taken from one global route here, at both corners, and the balance allows
+# for it.
+set corner_arrival {slow arrival_max_rise fast arrival_min_rise}
 set_global_routing_layer_adjustment M2-M7 0.25
 estimate_parasitics -placement
-lassign [core_arrivals] placed_flops placed_shards
+set placed [dict map {corner property} $corner_arrival {core_arrivals $property}]
 global_route -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
-lassign [core_arrivals] routed_flops routed_shards
-set shard_shift [expr {[mean $routed_shards] - [mean $placed_shards]}]
-set shifts [dict map {region values} $routed_flops {
-  expr {[mean $values] - [mean [dict get $placed_flops $region]] - $shard_shift}
-}]
-puts "cts: on the global route the shard pins move [format %.1f $shard_shift] ps, the regions against them\
-  [dict map {region shift} $shifts {format %.1f $shift}]"
+set shifts [dict create]
+dict for {corner property} $corner_arrival {
+  lassign [dict get $placed $corner] placed_flops placed_shards
+  lassign [core_arrivals $property] routed_flops routed_shards
+  set shard_shift [expr {[mean $routed_shards] - [mean $placed_shards]}]
+  dict set shifts $corner [dict map {region values} $routed_flops {
+    expr {[mean $values] - [mean [dict get $placed_flops $region]] - $shard_shift}
+  }]
+  puts "cts: on the global route at the $corner corner the shard pins move [format %.1f $shard_shift] ps,\
+    the regions against them [dict map {region shift} [dict get $shifts $corner] {format %.1f $shift}]"
+}
 
 # Balance each region's mean arrival against the middle of the shards'
-# register window behind their clock pins. A region that comes early gets a
-# pad ahead of its branch until every gap is less than half a pad (a pad is
-# about 30 ps). The shard branches are never padded, since their insertion
-# sets the limit, so a region that comes late stays late.
+# register window behind their clock pins, at both corners, since a region
+# balanced at the slow corner alone comes early at the fast one. A region
+# gets a pad ahead of its branch as long as the pad brings the larger of its
+# two gaps more than 5 ps closer to zero, so that a region near balance is
+# not padded on the estimate's noise. A pad's effect at each corner is read
+# from the regions padded in the round before. The shard branches are never
+# padded, since their insertion sets the limit, so a region that comes late
+# stays late.
 set region_loads [dict create]
 foreach region [dict keys $region_taps] {
   dict set region_loads $region [[$block findInst clock_core_${region}_0] findITerm A]
 }
+set pad_effect {slow 22.0 fast 12.5}
+set padded {}
 set pads 0
 for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
-  lassign [core_arrivals] flops shards
-  set target [expr {[mean $shards] + $shard_latency}]
-  set gaps [dict map {region values} $flops {expr {$target - [mean $values] - [dict get $shifts $region]}}]
-  puts "cts: round $round, shard registers [format %.1f $target] ps, gaps [dict map {region gap} $gaps {format %.1f $gap}]"
-  set padded 0
-  dict for {region gap} $gaps {
-    if {$gap > 15.0} {
+  set gaps [dict create]
+  dict for {corner property} $corner_arrival {
+    lassign [core_arrivals $property] flops shards
+    set target [expr {[mean $shards] + [mean [dict get $shard_window $corner]]}]
+    dict set gaps $corner [dict map {region values} $flops {
+      expr {$target - [mean $values] - [dict get $shifts $corner $region]}
+    }]
+    puts "cts: round $round, $corner corner, shard registers [format %.1f $target] ps,\
+      gaps [dict map {region gap} [dict get $gaps $corner] {format %.1f $gap}]"
+  }
+  if {[llength $padded] > 0} {
+    set pad_effect [dict map {corner property} $corner_arrival {
+      mean [lmap region $padded {expr {[dict get $last_gaps $corner $region] - [dict get $gaps $corner $region]}}]
+    }]
+  }
+  set last_gaps $gaps
+  set padded {}
+  foreach region [dict keys $region_loads] {
+    set now [expr {max(abs([dict get $gaps slow $region]), abs([dict get $gaps fast $region]))}]
+    set next [expr {max(abs([dict get $gaps slow $region] - [dict get $pad_effect slow]),
+                        abs([dict get $gaps fast $region] - [dict get $pad_effect fast]))}]
+    if {$next < $now - 5.0} {
       dict set region_loads $region [pad_ahead clock_core_pad_[incr pads] [dict get $region_loads $region]]
-      incr padded
+      lappend padded $region
     }
   }
-  if {$padded == 0} break
+  if {[llength $padded] == 0} break
 }
-puts "cts: $pads pads"
+puts [format "cts: %d pads, each %.1f ps at the slow and %.1f ps at the fast corner" \
+  $pads [dict get $pad_effect slow] [dict get $pad_effect fast]]
+
+# midway clock arrival at a pin by corner, in ps
+proc midway_arrivals {pin clocks} {
+  get_property $pin arrival_max_rise
+  set times [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] && $clock in $clocks} {
+        dict lappend times $corner [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }]
+}
+
+# port registers of an edge, as the forwarded-clock check finds them
+proc edge_registers {ports} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set queue {}
+  foreach port [get_ports $ports] {
+    lappend queue [list [sta::get_port_pin $port] [expr {[get_property $port direction] eq "input" ? "out" : "in"}]]
+  }
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item current direction
+    if {[dict exists $seen "$direction [get_full_name $current]"]} continue
+    dict set seen "$direction [get_full_name $current]" 1
+    foreach vertex [$current vertices] {
+      if {$direction eq "out"} {
+        set edges [$vertex out_edge_iterator]
+      } else {
+        set edges [$vertex in_edge_iterator]
+      }
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge is_disabled_constant] || [$edge role] ni {wire combinational}} continue
+        set next [expr {$direction eq "out" ? [$edge to_pin] : [$edge from_pin]}]
+        if {[sta::pin_case_logic_value $next] ni {X ""}} continue
+        set inst [get_full_name [$next instance]]
+        if {[dict exists $clock_pins $inst]} {
+          dict set found $inst [dict get $clock_pins $inst]
+        } else {
+          lappend queue [list $next $direction]
+        }
+      }
+      $edges finish
+    }
+  }
+  return [dict values $found]
+}
+
+# mean midway arrival by corner
+proc mean_arrivals {pins} {
+  set times [dict create]
+  foreach pin $pins {
+    dict for {corner time} [midway_arrivals $pin clk_core] { dict lappend times $corner $time }
+  }
+  return [dict map {corner values} $times {mean $values}]
+}
+
+# Offset of a forwarded clock against its port registers' mean. The port
+# itself carries only the generated clock, whose latency mixes the two
+# corners in one session, so the output of its buffer stands for it: the
+# buffer sits at the port, and the wire between adds well under 1 ps.
+proc forwarded_offsets {buffer means} {
+  set port [midway_arrivals [get_pins [$buffer getName]/Y] clk_core]
+  return [dict map {corner time} $means {expr {[dict get $port $corner] - $time}}]
+}
+
+# Forwarded clocks by arrival. Each port buffer is tried on every net of the
+# core tree with a pin within 60 um of it, at any level, and keeps the net
+# that brings the port closest to the mean of its edge's port registers at
+# both corners. The nearest leaf in the east strip took clk_east 66.2 ps
+# past that mean at SS once routed, against 55.6 ps.
+set core_nets {}
+set queue [list $core_root]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend core_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+set edge_ports [dict create clk_north {req*} clk_east {gnt* upd*}]
+set forwarded_registers [dict create]
+set feed_reach [dbu 60.0]
+dict for {clock buffer} $forwarded {
+  set registers [edge_registers [dict get $edge_ports $clock]]
+  dict set forwarded_registers $clock $registers
+  set means [mean_arrivals $registers]
+  lassign [$buffer getLocation] x y
+  set best {}
+  foreach net $core_nets {
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set near 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) <= $feed_reach} { set near 1 }
+    }
+    if {!$near} continue
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set offsets [forwarded_offsets $buffer $means]
+    [$buffer findITerm A] disconnect
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+    if {$best eq {} || $worst < [lindex $best 0]} { set best [list $worst $net $offsets] }
+  }
+  if {$best eq {}} {
+    error "cts: no core clock net within [um $feed_reach] um of [$buffer getName]"
+  }
+  lassign $best worst net offsets
+  [$buffer findITerm A] connect $net
+  puts [format "cts: %s fed from %s, expected %+.1f ps at the slow and %+.1f ps at the fast corner against %d port registers" \
+    [$buffer getName] [$net getName] [dict get $offsets slow] [dict get $offsets fast] [llength $registers]]
+}
 
 # The legal tree goes to the repair session, which reads the constraints
 # once on its parasitics.
@@ -608,35 +776,46 @@ write_db $top_build/5_cts_tree.odb
 
 estimate_parasitics -placement
 proc report_clock_tree {label} {
-  global shard_early shard_late
-  lassign [core_arrivals] regions shards
-  set flops [concat {*}[dict values $regions]]
-  set shard_registers [concat [lmap value $shards {expr {$value + $shard_early}}] \
-    [lmap value $shards {expr {$value + $shard_late}}]]
-  set all [concat $flops $shard_registers]
+  global shard_window forwarded forwarded_registers
   puts "cts: $label"
-  puts [format "  insertion to the shard clock pins      %.1f to %.1f ps" \
-    [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards]]
-  puts [format "  shard registers, views' %.1f to %.1f   %.1f to %.1f ps" $shard_early $shard_late \
-    [tcl::mathfunc::min {*}$shard_registers] [tcl::mathfunc::max {*}$shard_registers]]
-  dict for {region values} $regions {
-    puts [format "  top flops, %-6s %5d                %.1f to %.1f ps, mean %.1f ps" $region [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    lassign [dict get $shard_window $corner] early late
+    lassign [core_arrivals $property] regions shards
+    set flops [concat {*}[dict values $regions]]
+    set shard_registers [concat [lmap value $shards {expr {$value + $early}}] \
+      [lmap value $shards {expr {$value + $late}}]]
+    set all [concat $flops $shard_registers]
+    puts "  $corner corner"
+    puts [format "  insertion to the shard clock pins      %.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards]]
+    puts [format "  shard registers, views' %.1f to %.1f   %.1f to %.1f ps" $early $late \
+      [tcl::mathfunc::min {*}$shard_registers] [tcl::mathfunc::max {*}$shard_registers]]
+    dict for {region values} $regions {
+      puts [format "  top flops, %-8s %5d              %.1f to %.1f ps, mean %.1f ps" $region [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+    }
+    puts [format "  top flops, all      %5d              %.1f to %.1f ps, mean %.1f ps" [llength $flops] \
+      [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [mean $flops]]
+    puts [format "  skew over both levels                  %.1f ps" \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   }
-  puts [format "  top flops, all    %5d                %.1f to %.1f ps, mean %.1f ps" [llength $flops] \
-    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [mean $flops]]
-  puts [format "  skew over both levels                  %.1f ps" \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-  foreach pin [get_pins u_shard*/clk] {
-    puts [format "  %-16s %.1f ps, slew %.1f ps" [get_full_name $pin] \
+  foreach pin [concat [get_pins u_shard*/clk] [get_pins u_shard*/ring_clk]] {
+    puts [format "  %-20s %.1f ps, slew %.1f ps" [get_full_name $pin] \
       [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
   }
-  lassign [core_arrivals arrival_min_rise] regions shards
-  set flops [concat {*}[dict values $regions]]
-  puts [format "  fast corner: shard clock pins %.1f to %.1f ps, top flops %.1f to %.1f ps" \
-    [tcl::mathfunc::min {*}$shards] [tcl::mathfunc::max {*}$shards] \
-    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
+  dict for {clock registers} $forwarded_registers {
+    set offsets [forwarded_offsets [dict get $forwarded $clock] [mean_arrivals $registers]]
+    puts [format "  forwarded %-9s %+.1f ps at the slow and %+.1f ps at the fast corner against %d port registers" \
+      $clock [dict get $offsets slow] [dict get $offsets fast] [llength $registers]]
+  }
 }
-report_clock_tree "built tree, slow corner, placement parasitics"
+report_clock_tree "built tree, placement parasitics"
 report_net -digits 2 [get_full_name [get_nets -of_objects [get_pins u_pll/clk_out]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The route moves the tree away from the placement estimate, so the tree is
+# reported once more on a global route of its own, after the database is
+# written.
+global_route -congestion_iterations 10 -allow_congestion
+estimate_parasitics -global_routing
+report_clock_tree "built tree, global route"
