@@ -952,7 +952,12 @@ already states. The request-to-grant latency does not change.
 
 The top's own ports follow the same rule. Their outside delays are the
 specification's, and they count from the mean arrival at the top's port
-registers, which the forwarded clocks share.
+registers, which the forwarded clocks share. The mean is taken over the
+top's own registers, the shards being timing views there. Flat timing of
+the whole block would also count the shards' registers, so it counts the
+port budgets from the same reference registers that the top's own session
+chooses. For the ring clock the two differ most, because the shards hold
+most of its registers behind their own ring trees.
 
 .. list-table::
    :header-rows: 1

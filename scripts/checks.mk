@@ -70,11 +70,11 @@ scan-top:
 
 # flat timing across the hierarchy
 flat-timing:
-	scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --out $(FLAT_DIR)/run
+	scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --shard-views $(CHECK_TOP_SHARD_VIEWS) --out $(FLAT_DIR)/run
 
 flat-timing-bad:
-	$(call expect_failure,scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --map tests/cases/flat_timing_missing_instance.map --out $(FLAT_DIR)/bad_instance,$(FLAT_DIR)/bad_instance.log,^FAIL flat timing: u_shard7 has 0 SPEF files)
-	$(call expect_failure,scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --map tests/cases/flat_timing_wrong_spef.map --out $(FLAT_DIR)/bad_spef,$(FLAT_DIR)/bad_spef.log,^FAIL flat timing: (driver u_shard5/|[0-9]+ partially annotated drivers, most in u_shard5 ))
+	$(call expect_failure,scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --shard-views $(CHECK_TOP_SHARD_VIEWS) --map tests/cases/flat_timing_missing_instance.map --out $(FLAT_DIR)/bad_instance,$(FLAT_DIR)/bad_instance.log,^FAIL flat timing: u_shard7 has 0 SPEF files)
+	$(call expect_failure,scripts/flat_timing.py --top-db $(CHECK_TOP_DB) --shard-db $(CHECK_SHARD_DB) --shard-views $(CHECK_TOP_SHARD_VIEWS) --map tests/cases/flat_timing_wrong_spef.map --out $(FLAT_DIR)/bad_spef,$(FLAT_DIR)/bad_spef.log,^FAIL flat timing: (driver u_shard5/|[0-9]+ partially annotated drivers, most in u_shard5 ))
 
 # targets outside the sign-off command
 TARGETS_ARGS = --shard-floorplan $(CHECK_SHARD_FLOORPLAN) --shard-db $(CHECK_SHARD_DB) --top-db $(CHECK_TOP_DB) \

@@ -75,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-db", required=True)
     parser.add_argument("--shard-db", required=True)
+    parser.add_argument("--shard-views", required=True, help="folder of the shard's Liberty views that the top was built on")
     parser.add_argument("--map", help="file of 'instance SPEF' lines, {shard} and {top} standing for the written SPEFs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
@@ -142,12 +143,29 @@ def main():
 
     results = []
     for corner in CORNERS:
+        view = Path(args.shard_views) / f"asfs_shard_{corner}.lib"
+        if not view.is_file():
+            stop(f"shard view {view} not found")
         for mode in MODES:
+            # The port budgets count from the registers that the top's own
+            # session, with the shard views, chooses as its mean.
+            log = out / f"{corner}_{mode}_reference.log"
+            environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_LIBS=" ".join(libraries(corner) + [str(view)]),
+                               FLAT_TOP_NETLIST=str(top_netlist), FLAT_TOP_SPEF=str(top_spef),
+                               FLAT_PROPAGATED=str(int(propagated)))
+            status = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/port_reference.tcl"],
+                         log, environment, args.timeout)
+            references = re.findall(r"^REFERENCE (\S+) (\S+)$", log.read_text(), re.M)
+            if status or (propagated and not references):
+                stop(f"no port reference registers at {corner} {mode}, see {log}")
+            print(f"INFO {corner} {mode}: port budgets from " + ", ".join(f"{pin} ({clock})" for clock, pin in references))
+
             log = out / f"{corner}_{mode}.log"
             environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_LIBS=" ".join(libraries(corner)),
                                FLAT_TOP_NETLIST=str(top_netlist), FLAT_SHARD_NETLIST=str(shard_netlist),
                                FLAT_TOP_SPEF=str(top_spef), FLAT_PROPAGATED=str(int(propagated)),
-                               FLAT_SPEF_MAP=" ".join(f"{instance} {path}" for instance, path in pairs))
+                               FLAT_SPEF_MAP=" ".join(f"{instance} {path}" for instance, path in pairs),
+                               FLAT_REFERENCE_PINS=" ".join(f"{clock} {pin}" for clock, pin in references))
             status = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/flat_timing.tcl"],
                          log, environment, args.timeout)
             text = log.read_text()

@@ -72,7 +72,8 @@ def start_flat(args, work):
     """The own-checks' flat timing on both final databases, kept whatever its verdict"""
     global flat_run
     command = ["make", "--no-print-directory", "flat-timing", f"CHECK_TOP_DB={args.top}/6_final.odb",
-               f"CHECK_SHARD_DB={args.shard}/6_final.odb", f"FLAT_DIR={work}/flat"]
+               f"CHECK_SHARD_DB={args.shard}/6_final.odb", f"CHECK_TOP_SHARD_VIEWS={args.shard_views}",
+               f"FLAT_DIR={work}/flat"]
     with open(work / "flat_timing.log", "w") as handle:
         flat_run = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
 

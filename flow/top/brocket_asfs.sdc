@@ -86,9 +86,23 @@ set scan_ref_in [get_ports {scan_in[24]}]
 set scan_ref_out [get_ports {scan_out[24]}]
 
 # Port budgets count from the mean clock arrival at the registers.
-set core_arrival [at_mean_arrival $core_clock]
-set ring_arrival [at_mean_arrival clk_ring]
-set ref_arrival [at_mean_arrival clk_ref]
+# Flat timing of the whole block would also count the shards' registers,
+# which the top reads as timing views, so it names the reference registers
+# that the top's own session chose (FLAT_REFERENCE_PINS, clock and pin).
+proc port_reference {clock} {
+  if {[info exists ::env(FLAT_REFERENCE_PINS)] && [dict exists $::env(FLAT_REFERENCE_PINS) $clock]} {
+    set name [dict get $::env(FLAT_REFERENCE_PINS) $clock]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "brocket_asfs.sdc: reference pin $name of $clock not found"
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_arrival [port_reference $core_clock]
+set ring_arrival [port_reference clk_ring]
+set ref_arrival [port_reference clk_ref]
 
 if {$mode eq "func"} {
   # requests, north edge
