@@ -93,7 +93,7 @@ def main():
 
     # figures from the databases
     environment = dict(os.environ, TARGETS_SHARD_FLOORPLAN=args.shard_floorplan, TARGETS_SHARD_DB=args.shard_db,
-                       TARGETS_TOP_DB=args.top_db, FLOW_HOME=str(flat_timing.PLATFORM.parent.parent))
+                       TARGETS_TOP_DB=args.top_db, TARGETS_OUT=str(out.resolve()), FLOW_HOME=str(flat_timing.PLATFORM.parent.parent))
     for corner in ("slow", "fast"):
         views = Path(args.shard_views) / f"asfs_shard_{corner}.lib"
         if not views.is_file():
@@ -155,10 +155,10 @@ def main():
         line("clock skew", f"not measured, no clock tree in the {missing} database",
              f"at most {limits['skew_ps'][0]:.0f} ps", False)
     else:
-        insertion, skew, detail = clock_tree(args, out)
+        insertion, detail, skew, skew_detail = clock_tree(args, out)
         line("clock insertion", f"{insertion:.1f} ps ({detail})", f"at most {limits['insertion_ps'][0]:.0f} ps",
              insertion <= limits["insertion_ps"][0])
-        line("clock skew", f"{skew:.1f} ps ({detail})", f"at most {limits['skew_ps'][0]:.0f} ps",
+        line("clock skew", f"{skew:.1f} ps ({skew_detail})", f"at most {limits['skew_ps'][0]:.0f} ps",
              skew <= limits["skew_ps"][0])
 
     # PLL control pins against the Liberty checks, which must be the plan's
@@ -238,11 +238,11 @@ def lock_structure(figures):
 
 
 def clock_tree(args, out):
-    """Insertion from the PLL pin and skew over every clk_core sink, flat, both corners"""
+    """Late insertion from the PLL pin and midway skew over every clk_core sink, flat, both corners"""
     top_netlist, top_spef, *_ = flat_timing.parasitics(args.top_db, "top", out, args.timeout)
     shard_netlist, shard_spef, *_ = flat_timing.parasitics(args.shard_db, "shard", out, args.timeout)
     instances = re.findall(r"^\s*asfs_shard\s+(\S+)\s*\(", top_netlist.read_text(), re.M)
-    worst_insertion, worst_skew, detail = None, None, ""
+    worst_insertion, worst_skew, detail, skew_detail = None, None, "", ""
     for corner in ("slow", "fast"):
         log = out / f"clock_{corner}.log"
         environment = dict(os.environ, SIGNOFF_MODE="func", FLAT_LIBS=" ".join(flat_timing.libraries(corner)),
@@ -252,16 +252,22 @@ def clock_tree(args, out):
         status = flat_timing.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                   "scripts/clock_latency.tcl"], log, environment, args.timeout)
         text = log.read_text()
-        match = re.search(r"^rise -> rise\n.*?network latency (\S+)\n\s+\S+ network latency (\S+)\n.*?"
-                          r"^\s*\S+\s+(\S+) latency\n\s+(\S+) skew$", text, re.M | re.S)
-        if status or not match:
+        pattern = (r"^rise -> rise\n.*?network latency (\S+)\n\s+\S+ network latency (\S+)\n.*?"
+                   r"^\s*\S+\s+(\S+) latency\n\s+(\S+) skew$")
+        derated, _, midway = text.partition("skew, midway arrivals\n")
+        match = re.search(pattern, derated.partition("insertion, derated\n")[2], re.M | re.S)
+        midway_match = re.search(pattern, midway, re.M | re.S)
+        if status or not match or not midway_match:
             stop(f"no clock latency report at {corner}, see {log}")
-        high, skew = float(match.group(3)), float(match.group(4))
+        high, skew = float(match.group(3)), float(midway_match.group(4))
         if worst_insertion is None or high > worst_insertion:
             worst_insertion = high
             detail = f"{corner} corner, rising edge, {match.group(2)} latest, {match.group(1)} earliest"
-        worst_skew = max(worst_skew or 0.0, skew)
-    return worst_insertion, worst_skew, detail
+        if worst_skew is None or skew > worst_skew:
+            worst_skew = skew
+            skew_detail = (f"{corner} corner, midway arrivals, {midway_match.group(2)} latest, "
+                           f"{midway_match.group(1)} earliest")
+    return worst_insertion, detail, worst_skew, skew_detail
 
 
 if __name__ == "__main__":

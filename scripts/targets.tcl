@@ -144,7 +144,15 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The extraction is written once and read back for each corner, as in the
+  # flow's own stages, so that the fast corner carries it as well.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef $::env(TARGETS_OUT)/top.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   figure parasitics extracted
 } else {
   estimate_parasitics -placement
