@@ -3,6 +3,7 @@
 
 source flow/shard/load.tcl
 source flow/shard/measure.tcl
+source flow/shard/skew.tcl
 set ::clock_tree_built 1
 shard_load $shard_dir/6_route.odb
 set_propagated_clock [all_clocks]
@@ -68,6 +69,15 @@ puts "eco: [llength $marker_nets] nets at router markers"
 # limit that the estimates had met.
 remove_fillers
 global_route -start_incremental
+
+# useful skew
+# The flops that fail on the extracted parasitics and have room on their
+# output paths are clocked later, as at global route. The new clock nets
+# get their guides from the incremental route, and new and moved cells
+# count as changed below.
+set skewed [useful_skew $reports/eco_skew.txt 0]
+puts "eco: $skewed flops clocked later"
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 5 -verbose
@@ -116,6 +126,39 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# markers left by the route
+# Shard-8's ECO route, then capped at 30 iterations, left two shorts at a
+# head macro pin, where the stage's first route had needed 29 to end clean.
+# The nets at any marker left now lose their wires and are routed again.
+proc marker_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [marker_nets $reports/eco_drc.rpt]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "eco: route round $round, [llength $nets] nets at markers: [lmap net $nets {$net getName}]"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 
 shard_save 6_eco

@@ -2,6 +2,7 @@
 
 source flow/shard/load.tcl
 source flow/shard/measure.tcl
+source flow/shard/skew.tcl
 set ::clock_tree_built 1
 shard_load $shard_dir/5_cts.odb
 set_propagated_clock [all_clocks]
@@ -28,6 +29,21 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 
 # timing repair
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
+
+# useful skew
+# Shard-8's worst paths after this repair ended at the deficit write flops
+# beside the west column, whose clock came 21 ps before the launch clock.
+# Capture flops that still fail and have room on their output paths are
+# clocked later, inside the tree's arrival window, and the repair runs again.
+global_route -start_incremental
+set skewed [useful_skew $reports/grt_skew.txt]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "grt: $skewed flops clocked later"
+slack_report $reports/grt_after_skew.txt "global route estimate, after useful skew"
+puts [exec cat $reports/grt_after_skew.txt]
 repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental

@@ -124,7 +124,7 @@ $(SHARD_DIR)/5_cts.odb: $(SHARD_DIR)/cts.stamp
 
 # global route and repair on its parasitics; look at the congestion
 # reports before the detailed route
-$(SHARD_DIR)/grt.stamp: $(SHARD_DIR)/5_cts.odb $(SHARD_FLOW)/grt.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_COMMON) FORCE
+$(SHARD_DIR)/grt.stamp: $(SHARD_DIR)/5_cts.odb $(SHARD_FLOW)/grt.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_FLOW)/skew.tcl $(SHARD_COMMON) FORCE
 	$(shard_stamp)
 
 $(SHARD_DIR)/5_grt.odb: $(SHARD_DIR)/grt.stamp
@@ -139,7 +139,7 @@ $(SHARD_DIR)/6_route.odb: $(SHARD_DIR)/route.stamp
 
 # ECO on the routed database: router markers, setup and hold on the
 # extracted parasitics, incremental route
-$(SHARD_DIR)/eco.stamp: $(SHARD_DIR)/6_route.odb $(SHARD_FLOW)/eco.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_COMMON) FORCE
+$(SHARD_DIR)/eco.stamp: $(SHARD_DIR)/6_route.odb $(SHARD_FLOW)/eco.tcl $(SHARD_FLOW)/measure.tcl $(SHARD_FLOW)/skew.tcl $(SHARD_COMMON) FORCE
 	$(shard_stamp)
 
 $(SHARD_DIR)/6_eco.odb: $(SHARD_DIR)/eco.stamp
