@@ -563,3 +563,74 @@ with no buffer. Mutants (2,222 s), gatesim, drc, ir, clocks, crossings,
 equiv and rtl pass; power is 65.5 mW at the typical corner. An earlier
 sign-off of the database with the lost wires was stopped before its record
 once its 337 opens were seen.
+
+Shard-9: useful skew, scan port buffers, ECO route without a cap
+-----------------------------------------------------------------
+
+Shard-9 (``build/shard``, 8 threads up to the final stage) was built on a
+new machine from synthesis with the flow of 1e13d74: the scan chains start
+at a buffer of each ``scan_in`` port (0ed06b5), a useful-skew step runs
+after the setup repair at global route and before the repair in the ECO,
+and the ECO route has no iteration cap. The RTL is ae18f66, as for shard-8.
+
+The useful-skew step (``flow/shard/skew.tcl``) takes every flop whose D
+input still misses setup, leaves the port registers as they are, and clocks
+it later through a delay buffer of its own beside it. The delay is bounded
+three ways: the input's miss plus 5 ps, the output paths' slack less 10 ps,
+and the tree's latest sink of the same clock, so that neither insertion nor
+spread grows. A group whose buffer measures later than allowed goes back on
+its leaf. At global route only two deficit write flops still failed after
+the repair (-4.7 ps), too little for a buffer, so the step changed nothing
+there. On the extracted route it clocked four flops later:
+
+::
+
+   u_picker.settle_rounds_before\[0\]$_DFF_P_ input -20.5 output 432.2 arrival 177.8 room 31.3 level 25
+   u_datapath.s5_deficit_fields\[31\]$_DFF_P_ input -19.0 output 112.3 arrival 182.2 room 26.9 level 16
+   clkbuf_skew_0 BUFx2_ASAP7_75t_L on clknet_leaf_353_clk, 1 flops, 18.8 ps later (level 16, at most 24.0), kept
+   clkbuf_skew_3 BUFx2_ASAP7_75t_R on clknet_leaf_108_clk, 1 flops, 23.5 ps later (level 25, at most 25.5), kept
+
+The first ECO run inserted the buffers before the incremental route was
+opened, so their nets got no guides and no wires; the final stage stopped
+on it (``final: net clknet_skew_3 has no wire``), and the step now runs
+inside the incremental route. Both ECO routes ended with no marker after 5
+iterations (28 minutes each), where shard-8's, capped at 30 iterations,
+had left two shorts at head macro 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - shard-8
+     - shard-9
+   * - global route, after repair: setup, hold
+     - -50.8 ps, +9.6 ps
+     - -20.1 ps, +10.1 ps
+   * - detailed route
+     - 0 markers, 29 iterations, 33 min
+     - 0 markers, 5 iterations, 28 min
+   * - extracted, before the ECO
+     - -62.7 ps
+     - -20.5 ps, hold -1.4 ps
+   * - after the ECO's reroute
+     - -62.1 ps, 2 markers
+     - -17.3 ps, 0 markers
+   * - after the vt stage (func, SS / FF hold)
+     - -41.9 ps / +3.9 ps
+     - +6.3 ps / +5.0 ps (69 swaps); shift +288.7 ps / +5.0 ps
+   * - clock tree, slow: flops, SRAMs, spread
+     - 168.9 to 191.9 ps, SRAMs to 202.8 ps, 33.9 ps
+     - 169.4 to 206.4 ps, SRAMs 184.9 to 210.8 ps, 41.5 ps
+   * - cells, SLVT, utilization
+     - 49,405, 12.0%, 53.87%
+     - 49,377, 11.7%, 53.86%
+   * - scan inputs without a port buffer
+     - 1
+     - 0
+
+Most of the gain came before the useful skew: the global route of shard-9
+read 30 ps better than shard-8's on the same RTL. The flow ahead of it
+differs only by the three scan input buffers, and we did not separate that
+from the placer's variation between runs on another machine. The tree
+now reaches 210.8 ps at its latest SRAM pin, 10.8 ps over the plan's
+200 ps, with 41.5 ps of spread against 40 ps.

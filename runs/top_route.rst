@@ -563,3 +563,79 @@ stricter of the two, until the plan and the script agree on one
 definition. The SLVT shares, shard
 utilization, channels, outline, PLL setup at both corners and hold at the
 slow one, the lock synchronizers and the VDDA net pass.
+
+Clock-stage trial and the own checks' reference points
+------------------------------------------------------
+
+A trial top (``build/top_trial``, 4 threads) was built to the detailed
+route and extracted on the views of shard-9's clock-stage database, once
+with the clock stage of 1e13d74 and once with that of d405831, on one
+placement. It took the three clock misses of top-9 at their causes:
+
+- 19 of the 35 channel ring flops hung on the final buffer of
+  ``u_shard0``'s ring pin. They now hang on copies of their shard's final.
+- The forwarded-clock buffers were fed from the nearest leaf before the
+  region pads went in. Each one now takes the tree net within 60 um that
+  brings its port nearest its edge's port registers at both corners.
+- The west strip was fed from the trunk's first wire and needed 16 pads.
+  A pad chain is 1.76 times slower at SS than at FF, and the shard
+  registers behind their pins only 1.45 times, so the strip came early at
+  FF. It is now fed from the west leg, and the pads balance both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, before the ECO
+     - clock stage of 1e13d74
+     - clock stage of d405831
+   * - ring pin slew, worst of eight (limit 30 ps)
+     - 43.7 ps (``u_shard0``)
+     - 27.1 ps
+   * - ``clk_north`` SS / FF (limit 55.6 ps)
+     - +47.4 / +22.7 ps
+     - -0.7 / -9.0 ps
+   * - ``clk_east`` SS / FF
+     - +52.9 / +25.5 ps
+     - +10.0 / -1.8 ps
+   * - skew over both levels, late at SS, early at FF
+     - 82.7 / 100.5 ps
+     - 95.9 / 76.2 ps
+   * - pads
+     - 61
+     - 52
+
+The own checks were then run on the routed trial (clock stage of d405831)
+with the scripts before and after 33b66c2 and d3f6aaf, all on the same
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - flat timing, hold at FF
+     - -66.5 ps
+     - +0.2 ps
+   * - flat timing, setup at SS
+     - -6.8 ps
+     - +4.1 ps
+   * - PLL input hold at FF (``u_pll/div[4]``)
+     - +3.8 ps of slack
+     - +28.1 ps
+   * - skew over both levels (SS)
+     - 182.7 ps (early minimum against late maximum)
+     - 131.4 ps (midway arrivals)
+   * - clock insertion (SS, late)
+     - 608.4 ps
+     - 608.4 ps
+
+Flat timing had counted its port budgets from a mean over every register
+of the die, most of the ring clock's inside the shards, where the top's
+session, with the shards as views, counts its own registers only. It now
+takes the reference registers that the top's session chooses. The PLL
+check had extracted in a session with both corners defined and read no
+SPEF back, and the fast corner then missed about 24 ps of wire delay. The
+trial shard was at its clock stage, so its insertion and skew figures are
+estimates, and the skew (131.4 ps) still misses: its earliest sink is a
+dispatch flop of the north strip, its latest an SRAM of ``u_shard5``.
