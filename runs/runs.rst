@@ -135,6 +135,17 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 after the route, 2 after the ECO route
      - 49,405
      - 18,599
+   * - shard-9
+     - ``asfs_shard``
+     - ae18f66, flow 1e13d74
+     - GDS and sign-off: SIGNOFF PASS (28 passed)
+     - +6.3 (extracted, func)
+     - 0
+     - 5.0
+     - 0
+     - 0 after the route and after the ECO route
+     - 49,377
+     - 18,599
    * - top-1
      - ``brocket_asfs``
      - 29583c4, shard stand-in

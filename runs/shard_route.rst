@@ -634,3 +634,21 @@ differs only by the three scan input buffers, and we did not separate that
 from the placer's variation between runs on another machine. The tree
 now reaches 210.8 ps at its latest SRAM pin, 10.8 ps over the plan's
 200 ps, with 41.5 ps of spread against 40 ps.
+
+The sign-off run of shard-9 (``make shard-signoff``, 4 threads,
+``--record``, out folder ``build/shard/signoff``, 34 minutes) ended:
+
+::
+
+   SIGNOFF PASS asfs_shard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's own extraction gives the flow's figures: setup +6.3 ps in func
+at SS (+288.6 ps in shift), hold +5.0 ps at FF. Mutants catch 96.7% of all
+and 95.0% of the control mutants, coverage is 98.4% of lines and 97.6% of
+branches with the bench of d284d88, the static drop is 0.38% (2.69 mV)
+against the shard's 0.5% share, drc finds no fault outside the stock
+classes (12,114 stock markers), and power is 65.5 mW at the typical corner
+on the workload, 49.5 mW of it the SRAMs' Liberty power. A first start of
+this run was stopped after three minutes, because the pending rows of
+shard-8 were still listed and lvs failed on them as rows with nothing left
+under them; they were removed before the run above.
