@@ -1120,8 +1120,9 @@ rather than giving it to either level, because the tree's placement
 estimate has missed the routed spread before (shard-6 went from 41 ps after
 the tree to 60 ps extracted).
 
-The first top built on a final shard (top-9 on shard-8, both extracted)
-came out as follows at the slow corner.
+The tops built on a final shard came out as follows at the slow corner,
+both levels extracted, counted by the top's final stage through the shard
+views.
 
 .. list-table::
    :header-rows: 1
@@ -1129,23 +1130,30 @@ came out as follows at the slow corner.
    * - part
      - budget
      - top-9 on shard-8
+     - top-10 on shard-9
    * - top, PLL pin to every shard clock pin
      - 350 ps, all eight within 15 ps
      - 361.4 to 367.4 ps
+     - 358.3 to 369.8 ps
    * - shard, over its flops and SRAM clock pins
      - 160 to 200 ps, 40 ps
      - 168.9 to 202.8 ps, 33.9 ps
+     - 169.4 to 210.8 ps, 41.5 ps
    * - top flops
      - around the shard mean (about 540 ps)
      - 481.9 to 550.4 ps, mean 532.0 ps
-   * - all sinks
+     - 495.5 to 568.9 ps, mean 546.4 ps
+   * - all sinks, slow / fast corner
      - 100 ps
-     - 72.1 ps (108.5 ps at the fast corner)
+     - 72.1 / 108.5 ps
+     - 73.3 / 76.3 ps
 
-The top's pins came 11 to 17 ps over their budget, and the shard's tree
-within its own. At the fast corner the top's earliest flops (279.1 ps) lead
-the shard registers (from 349.8 ps) by more than at the slow corner, and
-which regions they lie in has not been read out yet.
+In top-9 the west strip was fed from the trunk's first wire and padded to
+balance at the slow corner, so it came early at the fast one, where the
+pads are relatively quicker than the shard trees. Top-10 feeds it from the
+west leg and balances every region at both corners. The top's pins still
+come 8 to 20 ps over their budget, and shard-9's tree 10.8 ps over its own,
+so the insertion has little room left (see the targets in the README).
 
 The skew figure counts midway arrivals, so the derate does not appear in
 it. It does act on every path between two sinks, over the part of the tree

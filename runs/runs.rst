@@ -260,5 +260,16 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 22,139
      - 230,399
+   * - top-10
+     - ``brocket_asfs``
+     - ae18f66, flow e5a1007, shard-9 views and GDS
+     - GDS; sign-off in three runs with ``--only``: 28 passed, drc and mutants pass on their own
+     - +6.3 (extracted, func)
+     - 0
+     - 10.0
+     - 0
+     - 0 router markers
+     - 21,693
+     - 230,399
 
 The records of cause and fix are in ``placement.rst``.

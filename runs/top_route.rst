@@ -639,3 +639,105 @@ SPEF back, and the fast corner then missed about 24 ps of wire delay. The
 trial shard was at its clock stage, so its insertion and skew figures are
 estimates, and the skew (131.4 ps) still misses: its earliest sink is a
 dispatch flop of the north strip, its latest an SRAM of ``u_shard5``.
+
+Top-10, on the signed-off shard-9
+---------------------------------
+
+Top-10 (``build/top``, 8 threads) was built from synthesis to GDS on the
+views and GDS of shard-9 in the same session, with the flow of e5a1007
+(the clock stage of d405831, the constraints of d3f6aaf). It took about an
+hour, the detailed route 16 minutes with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, func, SS
+     - hold, FF
+     - shard clock pins, SS
+     - skew over both levels (views), SS / FF
+   * - clock stage, global route estimate
+     -
+     -
+     - 319.6 to 356.0 ps
+     - 85.9 / 78.5 ps
+   * - detailed route, extracted
+     - -56.4 ps (3 endpoints)
+     - -32.5 ps (6 endpoints)
+     -
+     -
+   * - ECO and vt stages, extracted
+     - +6.8 ps
+     - +10.0 ps (func), +8.2 ps (shift)
+     - 358.3 to 369.8 ps
+     - 73.3 / 76.3 ps
+
+The ECO changed 221 cells and routed their 577 nets again with no marker,
+and left the wires of all 176 tree nets above the leaves as they were; the
+vt stage found nothing to swap.
+
+The top's sign-off ran in three parts, since a run with every check,
+drc at about 70 minutes and the mutants at about 50 among them, did not
+fit the session: every group but drc and mutants (4 threads, out folder
+``build/top/signoff``), drc (5 threads, ``build/top/signoff_drc``) and the
+mutants (3 threads, ``build/top/signoff_mutants``). Each ends in SIGNOFF
+PARTIAL, which is no sign-off, and no check failed:
+
+::
+
+   SIGNOFF PARTIAL brocket_asfs (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults; not run: mutants, drc
+   PASS  drc          3 of 3 items passed, 4352 s
+   PASS  mutants      2 of 2 items passed, 2889 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-9
+     - top-10
+   * - slack (sign-off's figures)
+     - setup +8.4 ps, hold +5.9 ps
+     - setup +6.3 ps (func, SS), hold +10.0 ps (func, FF), +7.9 ps (shift, FF)
+   * - electrical
+     - ``u_shard0/ring_clk`` at 32.4 ps against 30 ps
+     - pass, worst ``u_shard2/ring_clk`` at 22.6 ps
+   * - clocks, port skew at SS
+     - pass
+     - pass, 44.1 ps against 55.6 ps over 2,494 core port registers
+   * - levels
+     - fail, the shard not signed off
+     - pass, the shard's report says PASS
+   * - lvs
+     - pass
+     - pass: 0 shorts, 0 of 22,032 nets open, 0 untapped wells
+   * - ir, static
+     - VDD 1.44%, VSS 1.43%, VDDA 0.57%
+     - VDD 1.44%, VSS 1.43%, VDDA 0.57%
+   * - mutants
+     - not run
+     - 30 of 30, control 17 of 20
+   * - power, typical corner, workload
+     - 224.1 mW
+     - 224.1 mW
+
+The project's own checks on top-10 with shard-9 (``make own-checks``):
+
+::
+
+   PASS scan shift: 3 chains, 6271 scan flops, 4756 cycles
+   PASS scan shift: 25 chains, 53660 scan flops, 4868 cycles
+   FAIL flat timing: setup WNS 11.3 ps, hold WNS -0.4 ps over slow and fast, func and shift
+   PASS clock insertion: 571.9 ps (slow corner, rising edge, u_shard3/u_tables.u_token_mem[0].u_sram.u_sram/rclk latest, ...)
+   PASS clock skew: 89.1 ps (slow corner, midway arrivals, u_shard3/u_tables.u_token_mem[0].u_sram.u_sram/rclk latest, u_grant_merge.merge_word[115]$_DFF_P_/CLK earliest)
+   PASS pll hold fast: 11 pins, worst slack 28.4 ps at u_pll/enable, ...
+   PASS targets: 14 targets met
+   PASS forwarded clocks: 4 of 4 within the port-register bar
+
+The four-state reset simulation passes, and every bad input fails as
+expected. Flat timing misses hold at FF by 0.4 ps at ``u_pll/enable``,
+whose capture is the PLL's 60 ps hold with 8 ps of uncertainty; the targets
+script reads +28.4 ps on the same pin from its own extraction of the same
+database, and the top's sign-off passes hold. We have not yet found which
+of the two own checks is wrong, so the flat figure stands as a miss. The
+forwarded clocks read ``clk_north`` -0.9 / -11.2 ps and ``clk_east``
++21.3 / +5.2 ps at SS / FF against their port registers' means.

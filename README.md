@@ -10,49 +10,50 @@ choose its low-latency or classic flow by weight. The top level
 grants onto four grant streams, fans out the backlog updates and the time
 base, runs the register ring and integrates the PLL.
 
-![routed top with its eight shards, run top-9](runs/brocket_asfs_route.png)
+![routed top with its eight shards, run top-10](runs/brocket_asfs_route.png)
 
-The picture is the routed top of run top-9: the eight shards (blue), the
+The picture is the routed top of run top-10: the eight shards (blue), the
 PLL in the southwest corner with its keep-out, the top's cells (red) in the
 strips and channels and its core clock tree (green).
 
-The design is **not signed off**. Both levels are routed, extracted,
-streamed to GDS and run through `signoff`, the top (top-9) on the views and
-GDS of the shard run that came before it (shard-8). The top meets setup and
-hold in both modes, lvs, routing and clocks; the shard does not meet setup.
-The RTL was frozen at 7dd95fc and changed once since, with its reason
-(doc/plan.rst, RTL freeze).
+The shard partition is **signed off**: shard-9 gives SIGNOFF PASS. The top
+level is **not signed off**. Top-10, built in the same session on shard-9's
+views and GDS, passes every sign-off check that has run on it (28 passed,
+levels included), but no single `signoff run` with every check has been
+made on it: its drc and mutants ran as runs of their own (see below), and a
+run with `--only` is no sign-off. Of the project's own checks, flat timing
+misses hold by 0.4 ps at one PLL input; the others pass. The RTL was frozen at 7dd95fc and changed
+once since, with its reason (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| grants per shard in saturated windows (`bench_grant_rate_pct`) | 100 | 100 | bench `workload`, commit 00d341a; shard-8 sign-off |
-| request to grant latency (`bench_latency_max_cycles`) | at most 16 | 16 | bench `workload`, commit 00d341a; shard-8 sign-off |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | shard 29 and 19, top 30 and 17 | runs/function.rst, commit 00d341a; shard-8 sign-off passed mutants |
-| coverage, lines and branches | 90% each | shard 98.4% and 97.6%, top 98.7% and 97.3% | runs/function.rst, commit 00d341a |
-| shard setup and hold, extracted, both modes | 0 ps | setup -41.9 ps (func, SS, 7 endpoints), hold +3.9 ps | runs/shard_route.rst, shard-8 |
-| top setup and hold, extracted, both modes | 0 ps | setup +6.3 ps, hold +10.5 ps (func and shift) | runs/top_route.rst, top-9 |
-| flat timing across both levels, extracted | 0 ps | setup -41.8 ps (the shard's deficit write), hold -51.9 ps at `ring_in_ready` (FF) | runs/top_route.rst, top-9 on shard-8 |
-| clock insertion from the PLL pin | at most 600 ps | 561.2 ps to a deficit macro of `u_shard4` (SS) | runs/top_route.rst, top-9 on shard-8 |
-| clock skew across both levels | at most 100 ps | 150.4 ps, from `u_top_control.tick_period[2]` to that macro (SS) | runs/top_route.rst, top-9 on shard-8 |
-| shard clock tree (plan: 200 ps, 40 ps spread) | share of the above | 168.9 to 202.8 ps, 33.9 ps spread | runs/shard_route.rst, shard-8 |
-| static IR drop | 2% (1.5% top, 0.5% shard) | shard pass (shard-8, within 0.5%); top VDD 1.44%, VSS 1.43%, VDDA 0.57% (of 1.5%) | shard-8, top-9 sign-off |
-| forwarded clocks against the port registers' mean | 55.6 ps | clk_north +47.5 ps (SS), +22.7 ps (FF); clk_east +66.2 ps (SS, over), +35.0 ps (FF) | scripts/forwarded_clocks.py on top-9 |
-| PLL control inputs, 150 ps setup and 60 ps hold to `clk_ref` | both corners | setup met at both corners; hold met at SS, 6.5 ps short at `div[1]` at FF | scripts/targets.py on top-9 |
-| shard cells | 48,000 planned size | 47,350 after synthesis, 49,405 routed | shard-8 |
-| top cells, own logic | at most 34,000 (twice the 17,000 estimate) | 17,396 after synthesis, 22,139 routed | top-4, top-9 |
-| shard die (goal) | 19,950 um2 | 140.724 x 140.670 um, 19,796 um2, 53.87% routed | shard-8 |
-| SLVT share of cells | at most 25% | shard 12.0%, top 3.3% | shard-8, top-9 |
-| outline, top die (goal) | 2:1, 231,700 um2 | 678.82 x 339.41 um (2.0:1), 230,399 um2 | top-9 (top-4 to top-6: 680.35 x 340.175 um) |
-| channels between shards | at most 12 um | 11.96 um widest | scripts/targets.py on top-9 |
+| grants per shard in saturated windows (`bench_grant_rate_pct`) | 100 | 100 | shard-9 and top-10 sign-off, bench of d284d88 |
+| request to grant latency (`bench_latency_max_cycles`) | at most 16 | 16 | shard-9 and top-10 sign-off |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | shard 96.7% and 95.0% (shard-9 sign-off); top: 30 of 30 and 17 of 20 | shard-9 sign-off; top-10 mutants run |
+| coverage, lines and branches | 90% each | shard 98.4% and 97.6%, top 98.7% and 97.3% | shard-9 and top-10 sign-off |
+| shard setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +5.0 ps (FF) | shard-9 sign-off, flow 1e13d74 |
+| top setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +10.0 ps (func, FF), +7.9 ps (shift, FF) | top-10 sign-off, flow e5a1007 |
+| flat timing across both levels, extracted | 0 ps | setup +11.3 ps (SS); hold -0.4 ps at `u_pll/enable` (FF), a miss | scripts/flat_timing.py on top-10 with shard-9 |
+| clock insertion from the PLL pin (late, SS) | at most 600 ps | 571.9 ps to a token macro of `u_shard3` | scripts/targets.py on top-10 with shard-9 |
+| clock skew across both levels (midway arrivals) | at most 100 ps | 89.1 ps (SS), from a grant-merge flop to that macro | scripts/targets.py on top-10 with shard-9 |
+| shard clock tree (plan: 200 ps, 40 ps spread) | share of the above | 169.4 to 210.8 ps, 41.5 ps spread (SS) | shard-9 |
+| static IR drop | 2% (1.5% top, 0.5% shard) | shard 0.38%; top VDD 1.44%, VSS 1.43%, VDDA 0.57% | shard-9, top-10 sign-off |
+| forwarded clocks against the port registers' mean | 55.6 ps | clk_north -0.9 ps (SS), -11.2 ps (FF); clk_east +21.3 ps (SS), +5.2 ps (FF) | scripts/forwarded_clocks.py on top-10 |
+| PLL control inputs, 150 ps setup and 60 ps hold to `clk_ref` | both corners | met at both corners; worst hold +28.4 ps over the 60 ps at `u_pll/enable` (FF) | scripts/targets.py on top-10 |
+| shard cells | 48,000 planned size | 47,350 after synthesis, 49,377 routed | shard-9 |
+| top cells, own logic | at most 34,000 (twice the 17,000 estimate) | 17,396 after synthesis, 21,693 routed | top-4, top-10 |
+| shard die (goal) | 19,950 um2 | 140.724 x 140.670 um, 19,796 um2, 53.86% routed | shard-9 |
+| SLVT share of cells | at most 25% | shard 11.7%, top 3.4% | shard-9, top-10 |
+| outline, top die (goal) | 2:1, 231,700 um2 | 678.82 x 339.41 um (2.0:1), 230,399 um2 | top-10 |
+| channels between shards | at most 12 um | 11.96 um widest | scripts/targets.py on top-10 |
 
-Figures that rest on the typical-only SRAM views are estimates. Shard-8
-was built with the flow of 823fc45 through its route and of bbdd287 for its
-vt and final stages (runs/shard_route.rst); top-9 with the flow of bbdd287
-through its route and of 03760ce from its ECO stage (runs/top_route.rst),
-both on RTL ae18f66. The own checks ran on both final databases with
-the scripts of f8abb16, unchanged since.
+Figures that rest on the typical-only SRAM views are estimates. Shard-9
+was built with the flow of 1e13d74 and top-10 with that of e5a1007, both on
+RTL ae18f66 and on one machine in one session (runs/shard_route.rst,
+runs/top_route.rst). The own checks ran on both final databases with the
+scripts of e5a1007.
 
 ## What is closed and what is open
 
@@ -60,29 +61,27 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full-size RTL of both levels at A = 384, the
 reference model, the testbench, the mutant and coverage bars at both
-levels, the PLL views and the hand-off target. At the shard (shard-8):
-equivalence, the RTL comparison register by register, crossings, clocks,
-IR drop, drc, gatesim and mutants. At the top (top-9): setup and hold in
-both modes, clocks, lvs with VDDA a separate net, routing, crossings,
-equivalence and gatesim.
+levels, the PLL views and the hand-off target. The shard is signed off
+(shard-9). At the top (top-10): setup and hold in both modes, clocks and
+port skew, electrical, lvs with VDDA a separate net, ir, routing,
+crossings, equivalence, bench, gatesim and levels pass.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` where it is a miss:
 
-- The shard (shard-8): setup -41.9 ps on the S4 deficit write, a path that
-  is bound by three long wires between the decide logic and the deficit
-  write flops beside the west column; two shorts that the ECO stage's route
-  left at head macro 0 (routing and lvs); one scan input without a port
-  buffer.
-- The top (top-9): one clock pin at 32.4 ps of slew against the 30 ps that
-  the shard view sets (`u_shard0/ring_clk`); the sign-off check of levels,
-  which fails while the shard is not signed off; drc passed on the command's
-  sample of 463 windows, and the top's mutants were not run in its sign-off.
-- The project's own checks on top-9 with shard-8: flat timing (setup
-  -41.8 ps, hold -51.9 ps at `ring_in_ready`), the forwarded clock
-  `clk_east` (+66.2 ps against 55.6 ps at SS), the clock skew across both
-  levels (150.4 ps) and the hold of the PLL input `div[1]` at FF (6.5 ps
-  short). Clock insertion (561.2 ps), the four-state reset simulation, the
-  scan shift of both levels and the other targets pass.
+- The top (top-10) has not had one `signoff run` with every check. Its
+  run with `--only` (every group but drc and mutants, 4 threads, out folder
+  `build/top/signoff`) passed 28 checks, levels and record among them; drc
+  passed on its own (`--only drc`, 4,352 s, 463 of 2,312 windows) and so
+  did the mutants (`--only mutants`, 30 of 30, control 17 of 20). The
+  verdict of those runs is SIGNOFF PARTIAL, which is no sign-off, so the
+  release run of `make signoff` is still to be made.
+- Flat timing (top-10 on shard-9) misses hold at the PLL input
+  `u_pll/enable` by 0.4 ps at FF, where the targets script reads +28.4 ps
+  on the same pin and the top's sign-off passes hold. The difference
+  between the two own checks is not explained yet (`signoff/pending`).
+- The shard's tree reaches 210.8 ps at its latest SRAM pin, 10.8 ps over
+  the plan's share, and the top's shard pins come 8 to 20 ps over theirs;
+  insertion (571.9 ps) and skew (89.1 ps) still meet the limits.
 
 ## Building
 
