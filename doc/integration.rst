@@ -15,8 +15,8 @@ The hand-off files are written by ``make handoff`` into ``build/handoff``:
 the top's GDS, the LEF, Liberty, netlist, SPEF and SDC of both levels, the
 PLL's views and model, and the flat timing report. The ``README.txt`` in
 that folder lists every file. The figures below come from the routed runs
-top-9 (top level, built on the views and GDS of shard-8) and shard-8 (shard
-partition), unless a row names another run.
+top-10 (top level, built on the views and GDS of shard-9) and shard-9
+(shard partition), unless a row names another run.
 
 Pins
 ----
@@ -97,9 +97,9 @@ sign-off bar for port registers, 5% of the 1,111 ps period, or 55.6 ps,
 because the neighbour's register is in effect one more port register of
 the block. The ASAP7 bar is 5% of the period or 30 ps, whichever is
 larger. The project's forwarded-clock check (``make forwarded-clocks``)
-measured top-9 with its extracted parasitics:
+measured top-10 with its extracted parasitics:
 
-.. list-table:: Forwarded clocks against their port registers, top-9, func mode
+.. list-table:: Forwarded clocks against their port registers, top-10, func mode
    :header-rows: 1
 
    * - clock
@@ -110,41 +110,45 @@ measured top-9 with its extracted parasitics:
      - limit
    * - ``clk_north``
      - slow
-     - 526.9 ps
-     - 479.4 ps over 85 (477.7 to 480.9)
-     - +47.5 ps
+     - 479.7 ps
+     - 480.6 ps over 85 (476.9 to 483.1)
+     - -0.9 ps
      - 55.6 ps
    * - ``clk_north``
      - fast
-     - 374.1 ps
-     - 351.4 ps over 85 (349.7 to 353.0)
-     - +22.7 ps
+     - 338.9 ps
+     - 350.1 ps over 85 (345.4 to 352.6)
+     - -11.2 ps
      - 55.6 ps
    * - ``clk_east``
      - slow
-     - 565.9 ps
-     - 499.7 ps over 2,409 (456.9 to 513.8)
-     - +66.2 ps, over the limit
+     - 535.4 ps
+     - 514.1 ps over 2,409 (467.6 to 526.0)
+     - +21.3 ps
      - 55.6 ps
    * - ``clk_east``
      - fast
-     - 424.1 ps
-     - 389.1 ps over 2,409 (335.8 to 401.8)
-     - +35.0 ps
+     - 393.5 ps
+     - 388.3 ps over 2,409 (346.0 to 396.2)
+     - +5.2 ps
      - 55.6 ps
 
-In top-6 both clocks read +51.8 ps at the slow corner. In top-9 the east
-port registers came earlier against ``clk_east``, which is open in the
-sign-off pending list (``forwarded_clocks``). The east set counts every grant FIFO entry, because the grant data leaves
+In top-9 the buffers were fed from the nearest leaf before the region pads
+went in, and ``clk_east`` came 66.2 ps after its registers at the slow
+corner. The clock stage now tries each buffer on every tree net near its
+port and keeps the one that brings the port closest to the registers'
+mean at both corners. The east set counts every grant FIFO entry, because the grant data leaves
 the FIFO through its read multiplexer. Note that the offset is not spent
 inside the block but at the neighbour. Its edge comes later than the edge
 that the budgets count from, so an input of the block must reach the port
 that much sooner after the neighbour's edge, and an output of the block
 may change that much before it. For setup at the slow corner the
-neighbours should count 500 - 48 = 452 ps (north) and 420 - 67 = 353 ps
-(east) from their forwarded edge to the block's input ports in top-9. For
-hold at the fast corner their capture registers must allow the block's
-outputs to change up to 35 ps before that edge.
+neighbours should count 500 + 1 = 501 ps (north) and 420 - 22 = 398 ps
+(east) from their forwarded edge to the block's input ports in top-10. For
+hold at the fast corner the east neighbour's capture registers must allow
+the block's outputs to change up to 5 ps before that edge; on the north
+edge the forwarded edge comes 11 ps before the registers' mean, so the
+outputs there change at least that much after it.
 
 Port budgets
 ------------
@@ -308,27 +312,27 @@ shard register.
    * - top, VDD
      - 1.44%
      - 1.5%
-     - top-9 sign-off run, each shard counted at 26.46 mW
+     - top-10 sign-off run, each shard counted at 26.46 mW
    * - top, VSS
      - 1.43%
      - 1.5%
-     - top-9 sign-off run
+     - top-10 sign-off run
    * - top, VDDA
      - 0.57% (4 mV)
      - 1.5%
-     - top-9 sign-off run, PLL at 2.1 mW
+     - top-10 sign-off run, PLL at 2.1 mW
    * - shard, VDD and VSS
-     - 0.38% (2.69 mV) and 0.34% (2.35 mV)
+     - 0.38% (2.69 mV) and 0.34% (2.41 mV)
      - 0.5%
-     - shard-8 sign-off run
+     - shard-9 sign-off run
    * - shard power, typical corner, workload
      - 65.50 mW, of which 49.51 mW in the SRAM views
      -
-     - shard-8 sign-off run
+     - shard-9 sign-off run
    * - block power, typical corner, workload
      - 224.1 mW, of which 10.3 mW in the top's own logic
      -
-     - top-9 sign-off run, shards and PLL counted as above
+     - top-10 sign-off run, shards and PLL counted as above
 
 The top counts each shard at 26.46 mW, the shard's logic at its sign-off
 power (16.26 mW in the shard-5 route) plus its SRAMs at the plan's 1.2 and
@@ -370,39 +374,22 @@ configuration's list of open items:
    * - item
      - figure
      - run
-   * - shard setup
-     - -41.9 ps in func at SS, ``flight_index`` into ``s5_deficit_fields``
-       (the S4 deficit write)
-     - shard-8
-   * - shard routing, lvs and electrical
-     - two shorts left by the ECO route at head macro 0 (net ``net6405``
-       against VSS), and ``scan_in[1]`` without a port buffer
-     - shard-8
-   * - top electrical
-     - ``u_shard0/ring_clk`` at 32.4 ps of slew against the view's 30 ps
-     - top-9
    * - flat timing across both levels
-     - setup -41.8 ps (the shard's deficit write), hold -51.9 ps at
-       ``ring_in_ready``
-     - top-9 with shard-8
-   * - forwarded clock ``clk_east``
-     - +66.2 ps against its port registers at SS, limit 55.6 ps
-     - top-9
-   * - clock skew across both levels
-     - 150.4 ps against 100 ps, from ``u_top_control.tick_period[2]`` to a
-       deficit macro of ``u_shard4`` (insertion 561.2 ps, within 600 ps)
-     - top-9 with shard-8
-   * - PLL control hold at the fast corner
-     - ``div[1]`` 6.5 ps short of 60 ps
-     - top-9
+     - hold -0.4 ps at FF at ``u_pll/enable``, where the targets script reads
+       +28.4 ps and the top's sign-off passes; setup +11.3 ps
+     - top-10 with shard-9
+   * - one sign-off run of the top with every check
+     - not made: the checks ran in three runs with ``--only`` (28 passed,
+       then drc and mutants), each SIGNOFF PARTIAL
+     - top-10
 
 Integration results on the final top
 ------------------------------------
 
-Both results are measured on the routed and extracted top-9, built on
-shard-8.
+Both results are measured on the routed and extracted top-10, built on
+shard-9.
 
-.. list-table:: PLL control inputs on top-9, slack against 150 ps setup and 60 ps hold to ``ref_clk``
+.. list-table:: PLL control inputs on top-10, slack against 150 ps setup and 60 ps hold to ``ref_clk``
    :header-rows: 1
 
    * - pin
@@ -410,57 +397,89 @@ shard-8.
      - hold, slow
      - setup, fast
      - hold, fast
-   * - ``div[5]``, ``div[4]``, ``div[2]``
-     - 9,613.4 ps
-     - 95.3 ps
-     - 9,715.5 ps
-     - 15.9 ps
-   * - ``div[3]``
-     - 9,611.7 ps
-     - 96.4 ps
-     - 9,714.8 ps
-     - 15.9 ps
+   * - ``div[0]``
+     - 9,566.7 ps
+     - 136.5 ps
+     - 9,690.8 ps
+     - 36.2 ps
    * - ``div[1]``
-     - 9,668.5 ps
-     - 49.4 ps
-     - 9,741.5 ps
-     - -6.5 ps
-   * - ``div[0]``, ``bw[2]``, ``enable``
-     - 9,611.2 ps
-     - 97.4 ps
-     - 9,714.5 ps
-     - 16.6 ps
-   * - ``bw[1]``, ``bw[0]``
-     - 9,585.6 ps
-     - 116.4 ps
-     - 9,702.9 ps
-     - 26.7 ps
+     - 9,576.5 ps
+     - 126.6 ps
+     - 9,697.1 ps
+     - 30.9 ps
+   * - ``div[2]``
+     - 9,577.5 ps
+     - 123.5 ps
+     - 9,696.0 ps
+     - 31.8 ps
+   * - ``div[3]``
+     - 9,570.5 ps
+     - 133.0 ps
+     - 9,692.8 ps
+     - 34.6 ps
+   * - ``div[4]``
+     - 9,546.3 ps
+     - 148.0 ps
+     - 9,682.1 ps
+     - 43.4 ps
+   * - ``div[5]``
+     - 9,553.8 ps
+     - 140.3 ps
+     - 9,685.4 ps
+     - 40.3 ps
+   * - ``bw[0]``
+     - 9,554.6 ps
+     - 140.2 ps
+     - 9,685.8 ps
+     - 40.1 ps
+   * - ``bw[1]``
+     - 9,555.4 ps
+     - 139.2 ps
+     - 9,686.0 ps
+     - 39.9 ps
+   * - ``bw[2]``
+     - 9,576.3 ps
+     - 127.4 ps
+     - 9,694.8 ps
+     - 32.8 ps
+   * - ``enable``
+     - 9,582.0 ps
+     - 122.5 ps
+     - 9,699.7 ps
+     - 28.4 ps
    * - ``reset``
-     - 9,546.7 ps
-     - 104.5 ps
-     - 9,682.3 ps
-     - 20.0 ps
+     - 9,438.8 ps
+     - 131.5 ps
+     - 9,630.2 ps
+     - 34.6 ps
 
-Every pin meets setup at both corners and hold at the slow corner. At the
-fast corner ``div[1]`` misses hold by 6.5 ps, as ``div[3]`` did in top-6
-(-6.6 ps); the others keep 15.9 ps or more. The figures come from
-``scripts/targets.py`` on the extracted top-9 with shard-8
-(``build/top/targets``). The same run found ``lock`` reaching three
-registers, all of them synchronizer first stages in ``clk_core`` and
-``clk_ring``. The bench's reference-reset test, run on the RTL and on the
-netlists in every sign-off run (bench and gatesim pass on top-9), writes a
-new divider through the ring, sees the PLL restart and reset the core
-through lock, and measures the new period; its last segment sets the PLL
-reset bit, clears it, reads lock again in the status register and resumes
-traffic. No test yet writes the divider while the PLL is disabled and then
-enables it, which stays open.
+Every pin meets setup and hold at both corners, the closest being the hold
+of ``enable`` at the fast corner, 28.4 ps beyond the 60 ps. The figures come
+from ``scripts/targets.py`` on the extracted top-10 with shard-9
+(``build/targets/run``), which since 33b66c2 reads its extraction back at
+each corner; top-9's figure of -6.5 ps at ``div[1]`` came from a fast corner
+without the wire delays. The project's flat timing of the same pair reads
+-0.4 ps of hold at ``enable`` at the fast corner, a difference of 29 ps
+between the two checks that is still open (``signoff/pending``). The same
+targets run found ``lock`` reaching three registers, all of them
+synchronizer first stages in ``clk_core`` and ``clk_ring``.
+
+The bench's reference-reset test runs on the RTL and on the netlists in
+every sign-off run (bench and gatesim pass on top-10). It writes a new
+divider through the ring, sees the PLL restart and reset the core through
+lock, and measures the new period; then it sets the PLL reset bit and
+clears it. Its last segment is the programming sequence of the interface
+specification: the divider written with enable cleared, the core clock
+stopped, the enable written, lock and then the sweep polled in the status
+register, traffic checked against the model at 1.250 ns, and the PLL
+returned to divider 9.
 
 .. list-table:: VDDA
    :header-rows: 1
 
    * - figure
      - top-6
-     - top-9
+     - top-10
    * - own net, reaching only the PLL's VDDA pin
      - yes, one port and its own straps
      - yes, two feed points on M7 north of the keep-out
