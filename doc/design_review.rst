@@ -417,3 +417,32 @@ each with the run that shows its fix or its state.
        keeps every wire; its first version lost 337 nets' wires and read
        the resizer's estimates, and both faults are fixed.
      - shard-8: -62.1 to -41.9 ps; top-9: +6.3 ps
+   * - C14
+     - Flat timing read 51.9 ps of hold at ``ring_in_ready`` (top-9), which
+       the top's own run did not: flat, the port budgets counted from a
+       mean over every shard register as well.
+     - medium
+     - Flat timing takes the reference registers of the top's own session.
+     - trial top: -66.5 to +0.2 ps; top-10: the miss is at ``u_pll/enable``
+       instead (-0.4 ps), still open
+   * - C15
+     - The PLL input check read no extraction at the fast corner (top-9:
+       -6.5 ps at ``div[1]``).
+     - medium
+     - The extraction is read back at each corner.
+     - trial top: +3.8 to +28.1 ps; top-10: +28.4 ps
+   * - C16
+     - The forwarded clocks were fed from the nearest leaf before the pads
+       went in (``clk_east`` +66.2 ps), and the west strip, balanced at SS
+       only, came early at FF (skew 108.5 ps).
+     - medium
+     - Feeds chosen by arrival at both corners; the west strip fed from the
+       west leg and padded for both corners.
+     - top-10: clk_east +21.3 ps, skew 89.1 ps (targets)
+   * - C17
+     - Shard-8 missed setup by 41.9 ps on the deficit write, and its ECO
+       route, capped at 30 iterations, left two shorts.
+     - high
+     - Useful skew for failing capture flops inside the tree's window, scan
+       input port buffers, no iteration cap.
+     - shard-9: SIGNOFF PASS, +6.3 ps
