@@ -17,6 +17,13 @@ report_parasitic_annotation -report_unannotated
 # port budgets from the mean register arrival.
 set clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc flow/top/brocket_asfs.sdc
+if {$::env(FLAT_PROPAGATED)} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      error "flat_timing.tcl: clock [get_name $clock] is not propagated"
+    }
+  }
+}
 
 puts "FLAT setup"
 report_worst_slack -max -digits 1

@@ -91,6 +91,15 @@ set scan_ref_out [get_ports {scan_out[24]}]
 # that the top's own session chose (FLAT_REFERENCE_PINS, clock and pin).
 proc port_reference {clock} {
   if {[info exists ::env(FLAT_REFERENCE_PINS)] && [dict exists $::env(FLAT_REFERENCE_PINS) $clock]} {
+    # at_mean_arrival propagates the clocks once the tree is built, so the
+    # named registers must do it too.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      foreach other [all_clocks] {
+        if {![$other is_virtual]} {
+          set_propagated_clock $other
+        }
+      }
+    }
     set name [dict get $::env(FLAT_REFERENCE_PINS) $clock]
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] != 1} {
