@@ -422,9 +422,10 @@ each with the run that shows its fix or its state.
        the top's own run did not: flat, the port budgets counted from a
        mean over every shard register as well.
      - medium
-     - Flat timing takes the reference registers of the top's own session.
-     - trial top: -66.5 to +0.2 ps; top-10: the miss is at ``u_pll/enable``
-       instead (-0.4 ps), still open
+     - Flat timing takes the reference registers of the top's own session
+       and checks that its clocks are propagated.
+     - trial top: still -66.5 ps, so the reference was not the cause;
+       top-10: -1.2 ps inside the shards, still open
    * - C15
      - The PLL input check read no extraction at the fast corner (top-9:
        -6.5 ps at ``div[1]``).

@@ -375,8 +375,9 @@ configuration's list of open items:
      - figure
      - run
    * - flat timing across both levels
-     - hold -0.4 ps at FF at ``u_pll/enable``, where the targets script reads
-       +28.4 ps and the top's sign-off passes; setup +11.3 ps
+     - hold -1.2 ps at FF on a ring reset flop of ``u_shard0`` and -2.1 ps
+       at scan inputs inside the shards, which the shard alone meets with
+       +5.0 ps; setup +5.8 ps
      - top-10 with shard-9
    * - one sign-off run of the top with every check
      - not made: the checks ran in three runs with ``--only`` (28 passed,
@@ -458,9 +459,7 @@ of ``enable`` at the fast corner, 28.4 ps beyond the 60 ps. The figures come
 from ``scripts/targets.py`` on the extracted top-10 with shard-9
 (``build/targets/run``), which since 33b66c2 reads its extraction back at
 each corner; top-9's figure of -6.5 ps at ``div[1]`` came from a fast corner
-without the wire delays. The project's flat timing of the same pair reads
--0.4 ps of hold at ``enable`` at the fast corner, a difference of 29 ps
-between the two checks that is still open (``signoff/pending``). The same
+without the wire delays. Flat timing of the same pair meets these pins too. The same
 targets run found ``lock`` reaching three registers, all of them
 synchronizer first stages in ``clk_core`` and ``clk_ring``.
 

@@ -616,10 +616,10 @@ databases:
      - after
    * - flat timing, hold at FF
      - -66.5 ps
-     - +0.2 ps
+     - -66.5 ps (scripts of 8d22a90)
    * - flat timing, setup at SS
      - -6.8 ps
-     - +4.1 ps
+     - -6.8 ps (scripts of 8d22a90)
    * - PLL input hold at FF (``u_pll/div[4]``)
      - +3.8 ps of slack
      - +28.1 ps
@@ -633,7 +633,11 @@ databases:
 Flat timing had counted its port budgets from a mean over every register
 of the die, most of the ring clock's inside the shards, where the top's
 session, with the shards as views, counts its own registers only. It now
-takes the reference registers that the top's session chooses. The PLL
+takes the reference registers that the top's session chooses. Its first
+version (d3f6aaf) left the clocks ideal in the flat sessions, which gave a
+false +0.2 ps of hold on this trial; with the clocks propagated (8d22a90)
+the trial still reads -66.5 ps, so the reference registers were not the
+cause of this miss. The trial was taken before its ECO stage. The PLL
 check had extracted in a session with both corners defined and read no
 SPEF back, and the fast corner then missed about 24 ps of wire delay. The
 trial shard was at its clock stage, so its insertion and skew figures are
@@ -726,7 +730,7 @@ The project's own checks on top-10 with shard-9 (``make own-checks``):
 
    PASS scan shift: 3 chains, 6271 scan flops, 4756 cycles
    PASS scan shift: 25 chains, 53660 scan flops, 4868 cycles
-   FAIL flat timing: setup WNS 11.3 ps, hold WNS -0.4 ps over slow and fast, func and shift
+   FAIL flat timing: setup WNS 5.8 ps, hold WNS -1.2 ps over slow and fast, func and shift
    PASS clock insertion: 571.9 ps (slow corner, rising edge, u_shard3/u_tables.u_token_mem[0].u_sram.u_sram/rclk latest, ...)
    PASS clock skew: 89.1 ps (slow corner, midway arrivals, u_shard3/u_tables.u_token_mem[0].u_sram.u_sram/rclk latest, u_grant_merge.merge_word[115]$_DFF_P_/CLK earliest)
    PASS pll hold fast: 11 pins, worst slack 28.4 ps at u_pll/enable, ...
@@ -734,10 +738,14 @@ The project's own checks on top-10 with shard-9 (``make own-checks``):
    PASS forwarded clocks: 4 of 4 within the port-register bar
 
 The four-state reset simulation passes, and every bad input fails as
-expected. Flat timing misses hold at FF by 0.4 ps at ``u_pll/enable``,
-whose capture is the PLL's 60 ps hold with 8 ps of uncertainty; the targets
-script reads +28.4 ps on the same pin from its own extraction of the same
-database, and the top's sign-off passes hold. We have not yet found which
-of the two own checks is wrong, so the flat figure stands as a miss. The
+expected. The flat timing line is that of the scripts of 8d22a90; the
+own-checks run itself, with the scripts of e5a1007, had ideal clocks in its
+flat sessions and read -0.4 ps at ``u_pll/enable``, a figure that does not
+stand (the targets script reads +28.4 ps there with propagated clocks).
+With the clocks propagated, flat timing misses hold at FF by 1.15 ps at
+``u_shard0/u_ring_reset.stage[0]`` and by 2.06 ps at the scan inputs of
+``u_picker.pointer[1][4]`` in several shards. The shard alone meets those
+paths with its +5.0 ps, so it keeps too little margin for the few ps by
+which flat timing reads worse. The
 forwarded clocks read ``clk_north`` -0.9 / -11.2 ps and ``clk_east``
 +21.3 / +5.2 ps at SS / FF against their port registers' means.

@@ -22,7 +22,7 @@ views and GDS, passes every sign-off check that has run on it (28 passed,
 levels included), but no single `signoff run` with every check has been
 made on it: its drc and mutants ran as runs of their own (see below), and a
 run with `--only` is no sign-off. Of the project's own checks, flat timing
-misses hold by 0.4 ps at one PLL input; the others pass. The RTL was frozen at 7dd95fc and changed
+misses hold by 1.2 ps inside the shards; the others pass. The RTL was frozen at 7dd95fc and changed
 once since, with its reason (doc/plan.rst, RTL freeze).
 
 ## Targets and results
@@ -35,7 +35,7 @@ once since, with its reason (doc/plan.rst, RTL freeze).
 | coverage, lines and branches | 90% each | shard 98.4% and 97.6%, top 98.7% and 97.3% | shard-9 and top-10 sign-off |
 | shard setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +5.0 ps (FF) | shard-9 sign-off, flow 1e13d74 |
 | top setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +10.0 ps (func, FF), +7.9 ps (shift, FF) | top-10 sign-off, flow e5a1007 |
-| flat timing across both levels, extracted | 0 ps | setup +11.3 ps (SS); hold -0.4 ps at `u_pll/enable` (FF), a miss | scripts/flat_timing.py on top-10 with shard-9 |
+| flat timing across both levels, extracted | 0 ps | setup +5.8 ps (SS); hold -1.2 ps (FF) on shard registers that the shard alone meets with +5.0 ps, a miss | scripts/flat_timing.py of 8d22a90 on top-10 with shard-9 |
 | clock insertion from the PLL pin (late, SS) | at most 600 ps | 571.9 ps to a token macro of `u_shard3` | scripts/targets.py on top-10 with shard-9 |
 | clock skew across both levels (midway arrivals) | at most 100 ps | 89.1 ps (SS), from a grant-merge flop to that macro | scripts/targets.py on top-10 with shard-9 |
 | shard clock tree (plan: 200 ps, 40 ps spread) | share of the above | 169.4 to 210.8 ps, 41.5 ps spread (SS) | shard-9 |
@@ -75,10 +75,11 @@ Open, each listed in `signoff/pending` where it is a miss:
   did the mutants (`--only mutants`, 30 of 30, control 17 of 20). The
   verdict of those runs is SIGNOFF PARTIAL, which is no sign-off, so the
   release run of `make signoff` is still to be made.
-- Flat timing (top-10 on shard-9) misses hold at the PLL input
-  `u_pll/enable` by 0.4 ps at FF, where the targets script reads +28.4 ps
-  on the same pin and the top's sign-off passes hold. The difference
-  between the two own checks is not explained yet (`signoff/pending`).
+- Flat timing (top-10 on shard-9, scripts of 8d22a90) misses hold at FF
+  by 1.2 ps at a ring reset flop of `u_shard0` and by 2.1 ps at scan inputs
+  inside the shards, paths that the shard's own run meets with +5.0 ps.
+  The shard keeps too little hold margin for the few ps by which flat
+  timing reads worse (`signoff/pending`).
 - The shard's tree reaches 210.8 ps at its latest SRAM pin, 10.8 ps over
   the plan's share, and the top's shard pins come 8 to 20 ps over theirs;
   insertion (571.9 ps) and skew (89.1 ps) still meet the limits.
