@@ -2,6 +2,16 @@ CI time
 =======
 
 The README's test command (``make ci``, called by ``.ci/run``) ran on a
+clean clone of commit e5a1007 in ``/var/cache/brocket-asfs/ci12``, with an
+empty HOME, on a new machine, while the top-10 sign-off and own checks ran
+beside it. It passed in 2,867 s (47 min 47 s). The commits after e5a1007
+change the SDC's branch for flat timing only, ``scripts/flat_timing.tcl``,
+the documents and the run records.
+
+The earlier record follows.
+
+
+The README's test command (``make ci``, called by ``.ci/run``) ran on a
 clean clone of commit 823fc45 in ``/var/cache/brocket-asfs/ci10``, with an
 empty HOME and the machine's other jobs running beside it (a shard sign-off
 run, a top flow and a shard route started and ended during it). It passed
