@@ -75,12 +75,29 @@ top-early-ci: build/top/1_synth.odb
 
 # Every level from the checkout to GDS, its full sign-off run, then the
 # project's own checks. It takes hours and runs outside CI. The top is built
-# on the shard's views from its routed database.
-.PHONY: signoff
+# on the shard's views from its routed database, while the shard's sign-off
+# runs beside it. The recorded figures come from 8 threads a level, so the
+# run pins that count. A top sign-off at four jobs peaks near 36 GB, so the
+# own checks (flat timing needs about 8 GB) wait for it.
+SIGNOFF_CORES := 8
+SIGNOFF_TOP_JOBS := 4
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+.PHONY: signoff release
 signoff:
-	$(MAKE) shard-gds shard-timing
-	$(MAKE) shard-views SHARD_VIEW_DB=6_final
-	$(MAKE) -k shard-signoff top-gds top-signoff own-checks SHARD_GDS=$(SHARD_DIR)/6_final.gds
+	$(SIGNOFF_MAKE) shard-gds shard-timing
+	$(SIGNOFF_MAKE) shard-views SHARD_VIEW_DB=6_final
+	@status=0; \
+	  $(SIGNOFF_MAKE) -k -j 2 shard-signoff top-gds SHARD_GDS=$(SHARD_DIR)/6_final.gds || status=1; \
+	  $(SIGNOFF_MAKE) top-signoff TOP_SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SHARD_GDS=$(SHARD_DIR)/6_final.gds || status=1; \
+	  $(SIGNOFF_MAKE) own-checks || status=1; \
+	  exit $$status
+
+# The release: the same run with the release bars, then the hand-off files.
+release:
+	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" || status=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(SIGNOFF_CORES) || status=1; exit $$status
 
 # Hand-off files from the final databases of both levels, never committed.
 # The shard's views must be written from its final database first (make

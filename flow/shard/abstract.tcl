@@ -80,6 +80,22 @@ foreach port [all_inputs] {
   }
 }
 
+# The fast view is the one that the top's hold checks read, and there the
+# fastest edge is the worst one: a 5 ps edge at a data pin gives the least
+# delay to the first register and so the latest hold requirement. At 80 ps,
+# as in the other views, the ring reset's hold arc came out 13 ps short of
+# flat timing. Setup at the fast corner reads the same arcs, with hundreds of
+# picoseconds to spare, and the limit stays at 80 ps.
+set hold_view [expr {$corner eq "fast"}]
+if {$hold_view} {
+  set hold_slew 5
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      set_input_transition $hold_slew $port
+    }
+  }
+}
+
 # A file of "port rise fall" lines takes the edges of a given top instead,
 # for correlation against flat timing of that top.
 if {[info exists ::env(SHARD_VIEW_SLEWS)] && $::env(SHARD_VIEW_SLEWS) ne ""} {
@@ -160,6 +176,16 @@ proc measure_arcs {label out} {
           if {$path ne ""} {
             set arrival [get_property [lindex [get_property $path points] end] arrival]
             puts $out [format "output %s %s %s %s %.5f" $name $clock_port $edge $label $arrival]
+          }
+          # The model holds the latest clock-to-output only, which the top
+          # would also take for hold, 29 ps late on a grant bit at the fast
+          # corner. The hold view gets the earliest path instead.
+          if {$::hold_view && $label eq "derated"} {
+            set path [lindex [find_timing_paths -path_delay min -from $clock -${edge}_to $port] 0]
+            if {$path ne ""} {
+              set arrival [get_property [lindex [get_property $path points] end] arrival]
+              puts $out [format "output %s %s %s early %.5f" $name $clock_port $edge $arrival]
+            }
           }
         }
       }

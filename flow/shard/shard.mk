@@ -191,6 +191,7 @@ $(SHARD_DIR)/6_final.gds: $(SHARD_DIR)/gds.stamp
 # Full sign-off of the shard, from a copy of its configuration that points
 # at this build folder.
 SHARD_SIGNOFF_DIR ?= $(SHARD_DIR)/signoff
+SIGNOFF_FLAGS ?= --record
 
 $(SHARD_DIR)/asfs_shard.toml: signoff/asfs_shard.toml FORCE
 	sed -e '/^gds = /d' -e 's|"build/shard/|"$(SHARD_DIR)/|' \
@@ -198,4 +199,4 @@ $(SHARD_DIR)/asfs_shard.toml: signoff/asfs_shard.toml FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 shard-signoff: $(SHARD_DIR)/asfs_shard.toml $(SHARD_DIR)/6_final.odb $(SHARD_DIR)/6_final.gds
-	signoff run $< -j $(NUM_CORES) --record --out $(SHARD_SIGNOFF_DIR)
+	signoff run $< -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SHARD_SIGNOFF_DIR)

@@ -48,8 +48,13 @@ def read_arcs(path):
             else:
                 fail(f"{path}:{number}: unreadable line: {line.rstrip()}")
     for key, values in arcs.items():
-        if set(values) != {"plain", "derated"}:
-            fail(f"{' '.join(key)}: measured only {', '.join(values)}")
+        labels = {"plain", "derated", "early"} if key[0] == "output" else {"plain", "derated"}
+        if not {"plain", "derated"} <= set(values) <= labels:
+            fail(f"{' '.join(key)}: measured {', '.join(values)}")
+    early = [key for key, values in arcs.items() if "early" in values]
+    outputs = [key for key in arcs if key[0] == "output"]
+    if early and len(early) != len(outputs):
+        fail(f"{len(early)} of {len(outputs)} outputs have an earliest path")
     return limits, arcs
 
 
@@ -58,6 +63,7 @@ def main():
         fail("usage: view_checks.py MODEL ARCS VIEW")
     model_path, arcs_path, view_path = sys.argv[1:]
     limits, arcs = read_arcs(arcs_path)
+    early = [key for key, values in arcs.items() if "early" in values]
     if not limits:
         fail(f"{arcs_path}: no slew limits")
 
@@ -155,7 +161,14 @@ def main():
                     fail(f"{' '.join(key)}: model {at_load:.3f} at {capacitance} fF, measured {plain:.3f}")
                 if plain <= 0:
                     fail(f"{' '.join(key)}: no clock-to-output delay")
-                values = [value * derated / plain for value in values]
+                # A hold view takes the earliest path, scaled the same way.
+                if "early" in arcs[key]:
+                    target = arcs[key]["early"]
+                    if not 0 < target <= derated:
+                        fail(f"{' '.join(key)}: earliest path {target:.3f} against latest {derated:.3f}")
+                else:
+                    target = derated
+                values = [value * target / plain for value in values]
             used_arcs.add(key)
             numbers = ",".join(f"{value:.5f}" for value in values)
             output.append(f"{match.group(1)}{numbers}{match.group(3)}")
@@ -171,7 +184,7 @@ def main():
     with open(view_path, "w") as view:
         view.write("\n".join(output) + "\n")
     print(f"view_checks: {view_path}: {len(used_arcs)} arcs derated, "
-          f"{len(used_limits)} input limits")
+          f"{len(early)} output arcs from their earliest path, {len(used_limits)} input limits")
 
 
 if __name__ == "__main__":

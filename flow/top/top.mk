@@ -210,6 +210,9 @@ top-picture: $(TOP_BUILD)/$(PICTURE_STAGE).odb
 # [files] at this build folder and the shard's views, GDS and report at the
 # shard's
 TOP_SIGNOFF_DIR ?= $(TOP_BUILD)/signoff
+SIGNOFF_FLAGS ?= --record
+# A top mutant job takes about 9 GB.
+TOP_SIGNOFF_JOBS ?= 4
 
 $(TOP_BUILD)/brocket_asfs.toml: signoff/brocket_asfs.toml FORCE
 	sed -e '/^\[files\]/,/^\[/{/^gds = /d}' -e 's|"build/shard/views/|"$(SHARD_ABSTRACT)/|g' \
@@ -220,7 +223,7 @@ $(TOP_BUILD)/brocket_asfs.toml: signoff/brocket_asfs.toml FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 top-signoff: $(TOP_BUILD)/brocket_asfs.toml $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	signoff run $< --record --out $(TOP_SIGNOFF_DIR) -j $(NUM_CORES)
+	signoff run $< $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR) -j $(TOP_SIGNOFF_JOBS)
 
 # constraints and taps of the placed top
 top-early: $(TOP_BUILD)/4_place.odb
