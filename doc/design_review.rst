@@ -3,15 +3,19 @@ brocket-asfs design review
 
 brocket-asfs is a 900 MHz ASAP7 scheduler built from eight hardened
 ``asfs_shard`` partitions, the top level ``brocket_asfs`` and an integrated
-PLL, and its plan was reviewed against the requirements before design work
-by working concrete cases through it. R1 to R12 come from the first review
-and S1 to S6 from a second review of the corrected plan. P1 and P2 record
-later changes of the plan, and W1 a weakness found since, which is still
-open. B1 to B7 come from a review of the boundary register on the update
-inputs (doc/plan.rst, Boundary register on the update inputs), an RTL change
-after the freeze, against the requirements and the changed plan alone.
-C1 to C10 are faults found by reading the routed runs shard-6 and top-6,
-each with the run that shows its fix or its state.
+PLL. Before design work began, its plan was reviewed against the
+requirements by working concrete cases through it. R1 to R12 come from the
+first review, and S1 to S6 from a second review of the corrected plan. P1
+and P2 record later changes of the plan, and W1 is a weakness found since,
+which is still open.
+
+B1 to B7 come from a review of the boundary register on the update inputs
+(doc/plan.rst, Boundary register on the update inputs). That register is an
+RTL change made after the freeze, and it was reviewed against the
+requirements and the changed plan alone. C1 to C10 are faults found by
+reading the routed runs shard-6 and top-6, and C11 to C18 come from the
+later routed runs (shard-7 to shard-9 and top-7 to top-10). Each is listed
+with the run that shows its fix or its state.
 
 .. list-table::
    :header-rows: 1
@@ -64,16 +68,17 @@ each with the run that shows its fix or its state.
    * - R4
      - With toggle handshakes, a ring reset after one write of the PLL
        controls clears the ring side's toggle and held word. The reference
-       side sees a toggle, loads the cleared word (divider 0, disabled) and
-       the PLL stops, a shard replays zeros into config row 0 the same way,
-       and whether a reset of one side replays or loses a transfer depends on
-       how many transfers came before.
+       side sees a toggle and loads the cleared word (divider 0, disabled),
+       and the PLL stops. A shard replays zeros into config row 0 the same
+       way. Whether a reset of one side replays or loses a transfer depends
+       on how many transfers came before.
      - high
-     - Four-phase handshakes that act only on a rising request and are idle
-       at zero after any reset. Each end sees the other domain's reset
-       through a synchronizer, the receiver takes nothing while the sender is
-       in reset, and the sender holds its data until the acknowledge falls.
-       The ring's PLL control register resets to the PLL defaults.
+     - The toggle handshakes are replaced by four-phase handshakes that act
+       only on a rising request and are idle at zero after any reset. Each end
+       sees the other domain's reset through a synchronizer, the receiver takes
+       nothing while the sender is in reset, and the sender holds its data
+       until the acknowledge falls. The ring's PLL control register resets to
+       the PLL defaults.
      - bench runs ``core_reset``, ``ring_reset`` and ``ref_reset``
    * - R5
      - The shard outline reached 52% only with the macros left out. Counted
@@ -147,7 +152,8 @@ each with the run that shows its fix or its state.
        backlogged aggregate is X gives two grants (L, then C) and then NONE
        for at least 12 cycles.
      - medium
-     - No design change, because every grant needs its own update. The
+     - There is no design change, because every grant needs its own
+       update. The
        specification states the bound (two grants in a row for one
        aggregate, and one grant a cycle only with at least seven aggregates
        with both heads known in the requested groups), and the throughput
@@ -155,12 +161,12 @@ each with the run that shows its fix or its state.
      - bench runs ``consecutive`` and ``workload`` (``grant_rate_pct``)
    * - R12
      - Twelve stages, three cycles of waiting when all four streams want one
-       shard and one more when a ``cfg_hold`` falls in that wait make 16
-       cycles, not the 15 that the plan gave.
+       shard, and one more cycle when a ``cfg_hold`` falls in that wait add
+       up to 16 cycles, not the 15 that the plan gave.
      - low
      - The plan states 16, which is the limit, and adds no stage. If S3
-       needs another cycle, the top return stage goes and S6 feeds the merge
-       directly.
+       needs another cycle, the top return stage is removed and S6 feeds the
+       merge directly.
      - bench run ``four_streams`` (``latency_max_cycles``)
    * - S1
      - The request, grant and update ports are timed to clk_core, but
@@ -252,9 +258,9 @@ each with the run that shows its fix or its state.
        group, or the specification has to state the share that it gives.
      - none yet; to be added to bench run ``drr``
    * - B1
-     - The update words into shards 0 and 4. Top-6 missed them by 64.7 ps,
-       so with the old 250 ps shard share the top's arrival would have been
-       at least 890.7 ps, and the new 900 ps input delay would leave the top
+     - Top-6 missed setup on the update words into shards 0 and 4 by 64.7 ps,
+       so with the old 250 ps shard share the top's arrival would have been at
+       least 890.7 ps, and the new 900 ps input delay would leave the top
        almost nothing.
      - high
      - No fault in the top's share. The top-6 miss came from the shard view's
@@ -266,15 +272,17 @@ each with the run that shows its fix or its state.
        top), after shard-7's port flops could not be repaired for hold.
      - top-6 path report (doc/plan.rst, Port budgets); next top run
    * - B2
-     - Hold from the fan-out flop into shards 3 and 7, 70 um away, with up
-       to 100 ps of skew between the levels. The changed plan had dropped
-       the minimum delays and the rule for hold across the boundary.
+     - Hold must be met from the fan-out flop into shards 3 and 7, which are 70
+       um away, with up to 100 ps of skew between the levels. The changed plan
+       had dropped the minimum delays and the rule for hold across the
+       boundary.
      - medium
      - Minimum delays of 0 ps are kept in both SDCs and restored in the
        plan, and the top fixes hold across the boundary on its own side.
      - flat timing at the fast corner (``make own-checks``)
    * - B3
-     - A one-cycle ``core_rst_n`` pulse. If the top's port logic left reset
+     - ``core_rst_n`` is pulsed low for one cycle. If the top's port logic
+       left reset
        at the depth of the shard's reset pin, a stale ``init_done`` could
        raise the ready outputs while a shard is still in reset.
      - medium
@@ -323,39 +331,41 @@ each with the run that shows its fix or its state.
        2 ps of flat timing on the top-6 pair).
      - runs/boundary_gap.rst; shard-7; the next top run
    * - C2
-     - Insertion 612 ps against 600 and skew 195.9 ps against 100 across
-       both levels (top-6 with the shard-5 route). The shard tree spread
-       60 to 102 ps, and 216 um of the top's trunk went below M6.
+     - Across both levels, insertion was 612 ps against 600 and skew was 195.9
+       ps against 100 (top-6 with the shard-5 route). The shard tree spread 60
+       to 102 ps, and 216 um of the top's trunk went below M6.
      - high
-     - Budget of 350 + 200 ps (doc/plan.rst, Clock budget across both
-       levels). Shard buffers keep their dummy loads, and the tables' new
+     - The clock budget is 350 + 200 ps (doc/plan.rst, Clock budget across
+       both levels). Shard buffers keep their dummy loads, and the tables' new
        columns remove the detour round config macro 1 (shard-8: 34.6 ps
-       spread at global route). Top clock guides on M6/M7. Still open at
-       the top: 382 to 398 ps to the shard pins in a trial route.
+       spread at global route). The top clock is routed with guides on M6/M7.
+       The top is still open, with 382 to 398 ps to the shard pins in a
+       trial route.
      - shard-7, shard-8 (global route), trial build/top9
    * - C3
      - The ring tree reached 1.0 ns of slew, 30 ports had no buffer, the
        ring reset pipelines missed hold by 44.4 ps and the PLL's div[3] by
        6.6 ps (top-6).
      - medium
-     - Ring and test trees, insert_buffer on the remaining ports, a hold
-       margin on the PLL pins. Ports and slew pass and div[3] reads
-       +15.7 ps in the trial; hold after extraction needs the top's ECO
-       stage.
+     - The fix adds ring and test trees, insert_buffer on the remaining
+       ports and a hold margin on the PLL pins. In the trial, ports and slew
+       pass and div[3] reads +15.7 ps. Hold after extraction needs the top's
+       ECO stage.
      - trial build/top9
    * - C4
-     - 3,312 n-wells without a tap in the merged top layout.
+     - The merged top layout had 3,312 n-wells without a tap.
      - high
      - The shards use TAPCELL_ASAP7_75t_L and the top placed the _R
        master, so the shards' taps were not counted. The top now places
-       the _L master: wells 0 on the re-merged top-6 layout.
+       the _L master, and the re-merged top-6 layout shows 0 such wells.
      - runs/top_wells.rst
    * - C5
      - Every router marker of shard-5 and shard-6 lay at config macro 1,
        whose mirrored pin edge was 16 nm off the track grid.
      - medium
-     - Mirrored pin edges on the 0.144 um grid, held by the floorplan
-       check (fails on tests/cases/floorplan_mirrored_pin_off_grid.tcl).
+     - Mirrored pin edges are placed on the 0.144 um grid, and the
+       floorplan check holds them there (it fails on
+       tests/cases/floorplan_mirrored_pin_off_grid.tcl).
      - shard-7: 0 router markers
    * - C6
      - The rtl check left 4,416 of 6,238 registers unproved, because flops
@@ -369,14 +379,14 @@ each with the run that shows its fix or its state.
        read the constraints twice, and the top was built on stale shard
        views with the levels check N/A.
      - medium
-     - One SDC read a session, threads pinned, one SHARD_DIR for views,
-       GDS and report, the shard's GDS and report named in the top's
-       configuration.
+     - Each session reads the SDC once and pins its threads. A single
+       SHARD_DIR is used for views, GDS and report, and the top's
+       configuration names the shard's GDS and report.
      - trial build/top9; the next top run
    * - C8
-     - Shard setup -11.4 ps on the S2 path from token macro 0, the path of
-       the requirements' Known risks, with slew misses on one clock pin and
-       one data pin.
+     - Shard setup slack was -11.4 ps on the S2 path from token macro 0,
+       which is the path of the requirements' Known risks, and slew missed on
+       one clock pin and one data pin.
      - medium
      - Each table's macros stay in one side column, so token 0's read no
        longer crosses the shard (+22.8 ps at placement, from -30.8).
@@ -388,8 +398,9 @@ each with the run that shows its fix or its state.
      - Top mutants 25 and 27 and shard mutant 17 survived behaviours that
        the specification states or can state.
      - low
-     - Test-mode, ring-release and ring-cut cases; the ring-cut rule is
-       written in the interface. Shard 108 still survives.
+     - The fix adds test-mode, ring-release and ring-cut cases, and the
+       ring-cut rule is written in the interface. Shard mutant 108 still
+       survives.
      - runs/function.rst
    * - C10
      - A clean CI run took 61 minutes.
@@ -407,25 +418,27 @@ each with the run that shows its fix or its state.
      - Each repair round at global route routed the whole top again and
        moved the clock tree (shard pins 35 to 50 ps apart, setup -35.2 ps).
      - medium
-     - Incremental rounds and an incremental shift session.
+     - Repair rounds are incremental, and an incremental shift session is
+       used.
      - build/top8ti: +6.0 ps; top-9: pins 6 ps apart after the route
    * - C13
      - The ECO's reroute gives back the setup that its repair reported
        (shard-7 and shard-8 both back at their routed slack).
      - high
      - A vt stage swaps thresholds on the extracted ECO database, which
-       keeps every wire; its first version lost 337 nets' wires and read
-       the resizer's estimates, and both faults are fixed.
+       keeps every wire. Its first version lost the wires of 337 nets and
+       read the resizer's estimates, and both faults are fixed.
      - shard-8: -62.1 to -41.9 ps; top-9: +6.3 ps
    * - C14
      - Flat timing read 51.9 ps of hold at ``ring_in_ready`` (top-9), which
-       the top's own run did not: flat, the port budgets counted from a
-       mean over every shard register as well.
+       the top's own run did not. In flat timing the port budgets also
+       counted from a mean over every shard register.
      - medium
      - Flat timing takes the reference registers of the top's own session
        and checks that its clocks are propagated.
-     - trial top: still -66.5 ps, so the reference was not the cause;
-       top-10: -1.2 ps inside the shards, still open
+     - trial top: -66.5 ps with and without the reference change, so the
+       reference was not the cause. Top-10: -1.2 ps at a shard's ring
+       reset input, traced to the shard's fast view (C18).
    * - C15
      - The PLL input check read no extraction at the fast corner (top-9:
        -6.5 ps at ``div[1]``).
@@ -437,13 +450,25 @@ each with the run that shows its fix or its state.
        went in (``clk_east`` +66.2 ps), and the west strip, balanced at SS
        only, came early at FF (skew 108.5 ps).
      - medium
-     - Feeds chosen by arrival at both corners; the west strip fed from the
-       west leg and padded for both corners.
+     - The feeds are chosen by arrival at both corners, and the west strip
+       is fed from the west leg and padded for both corners.
      - top-10: clk_east +21.3 ps, skew 89.1 ps (targets)
    * - C17
      - Shard-8 missed setup by 41.9 ps on the deficit write, and its ECO
        route, capped at 30 iterations, left two shorts.
      - high
-     - Useful skew for failing capture flops inside the tree's window, scan
-       input port buffers, no iteration cap.
+     - Useful skew is applied to failing capture flops inside the tree's
+       window, the scan input ports are buffered, and the iteration cap is
+       removed.
      - shard-9: SIGNOFF PASS, +6.3 ps
+   * - C18
+     - Flat timing of top-10 read -1.2 ps of hold at ``u_shard0``'s ring
+       reset flop, where the top through the shard's fast view read
+       +11.8 ps, and +3.2 ps on a grant bit where the view read +32.8 ps.
+       The view took its hold arcs at the 80 ps edge and its
+       clock-to-output arcs from the latest path.
+     - medium
+     - The fast view is written as a hold view, at a 5 ps edge and with
+       the earliest clock-to-output (runs/hold_view.rst).
+     - top-10 netlist through the hold view: -4.2 and +7.0 ps, against
+       -1.2 and +3.2 ps flat

@@ -356,7 +356,14 @@ What the views leave out
   the PLL, so the top's models carry no arcs for the request, grant and
   update ports. They have arcs only for ports of the ring and reference
   domains and the insertion delay of ``clk_north`` and ``clk_east``. The core ports are
-  timed by the budgets above.
+  timed by the budgets above. These models keep the model writer's arcs,
+  which are the latest paths without the derates, so a hold check at the
+  chip reads them a little late. The ring and reference ports carry 4 ns
+  budgets on a 10 ns clock.
+- The shard's Liberty views in the hand-off are the ones the top was built
+  on. Their arcs carry the shard's derates. The fast view is a hold view:
+  its data pins are taken at a 5 ps edge and its clock-to-output arcs from
+  the earliest path (plan, Shard timing views).
 - The SPEF files of the three corners are one extraction, because ASAP7 has
   one RC set.
 - The SDC files source the sign-off tool's ``sdc.tcl``, which measures the

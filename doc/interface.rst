@@ -124,9 +124,10 @@ Top-level ports
      - test
      - scan chains (three per shard, one for the top)
 
-Every valid/ready port follows the usual rule: a transfer happens at an edge
-where both are high, valid stays high and data stays stable until then, and
-ready may depend on nothing that the other side drives in the same cycle.
+Every valid/ready port follows the usual rule. A transfer happens at an
+edge where both are high, valid stays high and data stays stable until then,
+and ready must not depend on anything that the other side drives in the same
+cycle.
 All of ``req*_ready``, ``upd*_ready``, ``gnt*_valid``, ``gnt*_data`` and
 ``upd_resync`` come from registers or from register outputs through logic
 inside the block, never from an input port in the same cycle.
@@ -187,29 +188,29 @@ An update whose local aggregate number is A or more is ignored.
 Request and grant streams
 -------------------------
 
-Each request stream has a single-entry slot and a credit counter of 16,
-which counts grants that are not yet taken from the stream's 16-entry output
-FIFO. A grant taken at the end of cycle c (``gnt{i}_valid`` and
-``gnt{i}_ready`` both high) returns its credit at the end of cycle c + 1, so
-it can raise ``req{i}_ready`` from cycle c + 2 on. The taken grant is
-registered next to the east edge because the way from ``gnt{i}_ready`` to the
-counters at the middle of the north edge does not fit in one cycle after the
-420 ps input delay. ``req{i}_ready`` is high when the block is out of core reset and every
-shard has reported its table sweep done, the stream has a credit, and the
-slot is empty or is dispatched in this cycle. Every accepted request yields
-exactly one grant word on the same stream, and the grants of one stream come
-out in request order. Grants never stall the shards. ``gnt{i}_ready`` low
-only fills the FIFO and then stops request acceptance through the credits.
+Each request stream has a single-entry slot and a credit counter of 16, which
+counts grants that are not yet taken from the stream's 16-entry output FIFO. A
+grant taken at the end of cycle c (``gnt{i}_valid`` and ``gnt{i}_ready`` both
+high) returns its credit at the end of cycle c + 1, so it can raise
+``req{i}_ready`` from cycle c + 2 on. The taken grant is registered next to the
+east edge, because the path from ``gnt{i}_ready`` to the counters at the middle
+of the north edge does not fit in one cycle after the 420 ps input delay.
+``req{i}_ready`` is high when the block is out of core reset and every shard
+has reported its table sweep done, the stream has a credit, and the slot is
+empty or is dispatched in this cycle. Every accepted request yields exactly one
+grant word on the same stream, and the grants of one stream come out in request
+order. Grants never stall the shards. While ``gnt{i}_ready`` is low, the FIFO
+fills and the credits then stop the acceptance of requests.
 
 Each shard takes at most one request a cycle. Its arbiter serves the four
 slots that hold a request for it in round-robin order, beginning after the
 stream served last. A cycle in which the shard needs a slot for a ring table
 access dispatches nothing to that shard (see Ring access against traffic).
 
-Latency. A request accepted at edge k and dispatched at once gives
-``gnt{i}_valid`` high in the cycle that ends at edge k+12, when the FIFO was
-empty and ``gnt{i}_ready`` is high. Each cycle that the request waits in its
-slot adds one. With all four streams on one shard a request waits at most
+A request accepted at edge k and dispatched at once, with the FIFO empty
+and ``gnt{i}_ready`` high, gives ``gnt{i}_valid`` high in the cycle that ends
+at edge k+12. Each cycle that the request waits in its slot adds one to this
+latency. With all four streams on one shard a request waits at most
 three cycles, and at most one more when a ring table access falls in that
 wait, so the latency with ``gnt{i}_ready`` high is at most 16 cycles. A
 request dispatched in cycle d is processed by the shard pipeline with S0 in
@@ -221,14 +222,17 @@ Scheduling
 
 A shard serves each request for group g in one pass through its pipeline.
 The outcome is defined by processing the requests of one shard one at a
-time in dispatch order, with the exceptions of timing noted in Pick and in
-Updates. The shard keeps per aggregate, in flip-flops: head-known bits
-``hk[a][f]``, a rate-blocked bit ``rb[a]``, an open-turn bit ``ot[a]`` and a
-rounds-owed count ``ro[a]`` (0 to 3); per group a pointer ``cur[g]`` (reset
-to the group's first aggregate); and in its tables per aggregate: tokens T
-(24-bit signed), last refill time L (16 bits), aggregate deficit D (16-bit
-signed), flow deficit F (15-bit signed), head lengths ``len[a][f]`` and
-the configuration (rate R, burst B, weights WL and WC).
+time in dispatch order, apart from the timing exceptions described in Pick
+and in Updates.
+
+For each aggregate the shard keeps head-known bits ``hk[a][f]``, a
+rate-blocked bit ``rb[a]``, an open-turn bit ``ot[a]`` and a rounds-owed
+count ``ro[a]`` (0 to 3) in flip-flops. For each group it keeps a pointer
+``cur[g]`` in flip-flops, which resets to the group's first aggregate. Its
+tables hold, for each aggregate, tokens T (24-bit signed), last refill time
+L (16 bits), aggregate deficit D (16-bit signed), flow deficit F (15-bit
+signed), head lengths ``len[a][f]`` and the configuration (rate R, burst B,
+weights WL and WC).
 
 Pick (S1)
 ~~~~~~~~~
@@ -279,21 +283,21 @@ the request (see Time base) and R, B the configuration as read:
 4. Grant: the status is GRANT with the chosen flow and its head length n.
    ``hk[a][f]`` is cleared at the end of this cycle. T becomes ``T1 - n``
    and L becomes ``now``.
-5. Flow deficit, only when both ``kL`` and ``kC`` were set: after L,
-   ``F = sat15(F - ((n * (WC + 1)) >> 3))``; after C,
+5. Flow deficit: when both ``kL`` and ``kC`` were set, a grant of L gives
+   ``F = sat15(F - ((n * (WC + 1)) >> 3))`` and a grant of C gives
    ``F = sat15(F + ((n * (WL + 1)) >> 3))``. sat15 clamps to -16384..16383.
    When only one flow was known, F is unchanged.
 6. Aggregate deficit: ``D2 = D + Q(g) - n`` for a new-turn pick and
    ``D2 = D - n`` otherwise. If ``D2 > 0`` the turn stays open. If
    ``D2 <= 0`` the turn ends. If ``D2 < 0`` the aggregate owes
-   ``k = min(3, ceil(-D2 / Q))`` rounds: D is written as ``D2 + k * Q`` and
-   ``ro[a]`` becomes ``min(3, ro[a] + k)``, so each skipped round is credited
-   exactly once. Otherwise D is written as D2.
+   ``k = min(3, ceil(-D2 / Q(g)))`` rounds. D is then written as ``D2 + k * Q(g)``
+   and ``ro[a]`` becomes ``min(3, ro[a] + k)``, so each skipped round is
+   credited once. Otherwise D is written as D2.
 
 A turn end clears ``ot[a]``, except when a younger new-turn pick of the same
-aggregate is in S1, S2 or S3 in this cycle: that pick has begun the next
-turn. When ``ro`` is changed by S4 and by the pointer in the same cycle, the
-lowering or clearing applies first and the addition after it.
+aggregate is in S1, S2 or S3 in this cycle, because that pick has already begun
+the next turn. When ``ro`` is changed by S4 and by the pointer in the same
+cycle, the lowering or clearing applies first and the addition after it.
 
 Rate-blocked bits clear all together every P cycles, where P is the
 rate-block period (shard register 7). The shard counts cycles from 0 after a
@@ -313,8 +317,8 @@ Updates
 ~~~~~~~
 
 Stream 0 writes L head lengths and stream 1 C head lengths. An update
-accepted at edge k reaches its shard's head table at edge k+3. HEAD writes
-the length and sets ``hk[a][f]``; EMPTY clears ``hk[a][f]``. The bit
+accepted at edge k reaches its shard's head table at edge k+3. A HEAD writes
+the length and sets ``hk[a][f]``, and an EMPTY clears ``hk[a][f]``. The bit
 changes at edge k+5, so a decide in the cycle after edge k+5 is the first to
 see it. A request whose S1 ends at edge k+3 or later reads the new length.
 
@@ -337,17 +341,17 @@ Consecutive grants to one aggregate
 -----------------------------------
 
 One aggregate can be granted in consecutive cycles, from different channels
-of its group, once for each known head: its L and C heads give two grants,
+of its group, once for each known head. Its L and C heads give two grants,
 and a third waits for an update. The second pick is counted against the
 first while that is in flight, so a pick never names an aggregate without a
 head to grant.
 
-A head is out of use for 12 cycles after its pick when the buffer manager
-answers a grant in the cycle after it is taken: the grant is taken 8 cycles
+When the buffer manager answers a grant in the cycle after it is taken, a
+head is out of use for 12 cycles after its pick. The grant is taken 8 cycles
 after the pick, the update is accepted one cycle later, and the picker counts
 it 4 cycles after that. Each head can therefore be picked once every 13
-cycles. A group that receives every request of its shard therefore gives
-one grant a cycle while it holds at least seven aggregates with both heads
+cycles. A group that receives every request of its shard gives one grant a
+cycle while it holds at least seven aggregates with both heads
 known and not rate-blocked, and a group that receives a share r of the
 requests needs 13r such heads. Fewer give NONE for the cycles in which every
 backlogged aggregate of the group waits for an update. Seven aggregates give
@@ -392,16 +396,16 @@ Tables and parity
      - a
      - 15:0 R, 38:16 B, 42:39 WL, 46:43 WC, 62:47 zero
 
-Parity is even: the covered bits, parity included, have an even number of
-ones. A request checks the words that it reads from the macros for its
-aggregate: token, deficit, config, and the aggregate's L and C head fields.
-A word replaced by a forward from an older request is not checked, and a
-head field written in the same cycle as it is read is taken from the write
-and checked. A failed check sets the grant's parity-error flag and the
-table's sticky bit in shard register 1, and the request is otherwise served
-with the data as read. The shard writes good parity on every write, so a
-bad word of the token or deficit table is mended by the next grant of that
-aggregate, and a bad config word by a ring write.
+Parity is even, which means that the covered bits, parity included, hold an
+even number of ones. A request checks the words that it reads from the macros
+for its aggregate: token, deficit, config, and the aggregate's L and C head
+fields. A word replaced by a forward from an older request is not checked, and
+a head field written in the same cycle as it is read is taken from the write
+and checked. A failed check sets the grant's parity-error flag and the table's
+sticky bit in shard register 1, and the request is otherwise served with the
+data as read. The shard writes good parity on every write, so a bad word of the
+token or deficit table is mended by the next grant of that aggregate, and a bad
+config word by a ring write.
 
 A parity-inject bit (shard register 2) inverts the parity of the next write
 to its table (a pipeline or ring write for token, deficit and config, an
@@ -423,21 +427,21 @@ flight. After a core reset every request arbiter serves stream 0 first.
    * - reset alone
      - outcome
    * - core (``core_rst_n`` low, or PLL lock lost)
-     - Pipelines, slots, FIFOs, credits, head-known, rate-blocked,
-       open-turn and rounds-owed bits and pointers clear. Requests and
-       grants in flight are void: no grant is given for a request accepted
-       before the reset. ``upd_resync`` rises within 3 cycles of the reset
-       reaching the core domain and stays high until every shard has swept
-       its tables. ``req*_ready`` and ``upd*_ready`` stay low for that time
-       and ``gnt*_valid`` is low. Each shard writes every table row with
-       zeros and good parity, and each config word with shard register 8,
-       in 256 cycles, then reports its sweep done. Registers keep their
-       values. A ring table access is answered RETRY until the sweep is done.
+     - Pipelines, slots, FIFOs, credits, head-known, rate-blocked, open-turn
+       and rounds-owed bits and pointers clear. Requests and grants in flight
+       are void, and no grant is given for a request accepted before the reset.
+       ``upd_resync`` rises within 3 cycles of the reset reaching the core
+       domain and stays high until every shard has swept its tables.
+       ``req*_ready`` and ``upd*_ready`` stay low for that time and
+       ``gnt*_valid`` is low. Each shard writes every table row with zeros and
+       good parity, and each config word with shard register 8, in 256 cycles,
+       then reports its sweep done. Registers keep their values. A ring table
+       access is answered RETRY until the sweep is done.
    * - ring (``ring_rst_n`` low)
      - Every register returns to its default, the ring drops any word or
        packet in flight, and ``ring_in_ready`` is low until the ring logic
-       is out of reset. Core traffic, tables and the PLL continue; the PLL
-       keeps the controls that it last received.
+       is out of reset. Core traffic, tables and the PLL continue, and the
+       PLL keeps the controls that it last received.
    * - reference (``ref_rst_n`` low)
      - The PLL control flops return to divider 9, bandwidth 4, enabled, so
        the PLL restarts, loses lock and resets the core domain as above. The
@@ -488,12 +492,12 @@ unchanged, with the response bit still 0.
    * - 2 to 5
      - data bits 63:48, 47:32, 31:16 and 15:0
 
-A read response carries the value; a write response echoes the written data
-with the parity bits the node computed. The node computes the parity of
-every table word written over the ring. ERROR answers a space or register
-that does not exist, a word number out of range, a write to a read-only
-register or a write to a head table, and nothing is changed. RETRY answers a
-table access before the shard's sweep is done, and nothing is changed.
+A read response carries the value. A write response echoes the written data
+with the parity bits that the node computed. The node computes the parity of
+every table word written over the ring. ERROR answers a space or register that
+does not exist, a word number out of range, a write to a read-only register or
+a write to a head table, and nothing is changed. RETRY answers a table access
+before the shard's sweep is done, and nothing is changed.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -529,11 +533,12 @@ it, and a second write sent meanwhile waits for the first to finish.
 Register 2 is held in the core domain, and an access to it while the core is
 in reset is answered RETRY.
 
-The PLL is programmed with enable cleared: one write sets the new divider and
-bandwidth with enable 0, which stops the PLL. Lock falls, the core clock stops
-and the core domain is held in reset. A second write with the same value and
-enable 1 restarts the PLL. Software then reads the status until bit 0 (lock)
-is set and after it bit 1, since the core reset reruns the sweep. While the
+The PLL is programmed with two writes. The first sets the new divider and
+bandwidth with enable 0, which stops the PLL. Lock falls, the core clock
+stops and the core domain is held in reset. A second write with the same
+value and enable 1 restarts the PLL. Software then reads the status until
+bit 0 (lock) is set, and then until bit 1 is set, because the core reset
+runs the sweep again. While the
 core clock is stopped, bit 1 keeps the value it had when lock fell.
 
 Shard registers (node 1 + s)
@@ -585,11 +590,11 @@ shard's core domain is in reset is answered RETRY.
 Ring access against traffic
 ---------------------------
 
-A table access steals one pipeline slot of its shard: the shard holds
+A table access takes one pipeline slot of its shard. The shard holds
 ``cfg_hold`` for one cycle, the top then dispatches nothing to that shard in
-one cycle, and the access takes the empty slot as S1 to S5. In that order of
-slots, it acts like a request: a write of a token or deficit word is seen by
-every younger request and by no older one, a config write is seen by
+one cycle, and the access takes the empty slot as S1 to S5. Within that order
+of slots the access behaves like a request. A write of a token or deficit word
+is seen by every younger request and by no older one, a config write is seen by
 requests whose S1 comes after the access's S1, and a read returns the value
 that a request in its place would see. A register write takes effect in the
 core domain a few ring cycles after the write response is sent, in no stated
@@ -674,12 +679,12 @@ RTL and stitched by the flow.
      - 3
      - chains 0 and 1 on ``clk``, chain 2 on ``ring_clk``
 
-Cycle relations at the shard boundary: a request with ``req_valid`` high in
-cycle d (the top's dispatch flop) is in the shard's S0 flop in cycle d+1 and
-its grant is on ``gnt_*`` in cycle d+7 (the S6 flop). An update on
-``upd_*`` in cycle u goes straight into the shard's port flop, is written
-to the head table at the end of cycle u+1, is counted by the picker in
-cycles u+2 and u+3, and changes the head-known bit at the end of cycle u+3. ``time_now`` is
-flopped at the shard input, and S2 uses that flop. ``cfg_hold`` high in
+At the shard boundary, a request with ``req_valid`` high in cycle d (the
+top's dispatch flop) is in the shard's S0 flop in cycle d+1, and its grant
+is on ``gnt_*`` in cycle d+7 (the S6 flop). An update on ``upd_*`` in cycle
+u goes straight into the shard's port flop, is written to the head table at
+the end of cycle u+1, is counted by the picker in cycles u+2 and u+3, and
+changes the head-known bit at the end of cycle u+3. ``time_now`` is flopped
+at the shard input, and S2 uses that flop. ``cfg_hold`` high in
 cycle h makes the top's dispatch flop for this shard empty in cycle h+2, so
 S0 is empty in cycle h+3 and the ring access takes S1 in cycle h+4.

@@ -4,17 +4,17 @@ brocket-asfs plan
 brocket-asfs is the downstream aggregate-service-flow scheduler of the CMTS
 traffic manager. It serves 32 service groups of up to eight bonded
 downstream channels and answers every channel request with one grant word.
-Eight identical shards each own four groups and A aggregates (A = 512 was
-planned, and A = 384 is built, as chosen from the first synthesis). The top level routes requests to the shards, merges their grants,
-fans out the backlog updates and the time base, runs the register ring and
-integrates the PLL. The design is built in ASAP7 for a 900 MHz core clock at
-SS, 0.63 V and 100 C.
+Eight identical shards each own four groups and A aggregates. A = 512 was
+planned, and A = 384 is built, as chosen from the first synthesis (see
+Aggregates per shard). The top level routes requests to the shards, merges
+their grants, fans out the backlog updates and the time base, runs the
+register ring and integrates the PLL. The design is built in ASAP7 for a
+900 MHz core clock at SS, 0.63 V and 100 C.
 
 The behaviour at the ports and through the ring is specified in
 *brocket-asfs interface*, and this plan does not repeat it. Figures marked
-as estimates come from the trial cell counts, from the library tables or from
-the single-corner SRAM views, and will be replaced by measured ones as the
-flow reaches them.
+as estimates come from the library tables or from the single-corner SRAM
+views.
 
 Design and levels
 -----------------
@@ -26,7 +26,7 @@ Design and levels
      - module
      - copies
      - contents
-     - cells (estimate)
+     - cells, planned and built
      - layers
    * - top
      - ``brocket_asfs``
@@ -34,14 +34,15 @@ Design and levels
      - request slots, arbiters and dispatch, grant return, merge and output
        FIFOs, update and time-base fan-out, ring node 0 and top registers,
        reset and lock synchronizers, PLL controls, test clock mux
-     - 17,000
+     - 17,000 planned, 17,396 after synthesis and 21,693 routed (top-10)
      - M1 to M7
    * - shard
      - ``asfs_shard``
      - 8, hardened once
      - picker, token bucket, flow choice, deficit counters, per-aggregate
-       flops, five tables in 10 SRAMs, table sweep, ring node
-     - 24,000 each
+       flops, five tables in 9 SRAMs at A = 384, table sweep, ring node
+     - 24,000 planned at A = 512, 47,350 after synthesis and 49,377 routed
+       at A = 384 (shard-9)
      - M1 to M5
    * - PLL
      - ``asfs_pll`` (``u_pll``)
@@ -50,11 +51,12 @@ Design and levels
      - none
      - M4, M5 pins
 
-The whole design is about 8 x 24,000 + 17,000 = 209,000 cells (estimate) and
-8 x 10 = 80 SRAMs as placed, plus the PLL. The shard is hardened once and
-placed eight times, and every one of its ports is registered on both sides
-of the boundary. Top nets cross the shards on M6 and M7, which the shards
-leave free.
+As built, the design holds 8 x 49,377 + 21,693 = 416,709 routed cells and
+8 x 9 = 72 SRAMs, plus the PLL. The plan's 209,000 cells and 80 SRAMs rested
+on the first estimate of 24,000 cells a shard, which the first synthesis
+doubled. The shard is hardened once and placed eight times, and every one
+of its ports is registered on both sides of the boundary. Top nets cross
+the shards on M6 and M7, which the shards leave free.
 
 Every SRAM, clock gate, synchronizer and the test clock mux sits behind a
 wrapper of our own (``asfs_sram_2p_128x64`` on ``fakeregfile_128x64``,
@@ -981,6 +983,47 @@ most of its registers behind their own ring trees.
 
 The 576 ps for ``req*_ready`` is why its slot flops, arbiters and credit
 counters sit together at mid-north next to the port.
+
+Shard timing views
+~~~~~~~~~~~~~~~~~~
+
+The top is built and signed off on a Liberty view of the shard for each
+corner, written from the routed shard in a session of its own, because with
+several corners loaded the fast view takes the slow clock-to-output. The
+model writer leaves the SDC's derates out, so every check and
+clock-to-output arc is measured again in the derated session and written
+over the model's value. Each arc is scalar and taken at one input edge,
+which makes that edge a bound. The slow and typical views take 80 ps at
+every data pin and 20 ps at the clock pins, and carry 80 ps and 30 ps as
+each pin's ``max_transition``, so the top's repair holds its nets to them.
+
+The fast view is the one the top's hold checks read, and a slow edge is the
+optimistic one for hold, since it adds delay ahead of the first register.
+The fast view is therefore written at a 5 ps edge on the data pins, and its
+clock-to-output arcs come from the earliest path to each output, not the
+latest one that the model writer keeps. The table shows the two paths on
+which flat timing of top-10 read less hold than the top through its views.
+
+.. list-table:: Hold at FF on the top-10 netlist and SPEF (ps)
+   :header-rows: 1
+
+   * - path
+     - view at 80 ps, latest arcs
+     - hold view
+     - flat
+   * - ``g_shard_reset[0]`` into ``u_shard0/ring_rst_n``
+     - +11.8
+     - -4.2
+     - -1.2
+   * - ``u_shard4/gnt_aggregate[3]`` into ``u_grant_merge.return_word[161]``
+     - +32.8
+     - +7.0
+     - +3.2
+
+Setup at the fast corner reads the same fast view, so its boundary figures
+there are a few picoseconds optimistic. They have several hundred
+picoseconds of slack. Hold at the slow corner reads the slow view with the
+latest arcs, which flat timing of top-10 met with +20.6 ps.
 
 Clock tree
 ----------
