@@ -70,11 +70,50 @@ The view now reads the ring reset 3 ps early, which is safe, and the grant
 bit 3.8 ps late. The rest of the second gap is the top's own early derate,
 which the top applies to the model's already derated arc.
 
+Top-11 on the hold view
+-----------------------
+
+Top-11 (``build/top11``, 6 threads) was built from synthesis to GDS with
+the flow of e5ebd4e on shard-9 and its new views. Its ECO stage found 25
+hold misses in func at the fast corner and added 40 hold buffers. The final
+stage reads setup +5.1 ps and hold +9.9 ps in func. Flat timing
+(``scripts/flat_timing.py``, ``build/flat11``) then passes:
+
+.. code-block:: text
+
+   INFO corner mode   setup WNS ps  hold WNS ps
+   INFO slow   func            6.3         20.1
+   INFO slow   shift         164.2         20.1
+   INFO fast   func          293.2          5.0
+   INFO fast   shift         591.2          5.0
+   PASS flat timing: setup WNS 6.3 ps, hold WNS 5.0 ps over slow and fast, func and shift
+
+.. list-table:: Flat timing, worst slack (ps)
+   :header-rows: 1
+
+   * - top
+     - setup, SS
+     - hold, FF
+   * - top-10 on shard-9's earlier views
+     - +5.8
+     - -1.2
+   * - top-11 on shard-9's hold view
+     - +6.3
+     - +5.0
+
+The worst flat hold path is now the one inside the shard at an SRAM write
+input, which the shard's own run meets with the same +5.0 ps. The targets
+script on top-11 passes 14 of 14, with insertion at 587.5 ps (top-10:
+571.9 ps) and skew at 96.3 ps (top-10: 89.1 ps), both from top flops of the
+grant merge, and the forwarded clocks pass at both corners.
+
 Not checked
 -----------
 
 * Only these two paths were compared one by one. Every other boundary path
-  is judged by flat timing of a top built on the hold view.
+  is judged by flat timing of top-11.
+* Top-11 had no sign-off run. The release run builds the same flow at
+  8 threads and signs it off.
 * Setup at the fast corner reads the hold view too, and is a few
   picoseconds optimistic on boundary paths that have several hundred
   picoseconds of slack.

@@ -271,5 +271,17 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 21,693
      - 230,399
+   * - top-11
+     - ``brocket_asfs``
+     - ae18f66, flow e5ebd4e (hold view), shard-9 views and GDS, 6 threads
+     - GDS; flat timing passes (setup +6.3 ps, hold +5.0 ps), targets 14 of 14,
+       forwarded clocks pass; no sign-off run (runs/hold_view.rst)
+     - +5.1 (extracted, func)
+     - 0
+     - 9.9
+     - 0
+     - 0 router markers
+     - 22,641
+     - 230,399
 
 The records of cause and fix are in ``placement.rst``.
