@@ -77,10 +77,10 @@ top-early-ci: build/top/1_synth.odb
 # project's own checks. It takes hours and runs outside CI. The top is built
 # on the shard's views from its routed database, while the shard's sign-off
 # runs beside it. The recorded figures come from 8 threads a level, so the
-# run pins that count. A top sign-off at four jobs peaks near 36 GB, so the
-# own checks (flat timing needs about 8 GB) wait for it.
+# run pins that count. A top mutant job takes about 9 GB, so the top's
+# sign-off runs at three jobs and the own checks wait for it.
 SIGNOFF_CORES := 8
-SIGNOFF_TOP_JOBS := 4
+SIGNOFF_TOP_JOBS := 3
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
@@ -94,10 +94,17 @@ signoff:
 	  $(SIGNOFF_MAKE) own-checks || status=1; \
 	  exit $$status
 
-# The release: the same run with the release bars, then the hand-off files.
+# The release: the run above, the hand-off files, and then a sign-off run
+# of each level with the release bars. signoff takes --release and --record
+# only in separate runs, because a release compares its figures with the
+# record that make signoff has just written.
 release:
-	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" || status=1; \
-	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(SIGNOFF_CORES) || status=1; exit $$status
+	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF_MAKE) shard-signoff SIGNOFF_FLAGS=--release SHARD_SIGNOFF_DIR=$(SHARD_DIR)/signoff_release || status=1; \
+	  $(SIGNOFF_MAKE) top-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_DIR=$(TOP_BUILD)/signoff_release \
+	    TOP_SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SHARD_GDS=$(SHARD_DIR)/6_final.gds || status=1; \
+	  exit $$status
 
 # Hand-off files from the final databases of both levels, never committed.
 # The shard's views must be written from its final database first (make
