@@ -283,5 +283,16 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 22,641
      - 230,399
+   * - top-12 (release run)
+     - ``brocket_asfs``
+     - ae18f66, flow e5ebd4e, clean checkout, shard of the same run (equal to shard-9), 8 threads
+     - GDS; SIGNOFF PASS with ``--record`` (28 passed); own checks pass (runs/release.rst)
+     - +6.3 (extracted, func)
+     - 0
+     - 10.1
+     - 0
+     - 0 router markers
+     - 21,621
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.
