@@ -14,15 +14,16 @@ time and power the block. The behaviour at the ports is specified in
 The hand-off files are written by ``make handoff`` into ``build/handoff``:
 the top's GDS, the LEF, Liberty, netlist, SPEF and SDC of both levels, the
 PLL's views and model, and the flat timing report. The ``README.txt`` in
-that folder lists every file. The figures below come from the routed runs
-top-10 (top level, built on the views and GDS of shard-9) and shard-9
-(shard partition), unless a row names another run.
+that folder lists every file. The figures below come from the release run
+of e5ebd4e (the record *Release run of e5ebd4e* in runs/), which built the shard and
+then the top (top-12) on that shard's views and GDS, unless a row names
+another run. The shard of that run equals shard-9 in every final report.
 
 Pins
 ----
 
 Signal pins sit on the north, east and west edges, and the south edge has
-none. The positions are those of the routed top-9 database, in um from the
+none. The positions are those of the release run's top LEF, in um from the
 die's lower-left corner.
 
 .. list-table::
@@ -44,7 +45,7 @@ die's lower-left corner.
      - east
      - M6, and M4 for 14 data bits of stream 0, 2 of stream 1 and the
        valid and ready of streams 0 and 3
-     - y = 108.5 to 328.7
+     - y = 108.6 to 328.7
    * - ``upd{j}_valid``, ``upd{j}_data``, ``upd{j}_ready``, ``upd_resync``
      - east
      - M6
@@ -97,9 +98,10 @@ sign-off bar for port registers, 5% of the 1,111 ps period, or 55.6 ps,
 because the neighbour's register is in effect one more port register of
 the block. The ASAP7 bar is 5% of the period or 30 ps, whichever is
 larger. The project's forwarded-clock check (``make forwarded-clocks``)
-measured top-10 with its extracted parasitics:
+measured the release run's top with its extracted parasitics:
 
-.. list-table:: Forwarded clocks against their port registers, top-10, func mode
+.. list-table:: Forwarded clocks against their port registers, release
+   run, func mode
    :header-rows: 1
 
    * - clock
@@ -110,45 +112,47 @@ measured top-10 with its extracted parasitics:
      - limit
    * - ``clk_north``
      - slow
-     - 479.7 ps
-     - 480.6 ps over 85 (476.9 to 483.1)
-     - -0.9 ps
+     - 454.6 ps
+     - 447.5 ps over 85 (444.3 to 449.8)
+     - +7.1 ps
      - 55.6 ps
    * - ``clk_north``
      - fast
-     - 338.9 ps
-     - 350.1 ps over 85 (345.4 to 352.6)
-     - -11.2 ps
+     - 322.0 ps
+     - 324.6 ps over 85 (321.9 to 326.4)
+     - -2.6 ps
      - 55.6 ps
    * - ``clk_east``
      - slow
-     - 535.4 ps
-     - 514.1 ps over 2,409 (467.6 to 526.0)
-     - +21.3 ps
+     - 510.9 ps
+     - 497.8 ps over 2,409 (438.4 to 510.1)
+     - +13.1 ps
      - 55.6 ps
    * - ``clk_east``
      - fast
-     - 393.5 ps
-     - 388.3 ps over 2,409 (346.0 to 396.2)
-     - +5.2 ps
+     - 383.3 ps
+     - 383.1 ps over 2,409 (325.5 to 393.1)
+     - +0.3 ps
      - 55.6 ps
 
 In top-9 the buffers were fed from the nearest leaf before the region pads
 went in, and ``clk_east`` came 66.2 ps after its registers at the slow
 corner. The clock stage now tries each buffer on every tree net near its
 port and keeps the one that brings the port closest to the registers'
-mean at both corners. The east set counts every grant FIFO entry, because the grant data leaves
-the FIFO through its read multiplexer. Note that the offset is not spent
-inside the block but at the neighbour. Its edge comes later than the edge
+mean at both corners. The east set counts every grant FIFO entry,
+because the grant data leaves the FIFO through its read multiplexer.
+
+Note that the offset is not spent inside the block but at the neighbour.
+Its edge comes later than the edge
 that the budgets count from, so an input of the block must reach the port
 that much sooner after the neighbour's edge, and an output of the block
 may change that much before it. For setup at the slow corner the
-neighbours should count 500 + 1 = 501 ps (north) and 420 - 22 = 398 ps
-(east) from their forwarded edge to the block's input ports in top-10. For
-hold at the fast corner the east neighbour's capture registers must allow
-the block's outputs to change up to 5 ps before that edge; on the north
-edge the forwarded edge comes 11 ps before the registers' mean, so the
-outputs there change at least that much after it.
+neighbours should count 500 - 7 = 493 ps (north) and 420 - 13 = 407 ps
+(east) from their forwarded edge to the block's input ports. For hold at
+the fast corner the east neighbour's capture registers must allow the
+block's outputs to change up to 0.3 ps before that edge. On the north edge
+the forwarded edge comes 2.6 ps before the registers' mean, so the outputs
+there change at least that much after it.
 
 Port budgets
 ------------
@@ -207,8 +211,8 @@ at the shard, and the shard keeps the rest of 1,111 - 35 = 1,076 ps
      - 676 ps
    * - ``upd_l_*``, ``upd_c_*``, ``time_now``
      - fan-out flop in the east strip
-     - 900 ps
-     - 176 ps
+     - 850 ps
+     - 226 ps
    * - ``rst_n``, ``ring_rst_n``
      - reset pipeline flop
      - 600 ps
@@ -282,21 +286,20 @@ over the ring:
 In the simulation model a new divider, a low enable or a PLL reset drops
 lock at once, and the model locks again 20 reference cycles after its
 controls settle. While lock is low the core domain is held in reset, so
-traffic in flight is lost. The control inputs are
-timed against the PLL's Liberty, 150 ps setup and 60 ps hold to
-``ref_clk``.
+traffic in flight is lost. The control inputs are timed against the
+150 ps setup and 60 ps hold to ``ref_clk`` in the PLL's Liberty.
 
 Supplies
 --------
 
 VDD and VSS come from two interleaved bump arrays of 50 um pitch over the
-whole die, the VSS array offset by 25 um in x and y, with no bump over the
-PLL or its keep-out. The top grid is M6 and M7 straps every 2.7 um, fed at
-the bumps. Each shard has M1 and M2 rails and M5 straps, and its M5 straps
-are its supply pins, which meet the top's M6 straps. VDDA has two bumps of
-its own north of the PLL keep-out and its own M6 and M7 straps to the
-PLL's VDDA pin (M5, north edge). No other wire crosses the PLL, and VDDA
-must stay a separate net.
+whole die, with the VSS array offset by 25 um in x and y. No bump sits over
+the PLL or its keep-out. The top grid is M6 and M7 straps every 2.7 um, fed
+at the bumps. Each shard has M1 and M2 rails and M5 straps, and its M5
+straps are its supply pins, which meet the top's M6 straps. VDDA has two
+bumps of its own north of the PLL keep-out and its own M6 and M7 straps to
+the PLL's VDDA pin (M5, north edge). No other wire crosses the PLL, and
+VDDA must stay a separate net.
 
 The static drop limit is 2% on every net, shared as 1.5% for the top
 (VDD, VSS and VDDA) and 0.5% for each shard, so that the two add up at a
@@ -312,27 +315,27 @@ shard register.
    * - top, VDD
      - 1.44%
      - 1.5%
-     - top-10 sign-off run, each shard counted at 26.46 mW
+     - release run, each shard counted at 26.46 mW
    * - top, VSS
      - 1.43%
      - 1.5%
-     - top-10 sign-off run
+     - release run
    * - top, VDDA
      - 0.57% (4 mV)
      - 1.5%
-     - top-10 sign-off run, PLL at 2.1 mW
+     - release run, PLL at 2.1 mW
    * - shard, VDD and VSS
      - 0.38% (2.69 mV) and 0.34% (2.41 mV)
      - 0.5%
-     - shard-9 sign-off run
+     - release run
    * - shard power, typical corner, workload
      - 65.50 mW, of which 49.51 mW in the SRAM views
      -
-     - shard-9 sign-off run
+     - release run
    * - block power, typical corner, workload
-     - 224.1 mW, of which 10.3 mW in the top's own logic
+     - 224.0 mW, of which 10.3 mW in the top's own logic
      -
-     - top-10 sign-off run, shards and PLL counted as above
+     - release run, shards and PLL counted as above
 
 The top counts each shard at 26.46 mW, the shard's logic at its sign-off
 power (16.26 mW in the shard-5 route) plus its SRAMs at the plan's 1.2 and
@@ -355,15 +358,15 @@ What the views leave out
   without the port driving cell. The core clock starts inside the block at
   the PLL, so the top's models carry no arcs for the request, grant and
   update ports. They have arcs only for ports of the ring and reference
-  domains and the insertion delay of ``clk_north`` and ``clk_east``. The core ports are
-  timed by the budgets above. These models keep the model writer's arcs,
-  which are the latest paths without the derates, so a hold check at the
-  chip reads them a little late. The ring and reference ports carry 4 ns
-  budgets on a 10 ns clock.
+  domains and the insertion delay of ``clk_north`` and ``clk_east``. The core
+  ports are timed by the budgets above. These models keep the model
+  writer's arcs, which are the latest paths without the derates, so a hold
+  check at the chip reads them a little late. The ring and reference ports
+  carry 4 ns budgets on a 10 ns clock.
 - The shard's Liberty views in the hand-off are the ones the top was built
-  on. Their arcs carry the shard's derates. The fast view is a hold view:
-  its data pins are taken at a 5 ps edge and its clock-to-output arcs from
-  the earliest path (plan, Shard timing views).
+  on. Their arcs carry the shard's derates. The fast view is a hold view.
+  Its data pins are taken at a 5 ps edge and its clock-to-output arcs from
+  the earliest path (*brocket-asfs plan*, Shard timing views).
 - The SPEF files of the three corners are one extraction, because ASAP7 has
   one RC set.
 - The SDC files source the sign-off tool's ``sdc.tcl``, which measures the
@@ -372,32 +375,48 @@ What the views leave out
 Open items
 ----------
 
-The block is not signed off. These items are open in the sign-off
-configuration's list of open items:
+Both levels are signed off in the release run, and the sign-off
+configuration lists no open item. The following margins are thin, and the
+chip team should know them:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - figure
-     - run
-   * - flat timing across both levels
-     - hold -1.2 ps at FF on a ring reset flop of ``u_shard0`` and -2.1 ps
-       at scan inputs inside the shards, which the shard alone meets with
-       +5.0 ps; setup +5.8 ps
-     - top-10 with shard-9
-   * - one sign-off run of the top with every check
-     - not made: the checks ran in three runs with ``--only`` (28 passed,
-       then drc and mutants), each SIGNOFF PARTIAL
-     - top-10
+   * - figure
+     - release run
+     - limit
+     - note
+   * - clock skew across both levels, midway arrivals, SS
+     - 92.4 ps
+     - 100 ps
+     - A route of the same top at 6 threads (top-11) read 96.3 ps, so the
+       figure moves with the route.
+   * - clock insertion from the PLL pin, late, SS
+     - 545.2 ps
+     - 600 ps
+     - Top-11 read 587.5 ps.
+   * - hold at the shard's SRAM write data, FF
+     - +5.0 ps
+     - 0 ps
+     - The same alone and in flat timing.
+   * - setup at the slow corner, shard
+     - +6.3 ps
+     - 0 ps
+     - From the picker's early-HEAD register to the address of config
+       macro 1.
+   * - setup at the slow corner, top
+     - +6.3 ps
+     - 0 ps
+     - From the east reset pipeline to the time-base counter.
 
 Integration results on the final top
 ------------------------------------
 
-Both results are measured on the routed and extracted top-10, built on
-shard-9.
+Both results are measured on the routed and extracted top of the release
+run, built on that run's shard.
 
-.. list-table:: PLL control inputs on top-10, slack against 150 ps setup and 60 ps hold to ``ref_clk``
+.. list-table:: PLL control inputs, release run, slack against 150 ps
+   setup and 60 ps hold to ``ref_clk``
    :header-rows: 1
 
    * - pin
@@ -406,93 +425,99 @@ shard-9.
      - setup, fast
      - hold, fast
    * - ``div[0]``
-     - 9,566.7 ps
-     - 136.5 ps
-     - 9,690.8 ps
-     - 36.2 ps
+     - 9,573.8 ps
+     - 128.7 ps
+     - 9,693.4 ps
+     - 33.6 ps
    * - ``div[1]``
-     - 9,576.5 ps
-     - 126.6 ps
-     - 9,697.1 ps
-     - 30.9 ps
-   * - ``div[2]``
-     - 9,577.5 ps
-     - 123.5 ps
-     - 9,696.0 ps
-     - 31.8 ps
-   * - ``div[3]``
-     - 9,570.5 ps
-     - 133.0 ps
-     - 9,692.8 ps
-     - 34.6 ps
-   * - ``div[4]``
-     - 9,546.3 ps
-     - 148.0 ps
+     - 9,547.4 ps
+     - 145.1 ps
      - 9,682.1 ps
-     - 43.4 ps
-   * - ``div[5]``
-     - 9,553.8 ps
-     - 140.3 ps
-     - 9,685.4 ps
-     - 40.3 ps
-   * - ``bw[0]``
-     - 9,554.6 ps
-     - 140.2 ps
+     - 43.1 ps
+   * - ``div[2]``
+     - 9,549.1 ps
+     - 145.0 ps
+     - 9,682.7 ps
+     - 42.7 ps
+   * - ``div[3]``
+     - 9,554.7 ps
+     - 142.8 ps
+     - 9,684.4 ps
+     - 41.2 ps
+   * - ``div[4]``
+     - 9,556.4 ps
+     - 138.6 ps
      - 9,685.8 ps
-     - 40.1 ps
+     - 40.0 ps
+   * - ``div[5]``
+     - 9,556.8 ps
+     - 138.1 ps
+     - 9,686.1 ps
+     - 39.7 ps
+   * - ``bw[0]``
+     - 9,560.8 ps
+     - 134.4 ps
+     - 9,688.0 ps
+     - 38.0 ps
    * - ``bw[1]``
-     - 9,555.4 ps
-     - 139.2 ps
-     - 9,686.0 ps
-     - 39.9 ps
+     - 9,559.4 ps
+     - 135.2 ps
+     - 9,687.5 ps
+     - 38.4 ps
    * - ``bw[2]``
-     - 9,576.3 ps
-     - 127.4 ps
-     - 9,694.8 ps
-     - 32.8 ps
+     - 9,556.3 ps
+     - 141.4 ps
+     - 9,685.1 ps
+     - 40.6 ps
    * - ``enable``
-     - 9,582.0 ps
-     - 122.5 ps
-     - 9,699.7 ps
-     - 28.4 ps
+     - 9,555.5 ps
+     - 142.0 ps
+     - 9,684.7 ps
+     - 40.9 ps
    * - ``reset``
-     - 9,438.8 ps
-     - 131.5 ps
-     - 9,630.2 ps
-     - 34.6 ps
+     - 9,463.7 ps
+     - 136.0 ps
+     - 9,636.1 ps
+     - 34.4 ps
 
 Every pin meets setup and hold at both corners, the closest being the hold
-of ``enable`` at the fast corner, 28.4 ps beyond the 60 ps. The figures come
-from ``scripts/targets.py`` on the extracted top-10 with shard-9
-(``build/targets/run``), which since 33b66c2 reads its extraction back at
-each corner; top-9's figure of -6.5 ps at ``div[1]`` came from a fast corner
-without the wire delays. Flat timing of the same pair meets these pins too. The same
-targets run found ``lock`` reaching three registers, all of them
-synchronizer first stages in ``clk_core`` and ``clk_ring``.
+of ``div[0]`` at the fast corner, 33.6 ps beyond the 60 ps. The figures come
+from ``scripts/targets.py`` on the extracted top and shard of the release
+run (``build/targets/run``), which reads its extraction back at each
+corner. Top-9's figure of -6.5 ps at ``div[1]`` came from a fast corner
+without the wire delays, before 33b66c2. Flat timing of the same pair,
+which reads setup +6.3 ps and hold +5.0 ps over both levels, meets these
+pins too. The same targets run found ``lock`` reaching three
+registers and nothing else. Two are the stages of the core reset
+synchronizer, which lock resets at their asynchronous reset pins in
+``clk_core``. The third is the first stage of the lock synchronizer in
+``clk_ring``.
 
 The bench's reference-reset test runs on the RTL and on the netlists in
-every sign-off run (bench and gatesim pass on top-10). It writes a new
-divider through the ring, sees the PLL restart and reset the core through
-lock, and measures the new period; then it sets the PLL reset bit and
-clears it. Its last segment is the programming sequence of the interface
-specification: the divider written with enable cleared, the core clock
-stopped, the enable written, lock and then the sweep polled in the status
-register, traffic checked against the model at 1.250 ns, and the PLL
-returned to divider 9.
+every sign-off run (bench and gatesim pass in the release run). It writes
+a new divider through the ring, sees the PLL restart and reset the core
+through lock, and measures the new period. It then sets the PLL reset bit
+and clears it. Its last segment follows the programming sequence of
+*brocket-asfs interface*. It writes the divider with enable cleared, sees
+the core clock stop and writes the enable. It then polls the status
+register for lock and then for the sweep, checks traffic against the model
+at 1.250 ns and returns the PLL to divider 9.
 
 .. list-table:: VDDA
    :header-rows: 1
 
    * - figure
      - top-6
-     - top-10
+     - release run
    * - own net, reaching only the PLL's VDDA pin
      - yes, one port and its own straps
-     - yes, two feed points on M7 north of the keep-out
+     - yes, two feed points on M7 north of the keep-out (x = 1.5 and
+       6.0 um, y = 59.3 um) and own M6 and M7 straps to the PLL's M5 pin
    * - LVS with VDDA as a separate net
      - not read out on its own, because the lvs check of top-6 failed on
        the n-well taps of the merged shard layout
-     - lvs passes with 0 shorts, so VDDA touches neither VDD nor VSS
-   * - static drop
+     - lvs passes with 0 shorts and 0 of 21,962 nets open, so VDDA touches
+       neither VDD nor VSS
+   * - static drop at the PLL's 3 mA
      - 0.57% against 1.5%
      - 0.57% (4 mV at the PLL pin) against 1.5%

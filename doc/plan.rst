@@ -34,7 +34,8 @@ Design and levels
      - request slots, arbiters and dispatch, grant return, merge and output
        FIFOs, update and time-base fan-out, ring node 0 and top registers,
        reset and lock synchronizers, PLL controls, test clock mux
-     - 17,000 planned, 17,396 after synthesis and 21,693 routed (top-10)
+     - 17,000 planned, 17,387 after synthesis and 21,621 routed (release
+       run, top-12)
      - M1 to M7
    * - shard
      - ``asfs_shard``
@@ -42,7 +43,7 @@ Design and levels
      - picker, token bucket, flow choice, deficit counters, per-aggregate
        flops, five tables in 9 SRAMs at A = 384, table sweep, ring node
      - 24,000 planned at A = 512, 47,350 after synthesis and 49,377 routed
-       at A = 384 (shard-9)
+       at A = 384 (shard-9 and the release run)
      - M1 to M5
    * - PLL
      - ``asfs_pll`` (``u_pll``)
@@ -51,7 +52,7 @@ Design and levels
      - none
      - M4, M5 pins
 
-As built, the design holds 8 x 49,377 + 21,693 = 416,709 routed cells and
+As built, the design holds 8 x 49,377 + 21,621 = 416,637 routed cells and
 8 x 9 = 72 SRAMs, plus the PLL. The plan's 209,000 cells and 80 SRAMs rested
 on the first estimate of 24,000 cells a shard, which the first synthesis
 doubled. The shard is hardened once and placed eight times, and every one
@@ -211,8 +212,8 @@ grant and mended by its next write.
 
 The per-aggregate state that every pick looks at is kept in flip-flops
 beside the tables: two head-known bits, a rate-blocked bit, an open-turn bit
-and a 2-bit rounds-owed count, 6 bits an aggregate or 2,304 flops at
-A = 384. Each group also has a pointer register, kept both as an index and
+and a 2-bit rounds-owed count. That is 6 bits an aggregate, or 2,304 flops
+at A = 384. Each group also has a pointer register, kept both as an index and
 as a mask of the indices at or above it.
 
 The single-port config macro is read by S1 and written only by the ring and
@@ -328,11 +329,11 @@ pipeline and the ring write, are therefore forwarded at distances 1 to 4:
      - S4
 
 The youngest match wins. The compare is by table row, not by aggregate,
-because a deficit row holds two aggregates. A ring write
-in a stolen slot takes part in every compare as a producer. The time-base
-tick period is at least 8 cycles, so at most one tick falls between a
-request and an older one it forwards from, and the forwarded refill is 0 or
-R, both known before S4.
+because a deficit row holds two aggregates. A ring write in a stolen slot
+takes part in every compare as a producer. The time-base tick period is at
+least 8 cycles, so at most one tick falls between a request and an older
+one that it forwards from. The forwarded refill is therefore 0 or R, and
+both values are known before S4.
 
 Head updates do not pass through the pipeline. An update accepted at edge k
 is held by the top's port register, the east-strip fan-out flop (edge k+1)
@@ -481,9 +482,10 @@ Partitions and floorplan
 Utilization counts standard cells and macros over the core area, as the
 flow and sign-off count it. Shards start at 52%.
 
-Shard outline at A = 512. The cell area is the trial estimate, and the
-macro area follows from the macro sizes. The first synthesis will replace
-the cell figure, and the outline will be derived again from it.
+The shard outline is first derived for A = 512. The cell area is the
+trial estimate, and the macro area follows from the macro sizes. The first
+synthesis replaced the cell figure, and the outline was derived again from
+it (see Aggregates per shard).
 
 .. code-block:: text
 
@@ -499,8 +501,9 @@ The height comes from the U of macros below. Three two-port macros stand in
 each side column, and we keep a strip of about 15 um along the pin edge for
 the port registers and their hold buffers.
 
-Die outline. The shards form a 4 x 2 array with 12 um channels, which is
-the largest width allowed. The PLL takes the southwest corner.
+The die outline follows from the shard outline. The shards form a 4 x 2
+array with 12 um channels, which is the largest width allowed, and the PLL
+takes the southwest corner.
 
 .. code-block:: text
 
@@ -653,12 +656,13 @@ The other rule keeps each table's macros in one side column where they fit,
 the largest table first. Their read data meet in one multiplexer, and with
 the token table split over both columns the read of token macro 0 crossed
 the shard to the multiplexer beside the other two (62 ps of wire at
-placement, the S2 path of the Known risks). At A = 384 the three token
+placement, the S2 path that the requirements name as a known risk). At A = 384 the three token
 macros stand in the east column and the two deficit macros in the west
-column. On the shard-6 netlist at placement this took the token 0 path from
--30.8 to +22.8 ps. The arrangements for A = 512 and A = 768 in this section
-were drawn before the rule. At A = 512 it puts three token macros in one
-column and the fourth in the other, and those tables are not redrawn.
+column. On the shard-6 netlist at placement this moved the slack of the
+token 0 path from -30.8 to +22.8 ps. The arrangements for A = 512 and
+A = 768 in this section were drawn before the rule. At A = 512 it puts
+three token macros in one column and the fourth in the other, and those
+tables are not redrawn.
 
 Macro U at A = 768
 ~~~~~~~~~~~~~~~~~~
@@ -894,7 +898,8 @@ violation.
      - ring_clk
      - ring reset pipeline flop
      - 510 um
-     - as ``rst_n``, because it also enters core-domain synchronizers under the one-period crossing bound
+     - as ``rst_n``, because it also enters core-domain synchronizers under
+       the one-period crossing bound
      - 600 / 0 ps
      - 476 ps
    * - ``ring_in_*``, ``ring_out_*``, ``ring_node``
@@ -916,15 +921,18 @@ The update and time-base inputs have the longest wire behind them of all
 shard inputs. They fan out from one flop in the east strip to all eight
 shards, so the far copies (shards 0 and 4) see the whole central channel.
 These inputs therefore go straight into flops at the shard's pins, with no
-logic in front of them. The shard needs the input buffer, a short wire and
-the flop's setup, (40 + 35) x 1.05 = 79 ps, and room for hold buffers,
-because the port flops can be clocked up to 70 ps after the mean at the
-fast corner while the minimum delay is 0. Shard-7 had 176 ps (900 ps to the
-top) and its ECO stage could not repair hold on 12 of the port flops
-(-17.7 ps at the fast corner) without breaking their 33 ps of setup slack
-at the slow corner, so the shard now keeps 226 ps and the top 850 ps. Routed run top-6, in which the update inputs fed the picker's
-early-HEAD decode directly, missed setup on exactly these paths by 64.7 ps
-(see Boundary register on the update inputs). Its worst path
+logic in front of them. The shard needs (40 + 35) x 1.05 = 79 ps for the
+input buffer, a short wire and the flop's setup. It also needs room for
+hold buffers, because the port flops can be clocked up to 70 ps after the
+mean at the fast corner while the minimum delay is 0. Shard-7 had 176 ps
+(900 ps to the top), and its ECO stage could not repair hold on 12 of the
+port flops (-17.7 ps at the fast corner) without breaking their 33 ps of
+setup slack at the slow corner. The shard therefore now keeps 226 ps and
+the top 850 ps.
+
+Routed run top-6, in which the update inputs fed the picker's early-HEAD
+decode directly, missed setup on exactly these paths by 64.7 ps (see
+Boundary register on the update inputs). Its worst path
 (``u_update_fanout.shard_op[1]`` into ``u_shard0/upd_l_op[1]``, slow
 corner) reached the shard pin 734 ps after the mean clock arrival at the
 shard's registers, within the new 850 ps, although the last 500 um of that
@@ -943,14 +951,15 @@ the update word as it arrives, and the split and decode run behind it.
 
 The head-table write and the head-known bit keep their edges (k+3 and k+5
 for an update accepted at edge k). Only the picker sees a HEAD one cycle
-later than before: it counts it in the cycles after edges k+3 and k+4, not
-k+2 to k+4. A head is then out of use for 12 cycles after its pick when the
-buffer manager answers a grant in the cycle after it is taken (grant taken 8
-cycles after the pick, update accepted one cycle later, counted by the
-picker 4 cycles after that). Each head can be picked once every 13 cycles,
-so a shard gives one grant a cycle while its requested groups hold at least
-seven aggregates with both heads known, the bound that the specification
-already states. The request-to-grant latency does not change.
+later than before. It counts the HEAD in the cycles after edges k+3 and
+k+4 rather than after edges k+2 to k+4. When the buffer manager answers a
+grant in the cycle after the grant is taken, a head is out of use for 12
+cycles after its pick. The grant is taken 8 cycles after the pick, the
+update is accepted one cycle later, and the picker counts it 4 cycles after
+that. Each head can be picked once every 13 cycles, so a shard gives one
+grant a cycle while its requested groups hold at least seven aggregates
+with both heads known. The specification already states this bound. The
+request-to-grant latency does not change.
 
 The top's own ports follow the same rule. Their outside delays are the
 specification's, and they count from the mean arrival at the top's port
@@ -1164,8 +1173,8 @@ estimate has missed the routed spread before (shard-6 went from 41 ps after
 the tree to 60 ps extracted).
 
 The tops built on a final shard came out as follows at the slow corner,
-both levels extracted, counted by the top's final stage through the shard
-views.
+with both levels extracted. The figures are counted by the top's final
+stage through the shard views.
 
 .. list-table::
    :header-rows: 1
@@ -1174,29 +1183,37 @@ views.
      - budget
      - top-9 on shard-8
      - top-10 on shard-9
+     - release run, top-12
    * - top, PLL pin to every shard clock pin
      - 350 ps, all eight within 15 ps
      - 361.4 to 367.4 ps
      - 358.3 to 369.8 ps
+     - 323.2 to 341.4 ps
    * - shard, over its flops and SRAM clock pins
      - 160 to 200 ps, 40 ps
      - 168.9 to 202.8 ps, 33.9 ps
      - 169.4 to 210.8 ps, 41.5 ps
+     - 169.4 to 210.8 ps, 41.5 ps (shard-9's tree)
    * - top flops
-     - around the shard mean (about 540 ps)
+     - around the shard mean (about 530 ps)
      - 481.9 to 550.4 ps, mean 532.0 ps
      - 495.5 to 568.9 ps, mean 546.4 ps
+     - 465.3 to 545.2 ps, mean 525.5 ps
    * - all sinks, slow / fast corner
      - 100 ps
      - 72.1 / 108.5 ps
      - 73.3 / 76.3 ps
+     - 79.9 / 75.2 ps
 
 In top-9 the west strip was fed from the trunk's first wire and padded to
 balance at the slow corner, so it came early at the fast one, where the
 pads are relatively quicker than the shard trees. Top-10 feeds it from the
-west leg and balances every region at both corners. The top's pins still
-come 8 to 20 ps over their budget, and shard-9's tree 10.8 ps over its own,
-so the insertion has little room left (see the targets in the README).
+west leg and balances every region at both corners. In top-10 the top's
+pins came 8 to 20 ps over their budget. In the release run's top they come
+9 to 27 ps under it, but spread over 18.2 ps against the 15 ps planned.
+Shard-9's tree ends 10.8 ps over its own budget. The targets script, which
+reads both levels flat, gives 545.2 ps of insertion and 92.4 ps of skew for
+the release run (see the targets in the README), so little room is left.
 
 The skew figure counts midway arrivals, so the derate does not appear in
 it. It does act on every path between two sinks, over the part of the tree
@@ -1304,7 +1321,7 @@ simulation through every chain checks the stitching.
 Aggregates per shard
 --------------------
 
-A is a parameter of ``asfs_shard``, from 384 to 768, and 512 is planned. It
+A is a parameter of ``asfs_shard``, from 384 to 768, and 512 was planned. It
 sets the number of SRAMs, the per-aggregate flops (6 A), the width of the
 pick (A/4 candidates) and the outline. The cell areas for 384 and 768 below
 are the trial estimate scaled in proportion to A. This overstates the change,
@@ -1359,14 +1376,14 @@ because the pipeline and the top do not grow with A.
      - 128
 
 At A = 768 the U of macros sets the outline (see Macro U at A = 768), and
-the shard can't be made smaller to reach 52%. With the scaled estimate it
+the shard cannot be made smaller to reach 52%. With the scaled estimate it
 starts at 51.3%, at the lower edge of the 52% +/- 1 window. It stays inside
 the window only if the cells come to at least
 0.51 x 19,983 - 5,758 = 4,433 um2. Because the scaled figure overstates the
 cells, A = 768 will most likely start below the window.
 
-We will make the choice from the first synthesis count at A = 512. That
-count settles the shard's cell area and so its outline, whether the
+We made the choice from the first synthesis count at A = 512, because
+that count settles the shard's cell area and so its outline, whether the
 one-cycle loops in S1 and S4 close, and how far the real cells sit from the
 24,000-cell estimate.
 
@@ -1402,32 +1419,38 @@ flops included), 73 um2 of taps and 3,371 um2 of macros, so 52% needs
 (6,288 + 73 + 3,371) / 0.52 = 18,715 um2, a core of 136.8 x 136.9 um and a
 die of 141.1 x 141.2 um (runs/placement.rst, shard-5). The top's die then
 comes to 58 + 4 x 141.1 + 3 x 12 + 22 = 680.4 um by 340.2 um. The U of
-macros below is drawn for A = 512, and the floorplan script places the
+macros above is drawn for A = 512, and the floorplan script places the
 seven two-port and two single-port macros of A = 384 by the same rules.
 
-The earlier figure for A = 512 was as follows. The floorplan stage read
-6,148 um2 of cells (scan flops included),
-71 um2 of taps and 3,652 um2 of macros, so 52% needs
+For A = 512 the floorplan stage had read 6,148 um2 of cells (scan flops
+included), 71 um2 of taps and 3,652 um2 of macros, so 52% needed
 (6,148 + 71 + 3,652) / 0.52 = 18,983 um2, a core of 137.8 x 137.7 um and a
-die of 142.1 x 142.0 um. The top's die then comes to 684.4 x 342.2 um
-(runs/placement.rst, top-3): 58 um west strip, four shards and three 12 um
-channels, 22 um east strip, and two shards, one channel and the north strip
-in height.
+die of 142.1 x 142.0 um. The top's die then came to 684.4 x 342.2 um
+(runs/placement.rst, top-3). Its width adds up the 58 um west strip, four
+shards, three 12 um channels and the 22 um east strip, and its height adds
+up two shards, one channel and the north strip.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 7dd95fc, the third restructure of the S1 picker.
-The runs of both levels to GDS up to shard-6 and top-6 were made from it. The outline freezes with it: the shard die
-is 141.1 x 141.2 um (core 136.8 x 136.9 um) and the top die 680.35 x
-340.175 um, a 2.0:1 rectangle with 11.97 and 11.88 um channels
-(runs/placement.rst, shard-5 and top-4).
+The runs of both levels to GDS up to shard-6 and top-6 were made from it.
+The outline freezes with it. The shard die is 141.1 x 141.2 um (core
+136.8 x 136.9 um), and the top die is 680.35 x 340.175 um, a 2.0:1
+rectangle with 11.97 and 11.88 um channels (runs/placement.rst, shard-5
+and top-4).
+
+The floorplan stage still sizes the shard from its synthesized cells at
+52%, and the goals on die area in the limits hold the outline to these
+figures. The release run's shard die is 140.724 x 140.670 um (19,796 um2,
+goal 19,950 um2), and its top die is 678.82 x 339.41 um (230,398 um2, goal
+231,700 um2), still 2.0:1, with channels of 11.96 and 11.88 um.
 
 From here on an RTL change needs a reason from a report, a review finding or
 a failing test, and the commit message names it. The flow, constraints,
 testbench and sign-off configuration are not frozen.
 
-Changes since the freeze:
+The changes since the freeze are listed below.
 
 .. list-table::
    :header-rows: 1
