@@ -31,9 +31,18 @@ with the flags of the corrected ``make release`` (725f56e):
    * - top, ``--record``, 3 jobs
      - 10:53 to 13:22
      - SIGNOFF PASS brocket_asfs, 28 passed
-   * - top, ``--release``
-     - not run
-     - open
+   * - top, ``--release``, 3 jobs
+     - 15:35 to 18:23, a day later
+     - SIGNOFF PASS brocket_asfs, 29 passed
+
+The top's ``--release`` run was made on the same databases after the
+clone had been moved to 8c63b55. That commit changes no build input of
+e5ebd4e: it differs in the documents, the run records, the Makefile's
+``release`` target, the top's sign-off job count (3, as in the runs by
+hand) and one project row of ``signoff/pending`` (the flat timing row,
+removed once flat timing passed). Its record check compared
+all 17 recorded figures with ``runs/signoff.csv`` and found each within its
+allowance. Its drc took 10,076 s of the 2 h 48 min.
 
 The lock check is N/A in the clone, which has no lock folder beside it. The
 shard of this run equals shard-9: every final report of its flow is
@@ -79,6 +88,6 @@ identical. The top (top-12) is new.
      - clk_north +7.1 / -2.6 ps, clk_east +13.1 / +0.3 ps
      -
 
-Not run: the top's ``--release`` run, which takes about as long as its
-record run (2 h 29 min) and did not fit in the session. No ``v1.0`` tag is
-set until it has passed.
+Release 1.0 (tag ``v1.0``) is the commit that adds this record. Its build
+inputs are those of e5ebd4e, and its figures and hand-off files come from
+the databases of this run.

@@ -286,7 +286,8 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
    * - top-12 (release run)
      - ``brocket_asfs``
      - ae18f66, flow e5ebd4e, clean checkout, shard of the same run (equal to shard-9), 8 threads
-     - GDS; SIGNOFF PASS with ``--record`` (28 passed); own checks pass (runs/release.rst)
+     - GDS; SIGNOFF PASS with ``--record`` (28 passed) and with ``--release``
+       (29 passed); own checks pass (runs/release.rst)
      - +6.3 (extracted, func)
      - 0
      - 10.1

@@ -16,17 +16,17 @@ The picture is the routed top of the release run (top-12): the eight shards
 (blue), the PLL in the southwest corner with its keep-out, the top's cells
 (red) in the strips and channels and its core clock tree (green).
 
-Both levels are **signed off** in the release run of commit e5ebd4e, made
-from a clean checkout with `make release` (runs/release.rst): SIGNOFF PASS
-at `asfs_shard` (with `--release` and with `--record`) and SIGNOFF PASS at
-`brocket_asfs` (with `--record`), and every own check passes, flat timing
-included. The top's run with `--release` is still to be made, so there is
-no `v1.0` tag yet. The RTL was frozen at 7dd95fc and changed once since,
+Both levels are **signed off**. Release 1.0 (tag `v1.0`) comes from the
+release run of commit e5ebd4e, built from a clean checkout
+(runs/release.rst). Each level gave SIGNOFF PASS with `--record` and with
+`--release` (`asfs_shard` 28 passed, `brocket_asfs` 29 passed), and every
+own check passed, flat timing included. The tagged commit has the build
+inputs of e5ebd4e. The RTL was frozen at 7dd95fc and changed once since,
 with its reason (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-| target | limit | measured (release run of e5ebd4e) |
+| target | limit | measured (release run of e5ebd4e, v1.0) |
 |---|---|---|
 | grants per shard in saturated windows (`bench_grant_rate_pct`) | 100 | 100 |
 | request to grant latency (`bench_latency_max_cycles`) | at most 16 | 16 |
@@ -60,8 +60,14 @@ table (`doc/design_review.rst`), the integration notes
 reference model, the testbench, and sign-off of both levels with every own
 check in the release run. `signoff/pending` holds no row.
 
-Open: the top's sign-off run with `--release`, and then the `v1.0` tag.
-The integration notes still quote top-10 for some figures.
+Open: nothing is listed. Some margins are thin, among them the clock skew
+(92.4 ps against 100 ps, and 96.3 ps in a route of the same top at 6
+threads) and the slow-corner setup of both levels (+6.3 ps). The
+integration notes list them. In the release run `make release` stopped at
+its sign-off calls on a flag error, fixed since, and those calls were then
+made by hand on the same databases. The test command took 44 to 48
+minutes on clean clones against the aim of 20, bound by the top's mutant
+run (runs/ci.rst).
 
 ## Building
 
