@@ -472,3 +472,13 @@ with the run that shows its fix or its state.
        the earliest clock-to-output (runs/hold_view.rst).
      - top-10 netlist through the hold view: -4.2 and +7.0 ps, against
        -1.2 and +3.2 ps flat
+   * - C19
+     - A clean ``make signoff`` of the release's build inputs routed a
+       different top (top-13) from the release's top-12. The top's global
+       placement gave one of several results for one database at a fixed
+       thread count.
+     - medium
+     - The top's placement stage runs on one thread, which repeats
+       exactly. Top-13 misses two items that top-12 met (a ring data slew
+       into shard 7 and one grant port register's clock), listed as open.
+     - runs/top_repeat.rst

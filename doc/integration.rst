@@ -375,9 +375,15 @@ What the views leave out
 Open items
 ----------
 
-Both levels are signed off in the release run, and the sign-off
-configuration lists no open item. The following margins are thin, and the
-chip team should know them:
+Both levels are signed off in the release run, which is release 1.0. A
+later clean build of the same inputs placed the top differently (top-13),
+and the flow now places the top on one thread so that it repeats. Top-13
+misses two items at sign-off, which are open: a slew of 92.4 ps against
+80 ps at ``u_shard7/ring_in_data[7]``, and the clock of the grant port
+register ``u_grant_merge.grant_taken[0]``, 56.1 ps from the port registers'
+mean against 55.6 ps. The hand-off files of release 1.0 come from top-12,
+which meets both. The following margins of the release run are thin, and
+the chip team should know them:
 
 .. list-table::
    :header-rows: 1
@@ -389,12 +395,11 @@ chip team should know them:
    * - clock skew across both levels, midway arrivals, SS
      - 92.4 ps
      - 100 ps
-     - A route of the same top at 6 threads (top-11) read 96.3 ps, so the
-       figure moves with the route.
+     - Top-13 reads 96.3 ps, so the figure moves with the route.
    * - clock insertion from the PLL pin, late, SS
      - 545.2 ps
      - 600 ps
-     - Top-11 read 587.5 ps.
+     - Top-13 reads 587.5 ps.
    * - hold at the shard's SRAM write data, FF
      - +5.0 ps
      - 0 ps

@@ -91,3 +91,8 @@ identical. The top (top-12) is new.
 Release 1.0 (tag ``v1.0``) is the commit that adds this record. Its build
 inputs are those of e5ebd4e, and its figures and hand-off files come from
 the databases of this run.
+
+A second clean ``make signoff`` of the same build inputs rebuilt the shard
+exactly but placed the top differently (top-13), because the top's
+multithreaded placement did not repeat. Top-13 misses two items that
+top-12 meets (runs/top_repeat.rst). Release 1.0 is top-12.

@@ -295,5 +295,19 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 21,621
      - 230,398
+   * - top-13
+     - ``brocket_asfs``
+     - ae18f66, flow e5ebd4e (make signoff of 8c63b55), clean checkout, shard
+       of the same run (equal to shard-9), 8 threads
+     - GDS; databases equal to top-11's; sign-off fails slew at
+       ``u_shard7/ring_in_data[7]`` (92.4 ps) and one port register's
+       clock (56.1 ps) (runs/top_repeat.rst)
+     - +5.1 (extracted, func)
+     - 0
+     - 9.9
+     - 0
+     - 0 router markers
+     - 22,641
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

@@ -128,8 +128,12 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.hash
 	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/3_pdn.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/3_pdn.log; exit 1; }
 
+# The global placer's initial placement came out in one of three ways from
+# one database on 4 to 8 threads, and set_thread_count inside the session
+# does not reach it. The stage runs on one thread, which repeats exactly and
+# takes about 7 minutes.
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.hash
-	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
+	$(subst -threads $(NUM_CORES),-threads 1,$(TOP_OPENROAD)) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/4_place.log; exit 1; }
 
 # The tree with ideal clocks, the repairs in func, then hold repair in

@@ -16,13 +16,21 @@ The picture is the routed top of the release run (top-12): the eight shards
 (blue), the PLL in the southwest corner with its keep-out, the top's cells
 (red) in the strips and channels and its core clock tree (green).
 
-Both levels are **signed off**. Release 1.0 (tag `v1.0`) comes from the
-release run of commit e5ebd4e, built from a clean checkout
-(runs/release.rst). Each level gave SIGNOFF PASS with `--record` and with
-`--release` (`asfs_shard` 28 passed, `brocket_asfs` 29 passed), and every
-own check passed, flat timing included. The tagged commit has the build
-inputs of e5ebd4e. The RTL was frozen at 7dd95fc and changed once since,
-with its reason (doc/plan.rst, RTL freeze).
+Release 1.0 (tag `v1.0`) is **signed off**. It comes from the release run
+of commit e5ebd4e, built from a clean checkout (runs/release.rst). Each
+level gave SIGNOFF PASS with `--record` and with `--release` (`asfs_shard`
+28 passed, `brocket_asfs` 29 passed), and every own check passed, flat
+timing included. The tagged commit has the build inputs of e5ebd4e.
+
+The current flow is **not signed off**. A second clean `make signoff` of
+the same inputs placed the top differently (top-13), because the top's
+multithreaded placement did not repeat. The placement now runs on one
+thread and repeats, and it builds top-13, which misses two items at
+sign-off: a slew of 92.4 ps against 80 ps at `u_shard7/ring_in_data[7]`
+and one grant port register clocked 56.1 ps from the mean against
+55.6 ps. Both stand in `signoff/pending` (runs/top_repeat.rst). The RTL
+was frozen at 7dd95fc and changed once since, with its reason
+(doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -58,11 +66,11 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full-size RTL of both levels at A = 384, the
 reference model, the testbench, and sign-off of both levels with every own
-check in the release run. `signoff/pending` holds no row.
+check in the release run.
 
-Open: nothing is listed. Some margins are thin, among them the clock skew
-(92.4 ps against 100 ps, and 96.3 ps in a route of the same top at 6
-threads) and the slow-corner setup of both levels (+6.3 ps). The
+Open: the two sign-off misses of top-13 in `signoff/pending`, which the
+current flow builds. Some margins are thin, among them the clock skew
+(92.4 ps against 100 ps in top-12, and 96.3 ps in top-13) and the slow-corner setup of both levels (+6.3 ps). The
 integration notes list them. In the release run `make release` stopped at
 its sign-off calls on a flag error, fixed since, and those calls were then
 made by hand on the same databases. The test command took 44 to 48
