@@ -478,7 +478,12 @@ with the run that shows its fix or its state.
        placement gave one of several results for one database at a fixed
        thread count.
      - medium
-     - The top's placement stage runs on one thread, which repeats
-       exactly. Top-13 misses two items that top-12 met (a ring data slew
-       into shard 7 and one grant port register's clock), listed as open.
-     - runs/top_repeat.rst
+     - The top's placement stage runs on one thread with
+       ``OMP_NUM_THREADS=1``, since the placer's solver ran in OpenMP
+       regions on every core even at one thread; it then gives top-13's
+       placement bit for bit on two machines. Top-13 missed two items that
+       top-12 met (a ring data slew into shard 7 and one grant port
+       register's clock). The ECO stage now buffers a shard data input
+       above 85% of its slew bound beside the pin, and pads a port register
+       more than 45 ps early; top-15, on top-13's placement, meets both.
+     - runs/top_repeat.rst, top-14 and top-15

@@ -375,14 +375,15 @@ What the views leave out
 Open items
 ----------
 
-Both levels are signed off in the release run, which is release 1.0. A
-later clean build of the same inputs placed the top differently (top-13),
-and the flow now places the top on one thread so that it repeats. Top-13
-misses two items at sign-off, which are open: a slew of 92.4 ps against
-80 ps at ``u_shard7/ring_in_data[7]``, and the clock of the grant port
-register ``u_grant_merge.grant_taken[0]``, 56.1 ps from the port registers'
-mean against 55.6 ps. The hand-off files of release 1.0 come from top-12,
-which meets both. The following margins of the release run are thin, and
+Both levels are signed off in the release run, which is release 1.0, and
+its hand-off files come from that run's top (top-12). A later clean build
+of the same inputs placed the top differently (top-13), which missed a
+slew of 92.4 ps against 80 ps at ``u_shard7/ring_in_data[7]`` and the clock
+of the grant port register ``u_grant_merge.grant_taken[0]``, 56.1 ps from
+the mean against 55.6 ps. The flow now places the top on one thread with
+``OMP_NUM_THREADS=1``, which repeats, and its ECO stage buffers such shard
+inputs and pads such registers; top-15, on top-13's placement, meets both,
+though a full sign-off run of the current flow is still to be made. The following margins of the release run are thin, and
 the chip team should know them:
 
 .. list-table::

@@ -95,4 +95,7 @@ the databases of this run.
 A second clean ``make signoff`` of the same build inputs rebuilt the shard
 exactly but placed the top differently (top-13), because the top's
 multithreaded placement did not repeat. Top-13 misses two items that
-top-12 meets (runs/top_repeat.rst). Release 1.0 is top-12.
+top-12 meets (runs/top_repeat.rst). Release 1.0 is top-12. The placer's
+solver was later found to run on every core at any thread count; pinned to
+one OpenMP thread it gives top-13's placement, and with the ECO steps added
+since, that top (top-15) meets both items.

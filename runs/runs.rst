@@ -309,5 +309,32 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 22,641
      - 230,398
+   * - top-14
+     - ``brocket_asfs``
+     - ae18f66, flow of this record's commit with the placement unpinned
+       (OpenMP default), second machine, shard equal to shard-9, 8 threads
+     - GDS; sign-off without the function checks and drc: slew and port
+       registers met, 21 passed (runs/top_repeat.rst)
+     - +10.0 (extracted, func)
+     - 0
+     - 7.9
+     - 0
+     - 0 router markers
+     - 21,788
+     - 230,398
+   * - top-15
+     - ``brocket_asfs``
+     - ae18f66, flow with the placement on one OpenMP thread (top-13's
+       placement) and the ECO's shard-input buffers and port-register
+       pads, second machine, shard equal to shard-9, 8 threads
+     - GDS; sign-off without the function checks and drc: slew and port
+       registers met (runs/top_repeat.rst)
+     - +5.8 (extracted, func)
+     - 0
+     - 9.8
+     - 0
+     - 0 router markers
+     - 22,677
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

@@ -127,3 +127,150 @@ the clock stage's padding of the port registers is the place to fix it.
 They are the next work. Until
 they are closed on top-13, the signed-off design is release 1.0 (top-12),
 and a ``make signoff`` of this commit is not signed off.
+
+A second machine: OpenMP in the placer (top-14, top-15)
+--------------------------------------------------------
+
+The next ``make signoff`` ran on another machine of the same kind. Its
+shard came out as shard-9 again: every figure of its final report is the
+same (setup +6.3 ps, hold +5.0 ps, 49,377 cells, 53.86%), and its sign-off
+run gave ``SIGNOFF PASS asfs_shard: 28 passed``. The top's placement, on
+one thread as the fix above set it, did not repeat:
+
+.. code-block:: text
+
+   first machine, one thread (top-13)   Iter: 1 conjugate gradient residual: 0.00081732
+   this machine, one thread (top-14)    Iter: 1 conjugate gradient residual: 0.00075283
+   this machine, one thread, again      Iter: 1 conjugate gradient residual: 0.00078227
+   this machine, OMP_NUM_THREADS=1, x2  Iter: 1 conjugate gradient residual: 0.00081732
+
+``openroad`` links ``libgomp``, and the initial placement's solver runs in
+OpenMP regions, which take OpenMP's default of every core rather than the
+session's thread count; their sums then follow the load beside them. With
+``OMP_NUM_THREADS=1`` two runs side by side gave the same ``4_place.odb``,
+and it has the SHA-256 of top-13's from the first machine (381b60ee...).
+So top-13 is the placement of one true thread, and the fix above held on
+the first machine for a reason we did not find. The placement stage now
+runs with ``OMP_NUM_THREADS=1`` as well (``flow/top/top.mk``).
+
+Top-14 is the top that this machine built on the unpinned placement
+(residual 0.00075283), kept as a further sample of the same flow. A
+sign-off run of every group but the function checks and drc (drc was
+stopped when its placement was set aside) read setup +10.0 ps (func, SS)
+and hold +7.9 ps (shift, FF), and passed both items that top-13 missed: no
+slew over a limit, and every port register within the bar. The two pending
+rows then failed only because nothing failed under them.
+
+Port registers on three tops
+----------------------------
+
+Sign-off measures each port register's midway clock arrival at SS against
+the mean of all the core clock's registers, and allows 55.6 ps. The three
+tops of one flow came to 53.3 ps (top-12), 56.1 ps early (top-13) and, on
+top-14's route extraction, -24.2 to +53.2 ps, the latest being the reset
+synchronizers of the west strip. The margin is thin on every one of them
+because the clock stage balances its regions on estimates, and on top-14
+the estimates missed the extraction by up to 70 ps between regions. Mean
+arrivals at SS, each against the east strip's first band (east_0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - placement estimate (late)
+     - global-route estimate (late)
+     - route extraction (midway)
+   * - middle_0
+     - +82.3
+     - +12.5
+     - +84.7
+   * - west
+     - +72.4
+     - +1.7
+     - +75.2
+   * - middle_3
+     - +42.0
+     - +10.3
+     - +42.2
+   * - east_3
+     - +32.2
+     - +28.3
+     - +21.8
+   * - north_1
+     - +94.7
+     - +53.3
+     - +50.6
+
+The clock stage corrects the placement estimate by the global route's
+shift, which on top-14 moved the east bands about 125 ps later against
+the other regions; once routed with its guides lifted to M6 and M7, the east feed is
+as fast as the placement estimate says. The north feed goes the other way.
+The estimates are left as they are in this run; what closes the margin on
+each build is the ECO stage below, which reads the extraction.
+
+ECO stage: shard inputs and port registers
+------------------------------------------
+
+Both misses of top-13 now have a step in the ECO stage
+(``flow/top/eco.tcl``), ahead of its repair on the route's extraction:
+
+- A shard data input whose extracted edge at SS passes 85% of the view's
+  80 ps bound gets a buffer beside its pin, outside the shard, so that the
+  long wire ends in a cell input (bound 320 ps) and the pin gets a short
+  stub. The repair alone splits such a net but sizes its new parts without
+  their wires. Pins with less than 30 ps of setup slack are left to the
+  repair. On top-14's route, with the share lowered to 60% in a scratch run
+  to exercise it, the step put 69 buffers at ring, update and time-base
+  inputs, and the ECO's slack stayed at +8.8 ps setup and +10.1 ps hold.
+- A port register more than 45 ps early against the mean of all registers
+  gets a pad buffer ahead of its clock pin, up to three. On top-14's route,
+  with the bound lowered to 23 ps in a scratch run, three rounds put 576
+  pads; each padded register left the early side, while the mean rose
+  2.4 ps.
+
+Top-15: the pinned placement with the new ECO stage
+---------------------------------------------------
+
+Top-15 is the top of the pinned placement (top-13's ``4_place.odb``,
+bit for bit) built on this machine's shard through the flow of this
+commit. Its route's extraction read the same mean arrival of all core
+registers as top-13's sign-off run, 528.7 ps, with port registers from
+-56.3 ps (``u_grant_merge.grant_taken[0]``) to +21.8 ps. The ECO stage
+then:
+
+.. code-block:: text
+
+   eco: u_shard4/ring_in_data[7] at 80.6 ps, setup slack 9394.737305 ps: shard_input_buffer_1 beside it
+   eco: u_shard7/ring_in_data[7] at 73.7 ps, setup slack 9428.188477 ps: shard_input_buffer_2 beside it
+   eco: 2 buffers at shard inputs
+   eco: port registers, round 0: 2502, -56.3 to +21.8 ps at SS from the mean of all registers, 528.7 ps
+   eco: port registers, round 1: 2502, -45.3 to +21.6 ps at SS from the mean of all registers, 528.9 ps
+   eco: port registers, round 2: 2502, -44.9 to +21.6 ps at SS from the mean of all registers, 528.9 ps
+   eco: 35 pads ahead of early port registers
+
+The two buffered pins are the two that top-13's flow had reported (82.9
+and 104.5 ps after its ECO route). After the ECO route (0 router markers,
+none of the 176 clock nets above the leaves moved) the threshold stage
+found no slew to mend, and the final stage read setup +5.8 ps (func, SS)
+and hold +9.8 ps (func, FF), 22,677 cells, the top's flops at 503.3 to
+587.0 ps (late, SS) and 87.3 ps of skew over both levels.
+
+Its sign-off run of every group but the function checks, drc and the
+goals (``--only``, 10 cores) passed each group it ran; electrical and
+clocks listed only the two pending rows, under which nothing failed, and
+the rows were removed. The project's own target scripts on top-15 and the
+shard of the same build:
+
+.. code-block:: text
+
+   PASS clock insertion: 587.0 ps (slow corner, rising edge, ...); limit at most 600 ps
+   PASS clock skew: 96.1 ps (slow corner, midway arrivals, ...); limit at most 100 ps
+   PASS pll hold fast: 11 pins, worst slack 28.5 ps at u_pll/enable, parasitics extracted, clocks propagated; limit 60 ps hold to clk_ref met, 11 pins
+   PASS forwarded clock clk_north slow: -1.5 ps ... limit 55.6 ps either way
+   PASS forwarded clock clk_east slow: +22.5 ps ... limit 55.6 ps either way
+   PASS targets: 14 targets met
+   PASS forwarded clocks: 4 of 4 within the port-register bar
+
+Insertion and skew are as thin as on top-13 (587.5 and 96.3 ps). drc, the
+function checks and the record check have not run on top-15; a full
+``make signoff`` of this commit from a clean checkout is the next run.

@@ -1,5 +1,6 @@
 # brocket_asfs clock trees and their legalization, with ideal-clock constraints
 source flow/top/corners.tcl
+source flow/top/arrivals.tcl
 read_db $top_build/4_place.odb
 read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_sdc flow/top/brocket_asfs.sdc
@@ -546,7 +547,6 @@ proc core_arrivals {{property arrival_max_rise}} {
   }
   return [list $flops $shards]
 }
-proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
 # One pad buffer ahead of a load, beside it. A chain of these pads is 1.76
 # times as slow at SS as at FF (every other buffer of the kit gave 1.68 to
@@ -634,76 +634,6 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts [format "cts: %d pads, each %.1f ps at the slow and %.1f ps at the fast corner" \
   $pads [dict get $pad_effect slow] [dict get $pad_effect fast]]
-
-# midway clock arrival at a pin by corner, in ps
-proc midway_arrivals {pin clocks} {
-  get_property $pin arrival_max_rise
-  set times [dict create]
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] && $clock in $clocks} {
-        dict lappend times $corner [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-      }
-    }
-    $paths finish
-  }
-  return [dict map {corner values} $times {
-    sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-  }]
-}
-
-# port registers of an edge, as the forwarded-clock check finds them
-proc edge_registers {ports} {
-  set clock_pins [dict create]
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    dict set clock_pins [get_full_name [$pin instance]] $pin
-  }
-  set queue {}
-  foreach port [get_ports $ports] {
-    lappend queue [list [sta::get_port_pin $port] [expr {[get_property $port direction] eq "input" ? "out" : "in"}]]
-  }
-  set seen [dict create]
-  set found [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item current direction
-    if {[dict exists $seen "$direction [get_full_name $current]"]} continue
-    dict set seen "$direction [get_full_name $current]" 1
-    foreach vertex [$current vertices] {
-      if {$direction eq "out"} {
-        set edges [$vertex out_edge_iterator]
-      } else {
-        set edges [$vertex in_edge_iterator]
-      }
-      while {[$edges has_next]} {
-        set edge [$edges next]
-        if {[$edge is_disabled_constant] || [$edge role] ni {wire combinational}} continue
-        set next [expr {$direction eq "out" ? [$edge to_pin] : [$edge from_pin]}]
-        if {[sta::pin_case_logic_value $next] ni {X ""}} continue
-        set inst [get_full_name [$next instance]]
-        if {[dict exists $clock_pins $inst]} {
-          dict set found $inst [dict get $clock_pins $inst]
-        } else {
-          lappend queue [list $next $direction]
-        }
-      }
-      $edges finish
-    }
-  }
-  return [dict values $found]
-}
-
-# mean midway arrival by corner
-proc mean_arrivals {pins} {
-  set times [dict create]
-  foreach pin $pins {
-    dict for {corner time} [midway_arrivals $pin clk_core] { dict lappend times $corner $time }
-  }
-  return [dict map {corner values} $times {mean $values}]
-}
 
 # Offset of a forwarded clock against its port registers' mean. The port
 # itself carries only the generated clock, whose latency mixes the two

@@ -4,6 +4,7 @@
 # with its own mode's constraints, and the route step lays the changed nets
 # again.
 source flow/top/corners.tcl
+source flow/top/arrivals.tcl
 set step $::env(ECO_STEP)
 set database [dict get {func 6_route.odb shift 6_eco_func.odb route 6_eco_shift.odb} $step]
 read_db $top_build/$database
@@ -87,6 +88,135 @@ proc report_eco {step label} {
   report_tns
 }
 
+
+# Shard data inputs against their edge bound. The shard views bound each
+# data input at 80 ps (flow/shard/abstract.tcl), and repair on the
+# extraction does not keep a long net into a shard below it: it splits the
+# net but sizes the new parts without their wires, which have no
+# parasitics yet. In top-13 the ECO route left u_shard7/ring_in_data[7] at
+# 104.5 ps and the final database at 92.4 ps. So a shard data input whose
+# extracted edge at SS passes the given share of the bound gets a buffer
+# beside its pin, outside the shard, before the repair: the long wire then
+# ends in that buffer's input, whose bound is 320 ps, and the pin gets a
+# stub of a few um. A pin whose paths have less setup slack than the
+# buffer's delay is left to the repair.
+proc buffer_shard_inputs {share} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bound 80.0
+  set inserted 0
+  foreach pin [get_pins -of_objects [get_cells u_shard*] -filter "direction == input"] {
+    if {[regexp {/(clk|ring_clk)$} [get_full_name $pin]]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $share * $bound} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 30.0} {
+      puts [format "eco: %s at %.1f ps, setup slack %.1f ps, left to the repair" [get_full_name $pin] $slew $slack]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set shard [$iterm getInst]
+    set box [$shard getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {round(1.0 * $units)}]
+    set sides [list [expr {$x - [$box xMin]}] xmin [expr {[$box xMax] - $x}] xmax \
+                    [expr {$y - [$box yMin]}] ymin [expr {[$box yMax] - $y}] ymax]
+    set side [lindex [lsort -stride 2 -integer -index 0 $sides] 1]
+    set name shard_input_buffer_[incr inserted]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    switch $side {
+      xmin { set x [expr {[$box xMin] - $offset - $width}] }
+      xmax { set x [expr {[$box xMax] + $offset}] }
+      ymin { set y [expr {[$box yMin] - $offset - $height}] }
+      ymax { set y [expr {[$box yMax] + $offset}] }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    set stub [odb::dbNet_create $block ${name}_y]
+    [$buffer findITerm Y] connect $stub
+    $iterm connect $stub
+    puts [format "eco: %s at %.1f ps, setup slack %s ps: %s beside it" [get_full_name $pin] $slew $slack $name]
+  }
+  puts "eco: $inserted buffers at shard inputs"
+}
+
+# Port registers against the mean clock arrival. Sign-off holds every
+# register that a data port reaches through logic to within 5% of the
+# period (55.6 ps) of the mean midway arrival of all the clock's registers
+# at SS, the mean that the port budgets count from. The clock stage
+# balances regions, not single registers, so the route can leave a few of
+# them early: top-13 clocked u_grant_merge.grant_taken[0] 56.1 ps before
+# the mean, the only one of 2,494 port registers past the bar. A register
+# more than the bound early at SS on the route's extraction gets a pad
+# buffer ahead of its clock pin, beside it, and another while it stays that
+# early, up to three. A register that comes late can only be reported. The
+# pads' nets have no parasitics yet, and the bound of 45 ps leaves about
+# 10 ps for them and for the ECO route.
+proc pad_port_registers {bound} {
+  set block [ord::get_db_block]
+  set clock_ports {ring_clk pll_ref_clk test_clk clk_north clk_east}
+  set ports [lmap port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} continue
+    get_full_name $port
+  }]
+  # The shards reach the search as well, by one of their clock pins; they
+  # are judged inside the shard, and only the top's registers count here.
+  set registers [lmap pin [edge_registers $ports] {
+    if {[get_property [$pin instance] ref_name] eq "asfs_shard"} continue
+    set pin
+  }]
+  set pads 0
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [dict create]
+    set unclocked {}
+    foreach pin $registers {
+      set times [midway_arrivals $pin clk_core]
+      if {[dict exists $times slow]} {
+        dict set arrivals [get_full_name $pin] [dict get $times slow]
+      } else {
+        lappend unclocked "[get_full_name $pin] $times"
+      }
+    }
+    if {[llength $unclocked]} {
+      error "eco: [llength $unclocked] port registers without a core clock arrival at SS: [lrange $unclocked 0 4]"
+    }
+    set centre [mean_clock_arrival clk_core slow]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "eco: port registers, round %d: %d, %+.1f to %+.1f ps at SS from the mean of all registers, %.1f ps" \
+      $round [llength $registers] [expr {$earliest - $centre}] [expr {$latest - $centre}] $centre]
+    set early {}
+    foreach pin $registers {
+      set offset [expr {[dict get $arrivals [get_full_name $pin]] - $centre}]
+      if {$offset < -$bound} {
+        lappend early $pin
+        puts [format "eco:   %s %+.1f ps" [get_full_name $pin] $offset]
+      }
+    }
+    if {![llength $early]} break
+    foreach pin $early {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+      set name clock_port_pad_[incr pads]
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+      $pad setLocation $x [expr {$y + [[$pad getMaster] getHeight]}]
+      $pad setPlacementStatus PLACED
+      $iterm disconnect
+      [$pad findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_y]
+      $output setSigType CLOCK
+      [$pad findITerm Y] connect $output
+      $iterm connect $output
+    }
+  }
+  puts "eco: $pads pads ahead of early port registers"
+}
 
 if {$step eq "route"} {
   # nets of every changed cell and at the route's last markers
@@ -217,6 +347,8 @@ if {$step eq "route"} {
   remove_fillers
   global_route -start_incremental
   if {$step eq "func"} {
+    buffer_shard_inputs 0.85
+    pad_port_registers 45.0
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
   }

@@ -51,11 +51,11 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_synth.odb flow/top/floorplan.tcl flow/top/
 TOP_PDN_INPUTS = $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/pins.tcl $(TOP_SCAN_SCRIPTS) \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
-TOP_CTS_INPUTS = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/cts_repair.tcl flow/top/hold.tcl \
+TOP_CTS_INPUTS = $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/arrivals.tcl flow/top/cts_repair.tcl flow/top/hold.tcl \
   flow/top/repair_margins.tcl flow/top/corners.tcl flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/hold.tcl flow/top/detail.tcl \
   flow/top/clock_guides.tcl flow/top/repair_margins.tcl flow/top/corners.tcl flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
-TOP_ECO_INPUTS = $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/top/corners.tcl \
+TOP_ECO_INPUTS = $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef flow/top/eco.tcl flow/top/arrivals.tcl flow/top/corners.tcl \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
 TOP_VT_INPUTS = $(TOP_BUILD)/6_eco.odb flow/top/vt.tcl flow/top/corners.tcl \
   flow/top/brocket_asfs.sdc $(TOP_PLL_VIEWS) $(TOP_SHARD_VIEWS)
@@ -128,12 +128,14 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.hash
 	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/3_pdn.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/3_pdn.log; exit 1; }
 
-# The global placer's initial placement came out in one of three ways from
-# one database on 4 to 8 threads, and set_thread_count inside the session
-# does not reach it. The stage runs on one thread, which repeats exactly and
-# takes about 7 minutes.
+# The global placer's initial placement came out in one of several ways
+# from one database, at any thread count, even at -threads 1: its
+# conjugate-gradient solver runs in OpenMP regions that take the OpenMP
+# default of every core, not the session's count, so its sums depend on the
+# load beside it. With OMP_NUM_THREADS=1 and one thread the stage repeats
+# exactly, on two machines (runs/top_repeat.rst), and takes about 7 minutes.
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.hash
-	$(subst -threads $(NUM_CORES),-threads 1,$(TOP_OPENROAD)) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
+	OMP_NUM_THREADS=1 $(subst -threads $(NUM_CORES),-threads 1,$(TOP_OPENROAD)) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/4_place.log; exit 1; }
 
 # The tree with ideal clocks, the repairs in func, then hold repair in

@@ -22,15 +22,19 @@ level gave SIGNOFF PASS with `--record` and with `--release` (`asfs_shard`
 28 passed, `brocket_asfs` 29 passed), and every own check passed, flat
 timing included. The tagged commit has the build inputs of e5ebd4e.
 
-The current flow is **not signed off**. A second clean `make signoff` of
-the same inputs placed the top differently (top-13), because the top's
-multithreaded placement did not repeat. The placement now runs on one
-thread and repeats, and it builds top-13, which misses two items at
-sign-off: a slew of 92.4 ps against 80 ps at `u_shard7/ring_in_data[7]`
-and one grant port register clocked 56.1 ps from the mean against
-55.6 ps. Both stand in `signoff/pending` (runs/top_repeat.rst). The RTL
-was frozen at 7dd95fc and changed once since, with its reason
-(doc/plan.rst, RTL freeze).
+The current flow is **not signed off**: no `make signoff` of it has run
+to the end yet. A second clean build of the release inputs placed the top
+differently (top-13), because the placer's solver ran on every core
+whatever the session's thread count. The placement now runs on one thread
+with `OMP_NUM_THREADS=1`, which gives top-13's placement bit for bit on two
+machines. Top-13 missed two items at sign-off (a slew of 92.4 ps against
+80 ps at `u_shard7/ring_in_data[7]`, and one grant port register clocked
+56.1 ps from the mean against 55.6 ps), and the ECO stage now has a step
+for each. Top-15, top-13's placement through the current flow, meets both
+in a sign-off run of every group but the function checks and drc
+(runs/top_repeat.rst), and `signoff/pending` is empty. The full run, drc
+included, is still to be made. The RTL was frozen at 7dd95fc and changed
+once since, with its reason (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -68,8 +72,8 @@ table (`doc/design_review.rst`), the integration notes
 reference model, the testbench, and sign-off of both levels with every own
 check in the release run.
 
-Open: the two sign-off misses of top-13 in `signoff/pending`, which the
-current flow builds. Some margins are thin, among them the clock skew
+Open: a full `make signoff` of the current flow (top-15 has passed every
+group but the function checks and drc, which have not run on it). Some margins are thin, among them the clock skew
 (92.4 ps against 100 ps in top-12, and 96.3 ps in top-13) and the slow-corner setup of both levels (+6.3 ps). The
 integration notes list them. In the release run `make release` stopped at
 its sign-off calls on a flag error, fixed since, and those calls were then
