@@ -270,7 +270,28 @@ shard of the same build:
    PASS forwarded clock clk_east slow: +22.5 ps ... limit 55.6 ps either way
    PASS targets: 14 targets met
    PASS forwarded clocks: 4 of 4 within the port-register bar
+   PASS flat timing: setup WNS 6.3 ps, hold WNS 5.0 ps over slow and fast, func and shift
 
-Insertion and skew are as thin as on top-13 (587.5 and 96.3 ps). drc, the
+A second run of the clocks and electrical groups alone, with the rows
+removed, passed both:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 112 s
+   PASS  clocks       19 of 19 items passed, 189 s
+   port_skew/func/SS/clk_core: 0.044742 ns (at most 0.05555), u_dispatch.credit[10]$_SDFF_PN0_/CLK at 0.4838, mean 0.5285; 0 of 2494 port registers over
+   port_skew/func/FF/clk_core: 0.047784 ns (at most 0.05555), u_dispatch.credit[0]$_SDFF_PN0_/CLK at 0.352, mean 0.3997; 0 of 2494 port registers over
+   slew/func/SS: 0 pins over; worst u_shard2/ring_clk 0.02269 ns (at most 0.03)
+
+The worst port registers are now the request registers of the north strip,
+44.7 ps early at SS and 47.8 ps at FF. The ECO's pad step reads SS only,
+and FF is the thinner corner here: it should read every corner. Insertion
+and skew are as thin as on top-13 (587.5 and 96.3 ps). drc, the
 function checks and the record check have not run on top-15; a full
 ``make signoff`` of this commit from a clean checkout is the next run.
+
+.. figure:: brocket_asfs_top15.png
+
+   Top-15 as routed (``make top-picture PICTURE_STAGE=6_final``): the
+   shards (blue), the PLL and its keep-out in the southwest corner, the
+   top's cells (red) and its core clock tree (green).
