@@ -382,9 +382,13 @@ slew of 92.4 ps against 80 ps at ``u_shard7/ring_in_data[7]`` and the clock
 of the grant port register ``u_grant_merge.grant_taken[0]``, 56.1 ps from
 the mean against 55.6 ps. The flow now places the top on one thread with
 ``OMP_NUM_THREADS=1``, which repeats, and its ECO stage buffers such shard
-inputs and pads such registers; top-15, on top-13's placement, meets both,
-though a full sign-off run of the current flow is still to be made. The following margins of the release run are thin, and
-the chip team should know them:
+inputs and pads such registers. A ``make signoff`` of the current flow
+(e6a05ab) from a clean checkout then gave SIGNOFF PASS at both levels with
+every own check passing, on a top (top-16) equal to top-15 in every
+database (runs/signoff_e6a05ab.rst). Its figures are in the README beside
+the release's. The top's ``--release`` run of it has not been made, so
+the hand-off files of record are still release 1.0's. The following
+margins of the release run are thin, and the chip team should know them:
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +400,12 @@ the chip team should know them:
    * - clock skew across both levels, midway arrivals, SS
      - 92.4 ps
      - 100 ps
-     - Top-13 reads 96.3 ps, so the figure moves with the route.
+     - Top-13 reads 96.3 ps and top-16 96.1 ps, so the figure moves
+       with the route.
    * - clock insertion from the PLL pin, late, SS
      - 545.2 ps
      - 600 ps
-     - Top-13 reads 587.5 ps.
+     - Top-13 reads 587.5 ps and top-16 587.0 ps.
    * - hold at the shard's SRAM write data, FF
      - +5.0 ps
      - 0 ps

@@ -88,7 +88,7 @@ identical. The top (top-12) is new.
      - clk_north +7.1 / -2.6 ps, clk_east +13.1 / +0.3 ps
      -
 
-Release 1.0 (tag ``v1.0``) is the commit that adds this record. Its build
+Release 1.0 (tag ``v1.0``) is b5cddc1, the commit that adds this record. Its build
 inputs are those of e5ebd4e, and its figures and hand-off files come from
 the databases of this run.
 

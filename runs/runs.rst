@@ -336,5 +336,18 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 22,677
      - 230,398
+   * - top-16
+     - ``brocket_asfs``
+     - ae18f66, flow e6a05ab (``make signoff``), clean checkout, shard of
+       the same run (equal to shard-9), 8 threads
+     - GDS; databases equal to top-15's; SIGNOFF PASS with ``--record``
+       (28 passed); own checks pass (runs/signoff_e6a05ab.rst)
+     - +10.5 (extracted, func)
+     - 0
+     - 7.4 (shift), 9.8 (func)
+     - 0
+     - 0 router markers
+     - 22,677
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

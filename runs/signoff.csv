@@ -16,16 +16,16 @@ asfs_shard,timed_endpoints,26666
 asfs_shard,wire_length_um,420016
 brocket_asfs,bench_grant_rate_pct,100
 brocket_asfs,bench_latency_max_cycles,16
-brocket_asfs,cell_area_um2,3162.58
+brocket_asfs,cell_area_um2,3242.33
 brocket_asfs,core_area_um2,230371
 brocket_asfs,die_area_um2,230398
 brocket_asfs,excepted_endpoints,416
 brocket_asfs,exceptions,13
-brocket_asfs,hold_slack_ns,0.010057
+brocket_asfs,hold_slack_ns,0.007448
 brocket_asfs,max_delays_ns,1.111
 brocket_asfs,period_ns,10
-brocket_asfs,power_mw,224.044
-brocket_asfs,setup_slack_ns,0.006255
+brocket_asfs,power_mw,224.288
+brocket_asfs,setup_slack_ns,0.010514
 brocket_asfs,synth_cells,17387
 brocket_asfs,timed_endpoints,16079
-brocket_asfs,wire_length_um,317155
+brocket_asfs,wire_length_um,319773

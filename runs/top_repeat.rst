@@ -287,8 +287,10 @@ The worst port registers are now the request registers of the north strip,
 44.7 ps early at SS and 47.8 ps at FF. The ECO's pad step reads SS only,
 and FF is the thinner corner here: it should read every corner. Insertion
 and skew are as thin as on top-13 (587.5 and 96.3 ps). drc, the
-function checks and the record check have not run on top-15; a full
-``make signoff`` of this commit from a clean checkout is the next run.
+function checks and the record check did not run on top-15 here. The
+``make signoff`` of e6a05ab from a clean checkout then rebuilt top-15
+database for database (top-16) and passed every group, drc included
+(runs/signoff_e6a05ab.rst).
 
 .. figure:: brocket_asfs_top15.png
 
