@@ -5,7 +5,8 @@ make signoff of e6a05ab
 folder (``/var/cache/brocket-asfs/confirm/checkout``), 8 threads a level,
 on the machine of top-14 and top-15. It rebuilt both levels from the
 checkout and gave SIGNOFF PASS at both, and the project's own checks
-passed (``PASS own-checks``).
+passed (``PASS own-checks``). The whole run took 6 h 08 min, from 03:15
+to 09:23.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ passed (``PASS own-checks``).
      - 06:02 to 08:11
      - SIGNOFF PASS brocket_asfs, 28 passed
    * - own checks
-     - @OWNSTART@ to @OWNEND@
+     - 08:11 to 09:23
      - PASS own-checks
 
 The shard rebuilt exactly: its final report (``reports/final.txt``) and
