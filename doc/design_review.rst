@@ -486,5 +486,6 @@ with the run that shows its fix or its state.
        register's clock). The ECO stage now buffers a shard data input
        above 85% of its slew bound beside the pin, and pads a port register
        more than 45 ps early; top-15, on top-13's placement, meets both.
-     - runs/top_repeat.rst, top-14 and top-15; make signoff of e6a05ab
-       (top-16, equal to top-15), SIGNOFF PASS at both levels
+     - runs/top_repeat.rst, top-14 and top-15; release 1.1, the release
+       run of e6a05ab (top-16, equal to top-15), SIGNOFF PASS at both
+       levels with ``--record`` and ``--release``

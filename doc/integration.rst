@@ -15,9 +15,10 @@ The hand-off files are written by ``make handoff`` into ``build/handoff``:
 the top's GDS, the LEF, Liberty, netlist, SPEF and SDC of both levels, the
 PLL's views and model, and the flat timing report. The ``README.txt`` in
 that folder lists every file. The figures below come from the release run
-of e5ebd4e (the record *Release run of e5ebd4e* in runs/), which built the shard and
-then the top (top-12) on that shard's views and GDS, unless a row names
-another run. The shard of that run equals shard-9 in every final report.
+of e6a05ab, which is release 1.1 (the record *Release runs* in runs/). It
+built the shard and then the top (top-16) on that shard's views and GDS.
+A row that names another run says so. The shard of that run equals
+shard-9 in every final report.
 
 Pins
 ----
@@ -101,7 +102,7 @@ larger. The project's forwarded-clock check (``make forwarded-clocks``)
 measured the release run's top with its extracted parasitics:
 
 .. list-table:: Forwarded clocks against their port registers, release
-   run, func mode
+   1.1, func mode
    :header-rows: 1
 
    * - clock
@@ -112,27 +113,27 @@ measured the release run's top with its extracted parasitics:
      - limit
    * - ``clk_north``
      - slow
-     - 454.6 ps
-     - 447.5 ps over 85 (444.3 to 449.8)
-     - +7.1 ps
+     - 486.7 ps
+     - 488.3 ps over 85 (483.8 to 491.2)
+     - -1.5 ps
      - 55.6 ps
    * - ``clk_north``
      - fast
-     - 322.0 ps
-     - 324.6 ps over 85 (321.9 to 326.4)
-     - -2.6 ps
+     - 345.4 ps
+     - 357.4 ps over 85 (352.0 to 360.5)
+     - -11.9 ps
      - 55.6 ps
    * - ``clk_east``
      - slow
-     - 510.9 ps
-     - 497.8 ps over 2,409 (438.4 to 510.1)
-     - +13.1 ps
+     - 559.8 ps
+     - 537.3 ps over 2,409 (485.0 to 550.0)
+     - +22.5 ps
      - 55.6 ps
    * - ``clk_east``
      - fast
-     - 383.3 ps
-     - 383.1 ps over 2,409 (325.5 to 393.1)
-     - +0.3 ps
+     - 416.0 ps
+     - 409.4 ps over 2,409 (356.2 to 418.1)
+     - +6.6 ps
      - 55.6 ps
 
 In top-9 the buffers were fed from the nearest leaf before the region pads
@@ -146,13 +147,14 @@ Note that the offset is not spent inside the block but at the neighbour.
 Its edge comes later than the edge
 that the budgets count from, so an input of the block must reach the port
 that much sooner after the neighbour's edge, and an output of the block
-may change that much before it. For setup at the slow corner the
-neighbours should count 500 - 7 = 493 ps (north) and 420 - 13 = 407 ps
-(east) from their forwarded edge to the block's input ports. For hold at
+may change that much before it. For setup at the slow corner the east
+neighbour should count 420 - 23 = 397 ps from its forwarded edge to the
+block's input ports. On the north edge the forwarded edge comes 1.5 ps
+before the registers' mean, so the full 500 ps stands there. For hold at
 the fast corner the east neighbour's capture registers must allow the
-block's outputs to change up to 0.3 ps before that edge. On the north edge
-the forwarded edge comes 2.6 ps before the registers' mean, so the outputs
-there change at least that much after it.
+block's outputs to change up to 6.6 ps before that edge. On the north edge
+the forwarded edge comes 11.9 ps before the registers' mean, so the
+outputs there change at least that much after it.
 
 Port budgets
 ------------
@@ -315,27 +317,27 @@ shard register.
    * - top, VDD
      - 1.44%
      - 1.5%
-     - release run, each shard counted at 26.46 mW
+     - release 1.1, each shard counted at 26.46 mW
    * - top, VSS
      - 1.43%
      - 1.5%
-     - release run
+     - release 1.1
    * - top, VDDA
      - 0.57% (4 mV)
      - 1.5%
-     - release run, PLL at 2.1 mW
+     - release 1.1, PLL at 2.1 mW
    * - shard, VDD and VSS
      - 0.38% (2.69 mV) and 0.34% (2.41 mV)
      - 0.5%
-     - release run
+     - release 1.1
    * - shard power, typical corner, workload
      - 65.50 mW, of which 49.51 mW in the SRAM views
      -
-     - release run
+     - release 1.1
    * - block power, typical corner, workload
-     - 224.0 mW, of which 10.3 mW in the top's own logic
+     - 224.3 mW, of which 10.5 mW in the top's own logic
      -
-     - release run, shards and PLL counted as above
+     - release 1.1, shards and PLL counted as above
 
 The top counts each shard at 26.46 mW, the shard's logic at its sign-off
 power (16.26 mW in the shard-5 route) plus its SRAMs at the plan's 1.2 and
@@ -375,37 +377,36 @@ What the views leave out
 Open items
 ----------
 
-Both levels are signed off in the release run, which is release 1.0, and
-its hand-off files come from that run's top (top-12). A later clean build
-of the same inputs placed the top differently (top-13), which missed a
-slew of 92.4 ps against 80 ps at ``u_shard7/ring_in_data[7]`` and the clock
-of the grant port register ``u_grant_merge.grant_taken[0]``, 56.1 ps from
-the mean against 55.6 ps. The flow now places the top on one thread with
-``OMP_NUM_THREADS=1``, which repeats, and its ECO stage buffers such shard
-inputs and pads such registers. A ``make signoff`` of the current flow
-(e6a05ab) from a clean checkout then gave SIGNOFF PASS at both levels with
-every own check passing, on a top (top-16) equal to top-15 in every
-database (runs/signoff_e6a05ab.rst). Its figures are in the README beside
-the release's. The top's ``--release`` run of it has not been made, so
-the hand-off files of record are still release 1.0's. The following
-margins of the release run are thin, and the chip team should know them:
+Both levels are signed off in release 1.1, the release run of e6a05ab,
+and the hand-off files come from that run's top (top-16). Release 1.0, the
+release run of e5ebd4e, was signed off as well, but a second clean build of
+its inputs placed the top differently (top-13) and missed two items
+(runs/top_repeat.rst). The flow now places the top on one OpenMP thread,
+which repeats, and its ECO stage buffers slow shard inputs and pads early
+port registers. The following margins of release 1.1 are thin, and the
+chip team should know them:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release run
+     - release 1.1
      - limit
      - note
    * - clock skew across both levels, midway arrivals, SS
-     - 92.4 ps
+     - 96.1 ps
      - 100 ps
-     - Top-13 reads 96.3 ps and top-16 96.1 ps, so the figure moves
+     - Release 1.0 read 92.4 ps and top-13 96.3 ps, so the figure moves
        with the route.
    * - clock insertion from the PLL pin, late, SS
-     - 545.2 ps
+     - 587.0 ps
      - 600 ps
-     - Top-13 reads 587.5 ps and top-16 587.0 ps.
+     - Release 1.0 read 545.2 ps and top-13 587.5 ps.
+   * - port registers from their mean, ``clk_core``, FF
+     - 47.8 ps
+     - 55.6 ps
+     - The north request registers. The ECO's pad step reads the slow
+       corner only (44.7 ps there).
    * - hold at the shard's SRAM write data, FF
      - +5.0 ps
      - 0 ps
@@ -416,17 +417,18 @@ margins of the release run are thin, and the chip team should know them:
      - From the picker's early-HEAD register to the address of config
        macro 1.
    * - setup at the slow corner, top
-     - +6.3 ps
+     - +10.5 ps
      - 0 ps
-     - From the east reset pipeline to the time-base counter.
+     - From a grant FIFO's read pointer to ``gnt1_data[23]``. The worst
+       path between registers has +14.5 ps.
 
 Integration results on the final top
 ------------------------------------
 
-Both results are measured on the routed and extracted top of the release
-run, built on that run's shard.
+Both results are measured on the routed and extracted top of release 1.1,
+built on that run's shard.
 
-.. list-table:: PLL control inputs, release run, slack against 150 ps
+.. list-table:: PLL control inputs, release 1.1, slack against 150 ps
    setup and 60 ps hold to ``ref_clk``
    :header-rows: 1
 
@@ -436,63 +438,63 @@ run, built on that run's shard.
      - setup, fast
      - hold, fast
    * - ``div[0]``
-     - 9,573.8 ps
-     - 128.7 ps
-     - 9,693.4 ps
-     - 33.6 ps
+     - 9,566.4 ps
+     - 136.8 ps
+     - 9,690.7 ps
+     - 36.4 ps
    * - ``div[1]``
-     - 9,547.4 ps
-     - 145.1 ps
-     - 9,682.1 ps
-     - 43.1 ps
+     - 9,576.0 ps
+     - 127.1 ps
+     - 9,696.9 ps
+     - 31.1 ps
    * - ``div[2]``
-     - 9,549.1 ps
-     - 145.0 ps
-     - 9,682.7 ps
-     - 42.7 ps
+     - 9,578.8 ps
+     - 122.4 ps
+     - 9,696.4 ps
+     - 31.4 ps
    * - ``div[3]``
-     - 9,554.7 ps
-     - 142.8 ps
-     - 9,684.4 ps
-     - 41.2 ps
+     - 9,570.9 ps
+     - 132.7 ps
+     - 9,692.9 ps
+     - 34.5 ps
    * - ``div[4]``
-     - 9,556.4 ps
-     - 138.6 ps
-     - 9,685.8 ps
-     - 40.0 ps
+     - 9,546.3 ps
+     - 148.0 ps
+     - 9,682.0 ps
+     - 43.5 ps
    * - ``div[5]``
-     - 9,556.8 ps
-     - 138.1 ps
-     - 9,686.1 ps
-     - 39.7 ps
+     - 9,554.0 ps
+     - 140.2 ps
+     - 9,685.4 ps
+     - 40.3 ps
    * - ``bw[0]``
-     - 9,560.8 ps
-     - 134.4 ps
-     - 9,688.0 ps
-     - 38.0 ps
+     - 9,554.3 ps
+     - 140.4 ps
+     - 9,685.7 ps
+     - 40.3 ps
    * - ``bw[1]``
-     - 9,559.4 ps
-     - 135.2 ps
-     - 9,687.5 ps
-     - 38.4 ps
+     - 9,555.2 ps
+     - 139.4 ps
+     - 9,685.9 ps
+     - 40.0 ps
    * - ``bw[2]``
-     - 9,556.3 ps
-     - 141.4 ps
-     - 9,685.1 ps
-     - 40.6 ps
+     - 9,575.9 ps
+     - 127.9 ps
+     - 9,694.6 ps
+     - 33.0 ps
    * - ``enable``
-     - 9,555.5 ps
-     - 142.0 ps
-     - 9,684.7 ps
-     - 40.9 ps
+     - 9,581.9 ps
+     - 122.6 ps
+     - 9,699.6 ps
+     - 28.5 ps
    * - ``reset``
-     - 9,463.7 ps
-     - 136.0 ps
-     - 9,636.1 ps
-     - 34.4 ps
+     - 9,438.9 ps
+     - 131.5 ps
+     - 9,630.3 ps
+     - 34.6 ps
 
 Every pin meets setup and hold at both corners, the closest being the hold
-of ``div[0]`` at the fast corner, 33.6 ps beyond the 60 ps. The figures come
+of ``enable`` at the fast corner, 28.5 ps beyond the 60 ps. The figures come
 from ``scripts/targets.py`` on the extracted top and shard of the release
 run (``build/targets/run``), which reads its extraction back at each
 corner. Top-9's figure of -6.5 ps at ``div[1]`` came from a fast corner
@@ -505,7 +507,7 @@ synchronizer, which lock resets at their asynchronous reset pins in
 ``clk_ring``.
 
 The bench's reference-reset test runs on the RTL and on the netlists in
-every sign-off run (bench and gatesim pass in the release run). It writes
+every sign-off run (bench and gatesim pass in release 1.1). It writes
 a new divider through the ring, sees the PLL restart and reset the core
 through lock, and measures the new period. It then sets the PLL reset bit
 and clears it. Its last segment follows the programming sequence of
@@ -519,7 +521,7 @@ at 1.250 ns and returns the PLL to divider 9.
 
    * - figure
      - top-6
-     - release run
+     - release 1.1
    * - own net, reaching only the PLL's VDDA pin
      - yes, one port and its own straps
      - yes, two feed points on M7 north of the keep-out (x = 1.5 and
@@ -527,7 +529,7 @@ at 1.250 ns and returns the PLL to divider 9.
    * - LVS with VDDA as a separate net
      - not read out on its own, because the lvs check of top-6 failed on
        the n-well taps of the merged shard layout
-     - lvs passes with 0 shorts and 0 of 21,962 nets open, so VDDA touches
+     - lvs passes with 0 shorts and 0 of 23,016 nets open, so VDDA touches
        neither VDD nor VSS
    * - static drop at the PLL's 3 mA
      - 0.57% against 1.5%

@@ -34,8 +34,8 @@ Design and levels
      - request slots, arbiters and dispatch, grant return, merge and output
        FIFOs, update and time-base fan-out, ring node 0 and top registers,
        reset and lock synchronizers, PLL controls, test clock mux
-     - 17,000 planned, 17,387 after synthesis and 21,621 routed (release
-       run, top-12)
+     - 17,000 planned, 17,387 after synthesis and 22,677 routed (release
+       1.1, top-16)
      - M1 to M7
    * - shard
      - ``asfs_shard``
@@ -43,7 +43,7 @@ Design and levels
      - picker, token bucket, flow choice, deficit counters, per-aggregate
        flops, five tables in 9 SRAMs at A = 384, table sweep, ring node
      - 24,000 planned at A = 512, 47,350 after synthesis and 49,377 routed
-       at A = 384 (shard-9 and the release run)
+       at A = 384 (shard-9 and release 1.1)
      - M1 to M5
    * - PLL
      - ``asfs_pll`` (``u_pll``)
@@ -1183,37 +1183,44 @@ stage through the shard views.
      - budget
      - top-9 on shard-8
      - top-10 on shard-9
-     - release run, top-12
+     - release 1.0, top-12
+     - release 1.1, top-16
    * - top, PLL pin to every shard clock pin
      - 350 ps, all eight within 15 ps
      - 361.4 to 367.4 ps
      - 358.3 to 369.8 ps
      - 323.2 to 341.4 ps
+     - 355.1 to 372.7 ps
    * - shard, over its flops and SRAM clock pins
      - 160 to 200 ps, 40 ps
      - 168.9 to 202.8 ps, 33.9 ps
      - 169.4 to 210.8 ps, 41.5 ps
      - 169.4 to 210.8 ps, 41.5 ps (shard-9's tree)
+     - the same
    * - top flops
      - around the shard mean (about 530 ps)
      - 481.9 to 550.4 ps, mean 532.0 ps
      - 495.5 to 568.9 ps, mean 546.4 ps
      - 465.3 to 545.2 ps, mean 525.5 ps
+     - 503.3 to 587.0 ps, mean 564.2 ps
    * - all sinks, slow / fast corner
      - 100 ps
      - 72.1 / 108.5 ps
      - 73.3 / 76.3 ps
      - 79.9 / 75.2 ps
+     - 87.3 / 73.1 ps
 
 In top-9 the west strip was fed from the trunk's first wire and padded to
 balance at the slow corner, so it came early at the fast one, where the
 pads are relatively quicker than the shard trees. Top-10 feeds it from the
 west leg and balances every region at both corners. In top-10 the top's
-pins came 8 to 20 ps over their budget. In the release run's top they come
-9 to 27 ps under it, but spread over 18.2 ps against the 15 ps planned.
-Shard-9's tree ends 10.8 ps over its own budget. The targets script, which
-reads both levels flat, gives 545.2 ps of insertion and 92.4 ps of skew for
-the release run (see the targets in the README), so little room is left.
+pins came 8 to 20 ps over their budget. In release 1.0's top they came 9
+to 27 ps under it, but spread over 18.2 ps against the 15 ps planned. In
+release 1.1's top, placed on one OpenMP thread, they come 5 to 23 ps over
+it and spread over 17.6 ps. Shard-9's tree ends 10.8 ps over its own
+budget. The targets script, which reads both levels flat, gives 587.0 ps
+of insertion and 96.1 ps of skew for release 1.1 (545.2 and 92.4 ps for
+release 1.0), so little room is left.
 
 The skew figure counts midway arrivals, so the derate does not appear in
 it. It does act on every path between two sinks, over the part of the tree
@@ -1442,7 +1449,7 @@ and top-4).
 
 The floorplan stage still sizes the shard from its synthesized cells at
 52%, and the goals on die area in the limits hold the outline to these
-figures. The release run's shard die is 140.724 x 140.670 um (19,796 um2,
+figures. Release 1.1's shard die is 140.724 x 140.670 um (19,796 um2,
 goal 19,950 um2), and its top die is 678.82 x 339.41 um (230,398 um2, goal
 231,700 um2), still 2.0:1, with channels of 11.96 and 11.88 um.
 

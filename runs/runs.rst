@@ -341,7 +341,8 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - ae18f66, flow e6a05ab (``make signoff``), clean checkout, shard of
        the same run (equal to shard-9), 8 threads
      - GDS; databases equal to top-15's; SIGNOFF PASS with ``--record``
-       (28 passed); own checks pass (runs/signoff_e6a05ab.rst)
+       (28 passed) and with ``--release`` (29 passed); own checks pass;
+       release 1.1 (runs/signoff_e6a05ab.rst, runs/release.rst)
      - +10.5 (extracted, func)
      - 0
      - 7.4 (shift), 9.8 (func)

@@ -98,5 +98,6 @@ In the same build folder, after this run's shard sign-off, the shard's
 ``--release`` run passed (SIGNOFF PASS asfs_shard, 28 passed, record check
 17 of 17, 05:17 to 05:42), and ``make handoff`` wrote its 32 files from the
 final databases of both levels (06:02 to 06:20). The top's ``--release``
-run has not been made on these databases, so the current flow has no
-release yet.
+run on these databases passed in a later session (SIGNOFF PASS
+brocket_asfs, 29 passed), which makes this run release 1.1
+(runs/release.rst).

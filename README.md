@@ -10,80 +10,69 @@ choose its low-latency or classic flow by weight. The top level
 grants onto four grant streams, fans out the backlog updates and the time
 base, runs the register ring and integrates the PLL.
 
-![routed top with its eight shards, top-16 of make signoff of e6a05ab](runs/brocket_asfs_top15.png)
+![routed top with its eight shards, release 1.1 (top-16)](runs/brocket_asfs_top15.png)
 
-The picture is the routed top of the latest `make signoff` run (top-16, whose
-databases equal top-15's): the eight shards (blue), the PLL in the southwest
-corner with its keep-out, the top's cells (red) in the strips and channels
-and its core clock tree (green).
+The picture is the routed top of release 1.1 (top-16): the eight shards
+(blue), the PLL in the southwest corner with its keep-out, the top's cells
+(red) in the strips and channels and its core clock tree (green). Drawn
+from that run's final database, it is the same file as top-15's.
 
-The current flow is **signed off**. `make signoff` of commit e6a05ab, run
-from a clean checkout, rebuilt both levels and gave SIGNOFF PASS at each
-(`asfs_shard` 27 passed, `brocket_asfs` 28 passed), and every own check
-passed, flat timing included (runs/signoff_e6a05ab.rst). The shard of that
-run equals shard-9 and its top equals top-15, database for database.
-
-Release 1.0 (tag `v1.0`, commit b5cddc1) is the earlier release run of
-e5ebd4e (runs/release.rst), also signed off at both levels with `--record`
-and `--release`. A second clean build of its inputs placed the top
-differently (top-13), which missed two items, so the flow now places the
-top on one OpenMP thread and its ECO stage has a step for each item
-(runs/top_repeat.rst). No release of the current flow has been made yet:
-on the databases of the e6a05ab run the shard's `--release` run passed
-(28 passed) and `make handoff` built, and the top's `--release` run is
-still to be made. The RTL was frozen at 7dd95fc and changed once since,
-with its reason (doc/plan.rst, RTL freeze).
+The design is **signed off**. Release 1.1 (tag `v1.1`) is the release run
+of commit e6a05ab from a clean checkout (runs/release.rst): `make signoff`
+rebuilt both levels and gave SIGNOFF PASS at each, every own check passed,
+flat timing included, `make handoff` built the hand-off files, and the
+`signoff run --release` of each level passed on the same databases
+(`asfs_shard` 28 passed, `brocket_asfs` 29 passed). Every
+figure below comes from that run. Release 1.0 (tag `v1.0`, commit b5cddc1)
+was the earlier release run of e5ebd4e, whose top placement did not
+repeat (runs/top_repeat.rst). The RTL was frozen at 7dd95fc and changed
+once since, with its reason (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-| target | limit | `make signoff` of e6a05ab (top-16) | release 1.0, e5ebd4e (top-12) |
-|---|---|---|---|
-| grants per shard in saturated windows (`bench_grant_rate_pct`) | 100 | 100 | 100 |
-| request to grant latency (`bench_latency_max_cycles`) | at most 16 | 16 | 16 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | shard 96.7% and 95.0%; top 100% and 85.0% | the same |
-| coverage, lines and branches | 90% each | shard 98.4% and 97.6%, top 98.7% and 97.3% | the same |
-| shard setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +5.0 ps (FF) | the same |
-| top setup and hold, extracted, both modes | 0 ps | setup +10.5 ps (func, SS), hold +9.8 ps (func, FF), +7.4 ps (shift, FF) | setup +6.3 ps (func, SS), hold +10.1 ps (FF, both modes) |
-| flat timing across both levels, extracted | 0 ps | setup +6.3 ps (SS), hold +5.0 ps (FF) | the same |
-| clock insertion from the PLL pin (late, SS) | at most 600 ps | 587.0 ps | 545.2 ps |
-| clock skew across both levels (midway arrivals) | at most 100 ps | 96.1 ps (SS) | 92.4 ps (SS) |
-| static IR drop | 2% (1.5% top, 0.5% shard) | shard 0.38%; top VDD 1.44%, VSS 1.43%, VDDA 0.57% | the same |
-| forwarded clocks against the port registers' mean | 55.6 ps | clk_north -1.5 ps (SS), -11.9 ps (FF); clk_east +22.5 ps (SS), +6.6 ps (FF) | clk_north +7.1 ps (SS), -2.6 ps (FF); clk_east +13.1 ps (SS), +0.3 ps (FF) |
-| PLL control inputs, 150 ps setup and 60 ps hold to `clk_ref` | both corners | met; worst hold +28.5 ps over the 60 ps at `u_pll/enable` (FF) | met; worst hold +33.6 ps over the 60 ps at `u_pll/div[0]` (FF) |
-| shard cells | 48,000 planned size | 47,350 after synthesis, 49,377 routed | the same |
-| top cells, own logic | at most 34,000 | 17,387 after synthesis, 22,677 routed | 17,387 after synthesis, 21,621 routed |
-| shard die (goal) | 19,950 um2 | 140.724 x 140.670 um, 19,796 um2, 53.86% routed | the same |
-| SLVT share of cells | at most 25% | shard 11.7%, top 3.4%, die 11.2% | the same |
-| outline, top die (goal) | 2:1, 231,700 um2 | 678.82 x 339.41 um (2.0:1), 230,398 um2 | the same |
-| channels between shards | at most 12 um | 11.96 um widest | the same |
-| power at the workload | | shard 65.5 mW, top 224.3 mW | shard 65.5 mW, top 224.0 mW |
+| target | limit | release 1.1, e6a05ab |
+|---|---|---|
+| grants per shard in saturated windows (`bench_grant_rate_pct`) | 100 | 100 |
+| request to grant latency (`bench_latency_max_cycles`) | at most 16 | 16 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | shard 96.7% and 95.0%; top 100% and 85.0% |
+| coverage, lines and branches | 90% each | shard 98.4% and 97.6%, top 98.7% and 97.3% |
+| shard setup and hold, extracted, both modes | 0 ps | setup +6.3 ps (func, SS), hold +5.0 ps (FF) |
+| top setup and hold, extracted, both modes | 0 ps | setup +10.5 ps (func, SS), hold +9.8 ps (func, FF), +7.4 ps (shift, FF) |
+| flat timing across both levels, extracted | 0 ps | setup +6.3 ps (SS), hold +5.0 ps (FF) |
+| clock insertion from the PLL pin (late, SS) | at most 600 ps | 587.0 ps |
+| clock skew across both levels (midway arrivals) | at most 100 ps | 96.1 ps (SS) |
+| static IR drop | 2% (1.5% top, 0.5% shard) | shard 0.38%; top VDD 1.44%, VSS 1.43%, VDDA 0.57% |
+| forwarded clocks against the port registers' mean | 55.6 ps | clk_north -1.5 ps (SS), -11.9 ps (FF); clk_east +22.5 ps (SS), +6.6 ps (FF) |
+| PLL control inputs, 150 ps setup and 60 ps hold to `clk_ref` | both corners | met; worst hold +28.5 ps over the 60 ps at `u_pll/enable` (FF) |
+| shard cells | 48,000 planned size | 47,350 after synthesis, 49,377 routed |
+| top cells, own logic | at most 34,000 | 17,387 after synthesis, 22,677 routed |
+| shard die (goal) | 19,950 um2 | 140.724 x 140.670 um, 19,796 um2, 53.86% routed |
+| SLVT share of cells | at most 25% | shard 11.7%, top 3.4%, die 11.2% |
+| outline, top die (goal) | 2:1, 231,700 um2 | 678.82 x 339.41 um (2.0:1), 230,398 um2 |
+| channels between shards | at most 12 um | 11.96 um widest |
+| power at the workload |  | shard 65.5 mW, top 224.3 mW |
 
-Figures that rest on the typical-only SRAM views are estimates. Each
-column comes from one run from a clean checkout, its sign-off reports and
-its own checks (runs/signoff_e6a05ab.rst and runs/release.rst). The shard
-of both runs equals shard-9.
+Figures that rest on the typical-only SRAM views are estimates. The shard
+of the run equals shard-9 in every final report.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full-size RTL of both levels at A = 384, the
-reference model, the testbench, sign-off of both levels with every own
-check in the release run of e5ebd4e, and the same for the current flow in
-the `make signoff` run of e6a05ab.
+reference model, the testbench, and sign-off of both levels with every own
+check in the release run of e6a05ab.
 
-Open: the top's `--release` run on the databases of the e6a05ab run, which
-would make the current flow a release. Some margins are thin, among them
-the clock skew (96.1 ps against 100 ps in top-16, 92.4 ps in top-12), the
-clock insertion (587.0 ps against 600 ps in top-16), the slow-corner setup
-of the shard and of flat timing (+6.3 ps), and the fast-corner offset of
-the north request registers against the port-register bar (47.8 ps
-against 55.6 ps, since the ECO's pad step reads the slow corner only). The
-integration notes list them. In the release run of e5ebd4e `make release`
-stopped at its sign-off calls on a flag error, fixed since, and those
-calls were then made by hand on the same databases. The test command took
-44 to 48 minutes on clean clones against the aim of 20, bound by the top's
-mutant run (runs/ci.rst).
+Open: some margins are thin, among them the clock skew (96.1 ps against
+100 ps), the clock insertion (587.0 ps against 600 ps), the slow-corner
+setup of the shard and of flat timing (+6.3 ps), and the fast-corner
+offset of the north request registers against the port-register bar
+(47.8 ps against 55.6 ps, since the ECO's pad step reads the slow corner
+only). The integration notes list them. The test command took 44 to 48
+minutes on clean clones against the aim of 20, bound by the top's mutant
+run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
+ran them as `make signoff` and then, in the same build folder, the
+hand-off and the two `--release` runs, the top's in a later session.
 
 ## Building
 
