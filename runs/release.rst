@@ -117,7 +117,7 @@ folder beside it.
      - clk_north -1.5 / -11.9 ps, clk_east +22.5 / +6.6 ps
      -
 
-Release 1.1 (tag ``v1.1``) is the commit that adds this record. Its build
+Release 1.1 (tag ``v1.1``) is 49ea599, the commit that adds this record. Its build
 inputs are those of e6a05ab, and its figures and hand-off files come from
 the databases of this run. The README's picture, drawn from this run's
 ``6_final.odb`` by ``flow/top/picture.tcl``, is byte for byte the one of
