@@ -52,11 +52,11 @@ databases, with the commands of ``make release``:
      - 10:12 to 12:50
      - SIGNOFF PASS brocket_asfs, 29 passed
 
-All times are of 25 December 2026. The top's ``--release`` run came in a
-later session, on the databases of that build folder, with the clone still
-at e6a05ab and ``runs/signoff.csv`` as its ``--record`` runs had written
-it. Its record check compared all 17 recorded
-figures with that file and found each within its allowance, and every
+All times are of 25 December 2026. The top's ``--release`` run was made
+last, on the databases of that build folder, with the clone still at
+e6a05ab and ``runs/signoff.csv`` as its ``--record`` runs had written it.
+Its record check compared all 17 recorded figures with that file and found
+each within its allowance, and every
 figure of its report equals that of the top's ``--record`` run except the
 simulation time. Its drc took 9,458 s of the 2 h 38 min and its mutants
 6,029 s, side by side. The run ended:
@@ -71,8 +71,7 @@ simulation time. Its drc took 9,458 s of the 2 h 38 min and its mutants
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS brocket_asfs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check is N/A in the clone, which has no lock
-folder beside it.
+The lock check is N/A in the clone, which has no lock folder beside it.
 
 .. list-table:: Figures of the release run
    :header-rows: 1

@@ -73,7 +73,7 @@ only). The integration notes list them. The test command took 44 to 48
 minutes on clean clones against the aim of 20, bound by the top's mutant
 run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
-hand-off and the two `--release` runs, the top's in a later session.
+hand-off and the two `--release` runs.
 
 ## Building
 
