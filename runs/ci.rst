@@ -2,6 +2,14 @@ CI time
 =======
 
 The README's test command (``make ci``, called by ``.ci/run``) ran on a
+clean clone of commit 1a6a20d in ``/var/cache/brocket-asfs/ci13``, with an
+empty HOME and no other job on the machine. It passed in 2,544 s (42 min
+24 s). The top's mutants took 2,543 s and bound it, and the shard's took
+1,291 s. The build inputs of 1a6a20d are those of e6a05ab.
+
+The earlier records follow.
+
+The README's test command (``make ci``, called by ``.ci/run``) ran on a
 clean clone of commit e5a1007 in ``/var/cache/brocket-asfs/ci12``, with an
 empty HOME, on a new machine, while the top-10 sign-off and own checks ran
 beside it. It passed in 2,867 s (47 min 47 s). The commits after e5a1007

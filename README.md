@@ -69,7 +69,7 @@ Open: some margins are thin, among them the clock skew (96.1 ps against
 setup of the shard and of flat timing (+6.3 ps), and the fast-corner
 offset of the north request registers against the port-register bar
 (47.8 ps against 55.6 ps, since the ECO's pad step reads the slow corner
-only). The integration notes list them. The test command took 44 to 48
+only). The integration notes list them. The test command took 42 to 48
 minutes on clean clones against the aim of 20, bound by the top's mutant
 run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
