@@ -383,8 +383,12 @@ release run of e5ebd4e, was signed off as well, but a second clean build of
 its inputs placed the top differently (top-13) and missed two items
 (runs/top_repeat.rst). The flow now places the top on one OpenMP thread,
 which repeats, and its ECO stage buffers slow shard inputs and pads early
-port registers. The following margins of release 1.1 are thin, and the
-chip team should know them:
+port registers. A clean rebuild of release 1.1's inputs on a second
+machine then placed the top differently again (top-17) and missed the
+clock skew target, 119.0 ps against 100 ps, with both sign-off runs
+passing (runs/skew_rebuild.rst), so the figures below hold for release
+1.1's own databases. The following margins of release 1.1 are thin, and
+the chip team should know them:
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +425,15 @@ chip team should know them:
      - 0 ps
      - From a grant FIFO's read pointer to ``gnt1_data[23]``. The worst
        path between registers has +14.5 ps.
+
+One functional weakness is open as well. Review finding W1: with a
+group's requests every fourth cycle, aggregates with 64-byte packets took
+about 65% of the bytes of those with 700 and 1,500-byte packets, because
+several open turns of the deficit round robin can interleave under the
+resume rule. The figure comes from a unit simulation of the shard that
+this repository does not hold, and no bench case measures it yet. Until
+it is fixed, a group that mixes packet sizes is not byte-fair under that
+request pattern (doc/design_review.rst, W1).
 
 Integration results on the final top
 ------------------------------------

@@ -350,5 +350,19 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 22,677
      - 230,398
+   * - top-17
+     - ``brocket_asfs``
+     - ae18f66, flow e6a05ab (``make signoff`` of 6d91e73), clean
+       checkout, second machine, shard of the same run (equal to shard-9),
+       8 threads
+     - GDS; SIGNOFF PASS with ``--record`` (29 passed); own checks fail
+       clock skew, 119.0 ps against 100 ps (runs/skew_rebuild.rst)
+     - +11.0 (extracted, func)
+     - 0
+     - 7.9 (shift)
+     - 0
+     - not recorded
+     - 21,790
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

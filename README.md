@@ -29,6 +29,13 @@ was the earlier release run of e5ebd4e, whose top placement did not
 repeat (runs/top_repeat.rst). The RTL was frozen at 7dd95fc and changed
 once since, with its reason (doc/plan.rst, RTL freeze).
 
+A clean `make signoff` of 6d91e73, whose build inputs are release 1.1's,
+on a second machine built another top (top-17) and missed the clock skew
+target: 119.0 ps against 100 ps, while both sign-off runs passed
+(runs/skew_rebuild.rst). Release 1.1's signed-off statement therefore
+holds for its own databases only, and the miss stands in
+`signoff/pending` until a fixed flow passes.
+
 ## Targets and results
 
 | target | limit | release 1.1, e6a05ab |
@@ -69,7 +76,13 @@ Open: some margins are thin, among them the clock skew (96.1 ps against
 setup of the shard and of flat timing (+6.3 ps), and the fast-corner
 offset of the north request registers against the port-register bar
 (47.8 ps against 55.6 ps, since the ECO's pad step reads the slow corner
-only). The integration notes list them. The test command took 42 to 48
+only). The integration notes list them. Review finding W1 is open:
+with a group's requests every fourth cycle, aggregates with 64-byte
+packets took about 65% of the bytes of those with 700 and 1,500-byte
+packets, because several open turns of the deficit round robin can
+interleave. That figure comes from a unit simulation of the shard that
+this repository does not hold, and no bench case measures it yet
+(doc/design_review.rst, W1). The test command took 42 to 48
 minutes on clean clones against the aim of 20, bound by the top's mutant
 run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
