@@ -41,10 +41,22 @@ class Run:
         self.statuses = [0, 0, 0, 0]
         self.offered = 0
         self.model.sweep_done(0)
+        self.watch_credits()
         for a, length in zip(members, lengths):
             for flow in (0, 1):
                 self.count[(a, flow)] = packets
                 self.updates[flow].append(self.update_word(a, self.asfs.HEAD, length))
+
+    def watch_credits(self):
+        """Marks a decision that takes a round due, where the model has them."""
+        shard = self.shard
+        decide = shard.decide
+
+        def marked(slot, cycle, now, end):
+            due = getattr(shard, "round_due", None)
+            slot.credited = bool(due and slot.aggregate is not None and due[slot.aggregate])
+            return decide(slot, cycle, now, end)
+        shard.decide = marked
 
     def update_word(self, a, op, length):
         return (((SHARD << 10) | a) << 17) | (op << 15) | ((length & 0x3FFF) << 1)
@@ -100,7 +112,7 @@ class Run:
                                % (grant["length"], a, self.length(a)))
         self.bytes[a] += grant["length"]
         self.grants[a] += 1
-        if slot.new_turn:
+        if slot.new_turn or getattr(slot, "credited", False):
             self.turns[a] += 1
         self.count[(a, flow)] -= 1
         if self.count[(a, flow)] > 0:

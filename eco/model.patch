@@ -18,7 +18,7 @@ diff -ruN a/model/asfs_model.py b/model/asfs_model.py
          if slot.new_turn:
              deficit += quantum
 +        if self.round_due[a]:
-+            deficit = min(deficit + quantum, 2 * quantum)
++            deficit = min(deficit + quantum, 3 * quantum, 32767)
 +            end["due_clear"].add(a)
 +        deficit -= length
          if deficit <= 0:
