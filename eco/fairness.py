@@ -39,7 +39,6 @@ class Run:
         self.grants = {a: 0 for a in members}
         self.turns = {a: 0 for a in members}
         self.statuses = [0, 0, 0, 0]
-        self.offered = 0
         self.model.sweep_done(0)
         self.watch_credits()
         for a, length in zip(members, lengths):
@@ -229,9 +228,11 @@ def main(argv):
     parser.add_argument("--mixes", default="64/700/1500", help="packet lengths, one aggregate each, ';' between mixes")
     parser.add_argument("--copies", default=None, help="aggregates of each length, instead of --load")
     parser.add_argument("--load", type=float, default=50.0,
-                        help="percentage of its own head rate that the smallest packets' aggregate needs")
-    parser.add_argument("--spacing", type=int, default=0, help="distance between members in the group (0: spread evenly)")
-    parser.add_argument("--turns", type=int, default=100, help="turns that every aggregate must begin")
+                        help="percentage of its head rate that the busiest aggregate needs at equal bytes")
+    parser.add_argument("--spacing", type=int, default=0,
+                        help="distance between members in the group (0: spread evenly)")
+    parser.add_argument("--turns", type=int, default=100,
+                        help="credited rounds (new turns and rounds due) that every aggregate must reach")
     parser.add_argument("--packets", type=int, default=100000, help="packets queued in each flow")
     parser.add_argument("--order", default="interleaved", choices=["interleaved", "grouped", "shuffled"],
                         help="how the lengths follow each other in the group")
@@ -250,7 +251,6 @@ def main(argv):
             copies = int(args.copies) if args.copies else copies_for(sizes, gap, args.quantum, args.load)
             lengths = arrange(sizes, copies, args.order)
             members = group_members(len(lengths), args.spacing)
-            trace = None
             window = None
             if args.trace:
                 window = [int(x) for x in args.trace.split(":")]
