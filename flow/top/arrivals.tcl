@@ -72,3 +72,17 @@ proc mean_arrivals {pins} {
   }
   return [dict map {corner values} $times {mean $values}]
 }
+
+# Earliest or latest clock latency behind a shard pin, from its view, in ps
+proc view_latency {file pin type} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set stop [string first "pin(" $text [expr {$start + 1}]]
+  set pattern [format {%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $type]
+  if {![regexp $pattern [string range $text $start $stop] match value]} {
+    error "no $type on pin $pin in $file"
+  }
+  return $value
+}

@@ -502,18 +502,6 @@ puts "cts: $copies leaf buffers copied beside far flops"
 # Earliest and latest clock latency inside the shard from its view at each
 # corner, in ps as the view's time unit. The top's flops are balanced to the
 # middle of the two, which keeps the skew over both levels least.
-proc view_latency {file pin type} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  set stop [string first "pin(" $text [expr {$start + 1}]]
-  set pattern [format {%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $type]
-  if {![regexp $pattern [string range $text $start $stop] match value]} {
-    error "cts: no $type on pin $pin in $file"
-  }
-  return $value
-}
 set shard_window [dict create]
 foreach corner {slow fast} {
   set early [view_latency $shard_abstract/asfs_shard_$corner.lib clk min_clock_tree_path]
@@ -529,23 +517,47 @@ dict for {region iterms} $regions {
   foreach iterm $iterms { dict set flop_region [string map [list "\\" ""] [[$iterm getInst] getName]] $region }
 }
 
-# Arrivals at the slow corner: the top's core flops by region, and the
-# shard clock pins
+# Arrivals of the top's core flops by region, and of the shard clock pins,
+# at the corner of the property (the late arrival is the slow corner's, the
+# early one the fast corner's). The constraints derate late arrivals by 1.05
+# and early ones by 0.95, so dividing by that factor gives the midway
+# arrival that the targets and the port budgets count. Balanced on derated
+# arrivals, the flops would sit 5% of the shard's own latency (about 9 ps)
+# early at SS, and late by a similar share at FF, against the shard
+# registers, whose window from the view is not derated.
+set derate {arrival_max_rise 1.05 arrival_min_rise 0.95}
 proc core_arrivals {{property arrival_max_rise}} {
-  global flop_region
+  global flop_region derate
+  set scale [dict get $derate $property]
   set flops [dict create]
   foreach pin [all_registers -clock_pins -clock clk_core] {
     set name [string map [list "\\" ""] [get_full_name $pin]]
     set inst [string range $name 0 [expr {[string last / $name] - 1}]]
     if {[dict exists $flop_region $inst]} {
-      dict lappend flops [dict get $flop_region $inst] [get_property $pin $property]
+      dict lappend flops [dict get $flop_region $inst] [expr {[get_property $pin $property] / $scale}]
     }
   }
   set shards {}
   foreach pin [get_pins u_shard*/clk] {
-    lappend shards [get_property $pin $property]
+    lappend shards [expr {[get_property $pin $property] / $scale}]
   }
   return [list $flops $shards]
+}
+
+# Earliest and latest midway arrival of the top's flops on each leaf net
+proc leaf_spans {property} {
+  global flop_region derate
+  set scale [dict get $derate $property]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    set name [string map [list "\\" ""] [get_full_name $pin]]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![dict exists $flop_region $inst]} continue
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] [expr {[get_property $pin $property] / $scale}]
+  }
+  return [dict map {net values} $leaves {
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }]
 }
 
 # One pad buffer ahead of a load, beside it. A chain of these pads is 1.76
@@ -562,29 +574,16 @@ proc pad_ahead {name load} {
   return [[[ord::get_db_block] findInst $name] findITerm A]
 }
 
-# The placement estimate gives every clock net M6's wire, while the router
-# puts the trunk's rule on M6 and M7 and the leaves on the signal layers. On
-# a global route the east bands came 50 to 60 ps later against the shard
-# pins than estimated, so each region's shift against the shard pins is
-# taken from one global route here, at both corners, and the balance allows
-# for it.
+# The balance reads the placement estimate, which gives every clock net
+# M6's wire, as the route lays the nets above the leaves on M6 and M7. An
+# earlier version corrected each region by its shift on a global route of
+# the tree, but the global route leaves stretches of those nets on M4 and
+# M5 that the detailed route lifts (clock_guides.tcl). On top-14 the
+# extraction agreed with the placement estimate within 3 ps for three of
+# five regions against the east strip's first band, while the global route
+# had put them 70 ps earlier, so the correction left that band early.
 set corner_arrival {slow arrival_max_rise fast arrival_min_rise}
 set_global_routing_layer_adjustment M2-M7 0.25
-estimate_parasitics -placement
-set placed [dict map {corner property} $corner_arrival {core_arrivals $property}]
-global_route -congestion_iterations 10 -allow_congestion -verbose
-estimate_parasitics -global_routing
-set shifts [dict create]
-dict for {corner property} $corner_arrival {
-  lassign [dict get $placed $corner] placed_flops placed_shards
-  lassign [core_arrivals $property] routed_flops routed_shards
-  set shard_shift [expr {[mean $routed_shards] - [mean $placed_shards]}]
-  dict set shifts $corner [dict map {region values} $routed_flops {
-    expr {[mean $values] - [mean [dict get $placed_flops $region]] - $shard_shift}
-  }]
-  puts "cts: on the global route at the $corner corner the shard pins move [format %.1f $shard_shift] ps,\
-    the regions against them [dict map {region shift} [dict get $shifts $corner] {format %.1f $shift}]"
-}
 
 # Balance each region's mean arrival against the middle of the shards'
 # register window behind their clock pins, at both corners, since a region
@@ -609,7 +608,7 @@ for {set round 0} {$round < 40} {incr round} {
     lassign [core_arrivals $property] flops shards
     set target [expr {[mean $shards] + [mean [dict get $shard_window $corner]]}]
     dict set gaps $corner [dict map {region values} $flops {
-      expr {$target - [mean $values] - [dict get $shifts $corner $region]}
+      expr {$target - [mean $values]}
     }]
     puts "cts: round $round, $corner corner, shard registers [format %.1f $target] ps,\
       gaps [dict map {region gap} [dict get $gaps $corner] {format %.1f $gap}]"
@@ -634,6 +633,72 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts [format "cts: %d pads, each %.1f ps at the slow and %.1f ps at the fast corner" \
   $pads [dict get $pad_effect slow] [dict get $pad_effect fast]]
+
+# Leaves. The tree builder balances the leaves below a region's tap only
+# roughly, and over regions as long as the east strip's bands the top's own
+# flops spread over 84 ps at SS in release 1.1 (top-16), more than the
+# share of the skew that the plan gives them. So after the regions, a leaf
+# whose earliest flop comes more than 20 ps before the shard registers'
+# middle at either corner gets a pad after its driver, as long as its
+# latest flop then stays within 25 ps after that middle at both corners,
+# and another in the next round while it stays early. Late leaves stay as
+# they are.
+proc pad_leaf {net name} {
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  $driver disconnect
+  set feed [odb::dbNet_create [ord::get_db_block] ${name}_a]
+  $feed setSigType CLOCK
+  $driver connect $feed
+  set output [tree_buffer $name BUFx4_ASAP7_75t_SL $x [expr {$y + [dbu 1.0]}] $feed]
+  foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $output }
+  odb::dbNet_destroy $net
+  return ${name}_y
+}
+set leaf_effect {slow 22.0 fast 12.5}
+set leaf_pads 0
+set padded {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set spans [dict create]
+  set middle [dict create]
+  dict for {corner property} $corner_arrival {
+    lassign [core_arrivals $property] flops shards
+    dict set middle $corner [expr {[mean $shards] + [mean [dict get $shard_window $corner]]}]
+    dict for {net span} [leaf_spans $property] { dict set spans $net $corner $span }
+  }
+  if {[llength $padded] > 0} {
+    set leaf_effect [dict map {corner property} $corner_arrival {
+      mean [lmap pair $padded {
+        lassign $pair old new
+        expr {[lindex [dict get $spans $new $corner] 0] - [lindex [dict get $last_spans $old $corner] 0]}
+      }]
+    }]
+  }
+  set last_spans $spans
+  set padded {}
+  set blocked 0
+  dict for {net span} $spans {
+    set early 0
+    set room 1
+    foreach corner {slow fast} {
+      lassign [dict get $span $corner] first final
+      if {$first < [dict get $middle $corner] - 20.0} { set early 1 }
+      if {$final + [dict get $leaf_effect $corner] > [dict get $middle $corner] + 25.0} { set room 0 }
+    }
+    if {!$early} continue
+    if {!$room} {
+      incr blocked
+      continue
+    }
+    lappend padded [list $net [pad_leaf [$block findNet $net] clock_core_leaf_pad_[incr leaf_pads]]]
+  }
+  puts [format "cts: leaves, round %d: %d leaves, shard registers at %.1f (slow) and %.1f ps (fast), %d padded, %d early without room, pad %.1f and %.1f ps" \
+    $round [dict size $spans] [dict get $middle slow] [dict get $middle fast] [llength $padded] $blocked \
+    [dict get $leaf_effect slow] [dict get $leaf_effect fast]]
+  if {[llength $padded] == 0} break
+}
+puts "cts: $leaf_pads pads after the drivers of early leaves"
 
 # Offset of a forwarded clock against its port registers' mean. The port
 # itself carries only the generated clock, whose latency mixes the two

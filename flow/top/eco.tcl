@@ -145,20 +145,128 @@ proc buffer_shard_inputs {share} {
   puts "eco: $inserted buffers at shard inputs"
 }
 
+# One pad buffer between a clock driver's output and the net it drove,
+# beside the driver. The net keeps its loads and its name, so only it and
+# the pad's input net are routed again.
+proc pad_after_driver {net name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+  $pad setLocation $x [expr {$y + [[$pad getMaster] getHeight]}]
+  $pad setPlacementStatus PLACED
+  $driver disconnect
+  set feed [odb::dbNet_create $block ${name}_a]
+  $feed setSigType CLOCK
+  $driver connect $feed
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $net
+}
+
+# Skew over both levels. The targets count every core-clock sink of the
+# die by midway arrival, top flops and the registers and SRAMs inside the
+# shards, and allow 100 ps from the first to the last. The clock stage
+# balances on estimates, and on top-17 a band of grant FIFO flops in the
+# east strip came 119 ps before the latest shard SRAM once extracted. So a
+# leaf net whose earliest top flop comes more than the bound before the
+# die's latest sink, at either corner, gets a pad after its driver, as long
+# as its latest flop then stays before the die's latest sink at both
+# corners. That way the pads never move the latest sink, and the insertion
+# stays as it is. A shard's sinks span its view's window behind its clock
+# pin. The pad's effect at each corner is read from the leaves padded in
+# the round before.
+proc pad_early_leaves {bound} {
+  global shard_abstract
+  set corners {slow fast}
+  set window [dict create]
+  foreach corner $corners {
+    set file $shard_abstract/asfs_shard_$corner.lib
+    dict set window $corner [list [view_latency $file clk min_clock_tree_path] \
+      [view_latency $file clk max_clock_tree_path]]
+  }
+  set effect {slow 22.0 fast 12.5}
+  set last {}
+  set pads 0
+  for {set round 0} {$round < 4} {incr round} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "asfs_shard"} continue
+      set times [midway_arrivals $pin clk_core]
+      foreach corner $corners {
+        if {![dict exists $times $corner]} {
+          error "eco: [get_full_name $pin] has no core clock arrival at the $corner corner"
+        }
+      }
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $times
+    }
+    set spans [dict create]
+    dict for {net times} $leaves {
+      foreach corner $corners {
+        set values [lmap time $times {dict get $time $corner}]
+        dict set spans $net $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      }
+    }
+    set latest [dict create]
+    set earliest [dict create]
+    foreach corner $corners {
+      lassign [dict get $window $corner] early late
+      set shard_pins [lmap pin [get_pins u_shard*/clk] {dict get [midway_arrivals $pin clk_core] $corner}]
+      set top_first [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex [dict get $span $corner] 0}]]
+      set top_last [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex [dict get $span $corner] 1}]]
+      dict set latest $corner [expr {max($top_last, [tcl::mathfunc::max {*}$shard_pins] + $late)}]
+      dict set earliest $corner [expr {min($top_first, [tcl::mathfunc::min {*}$shard_pins] + $early)}]
+      puts [format "eco: leaves, round %d, %s corner: top flops %.1f to %.1f ps, shard sinks %.1f to %.1f ps, skew %.1f ps" \
+        $round $corner $top_first $top_last [expr {[tcl::mathfunc::min {*}$shard_pins] + $early}] \
+        [expr {[tcl::mathfunc::max {*}$shard_pins] + $late}] \
+        [expr {[dict get $latest $corner] - [dict get $earliest $corner]}]]
+    }
+    if {[llength $last]} {
+      set effect [dict map {corner value} $effect {
+        mean [lmap net $last {expr {[lindex [dict get $spans $net $corner] 0] - [lindex [dict get $before $net $corner] 0]}}]
+      }]
+    }
+    set before $spans
+    set last {}
+    dict for {net span} $spans {
+      set early 0
+      set room 1
+      foreach corner $corners {
+        lassign [dict get $span $corner] first final
+        if {$first < [dict get $latest $corner] - $bound} { set early 1 }
+        if {$final + [dict get $effect $corner] > [dict get $latest $corner]} { set room 0 }
+      }
+      if {!$early} continue
+      if {!$room} {
+        puts "eco:   leaf $net is early, but a pad would take it past the latest sink: [dict get $span slow] (slow) [dict get $span fast] (fast)"
+        continue
+      }
+      pad_after_driver [[ord::get_db_block] findNet $net] clock_leaf_pad_[incr pads]
+      lappend last $net
+    }
+    puts [format "eco: leaves, round %d: %d of %d leaves padded, pad %.1f ps at the slow and %.1f ps at the fast corner" \
+      $round [llength $last] [dict size $spans] [dict get $effect slow] [dict get $effect fast]]
+    if {![llength $last]} break
+  }
+  puts "eco: $pads pads after the drivers of early leaves"
+}
+
 # Port registers against the mean clock arrival. Sign-off holds every
 # register that a data port reaches through logic to within 5% of the
-# period (55.6 ps) of the mean midway arrival of all the clock's registers
-# at SS, the mean that the port budgets count from. The clock stage
-# balances regions, not single registers, so the route can leave a few of
-# them early: top-13 clocked u_grant_merge.grant_taken[0] 56.1 ps before
-# the mean, the only one of 2,494 port registers past the bar. A register
-# more than the bound early at SS on the route's extraction gets a pad
-# buffer ahead of its clock pin, beside it, and another while it stays that
-# early, up to three. A register that comes late can only be reported. The
-# pads' nets have no parasitics yet, and the bound of 45 ps leaves about
-# 10 ps for them and for the ECO route.
+# period (55.6 ps) of the mean midway arrival of all the clock's registers,
+# the mean that the port budgets count from, at each corner. The clock
+# stage balances regions, not single registers, so the route can leave a
+# few of them early: top-13 clocked u_grant_merge.grant_taken[0] 56.1 ps
+# before the mean at SS, and release 1.1 its north request registers
+# 47.8 ps before it at FF (44.7 ps at SS). A register more than the bound
+# early at either corner on the route's extraction gets a pad buffer ahead
+# of its clock pin, beside it, and another while it stays that early, up to
+# three, unless the pad would take it more than the bound late at the other
+# corner. A register that comes late can only be reported. The pads' nets
+# have no parasitics yet, and the bound of 45 ps leaves about 10 ps for
+# them and for the ECO route.
 proc pad_port_registers {bound} {
   set block [ord::get_db_block]
+  set corners {slow fast}
   set clock_ports {ring_clk pll_ref_clk test_clk clk_north clk_east}
   set ports [lmap port [get_ports *] {
     if {[get_full_name $port] in $clock_ports} continue
@@ -170,33 +278,36 @@ proc pad_port_registers {bound} {
     if {[get_property [$pin instance] ref_name] eq "asfs_shard"} continue
     set pin
   }]
+  set effect {slow 22.0 fast 12.5}
   set pads 0
   for {set round 0} {$round < 3} {incr round} {
-    set arrivals [dict create]
-    set unclocked {}
-    foreach pin $registers {
-      set times [midway_arrivals $pin clk_core]
-      if {[dict exists $times slow]} {
-        dict set arrivals [get_full_name $pin] [dict get $times slow]
-      } else {
-        lappend unclocked "[get_full_name $pin] $times"
+    set offsets [dict create]
+    foreach corner $corners {
+      set centre [mean_clock_arrival clk_core $corner]
+      foreach pin $registers {
+        set times [midway_arrivals $pin clk_core]
+        if {![dict exists $times $corner]} {
+          error "eco: port register [get_full_name $pin] has no core clock arrival at the $corner corner"
+        }
+        dict set offsets [get_full_name $pin] $corner [expr {[dict get $times $corner] - $centre}]
       }
+      set values [lmap name [dict keys $offsets] {dict get $offsets $name $corner}]
+      puts [format "eco: port registers, round %d, %s corner: %d, %+.1f to %+.1f ps from the mean of all registers, %.1f ps" \
+        $round $corner [llength $registers] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $centre]
     }
-    if {[llength $unclocked]} {
-      error "eco: [llength $unclocked] port registers without a core clock arrival at SS: [lrange $unclocked 0 4]"
-    }
-    set centre [mean_clock_arrival clk_core slow]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts [format "eco: port registers, round %d: %d, %+.1f to %+.1f ps at SS from the mean of all registers, %.1f ps" \
-      $round [llength $registers] [expr {$earliest - $centre}] [expr {$latest - $centre}] $centre]
     set early {}
     foreach pin $registers {
-      set offset [expr {[dict get $arrivals [get_full_name $pin]] - $centre}]
-      if {$offset < -$bound} {
-        lappend early $pin
-        puts [format "eco:   %s %+.1f ps" [get_full_name $pin] $offset]
+      set offset [dict get $offsets [get_full_name $pin]]
+      set outside 0
+      set room 1
+      foreach corner $corners {
+        if {[dict get $offset $corner] < -$bound} { set outside 1 }
+        if {[dict get $offset $corner] + [dict get $effect $corner] > $bound} { set room 0 }
       }
+      if {!$outside} continue
+      puts [format "eco:   %s %+.1f ps (slow) %+.1f ps (fast)%s" [get_full_name $pin] \
+        [dict get $offset slow] [dict get $offset fast] [expr {$room ? "" : ", left: a pad would take it late"}]]
+      if {$room} { lappend early $pin }
     }
     if {![llength $early]} break
     foreach pin $early {
@@ -226,8 +337,21 @@ if {$step eq "route"} {
   foreach inst [$block getInsts] {
     if {![signal_cell $inst]} continue
     set name [$inst getName]
-    if {[dict exists $original $name] && [dict get $original $name] eq [cell_state $inst]} continue
+    set state [cell_state $inst]
+    if {[dict exists $original $name] && [dict get $original $name] eq $state} continue
     incr changed
+    # A cell that kept its footprint and place, such as a flop behind a
+    # new clock pad, needs only the nets that came to or left its pins.
+    if {[dict exists $original $name] && [lrange [dict get $original $name] 0 2] eq [lrange $state 0 2]} {
+      set before [lindex [dict get $original $name] 3]
+      set after [lindex $state 3]
+      foreach pin [concat $before $after] {
+        if {($pin in $before) && ($pin in $after)} continue
+        set net [$block findNet [string range $pin [expr {[string first = $pin] + 1}] end]]
+        if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
@@ -348,6 +472,7 @@ if {$step eq "route"} {
   global_route -start_incremental
   if {$step eq "func"} {
     buffer_shard_inputs 0.85
+    pad_early_leaves 80.0
     pad_port_registers 45.0
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose

@@ -134,7 +134,11 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.hash
 # default of every core, not the session's count, so its sums depend on the
 # load beside it. With OMP_NUM_THREADS=1 and one thread the stage repeats
 # exactly, on two machines (runs/top_repeat.rst), and takes about 7 minutes.
+# The processor and the OpenMP settings go into 4_place.machine beside the
+# log, since a third machine gave another placement (runs/skew_rebuild.rst).
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/place.hash
+	{ grep -m 1 'model name' /proc/cpuinfo; echo "cores $$(nproc)"; grep -m 1 '^flags' /proc/cpuinfo; \
+	  env | grep '^OMP_\|^GOMP_' || true; } > $(TOP_BUILD)/4_place.machine
 	OMP_NUM_THREADS=1 $(subst -threads $(NUM_CORES),-threads 1,$(TOP_OPENROAD)) flow/top/place.tcl > $(TOP_BUILD)/4_place.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/4_place.log; exit 1; }
 
