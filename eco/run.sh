@@ -2,10 +2,11 @@
 # Applies ECO patches to a copy of the checkout and runs the bench or the model there.
 #
 #   eco/run.sh bench OUT [TEST]   bench patch on the released RTL: signoff --only bench, or one test
-#   eco/run.sh model OUT          byte shares of the released and the patched Python model
+#   eco/run.sh model OUT          byte shares of the released model, the first proposal and model.patch
 #
 # PATCHES overrides the patches that bench applies, in order (default
-# eco/bench.patch). OUT must lie under build/, and is emptied first.
+# eco/bench.patch), and JOBS the model runs at once (default 2). OUT must lie
+# under build/, and is emptied first.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,12 +49,25 @@ case "$mode" in
     fi
     ;;
   model)
+    # The first proposal of the rule is the model patch of d1d5f33.
     apply eco/model.patch
-    mixes="64/700/1500;64/256/1024/1500;64/576/1300"
-    echo "released model"
-    python3 eco/fairness.py --model "$root/model" --mixes "$mixes" || true
-    echo "patched model"
-    python3 eco/fairness.py --model "$out/tree/model" --mixes "$mixes" --bar 95
+    mkdir -p "$out/first"
+    cp model/asfs_model.py "$out/first/"
+    git show d1d5f33:eco/model.patch > "$out/first.patch"
+    patch -p2 -s --no-backup-if-mismatch -d "$out/first" -i "$out/first.patch" || { echo "eco: first proposal does not apply"; exit 1; }
+    models=(--model "released=$root/model" --model "first=$out/first" --model "revised=$out/tree/model")
+
+    echo "bar on the released model, mix A every cycle at half head load"
+    if python3 eco/fairness.py --model "released=$root/model" --set custom --gaps 1 --mixes 64/700/1500 --bar 95 \
+        > "$out/released_bar.txt"; then
+      cat "$out/released_bar.txt"
+      echo "eco: the bar passed on the released model"
+      exit 1
+    fi
+    grep -E '^(\|.*every|FAIL)' "$out/released_bar.txt"
+
+    python3 eco/fairness.py "${models[@]}" --set idle --set review --set spacing --set other --set random \
+      --jobs "${JOBS:-2}" --bar 95 | tee "$out/shares.txt"
     ;;
   *)
     echo "usage: eco/run.sh bench|model build/FOLDER [TEST]"
