@@ -143,8 +143,8 @@ aggregate 0 (``+`` after D), and its next grant adds the quantum:
       269  16 | TLC    92+ 0 1 | ...  S4 0 64B
       270  16 | TL-  1528  0 0 | ...  S1 resume 0
 
-Proposed rule
--------------
+First proposal
+--------------
 
 The rule is written as ``eco/interface.rst.patch`` against *brocket-asfs
 interface*, section "Scheduling", and as ``eco/model.patch`` against the
@@ -178,8 +178,8 @@ round for a few bytes, and 49 of its 50 credits were cut. With 3Q it gives
 99.5%. D can then reach 3Q, which is more than 32767 when Q is above 10,922
 bytes, hence the saturation.
 
-Model results
--------------
+Model results of the first proposal
+-----------------------------------
 
 Each row below drives one group of the model until every aggregate has 100
 credited rounds (new turns, and under the changed rule grants that take a
@@ -273,8 +273,8 @@ the 2Q limit of the first version, a 3-bit ``ro`` raised the share at one
 request a cycle to about 93%. This record proposes neither. The interface patch states the
 fairness for packets up to 2Q only.
 
-Cost in the pick loop
----------------------
+Cost of the first proposal in the pick loop
+-------------------------------------------
 
 The S1 search does not change. ``rd`` is not an input of the pick, so the
 masks that the find-first circuits search (available, held, open), the
@@ -313,3 +313,286 @@ Not run and not changed
   would differ from the released RTL wherever a turn is passed while open.
 - *brocket-asfs design review*, row W1, and the plan's count of 6 state bits
   an aggregate were not changed.
+
+Review of the first proposal
+----------------------------
+
+A reviewer who had only the requirements and the changed specification
+worked cases through the first proposal and found eleven faults, three of
+them high. An owed pick cleared every rounds-owed count, so unequal debts
+were forgiven alike (F1). A closed turn whose heads were waiting for their
+updates still lost its round when the pointer passed it (F2). The text did
+not say what a new turn on the pointer itself passes (F3). The other faults
+concern an aggregate that empties in its own turn (F4), packets longer than
+2Q and the width of D (F5), a 3Q limit that could lower D (F6), the 16-bit
+counts of the time base and the rate-block clear (F7), the terms of the 95%
+claim (F8), Decide's reads as timing exceptions (F9), the plan's flop count
+and S4 loop (F10), and the ring's access to the fairness state (F11). The
+rows for the review table are in ``eco/review_rows.rst``.
+
+Every failing case of the review was run again on the Python model, and the
+figures agree with the review's. The 10 + 10 aggregates of F1 at one request a cycle give 66.2% of
+the mean on the released model and on the first proposal, and F2's
+150-byte aggregate gets 89.5% on the first proposal (100.0% on the released
+model, where every aggregate loses the same rounds).
+
+Revised rule
+------------
+
+The revision is written as ``eco/interface.rst.patch`` against *brocket-asfs
+interface*, section "Scheduling", and as ``eco/model.patch``. Its idea is
+that every circuit of the pointer credits every aggregate of the group one
+quantum, and nothing else does:
+
+- The rounds-owed count and the round-due bit become one signed rounds
+  count, from three rounds owed to three rounds due. A crossing of the
+  pointer lowers it by one. Below 0 it counts rounds due, which the next
+  grant adds to D. A grant settles the whole count into D and leaves only
+  the rounds it now owes.
+- An owed pick lowers every count of the group by m, the least count among
+  the held aggregates, and still picks the first held aggregate (F1). That
+  aggregate's remaining count is settled by its grant.
+- Two empty bits an aggregate, set by EMPTY and cleared by HEAD, tell a
+  backlogged aggregate from an idle one. A crossing gives a round due to
+  every backlogged aggregate that owes nothing, whether its turn is open or
+  closed (F2). It closes the turn of an idle aggregate and marks it fresh, so
+  that its next grant starts from D = 0 (F4). Rate-blocked aggregates
+  collect nothing.
+- A new turn on the pointer passes every other aggregate (F3). The quanta
+  that a grant adds never take D above 3Q and never lower it (F6). D1 and D2
+  are exact and D is written saturated (F5). Q(g) must be at least half the
+  longest packet.
+- The share is stated over any span of 100 circuits, for the aggregates
+  whose two flows stay backlogged, with the request spacing, the buffer
+  manager, packet lengths and head load as conditions (F8). The head-load
+  condition is now per flow, at equal bytes split between the two flows.
+
+The specification text also lists Decide's timing exceptions (F9) and states
+the 16-bit counts of the time base and the rate-block clear with a compare
+of P - 1 or more (F7), which is what the RTL already does. The ring's access
+to single aggregates (F11) stays out, because it changes the ring packet and
+the table-write path rather than the fairness rule. ``eco/plan.rst.patch``
+holds the text for F10.
+
+A first version of the revision kept the round-due bit beside the count. An
+owed pick with m above 1 then credits an aggregate that owes nothing with
+more rounds than one bit holds. The signed count holds three, in the same
+three flops. A version that lowered no count while any backlogged aggregate
+owed nothing, and left the picked aggregate's rounds owed, kept turns open
+that could not be resumed, and one 64-byte aggregate got 8.2% of the mean.
+
+Model results of the revised rule
+---------------------------------
+
+``eco/run.sh model build/eco/model`` applies ``eco/model.patch`` to a copy,
+takes the first proposal from commit d1d5f33, and runs ``eco/fairness.py``
+on the three models with two processes (8 min 29 s). Each case drives one
+group of the model as the bench does, counts the pointer's crossings of
+every aggregate, and measures the bytes over the 100 circuits that follow
+the first 20. Cases that meet the conditions of the specification count
+against the 95% bar. Others show the least share and that of the first
+aggregate.
+
+.. list-table:: Least share of the mean bytes (%), review cases
+   :header-rows: 1
+
+   * - case
+     - released
+     - first proposal
+     - revised
+   * - F1, every cycle, 10 x 1,500 B and 10 x 3,000 B
+     - 66.2
+     - 66.2
+     - 99.4
+   * - F1, every 2nd cycle, 6 x 1,500 B and 6 x 3,000 B
+     - 66.4
+     - 66.4
+     - 99.5
+   * - F1, every 8th cycle, 1,600 B and 7 x (L 1,600 B, C 3,000 B)
+     - 79.1
+     - 79.1
+     - 99.8
+   * - F2, every 4th cycle, 150 B and 7 x 160 B
+     - 100.0
+     - 89.5
+     - 100.0
+   * - F3, every 8th cycle, 1,500 B at the pointer and 3,000 B (outside the
+       head-load condition)
+     - 99.5
+     - 99.5
+     - 99.5
+   * - F5, every 8th cycle, 7,500 B (5Q) and 3 x 1,500 B, share of the
+       7,500-byte aggregate
+     - 130.0
+     - 130.0
+     - 117.4
+   * - F5, every cycle, 3,750 B (2.5Q) and 12 x 1,500 B, share of the
+       3,750-byte aggregate
+     - 222.1
+     - 222.1
+     - 123.8
+
+For F4 (``--set idle``), X takes one 100-byte packet in its turn and then
+gets four packets on each flow 10,000 cycles later. The released model
+resumes X's old turn and grants 1,500 bytes, the first proposal resumes it
+with the banked round and grants 3,000 bytes in two grants, and the revised
+model starts a new turn after two other grants and grants 1,500 bytes.
+
+.. list-table:: Least share of the mean bytes (%), half head load
+   :header-rows: 1
+
+   * - request every
+     - aggregates (A, B, C)
+     - released A, B, C
+     - first proposal A, B, C
+     - revised A, B, C
+   * - cycle
+     - 36, 40, 36
+     - 86.7, 87.4, 87.3
+     - 98.7, 98.6, 97.9
+     - 98.6, 98.8, 98.0
+   * - 2nd cycle
+     - 21, 24, 21
+     - 87.7, 90.1, 86.5
+     - 98.4, 99.1, 98.1
+     - 99.1, 98.7, 98.5
+   * - 4th cycle
+     - 12, 12, 12
+     - 99.5, 91.9, 99.7
+     - 99.5, 99.6, 99.7
+     - 99.5, 99.6, 99.5
+   * - 8th cycle
+     - 6, 8, 6
+     - 99.4, 99.9, 99.8
+     - 99.4, 99.9, 99.8
+     - 99.4, 99.9, 99.8
+
+.. list-table:: Least share of the mean bytes (%), other cases over the four spacings
+   :header-rows: 1
+
+   * - cases
+     - conditions
+     - released
+     - first proposal
+     - revised
+   * - bench configuration, every 4th cycle, mix A, 6 aggregates
+     - not met (88% head load)
+     - 89.7
+     - 99.4
+     - 99.4
+   * - lengths grouped in the group (A, B, C), 12 cases
+     - met
+     - 85.2
+     - 97.9
+     - 98.5
+   * - lengths shuffled (A, B, C), 12 cases
+     - met
+     - 86.2
+     - 98.0
+     - 97.7
+   * - quantum 1,024 (A, B), 8 cases
+     - met
+     - 91.5
+     - 97.9
+     - 99.1
+   * - quantum 3,000 (A, B), 8 cases
+     - met
+     - 85.6
+     - 98.8
+     - 98.8
+   * - 64/1500/3000 (packets up to 2Q), 4 cases
+     - met
+     - 81.6
+     - 96.7
+     - 98.4
+   * - 64/1500/6000 (packets up to 4Q), 4 cases
+     - not met
+     - 55.8
+     - 69.5
+     - 73.8
+   * - 88% head load (A, B, C), 11 cases
+     - not met
+     - 56.6
+     - 87.3
+     - 96.1
+
+.. list-table:: Random groups that meet the conditions, 50 at each spacing (seed 1)
+   :header-rows: 1
+
+   * - request every
+     - released, least and below 95%
+     - first proposal
+     - revised
+   * - cycle
+     - 66.7, 13
+     - 66.7, 12
+     - 96.7, 0
+   * - 2nd cycle
+     - 68.0, 14
+     - 68.0, 12
+     - 96.9, 0
+   * - 4th cycle
+     - 84.0, 18
+     - 84.0, 18
+     - 97.1, 0
+   * - 8th cycle
+     - 80.6, 28
+     - 80.6, 28
+     - 97.5, 0
+
+The random groups have 13 / s to 3 x 13 / s + 8 aggregates, a quantum of
+1,024, 1,500 or 3,000 bytes, and flows of one fixed length, small packets
+(64 to 400 bytes), large ones (Q to 2Q) or up to five lengths each, redrawn
+until the group meets the conditions. Over the 61 cases and 200 random
+groups that meet them, the least share is 96.7% on the revised model, and
+none is below 95%. The released model has 106 below 95% and the first
+proposal 74. For the five lowest random groups, spans that begin after 0 to
+233 circuits instead of 20 gave 96.4% at least.
+
+The run ends with ``least where met`` at 96.7% and exit status 0. Before
+that, ``eco/run.sh`` runs the bar on the released model at half head load
+and one request a cycle, and stops unless it fails:
+
+.. code-block:: text
+
+   | 64/700/1500, every 1, 36 aggregates | met | 86.7 | 26977 | 41 |
+   FAIL: Cases: a share below 95.0% on released
+
+The window is now 100 circuits rather than 100 credited rounds, so the
+first proposal's figures differ a little from those of the earlier table.
+A 64-byte aggregate whose turn stays open is credited in every circuit but
+starts few new turns (as few as 37 in 100 circuits at half head load, and
+none in one case at 88%).
+
+Cost of the revised rule
+------------------------
+
+At A = 384 the revision adds 1,512 flops to a shard: 384 for the third bit
+of the rounds count, 768 empty bits, 192 for two more candidate masks, 24
+for m with its copies, 8 in S2 to S4 and 136 for 5Q and 7Q of each group.
+The pick's searches and masks do not change, and m is found by two OR
+reductions beside them that end in flops. S3 prepares the sums and limits,
+and S4 keeps one add of D in series with a wider final select. The
+``eco/plan.rst.patch`` text gives the stage of each part. The flops alone,
+at 0.3645 um2 a scan flop, would take the frozen shard outline from 52% to
+about 55% utilization, outside its 52% +/- 1. The empty bits are half of
+that. Without them F2 and F4 stay open, because the head-known bits do not
+tell an empty flow from one whose update is on its way.
+
+Not run after the revision
+--------------------------
+
+- The RTL, the bench and its model are unchanged. The bench case still runs
+  on the released RTL only, and ``scripts/model_check.sh`` was not run with
+  the model patch, whose traces now differ from the RTL wherever a round is
+  due, an owed pick lowers the counts or an aggregate goes idle.
+- No case covers F6 or F7. A ring reset that lowers Q(g) while D is above
+  3Q needs a bench case with the RTL change.
+- The flop and utilization figures are counts and an estimate from the scan
+  flop's area, not from synthesis. Next-state logic, the wider S3 multiplexer
+  and S4's second group of adders come on top.
+- The model runs cover one group at a time with no RATE, ring access or
+  register write, as the conditions state.
+- *brocket-asfs design review* and *brocket-asfs plan* are not changed in
+  place; their texts are in ``eco/review_rows.rst`` and
+  ``eco/plan.rst.patch``.
