@@ -322,19 +322,14 @@ worked cases through the first proposal and found eleven faults, three of
 them high. An owed pick cleared every rounds-owed count, so unequal debts
 were forgiven alike (F1). A closed turn whose heads were waiting for their
 updates still lost its round when the pointer passed it (F2). The text did
-not say what a new turn on the pointer itself passes (F3). The other faults
-concern an aggregate that empties in its own turn (F4), packets longer than
-2Q and the width of D (F5), a 3Q limit that could lower D (F6), the 16-bit
-counts of the time base and the rate-block clear (F7), the terms of the 95%
-claim (F8), Decide's reads as timing exceptions (F9), the plan's flop count
-and S4 loop (F10), and the ring's access to the fairness state (F11). The
-rows for the review table are in ``eco/review_rows.rst``.
+not say what a new turn on the pointer itself passes (F3). The eleven rows
+for the review table are in ``eco/review_rows.rst``.
 
 Every failing case of the review was run again on the Python model, and the
-figures agree with the review's. The 10 + 10 aggregates of F1 at one request a cycle give 66.2% of
-the mean on the released model and on the first proposal, and F2's
-150-byte aggregate gets 89.5% on the first proposal (100.0% on the released
-model, where every aggregate loses the same rounds).
+figures agree with the review's. The 10 + 10 aggregates of F1 at one request
+a cycle give 66.2% of the mean on the released model and on the first
+proposal, and F2's 150-byte aggregate gets 89.5% on the first proposal
+(100.0% on the released model, where every aggregate loses the same rounds).
 
 Revised rule
 ------------
