@@ -88,8 +88,8 @@
 +the multiple ``c = u - rc`` of the group quantum (from -3 to 4), and
 +prepares for each flow the four sums ``(c + j) * Q - n`` (j from 0 to 3) of
 +the released design, a second group of four without the count's quanta for
-+a deficit already above 3Q, the sums that follow the 3Q limit, and the two
-+limits ``(3 - c) * Q`` and ``3 * Q``. For a fresh aggregate the prepared sums
++a deficit already above 3Q, the sums ``(3 + j) * Q - n`` that follow when
++the limit applies, and the two limits ``(3 - c) * Q`` and ``3 * Q``. For a fresh aggregate the prepared sums
 +are already the result, since its deficit counts as 0. S4 keeps one add of
 +D in series. It adds D to both groups of sums, compares D with the two
 +limits beside the adders, and chooses among the groups in the final select
@@ -103,7 +103,7 @@
  A ring access to a table steals one pipeline slot. The shard raises
  ``cfg_hold`` for a cycle, the top dispatches nothing to that shard once, and
  the access then runs through S1 to S5 in the empty slot. The cycle relations
-@@ -1321,15 +1394,17 @@
+@@ -1321,18 +1394,20 @@
  Shift runs at 100 MHz, with ``test_clk`` selected at the PLL output and the
  reset synchronizers bypassed by ``test_mode``. A chain never changes clock
  domain, so there are no lock-up latches between domains. The per-aggregate
@@ -120,11 +120,17 @@
  
  A is a parameter of ``asfs_shard``, from 384 to 768, and 512 was planned. It
 -sets the number of SRAMs, the per-aggregate flops (6 A), the width of the
+-pick (A/4 candidates) and the outline. The cell areas for 384 and 768 below
+-are the trial estimate scaled in proportion to A. This overstates the change,
+-because the pipeline and the top do not grow with A.
 +sets the number of SRAMs, the per-aggregate flops (6 A, and 9 A with the
-+fairness change), the width of the
- pick (A/4 candidates) and the outline. The cell areas for 384 and 768 below
- are the trial estimate scaled in proportion to A. This overstates the change,
- because the pipeline and the top do not grow with A.
++fairness change), the width of the pick (A/4 candidates) and the outline.
++The cell areas for 384 and 768 below are the trial estimate scaled in
++proportion to A. This overstates the change, because the pipeline and the
++top do not grow with A.
+ 
+ .. list-table::
+    :header-rows: 1
 @@ -1457,6 +1532,13 @@
  a failing test, and the commit message names it. The flow, constraints,
  testbench and sign-off configuration are not frozen.
@@ -133,8 +139,8 @@
 +in the table below, because the RTL does not have it yet. When it is made,
 +its row names that review, and the model check, the bench at both levels
 +with its byte-share case, coverage, mutants, gate simulation and sign-off of
-+both levels run again, since the shard's cells and outline change (see Shard
-+memories).
++both levels run again, since the shard's cells change and its outline or
++utilization with them (see Shard memories).
 +
  The changes since the freeze are listed below.
  
