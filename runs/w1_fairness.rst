@@ -381,7 +381,8 @@ Model results of the revised rule
 
 ``eco/run.sh model build/eco/model`` applies ``eco/model.patch`` to a copy,
 takes the first proposal from commit d1d5f33, and runs ``eco/fairness.py``
-on the three models with two processes (8 min 29 s). Each case drives one
+on the three models with two processes (8 min 38 s, with the same figures
+as an earlier run of 8 min 29 s). Each case drives one
 group of the model as the bench does, counts the pointer's crossings of
 every aggregate, and measures the bytes over the 100 circuits that follow
 the first 20. Cases that meet the conditions of the specification count
