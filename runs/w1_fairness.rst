@@ -381,13 +381,12 @@ Model results of the revised rule
 
 ``eco/run.sh model build/eco/model`` applies ``eco/model.patch`` to a copy,
 takes the first proposal from commit d1d5f33, and runs ``eco/fairness.py``
-on the three models with two processes (8 min 38 s, with the same figures
-as an earlier run of 8 min 29 s). Each case drives one
-group of the model as the bench does, counts the pointer's crossings of
-every aggregate, and measures the bytes over the 100 circuits that follow
-the first 20. Cases that meet the conditions of the specification count
-against the 95% bar. Others show the least share and that of the first
-aggregate.
+on the three models with two processes (8 min 38 s, with the same figures as
+an earlier run of 8 min 29 s). Each case drives one group of the model as
+the bench does, counts the pointer's crossings of every aggregate, and
+measures the bytes over the 100 circuits that follow the first 20. Cases
+that meet the conditions of the specification count against the 95% bar.
+Others show the least share and that of the first aggregate.
 
 .. list-table:: Least share of the mean bytes (%), review cases
    :header-rows: 1
