@@ -323,7 +323,7 @@ them high. An owed pick cleared every rounds-owed count, so unequal debts
 were forgiven alike (F1). A closed turn whose heads were waiting for their
 updates still lost its round when the pointer passed it (F2). The text did
 not say what a new turn on the pointer itself passes (F3). The eleven rows
-for the review table are in ``eco/review_rows.rst``.
+stand in *brocket-asfs design review* after W1.
 
 Every failing case of the review was run again on the Python model, and the
 figures agree with the review's. The 10 + 10 aggregates of F1 at one request
@@ -588,6 +588,6 @@ Not run after the revision
   and S4's second group of adders come on top.
 - The model runs cover one group at a time with no RATE, ring access or
   register write, as the conditions state.
-- *brocket-asfs design review* and *brocket-asfs plan* are not changed in
-  place; their texts are in ``eco/review_rows.rst`` and
-  ``eco/plan.rst.patch``.
+- *brocket-asfs plan* is not changed in place; its text for the ECO is in
+  ``eco/plan.rst.patch``. The review rows W1 and F1 to F11 stand in
+  *brocket-asfs design review*.
