@@ -600,6 +600,15 @@ that a request in its place would see. A register write takes effect in the
 core domain a few ring cycles after the write response is sent, in no stated
 order against the requests of that time.
 
+The time from a request packet to its response is not specified, in ring
+cycles or otherwise, for any node and any status. A master must wait for
+each response and must not count cycles. A shard access crosses to the core
+domain and back through synchronizers, so its time follows the core clock
+and the phase of the two clocks. When the core clock stops during an access,
+as it does when software stops the PLL, the shard's next access can wait
+until the clock runs again. It is then answered RETRY like any access during
+a core reset, in whichever ring cycle the shard reaches it.
+
 Shard partition ports
 ---------------------
 

@@ -601,44 +601,84 @@
   // Aggregate x of each shard owes `rounds` rounds (0: its turn ends at
   // exactly 0). A new turn then stops short of x and the next one passes it,
   // so that x owes one round less. Last, x and the aggregate after it both
-  // have a head, and x is granted only if it owes nothing.
-  task automatic owed_lowering(int group [SHARDS], int index [SHARDS], int rounds [SHARDS]);
+  // have a head, and x is granted only if it owes nothing. A shard whose
+  // group is -1 takes no part. Where `other` names a group, a new turn of
+  // that group first passes the index of x, and x must still owe as many
+  // rounds.
+  task automatic owed_lowering(int group [SHARDS], int index [SHARDS], int rounds [SHARDS], int other [SHARDS]);
     int x [SHARDS];
     int after [SHARDS][4];
+    int beside [SHARDS];
+    bit any_other;
+    any_other = 0;
     for (int s = 0; s < SHARDS; s++) begin
       x[s] = group[s] * GROUP_SIZE + index[s];
       for (int j = 1; j <= 3; j++) begin
         after[s][j] = group[s] * GROUP_SIZE + (index[s] + j) % GROUP_SIZE;
       end
+      beside[s] = other[s] * GROUP_SIZE + (index[s] + 1) % GROUP_SIZE;
+      any_other |= group[s] >= 0 && other[s] >= 0;
     end
 
     for (int s = 0; s < SHARDS; s++) begin
-      bm_add(s, x[s], 0, 1, length_to(s, x[s], owing(s, x[s], rounds[s])));
-      ask(s, group[s], x[s], s % STREAMS, 0);
+      if (group[s] >= 0) begin
+        bm_add(s, x[s], 0, 1, length_to(s, x[s], owing(s, x[s], rounds[s])));
+        ask(s, group[s], x[s], s % STREAMS, 0);
+      end
     end
     pick_step("owed lowering, x owes");
 
+    // The new turn ends right after the index of x, so it passes that index
+    // unless the group's pointer stands on it.
+    if (any_other) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        if (group[s] >= 0 && other[s] >= 0) begin
+          expect_true(model.current[s][other[s]] != other[s] * GROUP_SIZE + index[s],
+                      $sformatf("owed lowering: the pointer of shard %0d group %0d stands on index %0d", s, other[s],
+                                index[s]));
+          bm_add(s, beside[s], 0, 1, 64);
+          ask(s, other[s], beside[s], s % STREAMS, 0);
+        end
+      end
+      pick_step("owed lowering, another group passes the index of x");
+      for (int s = 0; s < SHARDS; s++) begin
+        if (group[s] >= 0 && other[s] >= 0) begin
+          expect_true(model.rounds_owed[s][x[s]] == rounds[s],
+                      $sformatf("owed lowering: shard %0d aggregate %0d owes %0d rounds in the model, not %0d", s, x[s],
+                                model.rounds_owed[s][x[s]], rounds[s]));
+        end
+      end
+    end
+
     for (int s = 0; s < SHARDS; s++) begin
-      bm_add(s, after[s][3], 0, 1, 64);
-      ask(s, group[s], after[s][3], s % STREAMS, 0);
+      if (group[s] >= 0) begin
+        bm_add(s, after[s][3], 0, 1, 64);
+        ask(s, group[s], after[s][3], s % STREAMS, 0);
+      end
     end
     pick_step("owed lowering, new turn short of x");
 
     for (int s = 0; s < SHARDS; s++) begin
-      bm_add(s, after[s][2], 0, 1, 64);
-      ask(s, group[s], after[s][2], s % STREAMS, 0);
+      if (group[s] >= 0) begin
+        bm_add(s, after[s][2], 0, 1, 64);
+        ask(s, group[s], after[s][2], s % STREAMS, 0);
+      end
     end
     pick_step("owed lowering, new turn past x");
 
     for (int s = 0; s < SHARDS; s++) begin
-      bm_add(s, x[s], 0, 1, 64);
-      bm_add(s, after[s][1], 0, 1, 64);
-      ask(s, group[s], rounds[s] > 1 ? after[s][1] : x[s], s % STREAMS, 0);
+      if (group[s] >= 0) begin
+        bm_add(s, x[s], 0, 1, 64);
+        bm_add(s, after[s][1], 0, 1, 64);
+        ask(s, group[s], rounds[s] > 1 ? after[s][1] : x[s], s % STREAMS, 0);
+      end
     end
     pick_step("owed lowering, x against the next aggregate");
 
     for (int s = 0; s < SHARDS; s++) begin
-      ask(s, group[s], rounds[s] > 1 ? x[s] : after[s][1], s % STREAMS, 0);
+      if (group[s] >= 0) begin
+        ask(s, group[s], rounds[s] > 1 ? x[s] : after[s][1], s % STREAMS, 0);
+      end
     end
     pick_step("owed lowering, the head left");
   endtask
@@ -823,11 +863,22 @@
     int group [SHARDS];
     int index [SHARDS];
     int rounds [SHARDS];
+    int other [SHARDS];
     group = '{3, 1, 2, 0, 3, 3, 1, 0};
     index = '{71, 30, 50, 40, 10, 21, 60, 54};
     rounds = '{0, 2, 3, 2, 2, 3, 2, 2};
+    other = '{-1, -1, -1, -1, -1, -1, -1, -1};
     ring_send(1, 1 + 4, 5, GROUP_SIZE + 4, make_config(74, 3076, 0, 0));
-    owed_lowering(group, index, rounds);
+    owed_lowering(group, index, rounds, other);
+
+    // Each aggregate's count has its own lowering logic. A second x in the
+    // last group of shards 3, 4 and 7, and on shard 4 a new turn of group 0
+    // across the same index.
+    group = '{-1, -1, -1, 3, 3, -1, -1, 3};
+    index = '{0, 0, 0, 4, 42, 0, 0, 54};
+    rounds = '{0, 0, 0, 2, 2, 0, 0, 2};
+    other = '{-1, -1, -1, -1, 0, -1, -1, -1};
+    owed_lowering(group, index, rounds, other);
     wrapped_turn(0, 0);
     turn_end_in_write(0, 1);
     owed_clear(0, 1);
