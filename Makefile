@@ -21,27 +21,31 @@ MODEL_FILES := models/fakeregfile_128x64.sv models/fakeram_256x64.sv models/asfs
 -include flow/top/top.mk
 -include scripts/checks.mk
 
-.PHONY: test ci ci-flow ci-flow-function-shard lint function function-shard function-top model-check views
+.PHONY: test ci ci-flow ci-flow-function-shard ci-model-function-top lint function function-shard function-top \
+  function-top-mutants function-top-bench model-check views
 
 # README's test command
 test: ci
 
-# CI runs its groups side by side on pinned threads: top function 3, shard
-# flow 4 and then shard function 2, model check 2 (its Verilator build) and
-# lint 1, at most 10 of the machine's 15 cores at once. The top's mutants
-# are the longest group. The shard's function checks follow the flow,
-# because started at once beside the top's they put both levels' mutant
-# builds and proofs into the same minutes, and CI as a whole then took
-# 38.8 GB of memory.
-CI_GROUPS := lint function-top model-check ci-flow-function-shard
-CI_FUNCTION_JOBS ?= 3
-CI_FUNCTION_SHARD_JOBS ?= 2
+# CI runs four groups side by side on pinned threads. The top's mutants
+# build the mutated top once, in one Verilator session of about 16 minutes
+# and 16 GB on one thread, and compile it in four parts of up to 4.5 GB
+# each, so they start first and alone in their group, and their six jobs
+# run the mutants after that. The shard flow takes four threads and then
+# the shard's function checks four, model check two (its Verilator build)
+# and then the top's other function checks two, and lint one. The model
+# check and the top's bench are done before the top's mutants compile, so
+# about ten threads are busy at a time.
+CI_GROUPS := function-top-mutants ci-flow-function-shard ci-model-function-top lint
+CI_TOP_MUTANT_JOBS ?= 6
+CI_TOP_BENCH_JOBS ?= 2
+CI_FUNCTION_SHARD_JOBS ?= 4
 CI_FLOW_CORES ?= 4
 
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --keep-going --output-sync=recurse \
-	  FUNCTION_JOBS=$(CI_FUNCTION_JOBS) FUNCTION_SHARD_JOBS=$(CI_FUNCTION_SHARD_JOBS) \
-	  NUM_CORES=$(CI_FLOW_CORES) $(CI_GROUPS)
+	  TOP_MUTANT_JOBS=$(CI_TOP_MUTANT_JOBS) TOP_BENCH_JOBS=$(CI_TOP_BENCH_JOBS) \
+	  FUNCTION_SHARD_JOBS=$(CI_FUNCTION_SHARD_JOBS) NUM_CORES=$(CI_FLOW_CORES) $(CI_GROUPS)
 
 # Each stage of the flow is one session on NUM_CORES threads, so the flow
 # runs its stages in order. The shard's function checks run after it even
@@ -52,6 +56,10 @@ ci-flow:
 ci-flow-function-shard:
 	@status=0; $(MAKE) --no-print-directory ci-flow || status=1; \
 	  $(MAKE) --no-print-directory function-shard || status=1; exit $$status
+
+ci-model-function-top:
+	@status=0; $(MAKE) --no-print-directory model-check || status=1; \
+	  $(MAKE) --no-print-directory function-top-bench || status=1; exit $$status
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-TIMESCALEMOD --top-module brocket_asfs $(RTL_FILES) $(MODEL_FILES)
@@ -64,6 +72,17 @@ function-shard:
 
 function-top:
 	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_DIR)/top
+
+# The top's function checks as two runs, so that the mutants take their own
+# jobs. Together they are the checks of function-top.
+TOP_MUTANT_JOBS ?= $(FUNCTION_JOBS)
+TOP_BENCH_JOBS ?= $(FUNCTION_JOBS)
+
+function-top-mutants:
+	$(SIGNOFF) run signoff/brocket_asfs.toml --only mutants -j $(TOP_MUTANT_JOBS) --out $(CI_DIR)/top_mutants
+
+function-top-bench:
+	$(SIGNOFF) run signoff/brocket_asfs.toml --only lock,design,bench,coverage -j $(TOP_BENCH_JOBS) --out $(CI_DIR)/top
 
 # constraints and taps before routing: the placed shard, the synthesized top
 .PHONY: shard-early-ci top-early-ci
