@@ -8,9 +8,144 @@ package. The same twelve runs check the shard partition in place, as
 twelve tests with ``+trace`` and replays each trace through the Python
 model.
 
-The figures below are for the working tree after 2a233c5, whose RTL
-registers the update inputs at the shard's pins, with the bench and model
-of this record, unless a row names another.
+Owed lowering on shards 3, 4 and 7
+----------------------------------
+
+The top's mutant run of 6d91e73 left the three control survivors of the
+last record, 92, 100 and 103. Each changes the lowering of the high bit of
+one aggregate's rounds-owed count, so a count of 2 falls to 0 where it
+should stay, while 1 and 3 keep their values. The owed-lowering case of
+``drr`` used other aggregates on those shards (40, 10 and 54), so no run
+reached them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change, as the mutants check names it
+     - wrong lowering
+   * - 92
+     - ``'lower_group[a / GROUP_SIZE] && passed[a % GROUP_SIZE]'`` stuck at 1
+       as the condition of ``end else if (lower)``, in the logic of
+       ``u_shard3.u_picker.owed_high_next``
+     - aggregate 292 in every cycle, so its count of 2 is gone one cycle
+       after it is written
+   * - 100
+     - ``u_shard4.u_picker.lower_group[3]`` stuck at 1, in the logic of
+       ``owed_high_next``
+     - aggregate 330 whenever ``passed[42]`` is set, whichever group's
+       search set it
+   * - 103
+     - ``u_shard7.u_picker.passed[54]`` stuck at 1, in the logic of
+       ``owed_high_next``
+     - aggregate 342 at every new turn of group 3, also one that stops
+       short of it
+
+We ran ``owed_lowering`` a second time in ``drr``, right after the first,
+on shards 3, 4 and 7 only, with x = 292, 330 and 342 and two rounds owed.
+On shard 4 a new turn of group 0, from its pointer at 0 to index 43, now
+passes index 42 after x owes, and x must still owe two rounds. The case
+checks that the group 0 pointer does not stand on the index, and that the
+model still has x owing two rounds after that turn, so that a later change
+cannot quietly lose the situation. As in every case, the bench checks each
+grant against its model, and each request against the aggregate the step
+was built for. ``drr`` grew from 14,089 to 14,305 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - drr
+     - owed lowering, second pass
+     - on shards 3, 4 and 7, x (292, 330, 342, in group 3) owes two rounds;
+       a new turn stops short of x and the next passes it, so x still owes
+       one round and the aggregate after it is granted first, and x last
+   * - drr
+     - another group across x
+     - on shard 4, a new turn of group 0 passes index 42 while 330 owes two
+       rounds, and must leave the count alone
+
+All three now fail ``drr`` in the step in which x and the aggregate after
+it both have a head:
+
+.. code-block:: text
+
+   92:  BENCH FAIL cycle 877: stream 3 grant ch 78 agg 3.292 flow 0 len 64 status 1 perr 0,
+          model ch 78 agg 3.293 flow 0 len 64 status 1 perr 0
+   100: BENCH FAIL cycle 877: stream 0 grant ch 98 agg 4.330 flow 0 len 64 status 1 perr 0,
+          model ch 98 agg 4.331 flow 0 len 64 status 1 perr 0
+   103: BENCH FAIL cycle 878: stream 3 grant ch f9 agg 7.342 flow 0 len 64 status 1 perr 0,
+          model ch f9 agg 7.343 flow 0 len 64 status 1 perr 0
+
+Each run had its own folder under ``build``, and no two together used more
+than four threads. ``mut_top_base`` ran on 6d91e73, the others on eea9a6c.
+Another flow job used eight threads of the machine throughout.
+
+.. code-block:: text
+
+   signoff run signoff/brocket_asfs.toml --only mutants -j 2 --out build/mut_top_base
+   signoff run signoff/brocket_asfs.toml --only mutants -j 2 --out build/mut_top
+   signoff run signoff/brocket_asfs.toml --only design,bench,coverage -j 2 --out build/top_bench
+   signoff run signoff/asfs_shard.toml --only mutants -j 2 --out build/mut_shard
+   (the steps of scripts/model_check.sh, verilator -j 2)   # build/plain
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - commit
+     - all (bar 85%)
+     - control (bar 70%)
+     - survivors
+     - mutants check
+   * - ``brocket_asfs``, ``mut_top_base``
+     - 6d91e73
+     - 30 of 30
+     - 17 of 20
+     - 92, 100, 103
+     - 3,240 s
+   * - ``brocket_asfs``, ``mut_top``
+     - eea9a6c
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 2,770 s
+   * - ``asfs_shard``, ``mut_shard``
+     - eea9a6c
+     - 29 of 30
+     - 19 of 20
+     - 18, 108
+     - 1,240 s
+
+The top's bench passes 17 of 17 (``top_bench``), with the twelve runs
+taking 36.1 s of processor time together against the 40 s aim, beside the
+coverage runs, the mutant build and the other flow. Coverage is unchanged
+at 98.7% of lines (1,054 of 1,068) and 97.3% of branches (427 of 439). All
+twelve runs pass with ``+trace``, and the Python model replays every trace
+without a mismatch.
+
+The shard's survivors are those of the last record. 18 is equivalent, as
+explained under Mutants. 108 only moves the ring cycle in which a shard
+answers RETRY to an access that waited behind a stopped core clock, and
+*brocket-asfs interface*, section "Ring access against traffic", now states
+that the time from a request to its response is not specified, in ring
+cycles or otherwise, for any status, with that case as its example. We left
+the cycle free instead of stating it, because a ring master already waits
+for each response with no bound on the time (the next access waits for as
+long as software keeps the PLL stopped) and pairs responses with requests
+by their order, so no user of the ring can rely on the cycle, and a stated
+cycle would only tie the RTL to the phase of two synchronizers.
+
+Catching the three survivors also shortens the top's mutant run. A
+survivor runs all twelve runs and then the spread analysis and the
+thorough proof, about six minutes of one job, and a mutant caught in
+``drr`` takes about 40 s, half of it the first proof.
+
+The sections after this one are for the working tree after 2a233c5, whose
+RTL registers the update inputs at the shard's pins, with the bench and
+model of that record, unless a row names another.
 
 Commands
 --------
@@ -647,13 +782,9 @@ withdrawn path unreached.
 Open items
 ----------
 
-- Shard survivor 108 stands with the reason given under Mutants. A
-  specification of the ring-cycle latency of a table access, which would
-  also have to cover a core clock that stops during a transfer, is the
-  only way to fail it. 18 is equivalent.
-- Top survivors 92, 100 and 103 each touch one aggregate (292 of shard 3,
-  330 of shard 4 and 342 of shard 7); owed lowering needs x set to those
-  three to answer them.
+- Shard survivor 108 stands, because the ring time of a response is not
+  specified (*brocket-asfs interface*, section "Ring access against
+  traffic"). 18 is equivalent. The top has no survivor since eea9a6c.
 - The models follow a cut table write only when it is the one packet in
   flight at the ring reset. A ring reset with several packets queued still
   drops every table write in both models, which the RTL need not do, so no
