@@ -21,45 +21,45 @@ MODEL_FILES := models/fakeregfile_128x64.sv models/fakeram_256x64.sv models/asfs
 -include flow/top/top.mk
 -include scripts/checks.mk
 
-.PHONY: test ci ci-flow ci-flow-function-shard ci-model-function-top lint function function-shard function-top \
-  function-top-mutants function-top-bench model-check views
+.PHONY: test ci ci-flow ci-flow-shard ci-model-bench lint function function-shard function-top \
+  function-top-mutants function-top-bench function-shard-mutants function-shard-bench model-check views
 
 # README's test command
 test: ci
 
-# CI runs four groups side by side on pinned threads. The top's mutants
-# build the mutated top once, in one Verilator session of about 16 minutes
-# and 16 GB on one thread, and compile it in four parts of up to 4.5 GB
-# each, so they start first and alone in their group, and their six jobs
-# run the mutants after that. The shard flow takes four threads and then
-# the shard's function checks four, model check two (its Verilator build)
-# and then the top's other function checks two, and lint one. The model
-# check and the top's bench are done before the top's mutants compile, so
-# about ten threads are busy at a time.
-CI_GROUPS := function-top-mutants ci-flow-function-shard ci-model-function-top lint
-CI_TOP_MUTANT_JOBS ?= 6
-CI_TOP_BENCH_JOBS ?= 2
-CI_FUNCTION_SHARD_JOBS ?= 4
+# CI runs four groups side by side on pinned threads. The top's mutants are
+# the longest: they build the mutated top once, in one Verilator session of
+# 16 to 18 minutes on one thread and 16 GB, which no job count shortens, then
+# compile it in four parts and run the mutants on eight jobs. The shard's
+# mutants follow its placement and run on four jobs beside the rest of the
+# flow, by then past the top's 30 GB peak of Yosys and Verilator in its first
+# six minutes. The model check takes two threads, and then the bench and
+# coverage of both levels take two. About ten threads are busy at a time.
+CI_GROUPS := function-top-mutants ci-flow-shard ci-model-bench lint
+CI_TOP_MUTANT_JOBS ?= 8
+CI_SHARD_MUTANT_JOBS ?= 4
+CI_BENCH_JOBS ?= 2
 CI_FLOW_CORES ?= 4
 
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --keep-going --output-sync=recurse \
-	  TOP_MUTANT_JOBS=$(CI_TOP_MUTANT_JOBS) TOP_BENCH_JOBS=$(CI_TOP_BENCH_JOBS) \
-	  FUNCTION_SHARD_JOBS=$(CI_FUNCTION_SHARD_JOBS) NUM_CORES=$(CI_FLOW_CORES) $(CI_GROUPS)
+	  TOP_MUTANT_JOBS=$(CI_TOP_MUTANT_JOBS) SHARD_MUTANT_JOBS=$(CI_SHARD_MUTANT_JOBS) \
+	  BENCH_JOBS=$(CI_BENCH_JOBS) NUM_CORES=$(CI_FLOW_CORES) $(CI_GROUPS)
 
 # Each stage of the flow is one session on NUM_CORES threads, so the flow
-# runs its stages in order. The shard's function checks run after it even
-# when a stage fails.
+# runs its stages in order.
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 shard-place shard-check shard-early-ci shard-views top-synth top-early-ci
 
-ci-flow-function-shard:
-	@status=0; $(MAKE) --no-print-directory ci-flow || status=1; \
-	  $(MAKE) --no-print-directory function-shard || status=1; exit $$status
+# The shard's mutants run even when placement fails.
+ci-flow-shard:
+	@status=0; $(MAKE) --no-print-directory shard-place || status=1; \
+	  $(MAKE) --no-print-directory -j 2 --keep-going ci-flow function-shard-mutants || status=1; exit $$status
 
-ci-model-function-top:
+ci-model-bench:
 	@status=0; $(MAKE) --no-print-directory model-check || status=1; \
-	  $(MAKE) --no-print-directory function-top-bench || status=1; exit $$status
+	  $(MAKE) --no-print-directory function-top-bench || status=1; \
+	  $(MAKE) --no-print-directory function-shard-bench || status=1; exit $$status
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-TIMESCALEMOD --top-module brocket_asfs $(RTL_FILES) $(MODEL_FILES)
@@ -73,16 +73,23 @@ function-shard:
 function-top:
 	$(SIGNOFF) run signoff/brocket_asfs.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(CI_DIR)/top
 
-# The top's function checks as two runs, so that the mutants take their own
-# jobs. Together they are the checks of function-top.
+# The same checks as two runs a level, so that the mutants have jobs of
+# their own. CI runs these.
 TOP_MUTANT_JOBS ?= $(FUNCTION_JOBS)
-TOP_BENCH_JOBS ?= $(FUNCTION_JOBS)
+SHARD_MUTANT_JOBS ?= $(FUNCTION_SHARD_JOBS)
+BENCH_JOBS ?= $(FUNCTION_JOBS)
 
 function-top-mutants:
 	$(SIGNOFF) run signoff/brocket_asfs.toml --only mutants -j $(TOP_MUTANT_JOBS) --out $(CI_DIR)/top_mutants
 
+function-shard-mutants:
+	$(SIGNOFF) run signoff/asfs_shard.toml --only mutants -j $(SHARD_MUTANT_JOBS) --out $(CI_DIR)/shard_mutants
+
 function-top-bench:
-	$(SIGNOFF) run signoff/brocket_asfs.toml --only lock,design,bench,coverage -j $(TOP_BENCH_JOBS) --out $(CI_DIR)/top
+	$(SIGNOFF) run signoff/brocket_asfs.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out $(CI_DIR)/top
+
+function-shard-bench:
+	$(SIGNOFF) run signoff/asfs_shard.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out $(CI_DIR)/shard
 
 # constraints and taps before routing: the placed shard, the synthesized top
 .PHONY: shard-early-ci top-early-ci
