@@ -606,8 +606,7 @@ each response and must not count cycles. A shard access crosses to the core
 domain and back through synchronizers, so its time follows the core clock
 and the phase of the two clocks. When the core clock stops during an access,
 as it does when software stops the PLL, the shard's next access can wait
-until the clock runs again. It is then answered RETRY like any access during
-a core reset, in whichever ring cycle the shard reaches it.
+until the clock runs again, and so can its response.
 
 Shard partition ports
 ---------------------

@@ -127,11 +127,11 @@ twelve runs pass with ``+trace``, and the Python model replays every trace
 without a mismatch.
 
 The shard's survivors are those of the last record. 18 is equivalent, as
-explained under Mutants. 108 only moves the ring cycle in which a shard
-answers RETRY to an access that waited behind a stopped core clock, and
-*brocket-asfs interface*, section "Ring access against traffic", now states
-that the time from a request to its response is not specified, in ring
-cycles or otherwise, for any status, with that case as its example. We left
+explained under Mutants. 108 only moves, by one ring cycle, the response
+to an access that waited behind a stopped core clock, and *brocket-asfs
+interface*, section "Ring access against traffic", now states that the time
+from a request to its response is not specified, in ring cycles or
+otherwise, for any status, with that case as its example. We left
 the cycle free instead of stating it, because a ring master already waits
 for each response with no bound on the time (the next access waits for as
 long as software keeps the PLL stopped) and pairs responses with requests
