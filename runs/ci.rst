@@ -2,6 +2,136 @@ CI time
 =======
 
 The README's test command (``make ci``, called by ``.ci/run``) ran on a
+clean clone of commit 96fc5ee, with its own empty build folder and an empty
+HOME. It passed in 2,037 s (33 min 57 s), against 2,544 s for 1a6a20d. The
+machine was not idle: another flow job used eight threads throughout,
+further routing jobs came and went, and the load average over the run was
+16.7 on 15 cores (5.8 to 24.5). The top's mutants bound it again (2,036 s),
+and the shard's group ended 18 s before. Every check gave the figures of
+*Testbench, model and mutants*, section "Owed lowering on shards 3, 4 and
+7": top mutants 30 of 30 and 20 of 20, shard 29 of 30 and 19 of 20, bench 17
+of 17 and 16 of 16, and the model check 12 of 12 with no replay mismatch.
+The commits after 96fc5ee change documents, run records and a comment of
+the Makefile.
+
+.. code-block:: text
+
+   make --no-print-directory -j 4 --keep-going --output-sync=recurse \
+     TOP_MUTANT_JOBS=8 SHARD_MUTANT_JOBS=4 \
+     BENCH_JOBS=2 NUM_CORES=4 function-top-mutants ci-flow-shard ci-model-bench lint
+   ...
+   PASS  mutants      2 of 2 items passed, 1130 s      (asfs_shard)
+   PASS  mutants      2 of 2 items passed, 2036 s      (brocket_asfs)
+   real    33m57.540s
+   EXIT 0
+
+Where the time went
+-------------------
+
+The mutants check builds one mutated design that holds all its mutants,
+switched by a plusarg, so there is one Verilator build a level and not one
+a mutant. Each mutant then gets a short equivalence proof, which on the
+whole top always runs out its 20 s of processor time, and the runs in order
+of length until one fails. A survivor also runs every run and then a
+thorough proof, about six minutes of one job, and a mutant that the first
+runs catch takes 21 to 27 s. The top's run in its own folder at two jobs
+(``mut_top`` of that section) gives the steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the top's mutants check
+     - two jobs, alone
+     - eight jobs, in this CI run
+   * - Yosys read, mutated netlist (149 MB)
+     - 2.9 min, then 2.4 min waiting for a job
+     - 3.9 min
+   * - Verilator session of the mutated top (one thread, 15.7 GB)
+     - 15.7 min
+     - 17.5 min
+   * - C++ compile (two or four parts)
+     - 6.4 min
+     - 4.9 min
+   * - every run without a mutant, twice
+     - 1.6 min
+     - 0.7 min
+   * - 50 mutants
+     - 16.9 min
+     - 6.7 min
+   * - whole check
+     - 46 min (2,770 s)
+     - 34 min (2,036 s)
+
+The wait in the first row comes from the two Yosys runs that prepare the
+proofs, which take both jobs at two jobs. With three or more they run beside
+the Verilator session, and the top then needs about 28 GB for a few
+minutes. Everything up to the first mutant, about 27 minutes here, is one
+build that no job count or schedule of ours shortens: the RTL is frozen and
+signoff sets the build. The 20-minute aim therefore cannot be met by the
+top's mutants alone, and this run is about 7 minutes above that floor.
+
+Cause and fix
+-------------
+
+In the run of 1a6a20d the top's five function checks shared one signoff
+run at three jobs, so the bench and coverage builds and runs took jobs from
+the mutants, and the mutants ran on three jobs. Three top survivors (92,
+100 and 103) each cost six minutes of a job. The changes:
+
+- The three survivors are caught in ``drr``.
+- Each level's function checks are two signoff runs with their own
+  folders: mutants alone, and lock, design, bench and coverage. The
+  checks, runs and mutants are the same.
+- The top's mutants run on eight jobs from the start. Their one-thread
+  build leaves the other groups the machine for its first 20 minutes.
+- The shard's mutants run on four jobs as soon as the shard is placed,
+  beside the rest of the flow, instead of after it.
+- The model check is followed by the bench and coverage of both levels, at
+  two jobs each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - threads
+     - minutes from the start
+   * - top mutants
+     - 1 to 3, then 4 to compile, 8 for the mutants
+     - 0 to 34.0
+   * - shard synthesis to placement, then the rest of the flow beside the
+       shard's mutants
+     - 4, then 4 beside 4
+     - placed at 14.8, flow done at 19.3, mutants 14.8 to 33.7
+   * - model check, then bench and coverage of the top and of the shard
+     - 2, then 2
+     - 14.1, 18.5, 23.4
+   * - lint
+     - 1
+     - under 1
+
+Up to twelve threads were busy while both levels ran their mutants at the
+end, and ten most of the time. The machine's memory use peaked at 44.1 GB
+in minute 6, with the top's Verilator session and its two Yosys proof
+runs at 26 GB together and the other jobs holding about 14 GB. CI alone
+peaks near 31 GB.
+
+A first run on 7f4e2f1, with the top's mutants at six jobs and the shard's
+function checks after the whole flow, passed in 37 min 28 s. The shard's
+group was then the longest (flow 17.9 min, then 19.6 min of function
+checks), so its mutants were moved up to follow placement. A second run on
+bee7505 failed: the kernel stopped the top's Verilator session for lack of
+memory at 47.8 GB, 6 minutes in, while other jobs held about 17 GB. The run
+recorded here was started when they held under 8 GB, with the CI process
+tree marked as the first to be stopped if memory ran out again. On a
+machine of its own, CI needs about 31 GB.
+
+Not met: the 20-minute aim. Shorter benches would help only the last
+7 minutes, because half the work of the mutants is their first proofs.
+
+Earlier records
+---------------
+
+The README's test command (``make ci``, called by ``.ci/run``) ran on a
 clean clone of commit 1a6a20d in ``/var/cache/brocket-asfs/ci13``, with an
 empty HOME and no other job on the machine. It passed in 2,544 s (42 min
 24 s). The top's mutants took 2,543 s and bound it, and the shard's took

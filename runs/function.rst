@@ -124,7 +124,9 @@ taking 36.1 s of processor time together against the 40 s aim, beside the
 coverage runs, the mutant build and the other flow. Coverage is unchanged
 at 98.7% of lines (1,054 of 1,068) and 97.3% of branches (427 of 439). All
 twelve runs pass with ``+trace``, and the Python model replays every trace
-without a mismatch.
+without a mismatch. ``make ci`` on a clean clone of 96fc5ee (run record *CI
+time*) gave the same mutant figures at both levels, and the shard's bench 16
+of 16 with 98.4% of lines (847 of 861) and 97.6% of branches (366 of 375).
 
 The shard's survivors are those of the last record. 18 is equivalent, as
 explained under Mutants. 108 only moves, by one ring cycle, the response

@@ -69,9 +69,11 @@ Open: some margins are thin, among them the clock skew (96.1 ps against
 setup of the shard and of flat timing (+6.3 ps), and the fast-corner
 offset of the north request registers against the port-register bar
 (47.8 ps against 55.6 ps, since the ECO's pad step reads the slow corner
-only). The integration notes list them. The test command took 42 to 48
-minutes on clean clones against the aim of 20, bound by the top's mutant
-run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
+only). The integration notes list them. The test command took 34
+minutes on a clean clone of 96fc5ee against the aim of 20, on a busy
+machine. The top's mutant run binds it, and its one build of the mutated top
+takes about 27 minutes before the first mutant runs (run record *CI time*).
+`make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
 hand-off and the two `--release` runs.
 
@@ -86,12 +88,13 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the testbench against the Python reference model, the shard flow
-through global placement with its floorplan and scan check, and
-`signoff run --early` on the placed shard and on the top's synthesized
-netlist. These groups run side by side on pinned thread counts (at most 10
-threads); the top's mutants take longest.
+It runs the function checks of both levels as two `signoff run`s a level
+(`--only mutants`, and `--only lock,design,bench,coverage`), the testbench
+against the Python reference model, the shard flow through global placement
+with its floorplan and scan check, and `signoff run --early` on the placed
+shard and on the top's synthesized netlist. These groups run side by side
+on pinned thread counts (about ten threads, and 31 GB of memory at the
+peak); the top's mutants take longest.
 
 `make signoff` rebuilds both levels from the checkout to GDS, the shard's
 ECO stage included, runs `signoff run --record` on the shard beside the
