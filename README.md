@@ -82,9 +82,11 @@ packets took about 65% of the bytes of those with 700 and 1,500-byte
 packets, because several open turns of the deficit round robin can
 interleave. That figure comes from a unit simulation of the shard that
 this repository does not hold, and no bench case measures it yet
-(doc/design_review.rst, W1). The test command took 42 to 48
-minutes on clean clones against the aim of 20, bound by the top's mutant
-run (runs/ci.rst). `make release` runs its steps in one call. Release 1.1
+(doc/design_review.rst, W1). The test command took 34
+minutes on a clean clone of 96fc5ee against the aim of 20, on a busy
+machine. The top's mutant run binds it, and its one build of the mutated top
+takes about 27 minutes before the first mutant runs (run record *CI time*).
+`make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
 hand-off and the two `--release` runs.
 
@@ -99,12 +101,13 @@ Test command (what CI runs):
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the testbench against the Python reference model, the shard flow
-through global placement with its floorplan and scan check, and
-`signoff run --early` on the placed shard and on the top's synthesized
-netlist. These groups run side by side on pinned thread counts (at most 10
-threads); the top's mutants take longest.
+It runs the function checks of both levels as two `signoff run`s a level
+(`--only mutants`, and `--only lock,design,bench,coverage`), the testbench
+against the Python reference model, the shard flow through global placement
+with its floorplan and scan check, and `signoff run --early` on the placed
+shard and on the top's synthesized netlist. These groups run side by side
+on pinned thread counts (about ten threads, and 31 GB of memory at the
+peak); the top's mutants take longest.
 
 `make signoff` rebuilds both levels from the checkout to GDS, the shard's
 ECO stage included, runs `signoff run --record` on the shard beside the
