@@ -94,13 +94,15 @@ signoff:
 	  $(SIGNOFF_MAKE) own-checks || status=1; \
 	  exit $$status
 
-# The release: the run above, the hand-off files, and then a sign-off run
-# of each level with the release bars. signoff takes --release and --record
-# only in separate runs, because a release compares its figures with the
-# record that make signoff has just written.
+# The release: the run above, the hand-off files and their timing against
+# sign-off, and then a sign-off run of each level with the release bars.
+# signoff takes --release and --record only in separate runs, because a
+# release compares its figures with the record that make signoff has just
+# written.
 release:
 	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
 	  $(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) --no-print-directory handoff-timing handoff-timing-bad || status=1; \
 	  $(SIGNOFF_MAKE) shard-signoff SIGNOFF_FLAGS=--release SHARD_SIGNOFF_DIR=$(SHARD_DIR)/signoff_release || status=1; \
 	  $(SIGNOFF_MAKE) top-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_DIR=$(TOP_BUILD)/signoff_release \
 	    TOP_SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) SHARD_GDS=$(SHARD_DIR)/6_final.gds || status=1; \
@@ -116,10 +118,22 @@ HANDOFF_TOP ?= $(TOP_BUILD)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 1
 
-.PHONY: handoff
+.PHONY: handoff handoff-timing handoff-timing-bad
 handoff:
 	scripts/handoff.py --shard $(HANDOFF_SHARD) --shard-views $(HANDOFF_SHARD_VIEWS) --top $(HANDOFF_TOP) \
 	  --out $(HANDOFF_DIR) --threads $(HANDOFF_THREADS)
+
+# The hand-off files alone in sta, one corner a session, against the timing
+# of each level's sign-off run on the same databases
+HANDOFF_SIGNOFF_RUNS ?= asfs_shard=$(HANDOFF_SHARD)/signoff brocket_asfs=$(HANDOFF_TOP)/signoff
+HANDOFF_TIMING_DIR ?= build/handoff_timing
+HANDOFF_TIMING = scripts/handoff_timing.py --handoff $(HANDOFF_DIR) $(addprefix --signoff ,$(HANDOFF_SIGNOFF_RUNS))
+
+handoff-timing:
+	$(HANDOFF_TIMING) --out $(HANDOFF_TIMING_DIR)/run
+
+handoff-timing-bad:
+	$(call expect_failure,$(HANDOFF_TIMING) --edit tests/cases/handoff_sdc_request_budget.sed --out $(HANDOFF_TIMING_DIR)/bad,$(HANDOFF_TIMING_DIR)/bad.log,^FAIL handoff timing: [0-9]+ figures differ from sign-off)
 
 # the bench against the Python reference model
 model-check:

@@ -8,18 +8,16 @@ import shutil
 import signal
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY / "scripts"))
 import flat_timing  # noqa: E402
+import handoff_sdc  # noqa: E402
 
-CORNERS = ("slow", "typical", "fast")
-LEVELS = {"brocket_asfs": "flow/top/brocket_asfs.sdc", "asfs_shard": "flow/shard/asfs_shard.sdc"}
-
-# the kit's typical libraries beside the slow and fast ones that flat timing reads
-flat_timing.CORNERS.setdefault("typical", "TT")
+CORNERS = handoff_sdc.CORNERS
+LEVELS = handoff_sdc.LEVELS
+NEIGHBOURS = "views/brocket_asfs_neighbours.sdc"
 
 
 # the flat timing run beside the other steps, stopped with them on a failure
@@ -184,20 +182,18 @@ def build(args, shard, top, out, work):
         for corner in CORNERS[1:]:
             os.link(first, out / f"{design}_{corner}.spef")
 
-    # constraints by mode, as sign-off reads them
-    for design, sdc in LEVELS.items():
-        configuration = tomllib.loads(Path(f"signoff/{design}.toml").read_text())
-        for mode in configuration.get("mode", []):
-            if mode.get("sdc") != [sdc]:
-                stop(f"mode {mode['name']} of signoff/{design}.toml reads {mode.get('sdc')}, not {sdc}")
-            variables = dict(mode.get("vars", {}), SIGNOFF_MODE=mode["name"])
-            lines = [f"# {design} in mode {mode['name']}: {sdc} with the variables that sign-off sets"]
-            for name, value in variables.items():
-                lines += [f"set {name} {{{value}}}", f"set ::env({name}) {{{value}}}"]
-            (out / f"{design}_{mode['name']}.sdc").write_text("\n".join(lines) + "\n\n" + Path(sdc).read_text())
-        notes[design] = [mode["name"] for mode in configuration.get("mode", [])]
-        if not notes[design]:
-            stop(f"no [[mode]] in signoff/{design}.toml")
+    # plain constraints by mode, resolved on the final databases
+    try:
+        notes["brocket_asfs"] = handoff_sdc.write("brocket_asfs", top, args.shard_views, out, work / "sdc",
+                                                  args.threads, args.timeout)
+        notes["asfs_shard"] = handoff_sdc.write("asfs_shard", shard, None, out, work / "sdc", args.threads,
+                                                args.timeout)
+    except handoff_sdc.Failure as failure:
+        stop(str(failure))
+
+    # the neighbours' side of the request and grant edges
+    need(NEIGHBOURS)
+    shutil.copy(NEIGHBOURS, out)
 
     # PLL views and model
     pll = ["views/asfs_pll.lef"] + [f"views/asfs_pll_{corner}.lib" for corner in CORNERS] + ["models/asfs_pll.sv"]
@@ -260,12 +256,17 @@ Netlists and parasitics
                             extraction (OpenRCX with the platform's rules).
 
 Constraints
-  DESIGN_MODE.sdc           the project's SDC of each level with the mode's
-                            variables set at the top, as sign-off reads it
-                            (brocket_asfs: {', '.join(notes['brocket_asfs'])}; asfs_shard: {', '.join(notes['asfs_shard'])}). The SDCs
-                            source the sign-off tool's sdc.tcl, which provides
-                            at_mean_arrival: port delays count from the mean
-                            clock arrival at the port registers.
+  DESIGN_MODE.sdc           plain SDC of each level and mode (brocket_asfs:
+                            {', '.join(notes['brocket_asfs'])}; asfs_shard: {', '.join(notes['asfs_shard'])}), written by
+                            scripts/handoff_sdc.py from the project's SDC as read on
+                            the final database. Port delays name the clock pin of the
+                            register nearest the mean arrival as -reference_pin, and
+                            the mode's case analysis is written out. Read each with
+                            the level's netlist, one corner's Liberty and its SPEF.
+  brocket_asfs_neighbours.sdc
+                            the neighbours' side of the request and grant edges, on
+                            clk_north and clk_east, from the block's budgets and the
+                            forwarded-clock offsets of release 1.1 (committed)
 
 PLL
   asfs_pll.sv               simulation model
