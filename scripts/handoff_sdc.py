@@ -116,7 +116,9 @@ def write(design, folder, shard_views, out, work, threads=1, timeout=3600):
                   f"{references}"
                   f"# The mean arrivals were:\n"
                   f"{arrivals}\n")
-        (Path(out) / f"{design}_{name}.sdc").write_text(header + text)
+        # Sign-off times in this analysis, which write_sdc does not write.
+        analysis = "\n# early and late derates in one analysis\nset_operating_conditions -analysis_type on_chip_variation\n"
+        (Path(out) / f"{design}_{name}.sdc").write_text(header + text + analysis)
     return [mode["name"] for mode in modes]
 
 

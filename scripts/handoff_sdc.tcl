@@ -11,14 +11,19 @@ foreach corner $::env(HANDOFF_CORNERS) {
   read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
 
-# as sign-off reads the SDC: the tree built, the mode in a Tcl and an
-# environment variable
-# With every corner loaded, at_mean_arrival takes the register nearest the
-# mean at all of them, so one file serves the sessions of each corner.
+# The SDC is read as sign-off reads it, with the tree built and the mode in
+# a Tcl and an environment variable. With every corner loaded,
+# at_mean_arrival takes the register nearest the mean at all of them, so
+# one file serves the session of each corner.
 set clock_tree_built 1
 set SIGNOFF_MODE $::env(HANDOFF_MODE)
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 read_sdc $::env(HANDOFF_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set comma [string first , $key]

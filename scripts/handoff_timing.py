@@ -143,6 +143,11 @@ def main():
             errors = re.findall(r"^Error.*$", text, re.M)
             if status or errors:
                 stop(f"sta on {design} {mode} {name}: {errors[0] if errors else f'exit {status}'}, see {log}")
+            # A name that the netlist lacks drops its constraint with a warning only.
+            sdc_warnings = [line for line in re.findall(r"^Warning.*$", text, re.M)
+                            if str(constraints[(design, mode)]) in line]
+            if sdc_warnings:
+                stop(f"{len(sdc_warnings)} warnings on the SDC of {design} {mode} {name}, first {sdc_warnings[0]}")
             annotation = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
             partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", text, re.M)
             if not annotation or not partial:
@@ -155,6 +160,7 @@ def main():
                 if not match:
                     stop(f"no worst {check} slack for {design} {mode} {name}, see {log}")
                 slacks.append(float(match.group(1)))
+            print(f"INFO {design} {mode} {name}: {annotation.group(1)} drivers without parasitics", flush=True)
             results.append((design, mode, name, signoff_setup, slacks[0], signoff_hold, slacks[1]))
 
     print(f"INFO {'design':<13} {'mode':<6} {'corner':<8} {'setup, sign-off':>16} {'hand-off':>9} "

@@ -109,15 +109,20 @@ threads); the top's mutants take longest.
 `make signoff` rebuilds both levels from the checkout to GDS, the shard's
 ECO stage included, runs `signoff run --record` on the shard beside the
 top's build and then on the top, and runs the project's own checks. It
-takes about six hours at 8 threads. `make release` adds `make handoff` and a
-`signoff run --release` of each level.
+takes about six hours at 8 threads. `make release` adds `make handoff`,
+`make handoff-timing` and a `signoff run --release` of each level.
 
 `make handoff` writes the hand-off files of both levels into
 `build/handoff` from the final databases: the top's GDS with the shards
 merged (the PLL is its abstract only, with no layout), LEF and Liberty of
 both levels at the slow, typical and fast corners, the final netlists,
-SPEF, the SDC of each mode, the PLL's views and model, and flat timing.
-None of them is committed.
+SPEF, a plain SDC of each mode (`scripts/handoff_sdc.py`), the
+neighbours' constraints on the forwarded clocks, the PLL's views and
+model, and flat timing. None of them is committed except the neighbours'
+constraints (`views/brocket_asfs_neighbours.sdc`). `make handoff-timing`
+times the hand-off files alone in `sta`, one corner a session, and fails
+when a worst setup or hold differs from the sign-off run of its level by
+more than 1 ps (`make handoff-timing-bad` is its bad input).
 
 Other targets: `make shard-place`, `make shard-views`, `make top-place`,
 the later stages of each level (`shard-cts`, `shard-grt`, `shard-route`,
@@ -136,7 +141,7 @@ measure, each with its bad input), `make lint`, `make model-check` and `make vie
 | `models/` | simulation models of the SRAM macros and the PLL |
 | `tb/` | top-level testbench |
 | `model/` | cycle-level Python reference model and trace replay |
-| `views/` | PLL LEF and Liberty, with their generator |
+| `views/` | PLL LEF and Liberty, with their generator, and the neighbours' constraints |
 | `flow/` | ORFS settings, constraints by mode and the own Tcl stages per level |
 | `scripts/` | floorplan check, model check and the own checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
