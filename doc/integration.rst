@@ -12,9 +12,12 @@ time and power the block. The behaviour at the ports is specified in
 *brocket-asfs plan*.
 
 The hand-off files are written by ``make handoff`` into ``build/handoff``:
-the top's GDS, the LEF, Liberty, netlist, SPEF and SDC of both levels, the
-PLL's views and model, and the flat timing report. The ``README.txt`` in
-that folder lists every file. The figures below come from the release run
+the top's GDS, the LEF, Liberty, netlist and SPEF of both levels, a plain
+SDC for each level and mode (``brocket_asfs_func.sdc`` and so on), the
+constraints of the neighbours, the PLL's views and model, and the flat
+timing report. The plain SDCs are read in ``sta`` with the level's netlist,
+one corner's Liberty and the SPEF, and need no other file. The
+``README.txt`` in that folder lists every file. The figures below come from the release run
 of e6a05ab, which is release 1.1 (the record *Release runs* in runs/). It
 built the shard and then the top (top-16) on that shard's views and GDS.
 A row that names another run says so. The shard of that run equals
@@ -231,6 +234,66 @@ at the shard, and the shard keeps the rest of 1,111 - 35 = 1,076 ps
      - ring node, west strip
      - 4,000 ps
      - 5,965 ps
+
+Constraints at the neighbours
+-----------------------------
+
+The request source and the buffer manager are timed on the forwarded
+clocks. Their side of the two edges is in ``brocket_asfs_neighbours.sdc``,
+which is committed with the PLL views (``views/``) and copied into the
+hand-off folder. It names the neighbour's ports after the block ports they
+connect to and its clock inputs ``clk_north`` and ``clk_east``. The delays
+count from the forwarded edge at the block's clock port, with the block's
+uncertainties of 35 ps and 8 ps. The neighbour's share of a path is then
+the outside budget of the port (500 ps north, 420 ps east), moved by the
+forwarded-clock offset of release 1.1 in the table above. An offset is
+applied only where it takes time from the neighbour, because it moves with
+the block's route. On the east edge the slow offset is applied to the
+outputs and the fast one to the inputs:
+
+.. code-block:: tcl
+
+   create_clock -name clk_east -period 1111 [get_ports clk_east]
+
+   # 1,111 - 35 - (420 - 22.5) = 678.5 ps, the late clock at SS
+   set_output_delay -clock clk_east -max 678.5 [get_ports {gnt*_ready upd*_valid upd*_data*}]
+   set_output_delay -clock clk_east -min 8 [get_ports {gnt*_ready upd*_valid upd*_data*}]
+
+   # 8 - 6.6 = 1.4 ps, the late clock at FF
+   set_input_delay -clock clk_east -max 656 [get_ports {gnt*_valid gnt*_data* upd*_ready upd_resync}]
+   set_input_delay -clock clk_east -min 1.4 [get_ports {gnt*_valid gnt*_data* upd*_ready upd_resync}]
+
+.. list-table:: Neighbour ports, delays from the forwarded edge (ps)
+   :header-rows: 1
+
+   * - neighbour ports
+     - clock
+     - max
+     - min
+     - neighbour's time from the edge
+   * - ``req{i}_valid``, ``req{i}_channel`` out
+     - ``clk_north``
+     - 576
+     - -3.9
+     - at most 500 to the block's pin, at least 11.9
+   * - ``req{i}_ready`` in
+     - ``clk_north``
+     - 577.5
+     - 8
+     - 498.5 from the pin
+   * - ``gnt{i}_ready``, ``upd{j}_valid``, ``upd{j}_data`` out
+     - ``clk_east``
+     - 678.5
+     - 8
+     - at most 397.5 to the block's pin
+   * - ``gnt{i}_valid``, ``gnt{i}_data``, ``upd{j}_ready``, ``upd_resync`` in
+     - ``clk_east``
+     - 656
+     - 1.4
+     - 420 from the pin, and at least 6.6 to the register
+
+A neighbour that reads the file alone sees the other edge's ports reported
+as not found, which is expected.
 
 Resets
 ------
