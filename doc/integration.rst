@@ -255,6 +255,7 @@ outputs and the fast one to the inputs:
 
    create_clock -name clk_east -period 1111 [get_ports clk_east]
 
+   # buffer manager, east edge, 420 ps outside the block
    # 1,111 - 35 - (420 - 22.5) = 678.5 ps, the late clock at SS
    set_output_delay -clock clk_east -max 678.5 [get_ports {gnt*_ready upd*_valid upd*_data*}]
    set_output_delay -clock clk_east -min 8 [get_ports {gnt*_ready upd*_valid upd*_data*}]
@@ -292,8 +293,8 @@ outputs and the fast one to the inputs:
      - 1.4
      - 420 from the pin, and at least 6.6 to the register
 
-A neighbour that reads the file alone sees the other edge's ports reported
-as not found, which is expected.
+Each neighbour reads the whole file, and the ports of the other edge are
+then reported as not found.
 
 Resets
 ------

@@ -1,4 +1,4 @@
-# Neighbours of brocket_asfs at its request and grant edges (ps): the block's port budgets seen from the forwarded clocks, release 1.1
+# brocket_asfs neighbours on the forwarded clocks (ps), from the block's port budgets and the offsets of release 1.1
 
 # A neighbour reads this file in its own session. Its ports carry the names
 # of the block ports they connect to, and its clock input the name of the
@@ -25,24 +25,20 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_north clk_east}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_north clk_east}]
 
 # request source, north edge, 500 ps outside the block
-# Requests reach the block's pin at most 500 ps after F, because the early
-# north clock gives no credit. At FF the forwarded edge comes 11.9 ps before
-# E, so a request may change only 11.9 ps after F.
+# The early north clock gives the requests no credit at SS, and at FF they
+# may change only 11.9 ps after the forwarded edge (8 - 11.9 = -3.9 ps).
 set_output_delay -clock clk_north -max 576 [get_ports {req*_valid req*_channel*}]
 set_output_delay -clock clk_north -min -3.9 [get_ports {req*_valid req*_channel*}]
 
-# The ready bits arrive up to 1,111 - 35 - 500 + 1.5 = 577.5 ps after F.
+# 1,111 - 35 - 500 + 1.5 = 577.5 ps, the early clock at SS
 set_input_delay -clock clk_north -max 577.5 [get_ports {req*_ready}]
 set_input_delay -clock clk_north -min 8 [get_ports {req*_ready}]
 
 # buffer manager, east edge, 420 ps outside the block
-# The late east clock leaves 420 - 22.5 = 397.5 ps from F to the block's
-# pin.
+# 1,111 - 35 - (420 - 22.5) = 678.5 ps, the late clock at SS
 set_output_delay -clock clk_east -max 678.5 [get_ports {gnt*_ready upd*_valid upd*_data*}]
 set_output_delay -clock clk_east -min 8 [get_ports {gnt*_ready upd*_valid upd*_data*}]
 
-# At FF the east clock comes 6.6 ps after E, so the grants, update ready
-# and resync may change 6.6 ps sooner after F, which the neighbour's hold
-# must absorb.
+# 8 - 6.6 = 1.4 ps, the late clock at FF
 set_input_delay -clock clk_east -max 656 [get_ports {gnt*_valid gnt*_data* upd*_ready upd_resync}]
 set_input_delay -clock clk_east -min 1.4 [get_ports {gnt*_valid gnt*_data* upd*_ready upd_resync}]
