@@ -13,10 +13,12 @@ time and power the block. The behaviour at the ports is specified in
 
 The hand-off files are written by ``make handoff`` into ``build/handoff``:
 the top's GDS, the LEF, Liberty, netlist and SPEF of both levels, a plain
-SDC for each level and mode (``brocket_asfs_func.sdc`` and so on), the
-constraints of the neighbours, the PLL's views and model, and the flat
-timing report. The plain SDCs are read in ``sta`` with the level's netlist,
-one corner's Liberty and the SPEF, and need no other file. The
+SDC for each level, mode and corner (``brocket_asfs_func_slow.sdc`` and so
+on), the constraints of the neighbours, the PLL's views and model, and the
+flat timing report. A plain SDC is read in ``sta`` with the level's
+netlist and the corner's Liberty and SPEF, one corner a session, and needs
+no other file. Its port delays count from the register that sign-off takes
+at that corner, which differs between corners. The
 ``README.txt`` in that folder lists every file. The figures below come from the release run
 of e6a05ab, which is release 1.1 (the record *Release runs* in runs/). It
 built the shard and then the top (top-16) on that shard's views and GDS.

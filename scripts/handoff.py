@@ -256,13 +256,15 @@ Netlists and parasitics
                             extraction (OpenRCX with the platform's rules).
 
 Constraints
-  DESIGN_MODE.sdc           plain SDC of each level and mode (brocket_asfs:
-                            {', '.join(notes['brocket_asfs'])}; asfs_shard: {', '.join(notes['asfs_shard'])}), written by
-                            scripts/handoff_sdc.py from the project's SDC as read on
-                            the final database. Port delays name the clock pin of the
-                            register nearest the mean arrival as -reference_pin, and
-                            the mode's case analysis is written out. Read each with
-                            the level's netlist, one corner's Liberty and its SPEF.
+  DESIGN_MODE_CORNER.sdc    plain SDC of each level, mode and corner (brocket_asfs:
+                            {', '.join(notes['brocket_asfs'])}; asfs_shard: {', '.join(notes['asfs_shard'])}; slow, typical
+                            and fast), written by scripts/handoff_sdc.py from the
+                            project's SDC as sign-off reads it on the final database
+                            at that corner. Port delays name the clock pin of the
+                            register nearest that corner's mean arrival as
+                            -reference_pin, and the mode's case analysis is written
+                            out. Read each with the level's netlist and the
+                            corner's Liberty and SPEF, one corner a session.
   brocket_asfs_neighbours.sdc
                             the neighbours' side of the request and grant edges, on
                             clk_north and clk_east, from the block's budgets and the

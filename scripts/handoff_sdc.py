@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plain hand-off SDC of one level for each sign-off mode, resolved on its final database."""
+"""Plain hand-off SDC of one level for each sign-off mode and corner, resolved on its final database."""
 
 import argparse
 import os
@@ -23,6 +23,9 @@ flat_timing.CORNERS.setdefault("typical", "TT")
 # none of them, so the sessions here must not inherit them.
 FOREIGN = ("FLAT_REFERENCE_PINS", "SHARD_VIEWS", "SHARD_MODE", "SIGNOFF_MODE")
 
+# Sign-off times in this analysis, which write_sdc does not write.
+ANALYSIS = "\n# early and late derates in one analysis\nset_operating_conditions -analysis_type on_chip_variation\n"
+
 
 class Failure(Exception):
     pass
@@ -38,16 +41,15 @@ def libraries(design, corner, shard_views):
     return files
 
 
-def resolve(design, mode, database, spef, shard_views, work, threads, timeout):
-    """One openroad session with every corner: the project's SDC read as sign-off reads it, written back by
-    write_sdc; the text, the reference registers and each clock's mean arrival by corner"""
-    log = work / f"{design}_{mode}.log"
-    resolved = work / f"{design}_{mode}.sdc"
+def resolve(design, mode, corner, database, spef, shard_views, work, threads, timeout):
+    """One openroad session at one corner, as sign-off's: the project's SDC written back by write_sdc; the text,
+    the reference registers and each clock's mean arrival"""
+    log = work / f"{design}_{mode}_{corner}.log"
+    resolved = work / f"{design}_{mode}_{corner}.sdc"
     environment = {name: value for name, value in os.environ.items() if name not in FOREIGN}
-    environment.update(HANDOFF_CORNERS=" ".join(CORNERS), HANDOFF_DB=str(database), HANDOFF_SPEF=str(spef),
-                       HANDOFF_SDC=LEVELS[design], HANDOFF_MODE=mode, HANDOFF_OUT=str(resolved))
-    for corner in CORNERS:
-        environment[f"HANDOFF_LIBS_{corner}"] = " ".join(libraries(design, corner, shard_views))
+    environment.update(HANDOFF_LIBS=" ".join(libraries(design, corner, shard_views)), HANDOFF_DB=str(database),
+                       HANDOFF_SPEF=str(spef), HANDOFF_SDC=LEVELS[design], HANDOFF_MODE=mode,
+                       HANDOFF_CORNER=flat_timing.CORNERS[corner], HANDOFF_ROLE=corner, HANDOFF_OUT=str(resolved))
     command = ["openroad", "-no_init", "-exit", "-threads", str(threads), "scripts/handoff_sdc.tcl"]
     try:
         with open(log, "w") as handle:
@@ -58,11 +60,11 @@ def resolve(design, mode, database, spef, shard_views, work, threads, timeout):
     text = log.read_text()
     errors = re.findall(r"^\[?(?:ERROR|Error).*$", text, re.M)
     if status or errors or not re.search(r"^written ", text, re.M) or not resolved.is_file():
-        raise Failure(f"{design} {mode}: {errors[0] if errors else f'exit {status}'}, see {log}")
+        raise Failure(f"{design} {mode} {corner}: {errors[0] if errors else f'exit {status}'}, see {log}")
     chosen = re.findall(r"^REFERENCE (\S+) (\S+)$", text, re.M)
-    if not chosen:
-        raise Failure(f"no reference registers for the port budgets of {design} {mode}, see {log}")
-    means = re.findall(r"^MEAN (\S+) (\S+) (\S+)$", text, re.M)
+    means = dict(re.findall(r"^MEAN (\S+) (\S+)$", text, re.M))
+    if not chosen or set(means) != {clock for clock, _ in chosen}:
+        raise Failure(f"no reference registers for the port budgets of {design} {mode} {corner}, see {log}")
     return plain(resolved.read_text(), resolved), chosen, means
 
 
@@ -82,7 +84,8 @@ def plain(text, path):
 
 
 def write(design, folder, shard_views, out, work, threads=1, timeout=3600):
-    """DESIGN_MODE.sdc in out for every [[mode]] of the level's sign-off configuration; the mode names"""
+    """DESIGN_MODE_CORNER.sdc in out for every [[mode]] of the level's sign-off configuration and every corner; the
+    mode names"""
     sdc = LEVELS[design]
     modes = tomllib.loads((REPOSITORY / f"signoff/{design}.toml").read_text()).get("mode", [])
     if not modes:
@@ -103,22 +106,20 @@ def write(design, folder, shard_views, out, work, threads=1, timeout=3600):
             raise Failure(f"mode {name} of signoff/{design}.toml reads {mode.get('sdc')}, not {sdc}")
         if mode.get("vars"):
             raise Failure(f"mode {name} of signoff/{design}.toml sets variables that this script does not set")
-        text, chosen, means = resolve(design, name, database, spef, shard_views, work, threads, timeout)
-        print(f"INFO {design} {name}: port budgets from "
-              + ", ".join(f"{pin} ({clock})" for clock, pin in chosen), flush=True)
-        references = "".join(f"#   {clock:<9} {pin}\n" for clock, pin in chosen)
-        arrivals = "".join(f"#   {clock:<9} {corner:<8} {float(time):8.2f} ps\n" for clock, corner, time in means)
-        header = (f"# {design} constraints in mode {name} (ps, fF), written by scripts/handoff_sdc.py from {sdc}\n"
-                  f"# on {database} and its SPEF, commit {commit or 'unknown'}\n"
-                  f"#\n"
-                  f"# Port delays count from the clock pins of the registers nearest the mean clock\n"
-                  f"# arrival at the {', '.join(CORNERS)} corners together:\n"
-                  f"{references}"
-                  f"# The mean arrivals were:\n"
-                  f"{arrivals}\n")
-        # Sign-off times in this analysis, which write_sdc does not write.
-        analysis = "\n# early and late derates in one analysis\nset_operating_conditions -analysis_type on_chip_variation\n"
-        (Path(out) / f"{design}_{name}.sdc").write_text(header + text + analysis)
+        for corner in CORNERS:
+            text, chosen, means = resolve(design, name, corner, database, spef, shard_views, work, threads, timeout)
+            print(f"INFO {design} {name} {corner}: port budgets from "
+                  + ", ".join(f"{pin} ({clock})" for clock, pin in chosen), flush=True)
+            references = "".join(f"#   {clock:<9} {pin}, mean {float(means[clock]):.2f} ps\n" for clock, pin in chosen)
+            header = (f"# {design} constraints in mode {name} at the {corner} corner ({flat_timing.CORNERS[corner]}), "
+                      f"in ps and fF\n"
+                      f"# Written by scripts/handoff_sdc.py from {sdc} on {database} and its SPEF,\n"
+                      f"# commit {commit or 'unknown'}. Read it with the {corner} Liberty and SPEF.\n"
+                      f"#\n"
+                      f"# Port delays count from the clock pin of the register nearest the mean clock\n"
+                      f"# arrival at this corner, which sign-off chooses in each corner's session:\n"
+                      f"{references}\n")
+            (Path(out) / f"{design}_{name}_{corner}.sdc").write_text(header + text + ANALYSIS)
     return [mode["name"] for mode in modes]
 
 
@@ -144,7 +145,8 @@ def main():
     except Failure as failure:
         print(f"FAIL handoff sdc: {failure}", flush=True)
         sys.exit(1)
-    print(f"PASS handoff sdc: {', '.join(f'{args.design}_{mode}.sdc' for mode in modes)} in {out}")
+    print(f"PASS handoff sdc: {', '.join(f'{args.design}_{mode}_CORNER.sdc' for mode in modes)} for "
+          f"{', '.join(CORNERS)} in {out}")
 
 
 if __name__ == "__main__":

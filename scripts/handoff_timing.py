@@ -59,6 +59,14 @@ def signoff_figures(design, folder):
     return pairs
 
 
+def signoff_warnings(folder, mode, corner):
+    """(number, message) of the warnings in sign-off's timing session of a mode and corner"""
+    log = Path(folder) / "timing" / mode / corner / "sta.log"
+    if not log.is_file():
+        stop(f"sign-off's timing log {log} not found")
+    return set(re.findall(r"^\[WARNING STA-(\d+)\] .*? line \d+, (.*)$", log.read_text(), re.M))
+
+
 def role(corner):
     """The hand-off corner of a sign-off corner name (ASAP7: SS, TT, FF)"""
     names = {"SS": "slow", "TT": "typical", "FF": "fast", "slow": "slow", "typical": "typical", "fast": "fast"}
@@ -82,12 +90,13 @@ def main():
     if not shutil.which("sta"):
         stop("sta not found")
     handoff = Path(args.handoff).resolve()
-    runs = {}
+    runs, folders = {}, {}
     for entry in args.signoff:
         design, _, folder = entry.partition("=")
         if design not in handoff_sdc.LEVELS or not folder:
             stop(f"--signoff {entry} is not DESIGN=FOLDER with DESIGN one of {', '.join(handoff_sdc.LEVELS)}")
         runs[design] = signoff_figures(design, folder)
+        folders[design] = folder
     if args.edit and not Path(args.edit).is_file():
         stop(f"edit script {args.edit} not found")
     out = Path(args.out)
@@ -98,8 +107,8 @@ def main():
     # hand-off constraints, edited copies for a bad input
     constraints = {}
     for design, pairs in runs.items():
-        for mode in sorted({mode for mode, _ in pairs}):
-            sdc = handoff / f"{design}_{mode}.sdc"
+        for mode, corner in pairs:
+            sdc = handoff / f"{design}_{mode}_{role(corner)}.sdc"
             if not sdc.is_file():
                 stop(f"{sdc} not found")
             text = sdc.read_text()
@@ -114,8 +123,9 @@ def main():
                 if result.stdout != text:
                     print(f"INFO {sdc.name} edited by {args.edit}")
                 sdc = edited
-            constraints[(design, mode)] = sdc
-    if args.edit and not any(path.parent == out for path in constraints.values()):
+            constraints[(design, mode, corner)] = sdc
+    if args.edit and not any(path.read_text() != (handoff / path.name).read_text()
+                             for path in constraints.values() if path.parent == out):
         stop(f"{args.edit} changed none of the hand-off SDCs")
 
     results = []
@@ -131,7 +141,7 @@ def main():
             log = out / f"{design}_{mode}_{name}.log"
             environment = dict(os.environ, HANDOFF_LIBS=" ".join(libraries(design, name, handoff)),
                                HANDOFF_NETLIST=str(netlist), HANDOFF_DESIGN=design,
-                               HANDOFF_SDC=str(constraints[(design, mode)]), HANDOFF_SPEF=str(spef))
+                               HANDOFF_SDC=str(constraints[(design, mode, corner)]), HANDOFF_SPEF=str(spef))
             command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/handoff_timing.tcl"]
             try:
                 with open(log, "w") as handle:
@@ -143,11 +153,16 @@ def main():
             errors = re.findall(r"^Error.*$", text, re.M)
             if status or errors:
                 stop(f"sta on {design} {mode} {name}: {errors[0] if errors else f'exit {status}'}, see {log}")
-            # A name that the netlist lacks drops its constraint with a warning only.
-            sdc_warnings = [line for line in re.findall(r"^Warning.*$", text, re.M)
-                            if str(constraints[(design, mode)]) in line]
-            if sdc_warnings:
-                stop(f"{len(sdc_warnings)} warnings on the SDC of {design} {mode} {name}, first {sdc_warnings[0]}")
+            # A name that the netlist lacks drops its constraint with a warning
+            # only, so every warning on the SDC must be one that sign-off's
+            # session gave on the project's SDC as well.
+            sdc = re.escape(str(constraints[(design, mode, corner)]))
+            warnings = re.findall(rf"^Warning (\d+): {sdc} line \d+, (.*)$", text, re.M)
+            unexplained = [f"Warning {number}: {message}" for number, message in warnings
+                           if (number, message) not in signoff_warnings(folders[design], mode, corner)]
+            if unexplained:
+                stop(f"{len(unexplained)} warnings on the SDC of {design} {mode} {name} that sign-off did not give, "
+                     f"first {unexplained[0]}, see {log}")
             annotation = re.search(r"^Found (\d+) unannotated drivers\.$", text, re.M)
             partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", text, re.M)
             if not annotation or not partial:
@@ -176,8 +191,10 @@ def main():
         for item in failed:
             print(f"INFO mismatch: {item}")
         stop(f"{len(failed)} figures differ from sign-off by more than {args.tolerance:g} ps, first {failed[0]}")
+    largest = max(max(abs(setup - signoff_setup), abs(hold - signoff_hold))
+                  for _, _, _, signoff_setup, setup, signoff_hold, hold in results)
     print(f"PASS handoff timing: {len(results)} sessions, worst setup and hold within {args.tolerance:g} ps "
-          f"of sign-off")
+          f"of sign-off (largest difference {largest:.3f} ps)")
 
 
 if __name__ == "__main__":

@@ -116,7 +116,7 @@ takes about six hours at 8 threads. `make release` adds `make handoff`,
 `build/handoff` from the final databases: the top's GDS with the shards
 merged (the PLL is its abstract only, with no layout), LEF and Liberty of
 both levels at the slow, typical and fast corners, the final netlists,
-SPEF, a plain SDC of each mode (`scripts/handoff_sdc.py`), the
+SPEF, a plain SDC of each mode and corner (`scripts/handoff_sdc.py`), the
 neighbours' constraints on the forwarded clocks, the PLL's views and
 model, and flat timing. None of them is committed except the neighbours'
 constraints (`views/brocket_asfs_neighbours.sdc`). `make handoff-timing`
