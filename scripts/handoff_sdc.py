@@ -98,7 +98,10 @@ def write(design, folder, shard_views, out, work, threads=1, timeout=3600):
         raise Failure(f"{spef} is older than {database}")
     work.mkdir(parents=True, exist_ok=True)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
-                            cwd=REPOSITORY).stdout.strip()
+                            cwd=REPOSITORY).stdout.strip() or "unknown"
+    if subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                      cwd=REPOSITORY).stdout.strip():
+        commit += " with local changes"
 
     for mode in modes:
         name = mode["name"]
@@ -114,7 +117,7 @@ def write(design, folder, shard_views, out, work, threads=1, timeout=3600):
             header = (f"# {design} constraints in mode {name} at the {corner} corner ({flat_timing.CORNERS[corner]}), "
                       f"in ps and fF\n"
                       f"# Written by scripts/handoff_sdc.py from {sdc} on {database} and its SPEF,\n"
-                      f"# commit {commit or 'unknown'}. Read it with the {corner} Liberty and SPEF.\n"
+                      f"# commit {commit}. Read it with the {corner} Liberty and SPEF.\n"
                       f"#\n"
                       f"# Port delays count from the clock pin of the register nearest the mean clock\n"
                       f"# arrival at this corner, which sign-off chooses in each corner's session:\n"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup and hold of the hand-off files in bare sta sessions against the sign-off run of each level, mode and corner."""
+"""Worst setup and hold of the hand-off files alone in sta against sign-off, by level, mode and corner."""
 
 import argparse
 import json
