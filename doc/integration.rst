@@ -18,9 +18,9 @@ on), the constraints of the neighbours, the PLL's views and model, and the
 flat timing report. A plain SDC is read in ``sta`` with the level's
 netlist and the corner's Liberty and SPEF, one corner a session, and needs
 no other file. Its port delays count from the register that sign-off takes
-at that corner, which differs between corners. The
-``README.txt`` in that folder lists every file. The figures below come from the release run
-of e6a05ab, which is release 1.1 (the record *Release runs* in runs/). It
+at that corner, which differs between corners. The ``README.txt`` in that
+folder lists every file. The figures below come from the release run of
+e6a05ab, which is release 1.1 (the record *Release runs* in runs/). It
 built the shard and then the top (top-16) on that shard's views and GDS.
 A row that names another run says so. The shard of that run equals
 shard-9 in every final report.

@@ -12,48 +12,70 @@ Fix
 ---
 
 ``scripts/handoff_sdc.py``, which ``make handoff`` calls for both levels,
-reads the project's SDC of each mode in one ``openroad`` session on the
-final database and its SPEF, as sign-off reads it: the tree built, the mode
-set in a Tcl and an environment variable, every clock propagated. The
-session holds the slow, typical and fast corners at once, so
-``at_mean_arrival`` takes the register nearest the mean arrival at all
-three. ``write_sdc`` then writes the constraints back: every port delay
-names that register's clock pin as ``-reference_pin``, the case analysis
-and derates are written out, and library cells are named without their
-library. A line ``set_operating_conditions -analysis_type on_chip_variation``
-is added, because sign-off times in that analysis and ``write_sdc`` does not
-write it. The script fails if the result still holds ``source``, ``::env``,
-``set``, ``proc`` or control flow, or has no port delay with a reference
-pin. The head of each file names the generator, the database, the commit,
-the reference registers and the mean arrivals.
+reads the project's SDC in one ``openroad`` session for each mode and
+corner on the final database and its SPEF, as sign-off reads it: the
+corner's Liberty, the tree built, the mode and corner set in Tcl and
+environment variables, every clock propagated. ``write_sdc`` then writes
+the constraints back as ``DESIGN_MODE_CORNER.sdc``. Every port delay names
+the clock pin of its reference register as ``-reference_pin``, the case
+analysis and the derates are written out, and library cells are named
+without their library. A line ``set_operating_conditions -analysis_type
+on_chip_variation`` is added, because sign-off times in that analysis and
+``write_sdc`` does not write it. The script fails if the result still holds
+``source``, ``::env``, ``set``, ``proc`` or control flow, or has no port
+delay with a reference pin. The head of each file names the generator, the
+database, the commit, and the reference registers with their mean arrival.
 
-Sign-off picks the reference register in each corner's session on its own,
-so its pins differ by corner, while the plain SDC has one pin per clock.
-For the shard the choices were:
+We first wrote one file per mode, from a session holding all three
+corners, in which ``at_mean_arrival`` takes the register nearest the mean
+at every corner. That missed sign-off at the top by up to 3 ps. Sign-off
+reads the SDC in one session a corner, and each session takes the register
+nearest its own corner's mean, so the reference register differs between
+corners. At the top no core register is nearer than 1.86 ps to the mean
+at all three corners at once (from the latencies in sign-off's
+``sta.tsv``):
 
-.. list-table:: Reference registers of ``clk_core``, shard, func
+.. list-table:: Reference registers of the top's ``clk_core``, func, offset from each corner's mean (ps)
    :header-rows: 1
 
-   * - session
-     - register
-   * - sign-off, SS
-     - ``u_picker.cand_owes[94]``
-   * - sign-off, TT
-     - ``u_picker.owed_high[52]``
-   * - sign-off, FF
-     - ``u_picker.cand_owes[27]``
-   * - plain SDC, all three corners
-     - ``u_picker.owed_high[52]``
+   * - register
+     - chosen by
+     - SS
+     - TT
+     - FF
+   * - ``u_grant_merge.return_word[208]``
+     - sign-off and the plain SDC at SS
+     - 0.00
+     - -4.38
+     - -7.45
+   * - ``u_grant_merge.g_stream[3].u_fifo.entry[531]``
+     - sign-off and the plain SDC at TT
+     - -5.08
+     - 0.00
+     - +2.67
+   * - ``u_grant_merge.g_stream[1].u_fifo.entry[51]``
+     - sign-off and the plain SDC at FF
+     - -3.11
+     - -1.13
+     - 0.00
+   * - ``u_grant_merge.g_stream[1].u_fifo.entry[89]``
+     - the first version, all corners at once
+     - -1.86
+     - -0.03
+     - +1.03
+
+The per-corner files take exactly the registers that sign-off's sessions
+took, at both levels, for every clock.
 
 How sign-off applies the 5% on-chip variation was read from its session
 script (``timing/MODE/CORNER/sta.tcl`` under its ``--out`` folder). The
-derates are the SDC's own, and the script adds no derate of its own. After
-the SDC it propagates every clock, sets the on-chip variation analysis,
-enables recovery, removal and gated-clock checks (the defaults of ``sta``
-as well) and reads the SPEF again, so that the SDC's ``set_load`` reaches
-the reduced nets. Its extraction (``parasitics/SS.spef``, one file for all
+derates are the SDC's own, and the script adds none. After the SDC it
+propagates every clock, sets the on-chip variation analysis, enables
+recovery, removal and gated-clock checks (the defaults of ``sta`` as well)
+and reads the SPEF again, so that the SDC's ``set_load`` reaches the
+reduced nets. Its extraction (``parasitics/SS.spef``, one file for all
 three corners) differs from the flow's ``6_final.spef`` only in the date
-and the divider character of the header.
+and the divider character of the header, so the hand-off SPEF serves.
 
 Check
 -----
@@ -65,85 +87,115 @@ hand-off's shard and PLL views), the plain SDC and then the SPEF. It reads
 the worst setup and hold of each session and compares them with the
 ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` figures of
 the level's sign-off run. It fails on a difference over 1 ps, on a warning
-about the SDC, on a partly annotated net, and whenever a file, a figure or
-a report line is missing. ``make handoff-timing-bad`` runs it on a copy of
-the SDCs in which the shard's request budget on ``req_valid`` is raised
-from 400 to 1,000 ps in func (``tests/cases/handoff_sdc_request_budget.sed``).
+about the SDC that sign-off's session of the same mode and corner did not
+give, on a partly annotated net, and whenever a file, a figure or a report
+line is missing. The top's sessions give one such warning in sign-off too,
+``'u_pll/lock' is not a valid start point``. ``make
+handoff-timing-bad`` runs it on a copy of the SDCs in which the shard's
+request budget on ``req_valid`` is raised from 400 to 1,000 ps in func
+(``tests/cases/handoff_sdc_request_budget.sed``). ``make release`` runs
+both after the hand-off.
 
-Shard
------
+Runs
+----
 
-The shard was the final database of the build of 24dbb00, whose flow and
-constraints are those of release 1.1. Sign-off ran as ``signoff run
---only timing -j 2`` on a copy of ``signoff/asfs_shard.toml`` that points
-at that database (the change that ``make shard-signoff`` makes), and gave
-SIGNOFF PARTIAL with the 8 timing checks passed in 8 min 37 s. The plain
-SDCs were written by ``scripts/handoff_sdc.py`` in 3 min 49 s, and the
-shard's netlist and SPEF as ``scripts/handoff.py`` writes them.
+The databases were the final shard and top built from 24dbb00. The shard's
+flow and constraints are those of release 1.1. The top was built with
+uncommitted changes to four files of its flow (``top.mk`` and the
+arrivals, clock tree and ECO stages), so it is no release top. Sign-off ran as ``signoff run --only timing -j 2`` on a
+copy of each level's configuration pointed at those databases (what
+``make shard-signoff`` and ``make top-signoff`` do), and gave SIGNOFF
+PARTIAL with the 8 timing checks passed at each level (shard 8 min 37 s,
+top 5 min 5 s). ``make handoff`` then wrote 41 files in 20 min on one
+thread a session, flat timing beside it (setup +6.3 ps, hold +5.0 ps, PASS).
+
+A plain SDC begins:
 
 .. code-block:: text
 
-   # asfs_shard constraints in mode func (ps, fF), written by scripts/handoff_sdc.py from flow/shard/asfs_shard.sdc
+   # brocket_asfs constraints in mode func at the slow corner (SS), in ps and fF
    ...
-   #   clk_core  u_picker.owed_high[52]$_DFF_P_/CLK
-   #   clk_ring  node_req_rdata[38]$_DFFE_PP_/CLK
+   #   clk_core  u_grant_merge.return_word[208]$_DFF_P_/CLK, mean 536.69 ps
+   #   clk_ref   u_top_control.pll_bw[1]$_SDFFE_PN0P_/CLK, mean 62.90 ps
+   #   clk_ring  u_top_control.u_pll_handshake.u_dst_reset_sync.meta$_DFF_P_/CLK, mean 181.47 ps
    ...
-   set_input_delay 400.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_picker.owed_high[52]$_DFF_P_/CLK}] [get_ports {req_valid}]
+   set_input_delay 500.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_grant_merge.return_word[208]$_DFF_P_/CLK}] [get_ports {req0_valid}]
    ...
-   set_case_analysis 0 [get_ports {scan_en}]
-   set_case_analysis 0 [get_ports {test_mode}]
-   set_timing_derate -early 0.9500
-   set_timing_derate -late 1.0500
-   set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {*/fakeregfile_128x64}]
+   set_case_analysis 0 [get_pins {u_shard0/gnt_aggregate[9]}]
 
-``make handoff-timing`` on those files took 3 min 2 s:
+``make handoff-timing`` on the hand-off folder took 4 min 19 s:
 
 .. code-block:: text
 
    INFO design        mode   corner    setup, sign-off  hand-off  hold, sign-off  hand-off  (ps)
-   INFO asfs_shard    func   fast               128.88    129.21            4.96      4.96
+   INFO asfs_shard    func   fast               128.88    128.88            4.96      4.96
    INFO asfs_shard    func   slow                 6.26      6.26           22.58     22.58
    INFO asfs_shard    func   typical             98.40     98.40           11.97     11.97
    INFO asfs_shard    shift  fast               652.85    652.85            4.96      4.96
    INFO asfs_shard    shift  slow               288.69    288.69           22.58     22.58
    INFO asfs_shard    shift  typical            533.02    533.02           11.97     11.97
-   PASS handoff timing: 6 sessions, worst setup and hold within 1 ps of sign-off
+   INFO brocket_asfs  func   fast               277.03    277.03           10.19     10.19
+   INFO brocket_asfs  func   slow                 8.69      8.69           40.66     40.66
+   INFO brocket_asfs  func   typical            194.02    194.02           23.61     23.61
+   INFO brocket_asfs  shift  fast               601.43    601.43            8.56      8.56
+   INFO brocket_asfs  shift  slow               179.41    179.41           18.91     18.91
+   INFO brocket_asfs  shift  typical            453.93    453.93           18.52     18.52
+   PASS handoff timing: 12 sessions, worst setup and hold within 1 ps of sign-off (largest difference 0.000 ps)
 
-The one difference, 0.33 ps at the fast corner in func, is the reference
-register. The worst setup there ends at ``now[0]``, behind the
-``time_now`` port, whose budget counts from ``owed_high[52]`` in the plain
-SDC and from ``cand_owes[27]`` in sign-off's session. The slow corner's
-worst setup, +6.26 ps from ``u_picker.early_l_low[1][2]`` to the address
-of config macro 1, and the fast corner's worst hold, +4.96 ps from
-``u_datapath.s5_deficit_fields[21]`` to the write data of deficit macro 1,
-start and end inside the shard, and both sessions read them alike:
+The worst paths are the same as in sign-off's reports, for example the
+top's slow setup and hold in func:
 
 .. code-block:: text
 
-   u_tables.u_config_mem[1].u_sram.u_sram/addr_in[0] (fakeram_256x64) 1204.42 1198.17    6.26 (MET)
-   u_tables.u_deficit_mem[1].u_sram.u_sram/wdata_in[21] (fakeregfile_128x64)  200.12  205.08    4.96 (MET)
+   u_grant_merge.merge_word[119]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1515.21 1506.51    8.69 (MET)
+   u_update_fanout.slot_aggregate[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  559.15  599.81   40.66 (MET)
+
+The second starts at the port ``upd0_data[20]``, so it moves with the
+reference register. With the first version's one file per mode it read:
+
+.. code-block:: text
+
+   u_update_fanout.slot_aggregate[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  559.15  596.84   37.68 (MET)
+
+.. list-table:: Largest difference from sign-off (ps)
+   :header-rows: 1
+
+   * - hand-off SDC
+     - shard
+     - top
+     - sessions over 1 ps
+   * - one file per mode, register chosen at all corners at once
+     - 0.33 (func, FF setup, ``time_now`` port)
+     - 2.98 (func and shift, SS hold)
+     - 3 of 12, top only
+   * - one file per mode and corner
+     - 0.000
+     - 0.000
+     - none
 
 On its bad input the check failed as it should:
 
 .. code-block:: text
 
-   INFO asfs_shard    func   slow                 6.26    -64.07           22.58     22.58
-   FAIL handoff timing: 3 figures differ from sign-off by more than 1 ps, first asfs_shard func fast setup -0.80 ps against sign-off's +128.88 ps
+   INFO asfs_shard    func   slow                 6.26    -64.53           22.58     22.58
+   FAIL handoff timing: 3 figures differ from sign-off by more than 1 ps, first asfs_shard func fast setup -1.13 ps against sign-off's +128.88 ps
    PASS handoff-timing-bad: the check failed on its bad input as expected
 
 Given a sign-off folder without a report it stops with ``FAIL handoff
-timing: sign-off report ... not found``.
+timing: sign-off report ... not found``, and with a reference register
+renamed in the SDC (an edit by hand, not a committed case) ``sta`` stops
+with ``Error 130: ... pin not found`` and the check fails.
 
 Neighbours
 ----------
 
 ``views/brocket_asfs_neighbours.sdc`` is committed, not generated. Its
 delays follow from the budgets and the forwarded-clock offsets of release
-1.1 (*brocket-asfs integration notes*, Constraints at the neighbours). It
-was read in ``sta`` at SS with a stand-in netlist that puts an RVT flop on
-every neighbour port, which is not a project check. ``check_setup``
-reported nothing, and the required times at the ports came out as
-intended:
+1.1 (*brocket-asfs integration notes*, Constraints at the neighbours), not
+from the top of this run. It was read in ``sta`` at SS with a stand-in
+netlist that puts an RVT flop on every neighbour port, which is not a
+project check. ``check_setup`` reported nothing, and the required times
+at the ports came out as intended:
 
 .. code-block:: text
 
@@ -156,3 +208,12 @@ intended:
    == gnt3_data[0]
     656.00  656.00 ^ input external delay
       1.40    1.40 v input external delay
+
+Not run
+-------
+
+The hand-off SDCs were compared with sign-off's timing check only. The
+chip side was not timed against the block, since the block's Liberty has
+no arcs for the request and grant ports. The neighbours' file was not
+checked against the offsets of this run's top, which the forwarded-clock
+check would measure.
