@@ -106,8 +106,9 @@ arrivals, clock tree and ECO stages), so it is no release top. Sign-off ran as `
 copy of each level's configuration pointed at those databases (what
 ``make shard-signoff`` and ``make top-signoff`` do), and gave SIGNOFF
 PARTIAL with the 8 timing checks passed at each level (shard 8 min 37 s,
-top 5 min 5 s). ``make handoff`` then wrote 41 files in 20 min on one
-thread a session, flat timing beside it (setup +6.3 ps, hold +5.0 ps, PASS).
+top 5 min 5 s). ``make handoff`` of c95a6f0 then wrote 41 files in 20 min
+44 s on one thread a session, flat timing beside it (setup +6.3 ps, hold
++5.0 ps, PASS).
 
 A plain SDC begins:
 
@@ -123,7 +124,7 @@ A plain SDC begins:
    ...
    set_case_analysis 0 [get_pins {u_shard0/gnt_aggregate[9]}]
 
-``make handoff-timing`` on the hand-off folder took 4 min 19 s:
+``make handoff-timing`` on the hand-off folder took 4 min 36 s:
 
 .. code-block:: text
 
@@ -173,7 +174,8 @@ reference register. With the first version's one file per mode it read:
      - 0.000
      - none
 
-On its bad input the check failed as it should:
+On its bad input (``make handoff-timing-bad``, 4 min 51 s) the check
+failed as it should:
 
 .. code-block:: text
 
