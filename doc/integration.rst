@@ -437,8 +437,11 @@ What the views leave out
   the earliest path (*brocket-asfs plan*, Shard timing views).
 - The SPEF files of the three corners are one extraction, because ASAP7 has
   one RC set.
-- The SDC files source the sign-off tool's ``sdc.tcl``, which measures the
-  mean register arrival that the port delays count from.
+- The port delays count from the mean register arrival of the corner,
+  which the flow's SDC measures at run time. The hand-off SDC names the
+  register nearest that mean as a plain reference pin, so there is one file
+  a corner, and a file read with another corner's SPEF counts from a
+  register up to a few ps off its mean.
 
 Open items
 ----------
