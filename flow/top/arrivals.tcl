@@ -23,6 +23,33 @@ proc midway_arrivals {pin clocks} {
   }]
 }
 
+# Earliest and latest clock arrival at a pin by corner, in ps, with the
+# constraints' derates of 0.95 and 1.05 taken off. The skew target counts
+# the latest sink's late arrival against the earliest sink's early one, so
+# the spread of a sink's own early and late paths counts as well.
+proc arrival_window {pin clocks} {
+  get_property $pin arrival_max_rise
+  set times [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} scale {0.95 1.05} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock] && $clock in $clocks} {
+        dict lappend times $corner,$side [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) / $scale}]
+      }
+    }
+    $paths finish
+  }
+  set window [dict create]
+  foreach corner {slow fast} {
+    if {![dict exists $times $corner,min] || ![dict exists $times $corner,max]} continue
+    dict set window $corner [list [sta::time_sta_ui [tcl::mathfunc::min {*}[dict get $times $corner,min]]] \
+      [sta::time_sta_ui [tcl::mathfunc::max {*}[dict get $times $corner,max]]]]
+  }
+  return $window
+}
+
 # port registers of an edge, as the forwarded-clock check finds them
 proc edge_registers {ports} {
   set clock_pins [dict create]

@@ -585,6 +585,12 @@ proc pad_ahead {name load} {
 set corner_arrival {slow arrival_max_rise fast arrival_min_rise}
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The top's flops aim 10 ps before the shard registers' middle. From the
+# placement estimate to the extraction they moved 12 ps later against the
+# shard pins in top-18, and the ECO stage can delay an early leaf but not
+# speed up a late one, whose late arrival also sets the insertion.
+set top_lead 10.0
+
 # Balance each region's mean arrival against the middle of the shards'
 # register window behind their clock pins, at both corners, since a region
 # balanced at the slow corner alone comes early at the fast one. A region
@@ -606,11 +612,11 @@ for {set round 0} {$round < 40} {incr round} {
   set gaps [dict create]
   dict for {corner property} $corner_arrival {
     lassign [core_arrivals $property] flops shards
-    set target [expr {[mean $shards] + [mean [dict get $shard_window $corner]]}]
+    set target [expr {[mean $shards] + [mean [dict get $shard_window $corner]] - $top_lead}]
     dict set gaps $corner [dict map {region values} $flops {
       expr {$target - [mean $values]}
     }]
-    puts "cts: round $round, $corner corner, shard registers [format %.1f $target] ps,\
+    puts "cts: round $round, $corner corner, aim [format %.1f $target] ps,\
       gaps [dict map {region gap} [dict get $gaps $corner] {format %.1f $gap}]"
   }
   if {[llength $padded] > 0} {
@@ -638,9 +644,9 @@ puts [format "cts: %d pads, each %.1f ps at the slow and %.1f ps at the fast cor
 # roughly, and over regions as long as the east strip's bands the top's own
 # flops spread over 84 ps at SS in release 1.1 (top-16), more than the
 # share of the skew that the plan gives them. So after the regions, a leaf
-# whose earliest flop comes more than 20 ps before the shard registers'
-# middle at either corner gets a pad after its driver, as long as its
-# latest flop then stays within 25 ps after that middle at both corners,
+# whose earliest flop comes more than 20 ps before the flops' aim at either
+# corner gets a pad after its driver, as long as its latest flop then stays
+# within 25 ps after the aim at both corners,
 # and another in the next round while it stays early. Late leaves stay as
 # they are.
 proc pad_leaf {net name} {
@@ -664,7 +670,7 @@ for {set round 0} {$round < 6} {incr round} {
   set middle [dict create]
   dict for {corner property} $corner_arrival {
     lassign [core_arrivals $property] flops shards
-    dict set middle $corner [expr {[mean $shards] + [mean [dict get $shard_window $corner]]}]
+    dict set middle $corner [expr {[mean $shards] + [mean [dict get $shard_window $corner]] - $top_lead}]
     dict for {net span} [leaf_spans $property] { dict set spans $net $corner $span }
   }
   if {[llength $padded] > 0} {
@@ -693,7 +699,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     lappend padded [list $net [pad_leaf [$block findNet $net] clock_core_leaf_pad_[incr leaf_pads]]]
   }
-  puts [format "cts: leaves, round %d: %d leaves, shard registers at %.1f (slow) and %.1f ps (fast), %d padded, %d early without room, pad %.1f and %.1f ps" \
+  puts [format "cts: leaves, round %d: %d leaves, aim at %.1f (slow) and %.1f ps (fast), %d padded, %d early without room, pad %.1f and %.1f ps" \
     $round [dict size $spans] [dict get $middle slow] [dict get $middle fast] [llength $padded] $blocked \
     [dict get $leaf_effect slow] [dict get $leaf_effect fast]]
   if {[llength $padded] == 0} break

@@ -37,6 +37,13 @@ proc upper_clock_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    # A forwarded clock's port net feeds no part of the tree, and a pad
+    # ahead of the port lays it again.
+    set output 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { set output 1 }
+    }
+    if {$output} continue
     set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
@@ -164,17 +171,17 @@ proc pad_after_driver {net name} {
 }
 
 # Skew over both levels. The targets count every core-clock sink of the
-# die by midway arrival, top flops and the registers and SRAMs inside the
-# shards, and allow 100 ps from the first to the last. The clock stage
-# balances on estimates, and on top-17 a band of grant FIFO flops in the
-# east strip came 119 ps before the latest shard SRAM once extracted. So a
-# leaf net whose earliest top flop comes more than the bound before the
-# die's latest sink, at either corner, gets a pad after its driver, as long
-# as its latest flop then stays before the die's latest sink at both
-# corners. That way the pads never move the latest sink, and the insertion
-# stays as it is. A shard's sinks span its view's window behind its clock
-# pin. The pad's effect at each corner is read from the leaves padded in
-# the round before.
+# die, top flops and the registers and SRAMs inside the shards, from the
+# earliest sink's early arrival to the latest sink's late arrival, both
+# without derates, and allow 100 ps. The clock stage balances on estimates,
+# and on top-17 a band of grant FIFO flops in the east strip came 119 ps
+# before the latest shard SRAM once extracted. So a leaf net whose earliest
+# top flop comes more than the bound before the die's latest sink, at
+# either corner, gets a pad after its driver, as long as its latest flop
+# then stays before the die's latest sink at both corners. That way the
+# pads never move the latest sink, and the insertion stays as it is. A
+# shard's sinks span its view's window behind its clock pin. The pad's
+# effect at each corner is read from the leaves padded in the round before.
 proc pad_early_leaves {bound} {
   global shard_abstract
   set corners {slow fast}
@@ -191,7 +198,7 @@ proc pad_early_leaves {bound} {
     set leaves [dict create]
     foreach pin [all_registers -clock_pins -clock clk_core] {
       if {[get_property [get_cells -of_objects $pin] ref_name] eq "asfs_shard"} continue
-      set times [midway_arrivals $pin clk_core]
+      set times [arrival_window $pin clk_core]
       foreach corner $corners {
         if {![dict exists $times $corner]} {
           error "eco: [get_full_name $pin] has no core clock arrival at the $corner corner"
@@ -202,22 +209,24 @@ proc pad_early_leaves {bound} {
     set spans [dict create]
     dict for {net times} $leaves {
       foreach corner $corners {
-        set values [lmap time $times {dict get $time $corner}]
-        dict set spans $net $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set first [tcl::mathfunc::min {*}[lmap time $times {lindex [dict get $time $corner] 0}]]
+        set final [tcl::mathfunc::max {*}[lmap time $times {lindex [dict get $time $corner] 1}]]
+        dict set spans $net $corner [list $first $final]
       }
     }
     set latest [dict create]
     set earliest [dict create]
     foreach corner $corners {
       lassign [dict get $window $corner] early late
-      set shard_pins [lmap pin [get_pins u_shard*/clk] {dict get [midway_arrivals $pin clk_core] $corner}]
+      set shard_pins [lmap pin [get_pins u_shard*/clk] {dict get [arrival_window $pin clk_core] $corner}]
+      set shard_first [expr {[tcl::mathfunc::min {*}[lmap pin $shard_pins {lindex $pin 0}]] + $early}]
+      set shard_last [expr {[tcl::mathfunc::max {*}[lmap pin $shard_pins {lindex $pin 1}]] + $late}]
       set top_first [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex [dict get $span $corner] 0}]]
       set top_last [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex [dict get $span $corner] 1}]]
-      dict set latest $corner [expr {max($top_last, [tcl::mathfunc::max {*}$shard_pins] + $late)}]
-      dict set earliest $corner [expr {min($top_first, [tcl::mathfunc::min {*}$shard_pins] + $early)}]
+      dict set latest $corner [expr {max($top_last, $shard_last)}]
+      dict set earliest $corner [expr {min($top_first, $shard_first)}]
       puts [format "eco: leaves, round %d, %s corner: top flops %.1f to %.1f ps, shard sinks %.1f to %.1f ps, skew %.1f ps" \
-        $round $corner $top_first $top_last [expr {[tcl::mathfunc::min {*}$shard_pins] + $early}] \
-        [expr {[tcl::mathfunc::max {*}$shard_pins] + $late}] \
+        $round $corner $top_first $top_last $shard_first $shard_last \
         [expr {[dict get $latest $corner] - [dict get $earliest $corner]}]]
     }
     if {[llength $last]} {
@@ -248,6 +257,42 @@ proc pad_early_leaves {bound} {
     if {![llength $last]} break
   }
   puts "eco: $pads pads after the drivers of early leaves"
+}
+
+# Forwarded clocks against their edge's port registers. The leaf pads above
+# move port registers later, but not the forwarded clock beside them: on
+# top-19 they left clk_north 71.7 ps before the north request registers'
+# mean at SS, against 55.6 ps. The output of a forwarded clock's buffer
+# stands for the port, as in the clock stage. A port more than the bound
+# early at either corner gets a pad between its buffer and the port, and
+# another while it stays that early, up to four, unless the pad would take
+# it more than the bound late at the other corner.
+proc pad_forwarded_clocks {bound} {
+  set block [ord::get_db_block]
+  set corners {slow fast}
+  set effect {slow 22.0 fast 12.5}
+  set pads 0
+  foreach {clock ports} {clk_north {req*} clk_east {gnt* upd*}} {
+    set means [mean_arrivals [edge_registers $ports]]
+    for {set round 0} {$round < 4} {incr round} {
+      set net [[$block findBTerm $clock] getNet]
+      set driver [$net getFirstOutput]
+      set times [midway_arrivals [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk_core]
+      set early 0
+      set room 1
+      foreach corner $corners {
+        set offset [expr {[dict get $times $corner] - [dict get $means $corner]}]
+        dict set offsets $corner $offset
+        if {$offset < -$bound} { set early 1 }
+        if {$offset + [dict get $effect $corner] > $bound} { set room 0 }
+      }
+      puts [format "eco: forwarded %s, round %d: %+.1f ps (slow) %+.1f ps (fast) against its port registers" \
+        $clock $round [dict get $offsets slow] [dict get $offsets fast]]
+      if {!$early || !$room} break
+      pad_after_driver $net clock_forwarded_pad_[incr pads]
+    }
+  }
+  puts "eco: $pads pads after the forwarded clocks' buffers"
 }
 
 # Port registers against the mean clock arrival. Sign-off holds every
@@ -472,8 +517,9 @@ if {$step eq "route"} {
   global_route -start_incremental
   if {$step eq "func"} {
     buffer_shard_inputs 0.85
-    pad_early_leaves 80.0
+    pad_early_leaves 75.0
     pad_port_registers 45.0
+    pad_forwarded_clocks 30.0
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
   }
