@@ -18,8 +18,10 @@ B1 to B7 come from a review of the boundary register on the update inputs
 RTL change made after the freeze, and it was reviewed against the
 requirements and the changed plan alone. C1 to C10 are faults found by
 reading the routed runs shard-6 and top-6, and C11 to C18 come from the
-later routed runs (shard-7 to shard-9 and top-7 to top-10). Each is listed
-with the run that shows its fix or its state.
+later routed runs (shard-7 to shard-9 and top-7 to top-10). C19 and C20
+come from clean rebuilds of a release's build inputs, and H1 to H5 from
+reading release 1.1 as a chip team reads a block before it accepts the
+hand-off. Each is listed with the run that shows its fix or its state.
 
 .. list-table::
    :header-rows: 1
@@ -602,3 +604,70 @@ with the run that shows its fix or its state.
      - runs/top_repeat.rst, top-14 and top-15; release 1.1, the release
        run of e6a05ab (top-16, equal to top-15), SIGNOFF PASS at both
        levels with ``--record`` and ``--release``
+   * - C20
+     - A clean ``make signoff`` of 6d91e73 (release 1.1's build inputs) on a
+       second machine placed the top differently (top-17) and read 119.0 ps
+       of clock skew against 100 ps, from a grant FIFO flop of the east
+       strip to a token SRAM of shard 5, while both sign-off runs passed.
+       The clock stage had corrected its balance by a global route of the
+       tree, which put the east bands up to 70 ps off the extraction.
+     - high
+     - The clock stage balances on the placement estimate in midway terms,
+       aims the top's flops 10 ps before the shard registers'
+       middle, and pads early leaves at both corners. The ECO stage then
+       pads every leaf that comes more than 75 ps before the die's latest
+       sink on the extraction, at both corners, without moving that sink.
+       Figures repeat on one machine only, so the flow is shown on more
+       than one placement.
+     - runs/skew_rebuild.rst: top-18 to top-21 on three placements; release
+       1.2
+   * - H1
+     - Every hand-off SDC sourced the sign-off tool's ``sdc.tcl`` and read
+       environment variables, so a chip session without that tool could not
+       load the block's constraints.
+     - high
+     - ``make handoff`` writes each level's SDC by mode and corner as a
+       plain file, with the reference registers resolved from the final
+       database and the case analysis written out, and ships the
+       neighbours' constraints on ``clk_north`` and ``clk_east``.
+     - runs/handoff_sdc.rst: a bare ``sta`` session on the hand-off files
+       alone equals sign-off's worst setup and hold in all 12 level, mode
+       and corner cases (``make handoff-timing``, with its bad input)
+   * - H2
+     - Release 1.1 clocked its north request registers 47.8 ps before the
+       mean at FF against the 55.6 ps bar, because the ECO's pad step read
+       the slow corner only (44.7 ps there).
+     - medium
+     - The pad step judges every port register at both corners and pads
+       one early at either, unless the pad would take it past the bar late
+       at the other.
+     - top-18: from -51.0 ps (SS) and -50.6 ps (FF) to -44.9 and -43.9 ps
+       with 30 pads (runs/skew_rebuild.rst); release 1.2's sign-off run
+   * - H3
+     - Top mutants 92, 100 and 103 survived: each changes the owed-round
+       lowering of one aggregate (292 of shard 3, 330 of shard 4, 342 of
+       shard 7), which no case used. Shard mutant 108 changes the ring cycle
+       of a response when the core clock stops during an access, and the
+       specification said nothing of that cycle.
+     - medium
+     - Run ``drr`` builds the owed-lowering situation on those three
+       aggregates. The specification now states that the time from a ring
+       request to its response is not specified, for any status, and 108's
+       survivor row cites that.
+     - runs/function.rst: top mutants 30 of 30 and 20 of 20 at eea9a6c
+   * - H4
+     - The review table kept W1 open, but the README and the integration
+       notes did not list it.
+     - medium
+     - Both list it with its figure and where the figure comes from.
+     - 7565afa
+   * - H5
+     - CI took 42 to 48 minutes against the 20-minute aim, bound by the
+       top's mutants.
+     - low
+     - The mutants of each level run apart from the other function checks,
+       the top's on 8 jobs from the start and the shard's right after its
+       placement. The aim is still missed, because the top's one build of
+       its mutated netlist takes about 27 minutes before the first mutant
+       runs.
+     - runs/ci.rst: 33 min 57 s on a clean clone of 96fc5ee

@@ -478,8 +478,10 @@ the chip team should know them:
    * - port registers from their mean, ``clk_core``, FF
      - 47.8 ps
      - 55.6 ps
-     - The north request registers. The ECO's pad step reads the slow
-       corner only (44.7 ps there).
+     - The north request registers. The ECO's pad step of release 1.1
+       read the slow corner only (44.7 ps there). It now reads both
+       corners, and top-19 read 25.4 ps at SS and 24.2 ps at FF
+       (runs/skew_rebuild.rst).
    * - hold at the shard's SRAM write data, FF
      - +5.0 ps
      - 0 ps

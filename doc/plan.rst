@@ -1117,7 +1117,10 @@ Clock budget across both levels
 Every register and SRAM clock pin on the die must be clocked within 600 ps
 of the PLL pin, and all of them within 100 ps of each other, at the slow
 corner. Arrivals are counted midway between the early and the late arrival,
-as the port budgets count them. The estimate above left 50 ps of insertion
+as the port budgets count them, except that the skew target runs from the
+earliest sink's early arrival to the latest sink's late arrival, both
+without the derates. That adds the spread between a sink's own early and
+late paths, about 17 ps at the earliest top flop of top-18. The estimate above left 50 ps of insertion
 and no skew to spare, and the routed runs missed both. Top-6 reached the
 eight shard clock pins at 344 to 358 ps, the shard views of the shard-5
 route added up to 255 ps, and the latest shard SRAM was clocked 612 ps
@@ -1222,14 +1225,60 @@ budget. The targets script, which reads both levels flat, gives 587.0 ps
 of insertion and 96.1 ps of skew for release 1.1 (545.2 and 92.4 ps for
 release 1.0), so little room is left.
 
-The skew figure counts midway arrivals, so the derate does not appear in
-it. It does act on every path between two sinks, over the part of the tree
+The skew figure leaves the derates out. They do act on every path between two sinks, over the part of the tree
 that they do not share. For a top flop and a shard flop that part starts at
 the H-tree centre, about 220 ps after the PLL pin (326 of the top's 515 um),
 which leaves each end 350 - 220 + 180 = 310 ps of its own tree. Launch and
 capture then draw a further 0.05 x (310 + 310) = 31 ps apart. With the
 55 ps window this makes 86 ps, within the 100 ps of skew that the port
 budgets allow on the top's side.
+
+Skew on any placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 read 96.1 ps of skew on its own placement, but a rebuild of the
+same inputs on another machine placed the top differently and read 119.0
+ps (runs/skew_rebuild.rst). The top's placement repeats on one machine but
+need not repeat elsewhere, so the skew must hold on whatever placement the
+flow gives. We build it up from the parts that do not depend on the
+placement, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - top-19
+   * - shard sinks behind the clock pin (shard-9's tree)
+     - 41.5 ps
+     - 41.5 ps
+   * - spread of the eight shard clock pins (H-tree)
+     - 20 ps
+     - 19.4 ps
+   * - early against late path of one sink, without derates
+     - 20 ps
+     - about 17 ps at the earliest top flop of top-18
+   * - top flops
+     - inside the shard sinks' window, or within 75 ps of the latest sink
+     - inside the window
+   * - total, against 100 ps
+     - 81.5 ps, or 75 ps plus the ECO route where top flops set the early end
+     - 80.6 ps
+
+The shard sinks alone span 41.5 + 20 + 20 = 81.5 ps, which leaves 18.5 ps
+of margin. The top's flops must not widen that window. The clock stage
+aims them 10 ps before the shard registers' middle at both corners, on the
+placement estimate with the derates taken off, and pads any leaf that
+comes more than 20 ps early. From the estimate to the extraction, regions
+moved by up to 45 ps against each other in earlier tops, so the tree alone
+cannot hold the window. The ECO stage therefore reads the extraction and
+pads every leaf whose earliest flop comes more than 75 ps before the die's
+latest sink, at both corners. A pad is never put where it would make a leaf
+the latest sink, so the late end and with it the insertion stay where the
+tree put them. The 10 ps aim keeps the top's flops from setting that late
+end: on top-18, without it, a grant FIFO flop was the latest sink at
+592.6 ps of insertion, and with it (top-19) the latest sink is a shard SRAM
+at 581.5 ps.
 
 Power
 -----

@@ -364,5 +364,45 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - not recorded
      - 21,790
      - 230,398
+   * - top-18
+     - ``brocket_asfs``
+     - ae18f66, flow 0ecbbce (clock stage on midway arrivals, leaf pads in
+       the clock and ECO stages), one-thread placement (top-13's), third
+       machine, shard equal to shard-9, 8 threads
+     - final database; targets met, skew 92.3 ps, insertion 592.6 ps
+       (runs/skew_rebuild.rst)
+     - +8.7 (extracted, func)
+     - 0
+     - 9.5 (shift)
+     - 0
+     - 0 router markers
+     - 21,711
+     - 230,398
+   * - top-19
+     - ``brocket_asfs``
+     - ae18f66, flow of runs/skew_rebuild.rst (10 ps aim, ECO leaf bound
+       75 ps), one-thread placement, shard equal to shard-9, 6 threads
+     - final database; targets met, skew 80.6 ps, insertion 581.5 ps;
+       sign-off timing, clocks and electrical pass; forwarded clock
+       ``clk_north`` -71.7 ps against 55.6 ps
+     - +9.7 (sign-off, func)
+     - 0
+     - 7.2 (sign-off)
+     - 0
+     - 0 router markers
+     - 21,998
+     - 230,398
+   * - top-20
+     - ``brocket_asfs``
+     - as top-19, on the placement of eight session threads (residual
+       0.00082893), 4 threads
+     - final database; targets met, skew 79.6 ps, insertion 573.0 ps; forwarded clocks within the bar (clk_north -36.7 ps at SS)
+     - +10.9 (extracted, func)
+     - 0
+     - 6.7
+     - 0
+     - 0 router markers
+     - 21,797
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

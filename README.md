@@ -34,7 +34,14 @@ on a second machine built another top (top-17) and missed the clock skew
 target: 119.0 ps against 100 ps, while both sign-off runs passed
 (runs/skew_rebuild.rst). Release 1.1's signed-off statement therefore
 holds for its own databases only, and the miss stands in
-`signoff/pending` until a fixed flow passes.
+`signoff/pending` until a fixed flow passes. The figures of a run repeat
+on one machine: the top's placement, on one thread, gave the same database
+on three machines of this kind, but the rebuild above gave another. A
+rebuild elsewhere can therefore give another top, which must still meet
+every target. The clock and ECO stages of this commit hold the skew on any
+placement: 80.6 ps on the one-thread placement (top-19) and 79.6 ps on
+another (top-20), against 100 ps. They have not been through a release
+run yet.
 
 ## Targets and results
 
@@ -71,18 +78,22 @@ table (`doc/design_review.rst`), the integration notes
 reference model, the testbench, and sign-off of both levels with every own
 check in the release run of e6a05ab.
 
-Open: some margins are thin, among them the clock skew (96.1 ps against
-100 ps), the clock insertion (587.0 ps against 600 ps), the slow-corner
-setup of the shard and of flat timing (+6.3 ps), and the fast-corner
-offset of the north request registers against the port-register bar
-(47.8 ps against 55.6 ps, since the ECO's pad step reads the slow corner
-only). The integration notes list them. Review finding W1 is open:
-with a group's requests every fourth cycle, aggregates with 64-byte
-packets took about 65% of the bytes of those with 700 and 1,500-byte
-packets, because several open turns of the deficit round robin can
-interleave. That figure comes from a unit simulation of the shard that
-this repository does not hold, and no bench case measures it yet
-(doc/design_review.rst, W1). The test command took 34
+Open: some margins of release 1.1 are thin, among them the clock skew
+(96.1 ps against 100 ps), the clock insertion (587.0 ps against 600 ps),
+the slow-corner setup of the shard and of flat timing (+6.3 ps), and the
+fast-corner offset of the north request registers against the
+port-register bar (47.8 ps against 55.6 ps, since the ECO's pad step read
+the slow corner only). The integration notes list them. The flow of this
+commit judges the port registers at both corners (25.4 ps at SS and
+24.2 ps at FF on top-19) and gave 80.6 ps of skew and 581.5 ps of
+insertion there. Review finding W1 is open: with a group's requests every
+fourth cycle, aggregates with 64-byte packets took about 65% of the bytes
+of those with 700 and 1,500-byte packets in a unit simulation of the shard
+that this repository does not hold, because several open turns of the
+deficit round robin can interleave. A bench case in the ECO's test patch
+(`eco/`) measures 89% on the released RTL. The revised rule is specified
+and tried on the reference model there, and the RTL does not have it yet
+(doc/design_review.rst, W1 and F1 to F11). The test command took 34
 minutes on a clean clone of 96fc5ee against the aim of 20, on a busy
 machine. The top's mutant run binds it, and its one build of the mutated top
 takes about 27 minutes before the first mutant runs (run record *CI time*).
@@ -149,5 +160,6 @@ measure, each with its bad input), `make lint`, `make model-check` and `make vie
 | `scripts/` | floorplan check, model check and the own checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
-| `doc/` | plan, interface, design review |
+| `eco/` | patches of the functional ECO for W1 (interface, plan, model, bench) and the script that applies them to a copy |
+| `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
