@@ -404,5 +404,18 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 21,797
      - 230,398
+   * - top-21
+     - ``brocket_asfs``
+     - as top-19, with the forwarded-clock pads of 9a0abab in the ECO
+       stage, 6 threads
+     - final database; forwarded clocks within the bar (``clk_north``
+       -16.0 ps at SS); targets and sign-off not run
+     - +9.9 (extracted, func)
+     - 0
+     - 7.2
+     - 0
+     - 0 router markers
+     - not recorded
+     - 230,398
 
 The records of cause and fix are in ``placement.rst``.

@@ -235,3 +235,22 @@ on top-19's route, read:
    eco: forwarded clk_north, round 3: -9.6 ps (slow) -14.4 ps (fast) against its port registers
    eco: forwarded clk_east, round 0: +19.5 ps (slow) +3.9 ps (fast) against its port registers
    eco: 3 pads after the forwarded clocks' buffers
+
+Top-21 is top-19's placement and tree taken through the ECO stage again
+with these pads (three on ``clk_north``), then the threshold and final
+stages. The forwarded-clocks check passed:
+
+.. code-block:: text
+
+   PASS forwarded clock clk_north slow: -16.0 ps, 499.9 ps at clk_north against a mean of 515.9 ps over 85 port registers (511.0 to 519.3 ps); limit 55.6 ps either way
+   PASS forwarded clock clk_east slow: +20.5 ps, 542.8 ps at clk_east against a mean of 522.3 ps over 2409 port registers (495.6 to 533.4 ps); limit 55.6 ps either way
+   PASS forwarded clock clk_north fast: -18.4 ps, 354.9 ps at clk_north against a mean of 373.3 ps over 85 port registers (367.4 to 376.5 ps); limit 55.6 ps either way
+   PASS forwarded clock clk_east fast: +4.8 ps, 400.2 ps at clk_east against a mean of 395.4 ps over 2409 port registers (367.7 to 402.8 ps); limit 55.6 ps either way
+
+Its final stage read the same clock arrivals as top-19 (top flops 522.8 to
+569.7 ps late at SS, 69.0 ps over both levels by that stage's count),
+setup +9.9 ps and hold +7.2 ps. The targets script and sign-off were not
+run on top-21, and top-20 was not taken through the ECO stage again, where
+``clk_north`` already passed at -36.7 ps. Top-18 to top-21 were not taken
+through a full sign-off run, drc and the function checks included, nor
+through flat timing; that is release 1.2's ``make release``.
