@@ -619,7 +619,7 @@ hand-off. Each is listed with the run that shows its fix or its state.
        sink on the extraction, at both corners, without moving that sink.
        Figures repeat on one machine only, so the flow is shown on more
        than one placement.
-     - runs/skew_rebuild.rst: top-18 to top-21 on three placements; release
+     - runs/skew_rebuild.rst: top-18 to top-21 on two placements; release
        1.2
    * - H1
      - Every hand-off SDC sourced the sign-off tool's ``sdc.tcl`` and read

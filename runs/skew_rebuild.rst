@@ -119,7 +119,7 @@ The figures of a release therefore repeat on one machine, and as far as we
 have seen on others of the same kind, but a rebuild on another machine can
 give another top. That top must still meet every target, so the clock
 stage and the ECO stage were changed to hold the skew on any placement,
-and the flow was run on three placements.
+and the flow was run on two placements (a third was stopped).
 
 Cause of the skew miss and the fix
 ----------------------------------
