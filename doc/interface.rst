@@ -353,8 +353,9 @@ own cycle come after it.
 Rate-blocked bits clear all together at the end of every cycle in which the
 shard's 16-bit cycle count is P - 1 or more, where P is the rate-block period
 (shard register 7). The count starts from 0 after a core reset and again
-after each clear, so a lowered P takes effect at once. A RATE decided in a
-clearing cycle leaves its bit set.
+after each clear, and a write of P does not restart it. A lowered P
+therefore takes effect at once, and a raised one lets the count run on to
+the new P - 1. A RATE decided in a clearing cycle leaves its bit set.
 
 Byte shares
 ~~~~~~~~~~~
@@ -414,8 +415,9 @@ Time base
 The top counts core cycles in a 16-bit count, from 0 after a core reset. At
 the end of a cycle in which the count is P - 1 or more, where P is the tick
 period (top register 2, P >= 8), the 16-bit time value advances by one and
-the count starts again from 0. A refill therefore uses ticks of P cycles,
-and a lowered P takes effect at once. ``now`` is the time value as it stood
+the count starts again from 0. A write of P does not restart the count. A
+refill therefore uses ticks of P cycles, a lowered P takes effect at once,
+and a raised one lets the count run on to the new P - 1. ``now`` is the time value as it stood
 two cycles before the request's S2 cycle. The time value restarts from 0 at
 a core reset.
 
@@ -505,19 +507,28 @@ Tables and parity
      - 15:0 R, 38:16 B, 42:39 WL, 46:43 WC, 62:47 zero
 
 Parity is even, which means that the covered bits, parity included, hold an
-even number of ones. A request checks the words that it reads from the macros
-for its aggregate: token, deficit, config, and the aggregate's L and C head
-fields. A word replaced by a forward from an older request is not checked, and
-a head field written in the same cycle as it is read is taken from the write
-and checked. A failed check sets the grant's parity-error flag and the table's
+even number of ones. A request that picked an aggregate checks the words that
+it reads from the macros for it, whatever its status: token, deficit, config,
+and the aggregate's L and C head fields. A token, deficit or config word is
+taken from a forward, and not checked, when a request or ring write one to
+four slots older wrote the same row. A head field written in the same cycle
+as it is read is taken from the write and checked. A failed check sets the grant's parity-error flag and the table's
 sticky bit in shard register 1, and the request is otherwise served with the
 data as read. The shard writes good parity on every write, so a bad word of the
 token or deficit table is mended by the next grant of that aggregate, and a bad
 config word by a ring write.
 
+A ring access does not check parity. A read returns the word as stored,
+parity bit included.
+
 A parity-inject bit (shard register 2) inverts the parity of the next write
-to its table (a pipeline or ring write for token, deficit and config, an
-update for a head table, or a sweep write) and then clears itself.
+to its table and then clears itself. The writes that use it are a HEAD for a
+head table, a GRANT, a RATE or a ring write for the token table, a GRANT or a
+ring write for the deficit table, a ring write for the config table, and the
+sweep for every table. An EMPTY, an ignored update, a NONE and the deficit
+word of a RATE write nothing, so they leave the bit armed. A sweep with an
+inject bit armed inverts the parity of word 0 of that table, field 0 for a
+head table.
 
 Resets
 ------
@@ -584,7 +595,8 @@ ready low while it is in reset and while it cannot take a word.
 A packet is six words, sent in order. A node takes every packet, and passes
 it on unchanged unless it is a request addressed to that node, which it
 replaces by its response. The master therefore sees one packet come back
-for each that it sends, in order. A request for node 9 or above returns
+for each that it sends, in order. The master may have several packets on
+the ring, and they come back in the order sent. A request for node 9 or above returns
 unchanged, with the response bit still 0.
 
 .. list-table::
@@ -601,12 +613,16 @@ unchanged, with the response bit still 0.
    * - 2 to 5
      - data bits 63:48, 47:32, 31:16 and 15:0
 
-A read response carries the value. A write response echoes the written data
-with the parity bits that the node computed. The node computes the parity of
+A response keeps the request's header, with bit 15 set and the status in
+bits 13:12, and its address word. A read response carries the value. A write
+response echoes the written data with the parity bits that the node
+computed. The node computes the parity of
 every table word written over the ring. ERROR answers a space or register that
 does not exist, a word number out of range, a write to a read-only register or
 a write to a head table, and nothing is changed. RETRY answers a table access
-before the shard's sweep is done, and nothing is changed.
+before the shard's sweep is done, and nothing is changed. ERROR takes
+precedence over RETRY, so a register or word that does not exist is answered
+ERROR while the core is in reset too.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -696,6 +712,9 @@ shard's core domain is in reset is answered RETRY.
      - R 0xFFFF, B 0x7FFFFF, WL 0, WC 0
      - read, write
 
+The write response of register 8 echoes bit 63 as written, and a read
+returns the recomputed parity.
+
 Ring access against traffic
 ---------------------------
 
@@ -715,8 +734,8 @@ to their defaults at a ring reset. A quantum changed in this way applies to
 the decisions after it, and D is kept.
 
 The time from a request packet to its response is not specified, in ring
-cycles or otherwise, for any node and any status. A master must wait for
-each response and must not count cycles. A shard access crosses to the core
+cycles or otherwise, for any node and any status. A master must not assume a
+response time or count cycles. A shard access crosses to the core
 domain and back through synchronizers, so its time follows the core clock
 and the phase of the two clocks. When the core clock stops during an access,
 as it does when software stops the PLL, the shard's next access can wait
