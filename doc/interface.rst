@@ -230,8 +230,9 @@ For each aggregate the shard keeps head-known bits ``hk[a][f]``, empty bits
 rounds count ``rc[a]`` (-3 to 3) and a fresh bit ``fr[a]`` in flip-flops. A
 positive rounds count is the number of rounds that the aggregate owes, and a
 negative one the number of rounds due to it. ``fr[a]`` is set only while
-``rc[a]`` is 0. For each group the shard keeps a pointer ``cur[g]`` in
-flip-flops, which resets to the group's first aggregate. Its tables hold,
+``rc[a]`` is 0. For each group the shard keeps a pointer ``cur[g]`` and a resume
+start ``rs[g]`` in flip-flops, which both reset to the group's first
+aggregate. Its tables hold,
 for each aggregate, tokens T (24-bit signed), last refill time L (16 bits),
 aggregate deficit D (16-bit signed), flow deficit F (15-bit signed), head
 lengths ``len[a][f]`` and the configuration (rate R, burst B, weights WL and
@@ -254,7 +255,7 @@ cycle. Then:
 The pick is the first match of these searches, in order:
 
 1. *resume*: the first available aggregate with ``ot[a] = 1``, searching
-   from ``cur[g]`` upwards, wrapping within the group. The pointer does not
+   from ``rs[g]`` upwards, wrapping within the group. The pointer does not
    move.
 2. *new turn*: the first available aggregate searching from ``cur[g]+1``
    upwards and wrapping, with ``cur[g]`` itself last. ``ot[a]`` is set and
@@ -266,13 +267,18 @@ The pick is the first match of these searches, in order:
 3. *owed*: if no aggregate is available, the first aggregate held by
    rounds, searching as in 2. Let m be the least ``rc`` among the
    aggregates held by rounds in this cycle. The pointer first goes m times
-   round the group, so every aggregate of the group is crossed m times at
-   the end of this cycle. The request then starts a new turn as in 2. If the
+   round the group, so every aggregate of the group, the picked one
+   included, is crossed m times at the end of this cycle. The request then starts a new turn as in 2. If the
    picked aggregate's count was above m, it still owes ``rc[a] - m`` rounds
    after those crossings, and its grant settles them (see Decide). A group
    whose only backlogged aggregates owe rounds is therefore never left idle.
 4. Otherwise the status is NONE, nothing is read or written, and no state
    changes.
+
+After a pick of any kind, ``rs[g]`` becomes the aggregate after the picked
+one, wrapping within the group, at the end of the cycle. Open turns whose
+heads are back are therefore resumed in turn, and not always the one
+nearest the pointer first.
 
 Crossings
 ~~~~~~~~~
@@ -373,7 +379,9 @@ next grant.
 
 Some credit is given up on purpose. Rounds due beyond three, and quanta
 that would take D above ``3 * Q(g)``, are lost, so an aggregate that cannot
-keep up falls behind instead of storing up a burst. An idle aggregate
+keep up falls behind instead of storing up a burst. When ``Q(g)`` is above
+10,922 bytes, credit above 32,767 is lost as well, because D saturates
+there. An idle aggregate
 collects nothing, and once the pointer has crossed it, it starts afresh, as
 in deficit round robin. One that gets a packet before the pointer reaches it
 resumes its open turn with the deficit it had. Rounds owed beyond three stay
@@ -387,11 +395,7 @@ such an aggregate can get more than its share.
 Verification checks the shares against one figure. Over any span of T
 cycles in which ``cur[g]`` makes at least 100 circuits, every aggregate of
 the group whose two flows stay backlogged through the span is granted at
-least 95% of the smaller of two amounts: the mean bytes of those aggregates,
-and ``C(a) = (n(a, 0) + n(a, 1)) * T / (ceil(13 / s) * s)``, which is what
-its heads can carry when each is back 13 cycles after its pick. Here
-``n(a, f)`` is the mean packet length of flow f of aggregate a. The figure
-holds provided that:
+least 95% of the mean bytes of those aggregates, provided that:
 
 - the group's requests reach S1 once every s cycles, with s = 1, 2, 4 or 8;
 - every grant is taken at once and the buffer manager answers it in the next
@@ -401,13 +405,25 @@ holds provided that:
 - the other aggregates of the group have both flows empty;
 - no RATE, no ring table access to the shard and no register write falls in
   the span;
-- WL = WC for each aggregate, and no packet is longer than ``2 * Q(g)``.
+- WL = WC for each aggregate, and no packet is longer than ``2 * Q(g)``;
+- at equal bytes, split equally between the two flows of each aggregate, no
+  flow needs more than half of the requests that its head can serve. With
+  ``n(a, f)`` the mean packet length of flow f of aggregate a, and S the sum
+  over the backlogged aggregates of ``(1 / n(a, 0) + 1 / n(a, 1)) / 2``,
+  this is ``1 / (n(a, f) * S) <= 1 / (2 * ceil(13 / s))`` for every flow.
 
-For example, with one request every fourth cycle and six aggregates, two
-each with 64, 700 and 1,500-byte packets on both flows, a 64-byte flow needs
-0.22 of the requests at equal bytes and its head can take 0.25, so every
-aggregate must get at least 95% of the mean. With one request every cycle
-the 64-byte aggregates are bound by ``C(a)``, 128 bytes every 13 cycles.
+When a flow needs more, its aggregate is bound by what its heads can carry,
+``C(a) = (n(a, 0) + n(a, 1)) * T / (ceil(13 / s) * s)``, and gets C(a) less
+the picks lost when several heads come back for one request. The other
+aggregates then share the rest. For example, with one request every fourth
+cycle and six aggregates, two each with 64, 700 and 1,500-byte packets on
+both flows, a 64-byte flow needs 0.22 of the requests at equal bytes and its
+head can take 0.25. Every aggregate of that group gets at least 95% of the
+smaller of the mean and C(a) at s = 1, 2, 4 and 8, which the testbench
+checks. With one request every cycle its 64-byte aggregates are bound by
+C(a), 128 bytes every 13 cycles. Where several aggregates are bound at s =
+2, each got at least 92% of C(a) in the runs of the reference model that the
+plan lists.
 
 Time base
 ~~~~~~~~~

@@ -398,8 +398,12 @@ over S2 and S3 for the same reason. S2 starts ``now - L`` and the partial
 products of ``R * elapsed`` (16 x 10 bits) once the read data arrives, and
 S3 only finishes the product and the clamp.
 
-The fairness change keeps both loops as they are. In S1 the searches, their
-masks and the in-flight count do not change. An owed pick needs m, the
+The fairness change keeps both loops as they are. In S1 the searches and
+the in-flight count do not change, and the resume search takes its start
+from a second pointer register per group, ``rs[g]``, kept like ``cur[g]`` as
+an index and a mask (4 x 103 flops). Every pick loads it with the aggregate
+after the picked one, from the find-first's own output, as a new turn loads
+``cur[g]``. An owed pick needs m, the
 least count among the held aggregates, which two OR reductions over the
 held candidates find beside the find-first, from the two added candidate
 masks, and which ends in flops. The request after an owed pick takes the

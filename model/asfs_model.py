@@ -188,6 +188,7 @@ class Shard:
         self.fresh = [False] * AGGREGATES
         self.empty = [[True] * AGGREGATES, [True] * AGGREGATES]
         self.current = [g * GROUP_SIZE for g in range(GROUPS)]
+        self.resume_from = [g * GROUP_SIZE for g in range(GROUPS)]
         # a pending inject bit takes the sweep's first write, row 0
         self.bad_token[0] = self.consume_inject(TOKEN)
         self.bad_deficit[0] = self.consume_inject(DEFICIT)
@@ -248,8 +249,9 @@ class Shard:
         offset = pointer - base
         chosen = None
         mode = None
+        resume_offset = self.resume_from[group] - base
         for i in range(GROUP_SIZE):
-            a = base + (offset + i) % GROUP_SIZE
+            a = base + (resume_offset + i) % GROUP_SIZE
             if self.open_turn[a] and heads_free(a) and self.rounds[a] <= 0:
                 chosen = a
                 mode = "resume"
@@ -271,6 +273,7 @@ class Shard:
             return
 
         slot.aggregate = chosen
+        end["resume_from"][group] = base + (chosen - base + 1) % GROUP_SIZE
         if mode in ("new", "owed"):
             slot.new_turn = True
             end["open_set"].add(chosen)
@@ -332,7 +335,8 @@ class Shard:
         known_l = self.head_known[0][a]
         known_c = self.head_known[1][a]
         if not known_l and not known_c:
-            slot.word = grant_word(channel, 0, 0, 0, NONE, 0)
+            self.sticky |= errors
+            slot.word = grant_word(channel, 0, 0, 0, NONE, int(errors != 0))
             return
         flow_deficit = self.flow_deficit[a]
         flow = 0 if known_l and (not known_c or flow_deficit >= 0) else 1
@@ -471,7 +475,7 @@ class Shard:
                 access.value = self.deficit_word(address)
 
     def step(self, cycle, now_of, rate_block_clear):
-        end = {"open_set": set(), "open_clear": set(), "current": {}, "circuits": {},
+        end = {"open_set": set(), "open_clear": set(), "current": {}, "resume_from": {}, "circuits": {},
                "settled": [], "known_clear": [], "rate_set": set()}
 
         for flow, a, length in self.head_writes.pop(cycle, []):
@@ -508,6 +512,8 @@ class Shard:
             self.open_turn[a] = True
         for group, a in end["current"].items():
             self.current[group] = a
+        for group, a in end["resume_from"].items():
+            self.resume_from[group] = a
         for flow, a in end["known_clear"]:
             self.head_known[flow][a] = False
         for flow, a, value in self.head_known_events.pop(cycle, []):
@@ -556,20 +562,40 @@ class Model:
     def sweep_done(self, cycle):
         self.active = True
         self.first_ready = cycle
+        # tick_offset counts the core cycles from the reset to the first ready cycle
+        self.tick_count = self.tick_offset % self.tick_period
+        self.time_value = (self.tick_offset // self.tick_period) & 0xFFFF
+        self.time_history = {}
+        self.time_cycle = cycle
         for shard in self.shards:
             shard.sweep()
+            shard.rate_block_count = self.rate_block_start
+
+    # The tick and rate-block counts end in a cycle in which they are P - 1
+    # or more, so a write of P takes effect from the count as it stands.
+    def advance_time(self, cycle):
+        while self.time_cycle <= cycle:
+            self.time_history[self.time_cycle] = self.time_value
+            if self.tick_count >= self.tick_period - 1:
+                self.time_value = (self.time_value + 1) & 0xFFFF
+                self.tick_count = 0
+            else:
+                self.tick_count += 1
+            self.time_cycle += 1
 
     def now_of(self, cycle):
-        if self.first_ready is None:
+        if self.first_ready is None or cycle < self.first_ready:
             return 0
-        return ((cycle - self.first_ready + self.tick_offset) // self.tick_period) & 0xFFFF
+        self.advance_time(cycle)
+        return self.time_history[cycle]
 
     def rate_block_clear(self, shard, cycle):
         """The count runs from 0 after a core reset; rate_block_start is its value in the first ready cycle."""
-        if self.rate_block_start is None or self.first_ready is None:
+        if self.rate_block_start is None or self.first_ready is None or cycle < self.first_ready:
             return False
-        period = shard.rate_block_period
-        return (cycle - self.first_ready + self.rate_block_start) % period == period - 1
+        clear = shard.rate_block_count >= shard.rate_block_period - 1
+        shard.rate_block_count = 0 if clear else shard.rate_block_count + 1
+        return clear
 
     # outputs of cycle c
     def arbitrate(self, cycle):
@@ -619,6 +645,8 @@ class Model:
 
     # transfers at edge c and the state for cycle c + 1
     def advance(self, cycle, winners, taken, requests, updates):
+        if self.first_ready is not None and cycle >= self.first_ready:
+            self.advance_time(cycle)
         for s in range(SHARDS):
             deciding = self.shards[s].step(cycle, self.now_of, self.rate_block_clear(self.shards[s], cycle))
             if deciding is not None and deciding.kind == "req":
