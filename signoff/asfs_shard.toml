@@ -100,11 +100,6 @@ what = "constant_output"
 names = ["gnt_aggregate[9]"]
 reason = "local aggregate numbers end at A - 1 = 383, so bit 9 of the aggregate field is always 0"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the shard has synchronous reset pipes and no clock mux, so only the top reads test_mode. The pin stays so that the partition's ports match the top's RTL."
-
 # level synchronizers
 [[crossing]]
 scheme = "synchroniser"
@@ -116,10 +111,26 @@ scheme = "synchroniser"
 from = ["u_access_handshake.request", "u_access_handshake.acknowledge"]
 reason = "four-phase request and acknowledge of the table-access handshake, each through a two-flop asfs_sync"
 
+# reset synchronizers
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.stage[1]", "u_ring_reset.stage[1]"]
-reason = "the table-access handshake watches the reset of its far side through a two-flop asfs_sync, and u_register_reset brings the ring reset to the core-domain shard registers the same way"
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_access_handshake.u_dst_reset_sync.stage1", "u_access_handshake.u_dst_reset_sync.stage2"]
+modes = ["func"]
+reason = "the ring side of the table-access handshake watches the core reset through an asfs_reset_sync on ring_clk, which the core reset clears asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2"]
+to = ["u_access_handshake.u_src_reset_sync.stage1", "u_access_handshake.u_src_reset_sync.stage2", "u_register_reset.stage1", "u_register_reset.stage2"]
+modes = ["func"]
+reason = "the core side of the table-access handshake and the core-domain shard registers take the ring reset through an asfs_reset_sync on clk each, which the ring reset clears asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so each reset pin reaches the other domain's synchronizers and the shard registers directly. The tester holds both pins static while the chains shift."
 
 # handshake data
 [[crossing]]

@@ -1,5 +1,5 @@
 // Reset synchronizer: asynchronous assertion, synchronous release.
-// In test mode the raw port drives the reset, so scan shift sees no synchronizer.
+// In test mode the raw input drives the reset, so scan shift sees no synchronizer.
 module asfs_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
@@ -10,6 +10,8 @@ module asfs_reset_sync (
   logic stage1;
   logic stage2;
 
+  // Kept apart from equal copies, so that each drives only its own region.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       stage1 <= 1'b0;

@@ -36,6 +36,7 @@ module asfs_ring_node (
   logic [2:0]  count;
   logic [15:0] word [WORDS];
   logic        receiving;
+  logic        sending;
   logic        take_in;
   logic        give_out;
   logic        last_word;
@@ -48,14 +49,12 @@ module asfs_ring_node (
   // request header with our node number
   assign for_us = !word[0][15] && (word[0][11:8] == node_id);
 
-  // Ready comes from a flop that is low in reset, so nothing is taken
-  // before the node is out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RECEIVE;
       count <= '0;
       receiving <= 1'b0;
-      out_valid <= 1'b0;
+      sending <= 1'b0;
     end else begin
       case (state)
         RECEIVE: begin
@@ -74,10 +73,10 @@ module asfs_ring_node (
         SERVE: begin
           if (!for_us) begin
             state <= SEND;
-            out_valid <= 1'b1;
+            sending <= 1'b1;
           end else if (req_done) begin
             state <= SEND;
-            out_valid <= 1'b1;
+            sending <= 1'b1;
           end
         end
 
@@ -85,7 +84,7 @@ module asfs_ring_node (
           if (give_out) begin
             if (last_word) begin
               count <= '0;
-              out_valid <= 1'b0;
+              sending <= 1'b0;
               receiving <= 1'b1;
               state <= RECEIVE;
             end else begin
@@ -113,7 +112,11 @@ module asfs_ring_node (
     end
   end
 
-  assign in_ready = receiving;
+  // The reset masks both handshakes before the flops behind them see an
+  // edge. Where it asserts at once, as in the shards, a reset shorter than
+  // a ring cycle therefore lets no old word in or out.
+  assign in_ready = receiving && rst_n;
+  assign out_valid = sending && rst_n;
   assign out_data = word[0];
 
   // local request

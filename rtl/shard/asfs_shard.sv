@@ -49,9 +49,9 @@ module asfs_shard #(
   output logic [15:0] ring_out_data,
   input  logic        ring_out_ready,
 
+  input  logic        test_mode,
   // Scan chains are stitched by the flow after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        test_mode,
   input  logic        scan_en,
   input  logic [2:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -61,27 +61,38 @@ module asfs_shard #(
   assign scan_out = 3'd0;
 
   // resets
+  // Both also clear the reset synchronizers of the far domain.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic ring_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic register_rst_n;
 
-  asfs_reset_pipe #(.STAGES(2)) u_core_reset (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst_n    (core_rst_n)
+  // Both reset pins act at once and release through two stages of their own
+  // clock, so the ring side sees a core reset while clk is stopped and a
+  // ring reset silences the ring node at once. Test mode bypasses the stages.
+  asfs_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_n)
   );
 
-  asfs_reset_pipe #(.STAGES(2)) u_ring_reset (
-    .clk      (ring_clk),
-    .rst_n_in (ring_rst_n),
-    .rst_n    (ring_reset_n)
+  asfs_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .rst_n_async (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (ring_reset_n)
   );
 
-  // shard registers live in the core domain under the ring reset
-  asfs_sync u_register_reset (
-    .clk (clk),
-    .d   (ring_reset_n),
-    .q   (register_rst_n)
+  // Shard registers live in the core domain under the ring reset. The reset
+  // is held from the ring reset until clk has run two edges after it, so a
+  // ring reset while clk is stopped still returns them to their defaults.
+  asfs_reset_sync u_register_reset (
+    .clk         (clk),
+    .rst_n_async (ring_reset_n),
+    .test_mode   (test_mode),
+    .rst_n       (register_rst_n)
   );
 
   // ring node and ring-domain access checks

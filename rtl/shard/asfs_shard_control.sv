@@ -97,7 +97,10 @@ module asfs_shard_control #(
   logic [63:0] register_value;
   logic [63:0] written_config;
 
-  assign register_write = access_valid && request_space == SPACE_REGISTERS && request_write;
+  // A register write lands on the edge at which the handshake raises its
+  // acknowledge, and neither happens on an edge in core reset. So a write
+  // answered RETRY has changed nothing, and one answered OK is kept.
+  assign register_write = access_done && rst_n && request_space == SPACE_REGISTERS && request_write;
   assign written_config = {^request_data[46:0], 16'd0, request_data[46:0]};
 
   always_ff @(posedge clk) begin

@@ -1,9 +1,10 @@
 // Ring node 0 with the top registers, the PLL controls and the tick period.
 // The status and PLL control registers live in the ring domain. A write of
-// the PLL control is answered once its transfer to the reference-domain
-// flops has started, and the transfer shows as pending in the status. The
-// tick period lives in the core domain, so every access to it waits for
-// the core handshake and is answered RETRY while the core is in reset.
+// the PLL control is answered at once and shows as pending in the status
+// until the reference-domain flops have taken it. A transfer that meets a
+// reference reset is sent again until one lands. The tick period lives in
+// the core domain, so every access to it waits for the core handshake and
+// is answered RETRY while the core is in reset.
 module asfs_top_control (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -60,6 +61,10 @@ module asfs_top_control (
   logic [10:0] pll_control;
   logic        pll_send;
   logic        pll_busy;
+  logic        pll_done;
+  logic        pll_retry;
+  logic        pll_pending;
+  logic        pll_landed;
   logic        pll_request;
   logic [10:0] pll_request_data;
   logic        pll_reset_bit;
@@ -124,7 +129,7 @@ module asfs_top_control (
     end else if (register_error) begin
       rdata_next = '0;
     end else if (req_address == REGISTER_STATUS) begin
-      rdata_next = {48'd0, STATUS_ID, 5'd0, pll_busy, swept_seen, locked};
+      rdata_next = {48'd0, STATUS_ID, 5'd0, pll_pending, swept_seen, locked};
     end else if (req_address == REGISTER_PLL) begin
       rdata_next = {53'd0, pll_control};
     end else begin
@@ -132,20 +137,27 @@ module asfs_top_control (
     end
   end
 
+  assign pll_landed = pll_done && !pll_retry;
+
   // Each request is answered with a registered done pulse. The node leaves
   // its serve state on that edge, so the pulse itself blocks a second
-  // decode. A PLL write waits while the previous transfer is still pending.
+  // decode. A PLL write waits while a transfer is under way. One that comes
+  // between two tries of a pending value replaces it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       req_done <= 1'b0;
       waiting <= 1'b0;
       pll_send <= 1'b0;
+      pll_pending <= 1'b0;
       tick_send <= 1'b0;
       pll_control <= PLL_DEFAULT;
     end else begin
       req_done <= 1'b0;
-      pll_send <= 1'b0;
       tick_send <= 1'b0;
+      pll_send <= pll_pending && !pll_busy && !pll_send && !pll_landed;
+      if (pll_landed) begin
+        pll_pending <= 1'b0;
+      end
       if (waiting) begin
         if (tick_done) begin
           waiting <= 1'b0;
@@ -159,7 +171,7 @@ module asfs_top_control (
             req_done <= 1'b1;
           end else if (!pll_busy && !pll_send) begin
             pll_control <= req_wdata[10:0];
-            pll_send <= 1'b1;
+            pll_pending <= 1'b1;
             req_done <= 1'b1;
           end
         end else if (!tick_busy) begin
@@ -187,8 +199,8 @@ module asfs_top_control (
     .src_valid    (pll_send),
     .src_data     (pll_control),
     .src_busy     (pll_busy),
-    .src_done     (),
-    .src_retry    (),
+    .src_done     (pll_done),
+    .src_retry    (pll_retry),
     .src_ack_data (),
     .dst_clk      (ref_clk),
     .dst_rst_n    (ref_rst_n),

@@ -66,7 +66,8 @@ module brocket_asfs (
   output logic [24:0] scan_out
 );
 
-  // the same depth for the top and every shard
+  // The same depth for the top and every shard. The per-shard stages are
+  // reset synchronizers, which have two.
   localparam int RESET_STAGES = 2;
   // reset stages that every shard adds behind its own rst_n pin
   localparam int SHARD_RESET_STAGES = 2;
@@ -79,9 +80,16 @@ module brocket_asfs (
   logic             pll_enable;
   logic             pll_reset;
 
-  logic             core_reset_source;
+  // These resets also clear reset synchronizers asynchronously: the
+  // per-shard stages and those with which each handshake watches its far
+  // side.
+  /* verilator lint_off SYNCASYNCNET */
   logic             core_sync_rst_n;
   logic             ring_sync_rst_n;
+  logic             top_ring_rst_n;
+  logic             top_ref_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic             core_reset_source;
   logic             ref_sync_rst_n;
   logic             register_sync_rst_n;
   logic             north_assert_n;
@@ -90,8 +98,6 @@ module brocket_asfs (
   logic             east_assert_n;
   logic             east_release_n;
   logic             east_rst_n;
-  logic             top_ring_rst_n;
-  logic             top_ref_rst_n;
   logic             register_rst_n;
   logic [7:0]       shard_rst_n;
   logic [7:0]       shard_ring_rst_n;
@@ -237,17 +243,22 @@ module brocket_asfs (
     .rst_n    (register_rst_n)
   );
 
+  // The per-shard stages assert asynchronously, so that a shard's ring side
+  // sees its core reset while the core clock is stopped and a ring reset
+  // reaches every shard's ring node at once. Test mode bypasses them.
   for (genvar s = 0; s < 8; s++) begin : g_shard_reset
-    asfs_reset_pipe #(.STAGES (RESET_STAGES)) u_core_reset (
-      .clk      (clk_core),
-      .rst_n_in (core_sync_rst_n),
-      .rst_n    (shard_rst_n[s])
+    asfs_reset_sync u_core_reset (
+      .clk         (clk_core),
+      .rst_n_async (core_sync_rst_n),
+      .test_mode   (test_mode),
+      .rst_n       (shard_rst_n[s])
     );
 
-    asfs_reset_pipe #(.STAGES (RESET_STAGES)) u_ring_reset (
-      .clk      (ring_clk),
-      .rst_n_in (ring_sync_rst_n),
-      .rst_n    (shard_ring_rst_n[s])
+    asfs_reset_sync u_ring_reset (
+      .clk         (ring_clk),
+      .rst_n_async (ring_sync_rst_n),
+      .test_mode   (test_mode),
+      .rst_n       (shard_ring_rst_n[s])
     );
   end
 
