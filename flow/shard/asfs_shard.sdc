@@ -1,7 +1,7 @@
 # asfs_shard constraints for the modes func and shift, in ps and fF.
 # The mode comes from SIGNOFF_MODE, or from SHARD_MODE in the flow. The flow
-# mode "place" has the func clocks and leaves scan_en and test_mode free, so
-# that the implementation also repairs the shift paths.
+# mode "place" has the func clocks and leaves scan_en free, so that the
+# implementation also repairs the shift paths.
 
 if {[info exists ::SIGNOFF_MODE]} {
   set shard_mode $::SIGNOFF_MODE
@@ -53,6 +53,12 @@ if {$shard_mode eq "func"} {
 if {$shard_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+}
+# The flow holds the reset bypasses off as in func. With test_mode free, each
+# reset tree would be timed from its pin within one core period, while in
+# shift these paths run at 100 MHz with a 4 ns budget.
+if {$shard_mode eq "place"} {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # boundary electrical
@@ -157,15 +163,18 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[2]}]
 
 # clock domain crossings
 # Ring to core: the handshake request, the ring reset and the held request
-# word. The request and the reset enter two-flop synchronizers, and the word
-# is captured only after the synchronized request, at least one core period
-# after it was launched. One core period bounds every such path, so the word
-# is stable before it is used, and a hold check between unrelated clocks has
-# no meaning.
+# word. The request enters a two-flop synchronizer, the ring reset clears
+# the reset synchronizers of the handshake and of the shard registers
+# asynchronously, and the word is captured only after the synchronized
+# request, at least one core period after it was launched. One core period
+# bounds every such path and the release of those synchronizers, so the word
+# is stable before it is used. A hold or removal check between unrelated
+# clocks has no meaning.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks $core_clock]
 
-# Core to ring: the acknowledge, the core reset and the returned word, by the
-# same handshake in the other direction, so the same bound applies.
+# Core to ring: the acknowledge, the core reset into the handshake's reset
+# synchronizer and the returned word, by the same handshake in the other
+# direction, so the same bound applies.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_ring]

@@ -179,8 +179,11 @@ set_false_path -hold -from [get_pins u_pll/lock]
 
 # Ring registers reach the core domain, and the PLL controls in the
 # reference domain, through four-phase handshakes with two-flop
-# synchronizers and held data. One core period bounds the skew between
-# request and data, and hold has no meaning across the crossing.
+# synchronizers and held data. Each handshake also takes the reset of its
+# far side into a reset synchronizer that this reset clears asynchronously.
+# One core period bounds the skew between request and data and the release
+# of those synchronizers, and hold or removal has no meaning across the
+# crossing.
 foreach {from to} [list $core_clock clk_ring clk_ring $core_clock clk_ring clk_ref clk_ref clk_ring] {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

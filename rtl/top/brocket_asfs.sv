@@ -225,7 +225,10 @@ module brocket_asfs (
 
   assign east_rst_n = east_assert_n & east_release_n;
 
-  asfs_reset_pipe #(.STAGES (RESET_STAGES)) u_top_ring_reset (
+  // Node 0 takes a ring reset at once, so that ring_in_ready falls before
+  // the next ring edge however short the reset. Its release keeps the
+  // pipe's stages in test mode too.
+  asfs_reset_pipe #(.STAGES (RESET_STAGES), .ASYNC_ASSERT (1'b1)) u_top_ring_reset (
     .clk      (ring_clk),
     .rst_n_in (ring_sync_rst_n),
     .rst_n    (top_ring_rst_n)
