@@ -192,12 +192,12 @@ module brocket_asfs (
     .rst_n       (register_sync_rst_n)
   );
 
-  // Reset pipes. The top's core flops enter reset after RESET_STAGES, so
-  // that upd_resync and the ready outputs react within three cycles, but
+  // Reset pipes. The top's core flops enter reset at once, as the shards
+  // do, so that every core flop takes a core reset at the same edge. They
   // leave it only once the shards' own stages have released too. Otherwise
   // a grant or a stale init_done from a shard still running could be taken
   // in the first cycles after the top's release.
-  asfs_reset_pipe #(.STAGES (RESET_STAGES)) u_north_reset (
+  asfs_reset_pipe #(.STAGES (RESET_STAGES), .ASYNC_ASSERT (1'b1)) u_north_reset (
     .clk      (clk_core),
     .rst_n_in (core_sync_rst_n),
     .rst_n    (north_assert_n)
@@ -211,7 +211,7 @@ module brocket_asfs (
 
   assign north_rst_n = north_assert_n & north_release_n;
 
-  asfs_reset_pipe #(.STAGES (RESET_STAGES)) u_east_reset (
+  asfs_reset_pipe #(.STAGES (RESET_STAGES), .ASYNC_ASSERT (1'b1)) u_east_reset (
     .clk      (clk_core),
     .rst_n_in (core_sync_rst_n),
     .rst_n    (east_assert_n)
