@@ -198,8 +198,10 @@ module asfs_handshake #(
         end
 
         DST_BUSY: begin
-          if (dst_done) begin
-            dst_state <= withdrawn ? DST_IDLE : DST_ACK;
+          if (dst_done && withdrawn) begin
+            dst_state <= DST_IDLE;
+          end else if (dst_done) begin
+            dst_state <= DST_ACK;
           end
         end
 
