@@ -550,11 +550,13 @@ Resets
 ------
 
 Every reset port is synchronized inside the block with asynchronous
-assertion and synchronous release. No port accepts a transfer while the
-logic behind it is in reset. A core reset reaches the port logic three
-cycles after ``core_rst_n`` falls, through the synchronizer and the reset
-pipeline, and a transfer accepted in those cycles is void like any other in
-flight. After a core reset every request arbiter serves stream 0 first.
+assertion and synchronous release, and a low pulse of any width is a whole
+reset, also while the clock of its domain is stopped. No port accepts a
+transfer while the logic behind it is in reset. A core reset reaches the
+port logic and every shard at the first core clock edge after
+``core_rst_n`` falls or lock is lost, and a transfer accepted at that edge
+is void like any other in flight. After a core reset every request arbiter
+serves stream 0 first.
 
 .. list-table::
    :header-rows: 1
@@ -566,17 +568,20 @@ flight. After a core reset every request arbiter serves stream 0 first.
        and fresh bits, rounds counts and pointers clear, and empty bits are
        set. Requests and grants in flight are void, and no grant is given for
        a request accepted before the reset.
-       ``upd_resync`` rises within 3 cycles of the reset reaching the core
-       domain and stays high until every shard has swept its tables.
-       ``req*_ready`` and ``upd*_ready`` stay low for that time and
-       ``gnt*_valid`` is low. Each shard writes every table row with zeros and
+       ``upd_resync`` rises at the first core edge after the reset reaches
+       the core domain and stays high until every shard has swept its
+       tables. ``req*_ready`` and ``upd*_ready`` stay low for that time and
+       ``gnt*_valid`` is low. ``upd*_ready`` rises and ``upd_resync`` falls
+       one cycle after ``req*_ready`` rises. Each shard writes every table row with zeros and
        good parity, and each config word with shard register 8, in 256 cycles,
        then reports its sweep done. Registers keep their values. A ring table
        access is answered RETRY until the sweep is done.
    * - ring (``ring_rst_n`` low)
      - Every register returns to its default, the ring drops any word or
-       packet in flight, and ``ring_in_ready`` is low until the ring logic
-       is out of reset. Core traffic, tables and the PLL continue, and the
+       packet in flight, and ``ring_in_ready`` and every node's output valid
+       fall as soon as ``ring_rst_n`` falls, so nothing from before the
+       reset leaves ``ring_out``. ``ring_in_ready`` stays low until the ring
+       logic is out of reset. Core traffic, tables and the PLL continue, and the
        PLL keeps the controls that it last received.
    * - reference (``ref_rst_n`` low)
      - The PLL control flops return to divider 9, bandwidth 4, enabled, so
@@ -591,13 +596,22 @@ ring the node of shard s takes the last word of a request 7p ring cycles
 after the block has taken it from the master. Here p is the shard's place
 on the ring, 1 to 4 for shards 0 to 3 and 5 to 8 for shards 7 down to 4.
 The shard passes the request to its core domain two edges after its node
-has taken it, and a ring reset reaches the shard's ring logic at the fourth
-edge after ``ring_rst_n`` falls. A write passed on at an earlier edge lands.
-If the block takes the last word at edge m of ``ring_clk``, the write
-therefore lands when ``ring_rst_n`` falls after edge m + 7p - 1 and is
-dropped when it falls earlier. For example, a write to shard 0 taken at
-edge 100 lands if the reset falls after edge 106, and is dropped if it
-falls between edges 105 and 106. Only table writes are concerned, because
+has taken it, and a ring reset reaches the ring logic of the top and of
+every shard at the first ring edge after ``ring_rst_n`` falls. If the block
+takes the last word at edge m of ``ring_clk``, the write therefore lands
+when ``ring_rst_n`` falls after edge m + 7p + 2 and is dropped when it
+falls earlier. For example, a write to shard 0 taken at edge 100 lands if
+the reset falls after edge 109, and is dropped if it falls between edges
+108 and 109.
+
+An access that crosses to a core domain (a shard register or table, or top
+register 2) and meets a core reset is always answered. If the core domain
+is in reset when the access reaches it, the access is answered RETRY and
+changes nothing, whether or not the core clock runs. If the reset falls
+after the core domain has taken the access but before it has finished, the
+access is answered RETRY, a register write has not landed, and the sweep
+overwrites whatever a table access did. If the core domain finished first,
+the access is answered OK with its data, and a register write is kept. Only table writes are concerned, because
 a ring reset returns every register to its default anyway.
 
 Ring
@@ -606,7 +620,8 @@ Ring
 The ring carries 16-bit words with valid and ready on ``ring_clk``. It runs
 from the ring input through the top node and shards 0, 1, 2, 3, 7, 6, 5 and
 4, back to the ring output. Every hop has valid and ready, and a node holds
-ready low while it is in reset and while it cannot take a word.
+ready and valid low from the moment its reset asserts, and ready low while
+it cannot take a word.
 
 A packet is six words, sent in order. A node takes every packet, and passes
 it on unchanged unless it is a request addressed to that node, which it
@@ -670,7 +685,11 @@ Top registers (node 0)
 
 A write of register 1 sends the value to the PLL control flops, which sample
 it on the reference clock. Bit 2 of the status is set until they have taken
-it, and a second write sent meanwhile waits for the first to finish.
+it, and a second write sent meanwhile waits while a transfer is under way.
+A write during a reference reset is answered OK, and the transfer is
+repeated until the control flops take the value once the reset has ended,
+so the PLL then runs with the written value. During the reset each try ends
+at once, so a second write replaces the pending value.
 Register 2 is held in the core domain, and an access to it while the core is
 in reset is answered RETRY.
 
@@ -686,8 +705,11 @@ Shard registers (node 1 + s)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Shard registers are held in the core domain and reset by the ring reset.
-They keep their values through a core reset, and an access to them while the
-shard's core domain is in reset is answered RETRY.
+A ring reset returns them to their defaults also while the core clock is
+stopped, because they stay in reset until ``clk`` has run two edges after
+the ring reset ends. They keep their values through a core reset, and an
+access to them while the shard's core domain is in reset is answered
+RETRY.
 
 .. list-table::
    :header-rows: 1
@@ -753,9 +775,10 @@ The time from a request packet to its response is not specified, in ring
 cycles or otherwise, for any node and any status. A master must not assume a
 response time or count cycles. A shard access crosses to the core
 domain and back through synchronizers, so its time follows the core clock
-and the phase of the two clocks. When the core clock stops during an access,
-as it does when software stops the PLL, the shard's next access can wait
-until the clock runs again, and so can its response.
+and the phase of the two clocks. While the core clock is stopped, as it is
+when software stops the PLL, the core domain is held in reset, and every
+access to a shard register, a shard table or top register 2 is answered
+RETRY without the core clock.
 
 Shard partition ports
 ---------------------
@@ -774,11 +797,15 @@ RTL and stitched by the flow.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core (or test) clock; core reset, active low, synchronous to ``clk``
+     - core (or test) clock; core reset, active low, asserted
+       asynchronously with no minimum width and released synchronously to
+       ``clk``. ``init_done`` falls at the first rising edge of ``clk``
+       after ``rst_n`` falls, and keeps its value while ``clk`` is stopped
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
-     - ring clock; ring reset, active low, synchronous to ``ring_clk``
+     - ring clock; ring reset, active low, asserted asynchronously with no
+       minimum width and released synchronously to ``ring_clk``
    * - ``req_valid``, ``req_stream``, ``req_channel``
      - in
      - 1, 2, 5
@@ -830,7 +857,8 @@ RTL and stitched by the flow.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
-     - test mode and scan enable
+     - test mode, which also bypasses the shard's reset synchronizers, and
+       scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 3

@@ -491,7 +491,10 @@ uncertainty is 8 ps.
      - clk_core (top and each shard)
      - register writes, table accesses and their answers
      - four-phase request and acknowledge through two-flop synchronizers,
-       data held by the sender (``asfs_handshake``)
+       data held by the sender (``asfs_handshake``). The acknowledge and its
+       data survive a receiver reset, and a sender that sees the receiver's
+       reset waits three edges for a late acknowledge before it ends the
+       transfer as a retry
    * - clk_ring
      - clk_ref
      - PLL control register
@@ -516,7 +519,8 @@ uncertainty is 8 ps.
    * - each domain's reset
      - the far end of every handshake
      - reset
-     - two-flop synchronizer inside ``asfs_handshake``
+     - ``asfs_reset_sync`` inside ``asfs_handshake``, so that a reset of any
+       width, or one while the far clock is stopped, is seen
 
 Every crossing and asynchronous input is bounded in the constraints by a
 maximum delay of one core period (1.111 ns) without a hold check. None of
@@ -524,10 +528,18 @@ them is a false path. The PLL control inputs are launched by the clk_ref
 flops and timed against the PLL's Liberty at both corners.
 
 Each reset port is synchronized once, in the west strip. From there the
-reset reaches every flop as a pipelined synchronous reset
-(``asfs_reset_pipe``), with the same number of stages for every shard. We do
-it this way because the library's scan flops have no asynchronous reset.
-The core reset is also asserted while the PLL is not locked. What a reset of
+reset reaches every flop as a pipelined synchronous reset, with the same
+number of stages for every shard. We do it this way because the library's
+scan flops have no asynchronous reset. The pipeline's own flops are not
+scan flops and do assert asynchronously: each stage toward a shard, and
+each stage inside it, is an ``asfs_reset_sync``, bypassed by ``test_mode``,
+and the top's north, east and ring pipes assert the same way. A reset
+pulse of any width therefore reaches every shard at once, also while the
+core clock is stopped, and only its release is pipelined. The shard's
+ring side then sees its core domain in reset and answers RETRY without a
+core clock, and the shard registers, which live in the core domain under
+the ring reset, stay in reset until the core clock returns. The core reset
+is also asserted while the PLL is not locked. What a reset of
 one domain alone does is specified in *brocket-asfs interface*, section
 "Resets". The AND of the eight ``init_done`` bits is formed at mid-north
 beside the arbiters, and a registered copy drives ``upd_resync`` and

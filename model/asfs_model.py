@@ -696,7 +696,7 @@ class Model:
             if (access.table and access.write and not access.response_bit and not access.placed
                     and access.taken_edge is not None
                     and access.address < {1: AGGREGATES, 2: AGGREGATES // 2, 5: AGGREGATES}.get(access.space, 0)
-                    and reset_edge >= access.taken_edge + RING_HOP * ring_place(access.node - 1) - 1):
+                    and reset_edge >= access.taken_edge + RING_HOP * ring_place(access.node - 1) + 2):
                 self.apply_unseen(access.node - 1, access)
         for s in range(SHARDS):
             self.pending_table[s].clear()

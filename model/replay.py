@@ -10,8 +10,8 @@ from asfs_model import (Model, STREAMS, decode_grant, PLL_CONTROL_DEFAULT,
 SWEEP_MIN = 256
 SWEEP_MAX = 400
 RESYNC_RISE = 4
-# core_rst_n reaches the port logic at the third edge after it falls
-PORT_RESET_EDGES = 3
+# core_rst_n reaches the port logic at the first edge after it falls
+PORT_RESET_EDGES = 1
 MAX_REPORTS = 20
 
 # The ports do not show the phase of the time base. The sweep takes 256

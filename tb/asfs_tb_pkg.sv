@@ -273,7 +273,7 @@ package asfs_tb_pkg;
         if (access.table_access && access.write && !access.response_bit && !access.placed) begin
           int s;
           s = access.node - 1;
-          if (ring_edge >= access.taken_edge + RING_HOP * ring_place(s) - 1 && table_write_valid(access)) begin
+          if (ring_edge >= access.taken_edge + RING_HOP * ring_place(s) + 2 && table_write_valid(access)) begin
             ring_s1(s, access, -1);
             ring_s4(s, access, -1);
             access.placed = 1;

@@ -9,8 +9,8 @@ module brocket_asfs_tb;
   localparam int SWEEP_MIN = 256;
   localparam int SWEEP_MAX = 400;
   localparam int RESYNC_RISE = 4;
-  // core_rst_n reaches the port logic at the third edge after it falls
-  localparam int PORT_RESET_EDGES = 3;
+  // core_rst_n reaches the port logic at the first edge after it falls
+  localparam int PORT_RESET_EDGES = 1;
   localparam int LATENCY_MIN = 12;
   localparam int LATENCY_MAX = 16;
 

@@ -1800,7 +1800,7 @@
         @(posedge ring_clk);
         #1;
       end
-      cut = ring_tx_edge + RING_HOP * model.ring_place(s) - 2 + late;
+      cut = ring_tx_edge + RING_HOP * model.ring_place(s) + 1 + late;
       while (ring_edge < cut) begin
         @(posedge ring_clk);
         #1;
