@@ -1622,6 +1622,144 @@
     drain(2000);
   endtask
 
+  //--------------------------------------------------------------------------
+  // ring accesses against short resets
+
+  // Ring cycles that a response may take before we call the ring stuck.
+  // An idle ring answers in about 80.
+  localparam int RESPONSE_LIMIT = 400;
+
+  // A ring reset long enough to reach every node; it frees a stuck ring
+  task automatic free_ring();
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    wait_ring(8);
+    #1;
+    ring_rst_n = 1'b1;
+    wait_ring(8);
+  endtask
+
+  // Waits for every packet in flight. One that never comes back leaves the
+  // ring stuck, so after the report we free it with a ring reset.
+  task automatic ring_wait_answered(string text, output bit answered);
+    int waited;
+    waited = 0;
+    while (ring_answered < ring_issued && waited < RESPONSE_LIMIT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    answered = ring_answered >= ring_issued;
+    if (!answered) begin
+      test_fail($sformatf("cycle %0d: %s: %0d ring packets not answered in %0d ring cycles", cycle, text,
+                          ring_issued - ring_answered, RESPONSE_LIMIT));
+      free_ring();
+    end
+  endtask
+
+  // Waits for a ring edge that a core edge follows within 50 ps, so that
+  // the accesses of a sweep meet the core clock at one phase. The phase of
+  // the two clocks drifts by 42 ps a ring cycle at divider 9.
+  task automatic align_to_core();
+    realtime ring_time;
+    do begin
+      @(posedge ring_clk);
+      ring_time = $realtime;
+      @(posedge clk_east);
+    end while ($realtime - ring_time > 0.05);
+  endtask
+
+  // Sends one packet and waits for the edge that takes its last word (m);
+  // returns the time of that edge.
+  task automatic ring_send_taken(bit write, int node, int space, int address, longint unsigned data, bit align,
+                                 output realtime taken);
+    int last_tx;
+    ring_wait_idle(4000);
+    if (align) begin
+      align_to_core();
+    end
+    last_tx = ring_tx_edge;
+    ring_send(write, node, space, address, data);
+    while (ring_tx_edge == last_tx) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    taken = $realtime - 0.01;
+  endtask
+
+  // One ring access with a core reset pulse at the port. The pulse falls
+  // just after core edge `fall_edge` counted from ring edge m + `ring_edges`
+  // (edge 1 is the first core edge after it, edge 0 the last one before),
+  // and stays low over `span` core edges. Status -1: no response.
+  task automatic access_across_core_pulse(bit write, int node, int space, int address, longint unsigned data,
+                                          int ring_edges, int fall_edge, int span, real core_ns, string text,
+                                          output int status, output longint unsigned value);
+    int index;
+    realtime taken;
+    realtime target;
+    bit answered;
+    wait_active();
+    wait_core(20);
+    index = ring_responses.size();
+    ring_send_taken(write, node, space, address, data, 1, taken);
+    target = taken + ring_edges * ring_period_ns + (fall_edge - 1) * core_ns;
+    do begin
+      @(posedge clk_east);
+    end while ($realtime <= target);
+    #0.05;
+    core_rst_n = 1'b0;
+    repeat (span) @(posedge clk_east);
+    #0.05;
+    core_rst_n = 1'b1;
+    ring_wait_answered(text, answered);
+    status = response_status(index);
+    value = (index < ring_responses.size()) ? ring_responses[index][63:0] : 0;
+  endtask
+
+  // Every access is answered, OK with the right value or RETRY, whatever
+  // the reset does to the handshake into the core domain. A sweep stops at
+  // its first stuck access, because only a ring reset frees the ring.
+  task automatic core_pulse_sweep(string name, bit write, int node, int space, int address, longint unsigned data,
+                                  longint unsigned expected, longint unsigned mask, int ring_edges,
+                                  int offsets [$], int span, real core_ns);
+    int status;
+    longint unsigned value;
+    string seen;
+    seen = "";
+    foreach (offsets[k]) begin
+      string text;
+      text = $sformatf("%s, core reset of width %0d from core edge %0d", name, span, offsets[k]);
+      access_across_core_pulse(write, node, space, address, data, ring_edges, offsets[k], span, core_ns, text,
+                               status, value);
+      seen = {seen, $sformatf(" %0d:%0d", offsets[k], status)};
+      if (status < 0) begin
+        break;
+      end
+      expect_true(status == RS_OK || status == RS_RETRY, $sformatf("%s answered status %0d", text, status));
+      expect_true(status != RS_OK || (value & mask) == (expected & mask),
+                  $sformatf("%s answered OK with %016x, expected %016x", text, value, expected));
+    end
+    $display("%s: status by offset%s", name, seen);
+  endtask
+
+  // Short core resets during a ring access, at the port and, through the
+  // top's fixed reset stages, at the shard partition's rst_n pin. Offsets
+  // count core edges from the shard's handshake request (ring edge m + 7p +
+  // 2), or from m for the top's register 2.
+  task automatic core_pulse_accesses();
+    real core_ns;
+    longint unsigned word;
+    int port_offsets [$] = '{-4, -2, 0, 4, 6, 8, 10};
+    measure_core_period(core_ns);
+    word = model.default_config[0];
+
+    // four core cycles at the port, a config read of shard 0
+    core_pulse_sweep("shard 0 config read", 0, 1, 5, 3, 0, word, 64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2,
+                     port_offsets, 4, core_ns);
+
+    wait_active();
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -1668,6 +1806,7 @@
     arbiters_after_reset();
     short_core_reset(2.0, 0.0);
     short_core_reset(0.4, 0.1);
+    core_pulse_accesses();
     test_clock();
   endtask
 
