@@ -33,6 +33,8 @@ package asfs_tb_pkg;
   // ring edges from one node taking a packet's last word to the next node
   // taking it, on an otherwise idle ring
   localparam int RING_HOP = 7;
+  // table sweep after a core reset, in core cycles
+  localparam int SWEEP_CYCLES = 256;
 
   function automatic bit parity64(longint unsigned value);
     return ^value;
@@ -1178,7 +1180,10 @@ package asfs_tb_pkg;
             access.placed = 1;
           end
         end
-      end else if (!active && got_status == RS_RETRY && !(access.node == 0 && access.address < 2)) begin
+      end else if (got_status == RS_RETRY && !(access.node == 0 && access.address < 2)
+                   && (!active || (first_ready >= 0 && access.sent <= first_ready - SWEEP_CYCLES))) begin
+        // A core-domain register access sent before the last sweep began
+        // may have met the core reset, and its RETRY can come after the sweep.
         access.status = RS_RETRY;
       end else begin
         register_access(access);

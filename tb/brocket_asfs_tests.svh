@@ -1750,12 +1750,17 @@
     real core_ns;
     longint unsigned word;
     int port_offsets [$] = '{-4, -2, 0, 4, 6, 8, 10};
+    int top_offsets [$] = '{16, 18, 20, 22};
     measure_core_period(core_ns);
     word = model.default_config[0];
 
     // four core cycles at the port, a config read of shard 0
     core_pulse_sweep("shard 0 config read", 0, 1, 5, 3, 0, word, 64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2,
                      port_offsets, 4, core_ns);
+
+    // four core cycles at the port, the top's register 2
+    core_pulse_sweep("top register 2 read", 0, 0, 0, 2, 0, longint'(model.tick_period), 64'hFFFF, 0, top_offsets,
+                     4, core_ns);
 
     wait_active();
   endtask
