@@ -1751,6 +1751,8 @@
     longint unsigned word;
     int port_offsets [$] = '{-4, -2, 0, 4, 6, 8, 10};
     int top_offsets [$] = '{16, 18, 20, 22};
+    int pin_read_offsets [$] = '{2, 6, 8, 10, 12};
+    int pin_write_offsets [$] = '{7, 9, 11};
     measure_core_period(core_ns);
     word = model.default_config[0];
 
@@ -1762,6 +1764,16 @@
     core_pulse_sweep("top register 2 read", 0, 0, 0, 2, 0, longint'(model.tick_period), 64'hFFFF, 0, top_offsets,
                      4, core_ns);
 
+    // The top's per-shard reset pipe turns a pulse over one core edge into
+    // three cycles low at the shard's rst_n pin, from the second core edge
+    // after the fall. cfg_hold rises at the fourth core edge after the
+    // handshake request, so offset 2 + k puts the pin's fall k cycles after
+    // cfg_hold. Reads and writes take turns over k = 0 and 4 to 10, and each
+    // write stores the default config word, which the sweep writes anyway.
+    core_pulse_sweep("shard 0 config read, rst_n pin low for 3 cycles", 0, 1, 5, 4, 0, word,
+                     64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2, pin_read_offsets, 1, core_ns);
+    core_pulse_sweep("shard 0 config write, rst_n pin low for 3 cycles", 1, 1, 5, 4, word, word,
+                     64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2, pin_write_offsets, 1, core_ns);
     wait_active();
   endtask
 
