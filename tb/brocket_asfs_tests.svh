@@ -1777,6 +1777,117 @@
     wait_active();
   endtask
 
+  //--------------------------------------------------------------------------
+  // accesses and resets while the core clock is stopped
+
+  // While the PLL gives no clock, no core edge shows the core domain's
+  // reset, so we tell the model once we have seen the clock stop.
+  function automatic void core_clock_stopped();
+    suspend = 1;
+    suspend_until = 1 << 30;
+    if (model.active) begin
+      void_core("core clock stopped");
+    end
+  endfunction
+
+  // set once no core edge has come for three ring cycles
+  task automatic wait_clock_stop(int limit, output bit stopped);
+    int last;
+    int quiet;
+    last = cycle;
+    quiet = 0;
+    for (int k = 0; k < limit && quiet < 3; k++) begin
+      @(posedge ring_clk);
+      quiet = (cycle == last) ? quiet + 1 : 0;
+      last = cycle;
+    end
+    stopped = quiet >= 3;
+  endtask
+
+  // Writes PLL controls that stop the clock and reads the status until
+  // lock has fallen.
+  task automatic pll_stop(int control);
+    int reads;
+    longint unsigned value;
+    ring_write(0, 0, 1, control);
+    reads = 0;
+    do begin
+      ring_read(0, 0, 0, value);
+      reads++;
+    end while (value[0] && reads < 50);
+    expect_true(!value[0], $sformatf("PLL still locked after PLL control %03x", control));
+    core_clock_stopped();
+  endtask
+
+  // Writes PLL controls that start the clock, then polls lock and sweep.
+  task automatic pll_start(int control);
+    ring_write(0, 0, 1, control);
+    pll_wait_running();
+  endtask
+
+  task automatic pll_wait_running();
+    int reads;
+    longint unsigned value;
+    poll_status(0, 100, reads, value);
+    expect_true(value[0] == 1, $sformatf("status %04x, PLL not locked again", value[15:0]));
+    poll_status(1, 100, reads, value);
+    wait_active();
+    wait_core(100);
+  endtask
+
+  // from another divider back to the default controls
+  task automatic pll_back_to_default();
+    int resets;
+    int reads;
+    longint unsigned value;
+    real period;
+    resets = core_resets_seen;
+    suspend = 1;
+    suspend_until = 1 << 30;
+    register_write(0, 1, PLL_DEFAULT);
+    for (int waited = 0; waited < 4000 && core_resets_seen == resets; waited++) begin
+      @(posedge ring_clk);
+    end
+    expect_true(core_resets_seen > resets, "the return to divider 9 did not reset the core");
+    poll_status(0, 100, reads, value);
+    wait_active();
+    wait_core(100);
+    measure_core_period(period);
+    expect_true(period > 1.10 && period < 1.125, "PLL back at divider 9");
+  endtask
+
+  // One access, waited for, that must be answered RETRY
+  task automatic stopped_access(string text, int node, int space, int address, output bit answered);
+    int index;
+    int status;
+    ring_wait_idle(4000);
+    index = ring_responses.size();
+    ring_send(0, node, space, address, 0);
+    ring_wait_answered(text, answered);
+    status = response_status(index);
+    if (answered) begin
+      expect_true(status == RS_RETRY, $sformatf("%s answered status %0d, expected RETRY", text, status));
+    end
+  endtask
+
+  // With the PLL disabled, or held by its reset bit, the shard's core
+  // domain is in reset without a clock. Its accesses must still be
+  // answered, RETRY, so that the master can restart the PLL. We wait for
+  // each answer before the next access, as a master must.
+  task automatic pll_stopped_access();
+    bit answered;
+    pll_stop(PLL_DEFAULT & ~(1 << 9));
+    stopped_access("shard 3 register 3 read with the PLL disabled", 4, 0, 3, answered);
+    if (answered) begin
+      stopped_access("shard 3 config read with the PLL disabled", 4, 5, 9, answered);
+    end
+    pll_start(PLL_DEFAULT);
+
+    pll_stop(PLL_DEFAULT | (1 << 10));
+    stopped_access("shard 6 config read with the PLL reset bit set", 7, 5, 9, answered);
+    pll_start(PLL_DEFAULT);
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -2139,6 +2250,7 @@
     stop_traffic();
     pll_reset_bit();
     pll_program_disabled();
+    pll_stopped_access();
   endtask
 
   // The PLL reset bit of the control register stops the PLL, which loses
