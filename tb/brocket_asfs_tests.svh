@@ -1888,6 +1888,45 @@
     pll_start(PLL_DEFAULT);
   endtask
 
+  // The new divider with enable 0, a config read and a register read of
+  // shard 0, and the enable, back to back. Every packet must come back and
+  // the enable must restart the PLL at divider 8.
+  task automatic pll_stopped_back_to_back();
+    int first;
+    int disabled;
+    int enabled;
+    bit stopped;
+    bit answered;
+    real period;
+    disabled = 8 | (4 << 6);
+    enabled = disabled | (1 << 9);
+    ring_wait_idle(4000);
+    first = ring_responses.size();
+    ring_send(1, 0, 0, 1, disabled);
+    ring_send(0, 1, 5, 2, 0);
+    ring_send(0, 1, 0, 3, 0);
+    ring_send(1, 0, 0, 1, enabled);
+    wait_clock_stop(200, stopped);
+    expect_true(stopped, "the core clock runs with the PLL disabled");
+    core_clock_stopped();
+    ring_wait_answered("PLL disabled and enabled around two shard 0 reads", answered);
+    expect_true(response_status(first) == RS_OK && response_status(first + 1) == RS_RETRY
+                && response_status(first + 2) == RS_RETRY && response_status(first + 3) == RS_OK,
+                $sformatf("PLL disabled, shard 0 reads and PLL enabled answered %0d %0d %0d %0d, expected 0 1 1 0",
+                          response_status(first), response_status(first + 1), response_status(first + 2),
+                          response_status(first + 3)));
+    if (answered) begin
+      pll_wait_running();
+    end else begin
+      // the enable was lost with the stuck ring
+      pll_start(enabled);
+    end
+    measure_core_period(period);
+    $display("core period after the PLL was enabled behind two shard reads: %0.3f ns", period);
+    expect_true(period > 1.23 && period < 1.27, "divider 8 gives 1.25 ns");
+    pll_back_to_default();
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -2251,6 +2290,7 @@
     pll_reset_bit();
     pll_program_disabled();
     pll_stopped_access();
+    pll_stopped_back_to_back();
   endtask
 
   // The PLL reset bit of the control register stops the PLL, which loses
