@@ -1927,6 +1927,66 @@
     pll_back_to_default();
   endtask
 
+  // A PLL control write while the reference domain is in reset, 5 or more
+  // ring cycles after ref_rst_n fell. We check the outcome that keeps the
+  // write: it is answered OK, bit 2 of the status stays set until the
+  // control flops take the value after the reset, and the PLL then runs at
+  // divider 8.
+  task automatic pll_write_in_reference_reset();
+    int control;
+    int index;
+    int pending;
+    int reads;
+    int fall;
+    bit stopped;
+    bit answered;
+    longint unsigned value;
+    real period;
+    control = 8 | (4 << 6) | (1 << 9);
+    ring_wait_idle(4000);
+    ref_rst_n = 1'b0;
+    fall = ring_edge;
+    wait_clock_stop(10, stopped);
+    if (stopped) begin
+      core_clock_stopped();
+    end
+    while (ring_edge < fall + 5) begin
+      @(posedge ring_clk);
+    end
+    index = ring_responses.size();
+    ring_send(1, 0, 0, 1, control);
+    ring_wait_answered("PLL control write in a reference reset", answered);
+    expect_true(response_status(index) == RS_OK,
+                $sformatf("PLL control write in a reference reset answered %0d", response_status(index)));
+    pending = 0;
+    for (int k = 0; k < 5; k++) begin
+      ring_read(0, 0, 0, value);
+      pending += int'(value[2]);
+    end
+    expect_true(pending == 5, $sformatf("status bit 2 set in %0d of 5 reads in the reference reset", pending));
+    @(posedge pll_ref_clk);
+    ref_rst_n = 1'b1;
+    wait_ring(40);
+    reads = 0;
+    do begin
+      ring_read(0, 0, 0, value);
+      reads++;
+    end while (value[2:0] != 3'b011 && reads < 100);
+    expect_true(value[2:0] == 3'b011, $sformatf("status %04x after the reference reset", value[15:0]));
+    wait_active();
+    wait_core(100);
+    measure_core_period(period);
+    $display("core period after a PLL control write in a reference reset: %0.3f ns", period);
+    expect_true(period > 1.23 && period < 1.27,
+                $sformatf("core period %0.3f ns, not divider 8, after a PLL control write in a reference reset",
+                          period));
+    ring_read(0, 0, 1, value);
+    expect_true(value[10:0] == 11'(control), $sformatf("PLL control %03x after the reference reset", value[10:0]));
+    if (period > 1.2) begin
+      pll_back_to_default();
+    end
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -2291,6 +2351,7 @@
     pll_program_disabled();
     pll_stopped_access();
     pll_stopped_back_to_back();
+    pll_write_in_reference_reset();
   endtask
 
   // The PLL reset bit of the control register stops the PLL, which loses
