@@ -1064,8 +1064,8 @@ module brocket_asfs_tb;
         "four_streams": timeout_us = 10.0;
         "backpressure", "workload": timeout_us = 20.0;
         "drr", "forwarding": timeout_us = 30.0;
-        "rate", "ring_reset", "consecutive": timeout_us = 40.0;
-        "core_reset", "ref_reset": timeout_us = 110.0;
+        "rate", "consecutive": timeout_us = 40.0;
+        "core_reset", "ring_reset", "ref_reset": timeout_us = 110.0;
         default: timeout_us = 60.0;
       endcase
     end

@@ -1987,6 +1987,68 @@
     end
   endtask
 
+  // Every shard register returns to its default at a ring reset, also when
+  // the core clock is stopped meanwhile (here by the PLL's enable), and the
+  // sweep after the restart writes the default config word.
+  task automatic ring_reset_clock_stopped();
+    int shards [2] = '{0, 4};
+    longint unsigned value;
+    longint unsigned expected;
+    int first;
+
+    // registers away from their defaults
+    foreach (shards[k]) begin
+      ring_send(1, 1 + shards[k], 0, 2, 'h1F);
+      for (int g = 0; g < 4; g++) begin
+        ring_send(1, 1 + shards[k], 0, 3 + g, 700 + g);
+      end
+      ring_send(1, 1 + shards[k], 0, 7, 3000);
+      ring_send(1, 1 + shards[k], 0, 8, make_config(100, 2000, 1, 2));
+    end
+    ring_wait_idle(4000);
+    wait_ring(24);
+
+    // a ring reset with the PLL disabled
+    pll_stop(PLL_DEFAULT & ~(1 << 9));
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    wait_ring(6);
+    #1;
+    ring_rst_n = 1'b1;
+    wait_ring(10);
+    // the PLL keeps the controls that it last received
+    pll_start(PLL_DEFAULT);
+    wait_ring(24);
+
+    // registers 1 to 8 and config word 0
+    first = ring_responses.size();
+    foreach (shards[k]) begin
+      for (int r = 1; r <= 8; r++) begin
+        ring_send(0, 1 + shards[k], 0, r, 0);
+      end
+      ring_send(0, 1 + shards[k], 5, 0, 0);
+    end
+    ring_wait_idle(4000);
+    foreach (shards[k]) begin
+      for (int r = 1; r <= 9; r++) begin
+        int index;
+        index = first + 9 * k + r - 1;
+        value = (index < ring_responses.size()) ? ring_responses[index][63:0] : '1;
+        case (r)
+          3, 4, 5, 6: expected = QUANTUM_DEFAULT;
+          7: expected = RATE_BLOCK_DEFAULT;
+          8, 9: expected = make_config('hFFFF, 'h7FFFFF, 0, 0);
+          default: expected = 0;
+        endcase
+        expect_true(response_status(index) == RS_OK && value[62:0] == expected[62:0],
+                    $sformatf("shard %0d %s reads %016x after a ring reset with the core clock stopped, default %016x",
+                              shards[k], (r < 9) ? $sformatf("register %0d", r) : "config word 0", value,
+                              expected));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -2142,6 +2204,7 @@
     stop_traffic();
     table_write_cut(0, 40);
     table_write_cut(4, 41);
+    ring_reset_clock_stopped();
     ring_release();
   endtask
 
