@@ -268,6 +268,8 @@ module brocket_asfs_tb;
   bit [15:0]   ring_rx_current [6];
   int          ring_rx_count;
   bit          ring_out_random;
+  bit          ring_rx_logging;
+  bit [15:0]   ring_rx_log [$];
   bit          s_ring_in_ready;
   bit          s_ring_out_valid;
   bit [15:0]   s_ring_out_data;
@@ -857,6 +859,9 @@ module brocket_asfs_tb;
       end
 
       if (s_ring_out_valid && ring_out_ready) begin
+        if (ring_rx_logging) begin
+          ring_rx_log.push_back(s_ring_out_data);
+        end
         ring_rx_current[ring_rx_count] = s_ring_out_data;
         ring_rx_count++;
         if (ring_rx_count == 6) begin
@@ -1117,6 +1122,7 @@ module brocket_asfs_tb;
     test_mode = 1'b0;
     gnt_ready_percent = 50;
     ring_out_random = 0;
+    ring_rx_logging = 0;
     req_valid = '0;
     gnt_ready = '1;
     upd_valid = '0;

@@ -2049,6 +2049,78 @@
     end
   endtask
 
+  // A short ring reset while the answer of a read of shard s leaves the
+  // ring. The master takes words again as soon as ring_rst_n rises, and
+  // every word that it takes must belong to the reads sent after the reset:
+  // register 3 of every shard, at its default.
+  task automatic short_ring_reset(int s, int offset, int width, string mode);
+    realtime taken;
+    int cut;
+    int bad;
+    bit answered;
+    bit [15:0] expected;
+    string text;
+    text = $sformatf("%sring reset of width %0d from edge m + 7p + %0d, shard %0d read", mode, width, offset, s);
+    ring_send_taken(0, 1 + s, 0, 3, 0, mode == "", taken);
+    cut = ring_tx_edge + RING_HOP * model.ring_place(s) + offset;
+    while (ring_edge < cut) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_rst_n = 1'b0;
+    wait_ring(width);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_out_ready = 1'b1;
+    ring_rx_log.delete();
+    ring_rx_logging = 1;
+    for (int k = 0; k < SHARDS; k++) begin
+      ring_send(0, 1 + k, 0, 3, 0);
+    end
+    ring_wait_answered(text, answered);
+    wait_ring(20);
+    ring_rx_logging = 0;
+    bad = -1;
+    for (int i = 0; i < 6 * SHARDS && bad < 0; i++) begin
+      case (i % 6)
+        0: expected = {1'b1, 1'b0, 2'(RS_OK), 4'(1 + i / 6), 8'h00};
+        1: expected = 16'd3;
+        5: expected = 16'(QUANTUM_DEFAULT);
+        default: expected = 16'h0000;
+      endcase
+      if (i >= ring_rx_log.size() || ring_rx_log[i] != expected) begin
+        bad = i;
+      end
+    end
+    if (bad >= 0 || ring_rx_log.size() != 6 * SHARDS) begin
+      test_fail($sformatf("cycle %0d: %s: %0d words after the reset for %0d sent, word %0d is %s, expected %04x",
+                          cycle, text, ring_rx_log.size(), 6 * SHARDS, bad,
+                          (bad >= 0 && bad < ring_rx_log.size()) ? $sformatf("%04x", ring_rx_log[bad]) : "missing",
+                          expected));
+    end
+  endtask
+
+  // Short ring resets at the end of the ring. In test mode ring_rst_n
+  // passes no synchronizer, so a reset over one ring edge holds every
+  // shard's ring_rst_n pin low for exactly one edge.
+  task automatic short_ring_resets(bit test);
+    int shard_list [$];
+    int offset_list [$];
+    int width_list [$];
+    if (!test) begin
+      shard_list = '{4, 4, 5};
+      offset_list = '{7, 7, 14};
+      width_list = '{2, 3, 2};
+    end else begin
+      shard_list = '{4, 5};
+      offset_list = '{12, 17};
+      width_list = '{1, 1};
+    end
+    foreach (shard_list[k]) begin
+      short_ring_reset(shard_list[k], offset_list[k], width_list[k], test ? "test mode, " : "");
+    end
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -2205,7 +2277,9 @@
     table_write_cut(0, 40);
     table_write_cut(4, 41);
     ring_reset_clock_stopped();
+    short_ring_resets(0);
     ring_release();
+    short_ring_resets(1);
   endtask
 
   // A table write cut by a ring reset lands once its shard has passed it to
