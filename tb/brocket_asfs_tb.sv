@@ -268,6 +268,8 @@ module brocket_asfs_tb;
   bit [15:0]   ring_rx_current [6];
   int          ring_rx_count;
   bit          ring_out_random;
+  bit          ring_rx_logging;
+  bit [15:0]   ring_rx_log [$];
   bit          s_ring_in_ready;
   bit          s_ring_out_valid;
   bit [15:0]   s_ring_out_data;
@@ -857,6 +859,9 @@ module brocket_asfs_tb;
       end
 
       if (s_ring_out_valid && ring_out_ready) begin
+        if (ring_rx_logging) begin
+          ring_rx_log.push_back(s_ring_out_data);
+        end
         ring_rx_current[ring_rx_count] = s_ring_out_data;
         ring_rx_count++;
         if (ring_rx_count == 6) begin
@@ -1063,8 +1068,9 @@ module brocket_asfs_tb;
       case (run)
         "four_streams": timeout_us = 10.0;
         "backpressure", "workload": timeout_us = 20.0;
-        "drr", "forwarding", "ref_reset": timeout_us = 30.0;
-        "rate", "ring_reset", "consecutive", "core_reset": timeout_us = 40.0;
+        "drr", "forwarding": timeout_us = 30.0;
+        "rate", "consecutive": timeout_us = 40.0;
+        "core_reset", "ring_reset", "ref_reset": timeout_us = 110.0;
         default: timeout_us = 60.0;
       endcase
     end
@@ -1116,6 +1122,7 @@ module brocket_asfs_tb;
     test_mode = 1'b0;
     gnt_ready_percent = 50;
     ring_out_random = 0;
+    ring_rx_logging = 0;
     req_valid = '0;
     gnt_ready = '1;
     upd_valid = '0;

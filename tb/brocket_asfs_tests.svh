@@ -1622,6 +1622,505 @@
     drain(2000);
   endtask
 
+  //--------------------------------------------------------------------------
+  // ring accesses against short resets
+
+  // Ring cycles that a response may take before we call the ring stuck.
+  // An idle ring answers in about 80.
+  localparam int RESPONSE_LIMIT = 400;
+
+  // A ring reset long enough to reach every node; it frees a stuck ring
+  task automatic free_ring();
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    wait_ring(8);
+    #1;
+    ring_rst_n = 1'b1;
+    wait_ring(8);
+  endtask
+
+  // Waits for every packet in flight. One that never comes back leaves the
+  // ring stuck, so after the report we free it with a ring reset.
+  task automatic ring_wait_answered(string text, output bit answered);
+    int waited;
+    waited = 0;
+    while (ring_answered < ring_issued && waited < RESPONSE_LIMIT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    answered = ring_answered >= ring_issued;
+    if (!answered) begin
+      test_fail($sformatf("cycle %0d: %s: %0d ring packets not answered in %0d ring cycles", cycle, text,
+                          ring_issued - ring_answered, RESPONSE_LIMIT));
+      free_ring();
+    end
+  endtask
+
+  // Waits for a ring edge that a core edge follows within 50 ps, so that
+  // the accesses of a sweep meet the core clock at one phase. The phase of
+  // the two clocks drifts by 42 ps a ring cycle at divider 9.
+  task automatic align_to_core();
+    realtime ring_time;
+    do begin
+      @(posedge ring_clk);
+      ring_time = $realtime;
+      @(posedge clk_east);
+    end while ($realtime - ring_time > 0.05);
+  endtask
+
+  // Sends one packet and waits for the edge that takes its last word (m);
+  // returns the time of that edge.
+  task automatic ring_send_taken(bit write, int node, int space, int address, longint unsigned data, bit align,
+                                 output realtime taken);
+    int last_tx;
+    ring_wait_idle(4000);
+    if (align) begin
+      align_to_core();
+    end
+    last_tx = ring_tx_edge;
+    ring_send(write, node, space, address, data);
+    while (ring_tx_edge == last_tx) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    taken = $realtime - 0.01;
+  endtask
+
+  // One ring access with a core reset pulse at the port. The pulse falls
+  // just after core edge `fall_edge` counted from ring edge m + `ring_edges`
+  // (edge 1 is the first core edge after it, edge 0 the last one before),
+  // and stays low over `span` core edges. Status -1: no response.
+  task automatic access_across_core_pulse(bit write, int node, int space, int address, longint unsigned data,
+                                          int ring_edges, int fall_edge, int span, real core_ns, string text,
+                                          output int status, output longint unsigned value);
+    int index;
+    realtime taken;
+    realtime target;
+    bit answered;
+    wait_active();
+    wait_core(20);
+    index = ring_responses.size();
+    ring_send_taken(write, node, space, address, data, 1, taken);
+    target = taken + ring_edges * ring_period_ns + (fall_edge - 1) * core_ns;
+    do begin
+      @(posedge clk_east);
+    end while ($realtime <= target);
+    #0.05;
+    core_rst_n = 1'b0;
+    repeat (span) @(posedge clk_east);
+    #0.05;
+    core_rst_n = 1'b1;
+    ring_wait_answered(text, answered);
+    status = response_status(index);
+    value = (index < ring_responses.size()) ? ring_responses[index][63:0] : 0;
+  endtask
+
+  // Every access is answered, OK with the right value or RETRY, whatever
+  // the reset does to the handshake into the core domain. A sweep stops at
+  // its first stuck access, because only a ring reset frees the ring.
+  task automatic core_pulse_sweep(string name, bit write, int node, int space, int address, longint unsigned data,
+                                  longint unsigned expected, longint unsigned mask, int ring_edges,
+                                  int offsets [$], int span, real core_ns);
+    int status;
+    longint unsigned value;
+    string seen;
+    seen = "";
+    foreach (offsets[k]) begin
+      string text;
+      text = $sformatf("%s, core reset of width %0d from core edge %0d", name, span, offsets[k]);
+      access_across_core_pulse(write, node, space, address, data, ring_edges, offsets[k], span, core_ns, text,
+                               status, value);
+      seen = {seen, $sformatf(" %0d:%0d", offsets[k], status)};
+      if (status < 0) begin
+        break;
+      end
+      expect_true(status == RS_OK || status == RS_RETRY, $sformatf("%s answered status %0d", text, status));
+      expect_true(status != RS_OK || (value & mask) == (expected & mask),
+                  $sformatf("%s answered OK with %016x, expected %016x", text, value, expected));
+    end
+    $display("%s: status by offset%s", name, seen);
+  endtask
+
+  // Short core resets during a ring access, at the port and, through the
+  // top's fixed reset stages, at the shard partition's rst_n pin. Offsets
+  // count core edges from the shard's handshake request (ring edge m + 7p +
+  // 2), or from m for the top's register 2.
+  task automatic core_pulse_accesses();
+    real core_ns;
+    longint unsigned word;
+    int port_offsets [$] = '{-4, -2, 0, 4, 6, 8, 10};
+    int top_offsets [$] = '{16, 18, 20, 22};
+    int pin_read_offsets [$] = '{2, 6, 8, 10, 12};
+    int pin_write_offsets [$] = '{7, 9, 11};
+    measure_core_period(core_ns);
+    word = model.default_config[0];
+
+    // four core cycles at the port, a config read of shard 0
+    core_pulse_sweep("shard 0 config read", 0, 1, 5, 3, 0, word, 64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2,
+                     port_offsets, 4, core_ns);
+
+    // four core cycles at the port, the top's register 2
+    core_pulse_sweep("top register 2 read", 0, 0, 0, 2, 0, longint'(model.tick_period), 64'hFFFF, 0, top_offsets,
+                     4, core_ns);
+
+    // The top's per-shard reset pipe turns a pulse over one core edge into
+    // three cycles low at the shard's rst_n pin, from the second core edge
+    // after the fall. cfg_hold rises at the fourth core edge after the
+    // handshake request, so offset 2 + k puts the pin's fall k cycles after
+    // cfg_hold. Reads and writes take turns over k = 0 and 4 to 10, and each
+    // write stores the default config word, which the sweep writes anyway.
+    core_pulse_sweep("shard 0 config read, rst_n pin low for 3 cycles", 0, 1, 5, 4, 0, word,
+                     64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2, pin_read_offsets, 1, core_ns);
+    core_pulse_sweep("shard 0 config write, rst_n pin low for 3 cycles", 1, 1, 5, 4, word, word,
+                     64'h7FFF_FFFF_FFFF_FFFF, RING_HOP + 2, pin_write_offsets, 1, core_ns);
+    wait_active();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // accesses and resets while the core clock is stopped
+
+  // While the PLL gives no clock, no core edge shows the core domain's
+  // reset, so we tell the model once we have seen the clock stop.
+  function automatic void core_clock_stopped();
+    suspend = 1;
+    suspend_until = 1 << 30;
+    if (model.active) begin
+      void_core("core clock stopped");
+    end
+  endfunction
+
+  // set once no core edge has come for three ring cycles
+  task automatic wait_clock_stop(int limit, output bit stopped);
+    int last;
+    int quiet;
+    last = cycle;
+    quiet = 0;
+    for (int k = 0; k < limit && quiet < 3; k++) begin
+      @(posedge ring_clk);
+      quiet = (cycle == last) ? quiet + 1 : 0;
+      last = cycle;
+    end
+    stopped = quiet >= 3;
+  endtask
+
+  // Writes PLL controls that stop the clock and reads the status until
+  // lock has fallen.
+  task automatic pll_stop(int control);
+    int reads;
+    longint unsigned value;
+    ring_write(0, 0, 1, control);
+    reads = 0;
+    do begin
+      ring_read(0, 0, 0, value);
+      reads++;
+    end while (value[0] && reads < 50);
+    expect_true(!value[0], $sformatf("PLL still locked after PLL control %03x", control));
+    core_clock_stopped();
+  endtask
+
+  // Writes PLL controls that start the clock, then polls lock and sweep.
+  task automatic pll_start(int control);
+    ring_write(0, 0, 1, control);
+    pll_wait_running();
+  endtask
+
+  task automatic pll_wait_running();
+    int reads;
+    longint unsigned value;
+    poll_status(0, 100, reads, value);
+    expect_true(value[0] == 1, $sformatf("status %04x, PLL not locked again", value[15:0]));
+    poll_status(1, 100, reads, value);
+    wait_active();
+    wait_core(100);
+  endtask
+
+  // from another divider back to the default controls
+  task automatic pll_back_to_default();
+    int resets;
+    int reads;
+    longint unsigned value;
+    real period;
+    resets = core_resets_seen;
+    suspend = 1;
+    suspend_until = 1 << 30;
+    register_write(0, 1, PLL_DEFAULT);
+    for (int waited = 0; waited < 4000 && core_resets_seen == resets; waited++) begin
+      @(posedge ring_clk);
+    end
+    expect_true(core_resets_seen > resets, "the return to divider 9 did not reset the core");
+    poll_status(0, 100, reads, value);
+    wait_active();
+    wait_core(100);
+    measure_core_period(period);
+    expect_true(period > 1.10 && period < 1.125, "PLL back at divider 9");
+  endtask
+
+  // One access, waited for, that must be answered RETRY
+  task automatic stopped_access(string text, int node, int space, int address, output bit answered);
+    int index;
+    int status;
+    ring_wait_idle(4000);
+    index = ring_responses.size();
+    ring_send(0, node, space, address, 0);
+    ring_wait_answered(text, answered);
+    status = response_status(index);
+    if (answered) begin
+      expect_true(status == RS_RETRY, $sformatf("%s answered status %0d, expected RETRY", text, status));
+    end
+  endtask
+
+  // With the PLL disabled, or held by its reset bit, the shard's core
+  // domain is in reset without a clock. Its accesses must still be
+  // answered, RETRY, so that the master can restart the PLL. We wait for
+  // each answer before the next access, as a master must.
+  task automatic pll_stopped_access();
+    bit answered;
+    pll_stop(PLL_DEFAULT & ~(1 << 9));
+    stopped_access("shard 3 register 3 read with the PLL disabled", 4, 0, 3, answered);
+    if (answered) begin
+      stopped_access("shard 3 config read with the PLL disabled", 4, 5, 9, answered);
+    end
+    pll_start(PLL_DEFAULT);
+
+    pll_stop(PLL_DEFAULT | (1 << 10));
+    stopped_access("shard 6 config read with the PLL reset bit set", 7, 5, 9, answered);
+    pll_start(PLL_DEFAULT);
+  endtask
+
+  // The new divider with enable 0, a config read and a register read of
+  // shard 0, and the enable, back to back. Every packet must come back and
+  // the enable must restart the PLL at divider 8.
+  task automatic pll_stopped_back_to_back();
+    int first;
+    int disabled;
+    int enabled;
+    bit stopped;
+    bit answered;
+    real period;
+    disabled = 8 | (4 << 6);
+    enabled = disabled | (1 << 9);
+    ring_wait_idle(4000);
+    first = ring_responses.size();
+    ring_send(1, 0, 0, 1, disabled);
+    ring_send(0, 1, 5, 2, 0);
+    ring_send(0, 1, 0, 3, 0);
+    ring_send(1, 0, 0, 1, enabled);
+    wait_clock_stop(200, stopped);
+    expect_true(stopped, "the core clock runs with the PLL disabled");
+    core_clock_stopped();
+    ring_wait_answered("PLL disabled and enabled around two shard 0 reads", answered);
+    expect_true(response_status(first) == RS_OK && response_status(first + 1) == RS_RETRY
+                && response_status(first + 2) == RS_RETRY && response_status(first + 3) == RS_OK,
+                $sformatf("PLL disabled, shard 0 reads and PLL enabled answered %0d %0d %0d %0d, expected 0 1 1 0",
+                          response_status(first), response_status(first + 1), response_status(first + 2),
+                          response_status(first + 3)));
+    if (answered) begin
+      pll_wait_running();
+    end else begin
+      // the enable was lost with the stuck ring
+      pll_start(enabled);
+    end
+    measure_core_period(period);
+    $display("core period after the PLL was enabled behind two shard reads: %0.3f ns", period);
+    expect_true(period > 1.23 && period < 1.27, "divider 8 gives 1.25 ns");
+    pll_back_to_default();
+  endtask
+
+  // A PLL control write while the reference domain is in reset, 5 or more
+  // ring cycles after ref_rst_n fell. We check the outcome that keeps the
+  // write: it is answered OK, bit 2 of the status stays set until the
+  // control flops take the value after the reset, and the PLL then runs at
+  // divider 8.
+  task automatic pll_write_in_reference_reset();
+    int control;
+    int index;
+    int pending;
+    int reads;
+    int fall;
+    bit stopped;
+    bit answered;
+    longint unsigned value;
+    real period;
+    control = 8 | (4 << 6) | (1 << 9);
+    ring_wait_idle(4000);
+    ref_rst_n = 1'b0;
+    fall = ring_edge;
+    wait_clock_stop(10, stopped);
+    if (stopped) begin
+      core_clock_stopped();
+    end
+    while (ring_edge < fall + 5) begin
+      @(posedge ring_clk);
+    end
+    index = ring_responses.size();
+    ring_send(1, 0, 0, 1, control);
+    ring_wait_answered("PLL control write in a reference reset", answered);
+    expect_true(response_status(index) == RS_OK,
+                $sformatf("PLL control write in a reference reset answered %0d", response_status(index)));
+    pending = 0;
+    for (int k = 0; k < 5; k++) begin
+      ring_read(0, 0, 0, value);
+      pending += int'(value[2]);
+    end
+    expect_true(pending == 5, $sformatf("status bit 2 set in %0d of 5 reads in the reference reset", pending));
+    @(posedge pll_ref_clk);
+    ref_rst_n = 1'b1;
+    wait_ring(40);
+    reads = 0;
+    do begin
+      ring_read(0, 0, 0, value);
+      reads++;
+    end while (value[2:0] != 3'b011 && reads < 100);
+    expect_true(value[2:0] == 3'b011, $sformatf("status %04x after the reference reset", value[15:0]));
+    wait_active();
+    wait_core(100);
+    measure_core_period(period);
+    $display("core period after a PLL control write in a reference reset: %0.3f ns", period);
+    expect_true(period > 1.23 && period < 1.27,
+                $sformatf("core period %0.3f ns, not divider 8, after a PLL control write in a reference reset",
+                          period));
+    ring_read(0, 0, 1, value);
+    expect_true(value[10:0] == 11'(control), $sformatf("PLL control %03x after the reference reset", value[10:0]));
+    if (period > 1.2) begin
+      pll_back_to_default();
+    end
+  endtask
+
+  // Every shard register returns to its default at a ring reset, also when
+  // the core clock is stopped meanwhile (here by the PLL's enable), and the
+  // sweep after the restart writes the default config word.
+  task automatic ring_reset_clock_stopped();
+    int shards [2] = '{0, 4};
+    longint unsigned value;
+    longint unsigned expected;
+    int first;
+
+    // registers away from their defaults
+    foreach (shards[k]) begin
+      ring_send(1, 1 + shards[k], 0, 2, 'h1F);
+      for (int g = 0; g < 4; g++) begin
+        ring_send(1, 1 + shards[k], 0, 3 + g, 700 + g);
+      end
+      ring_send(1, 1 + shards[k], 0, 7, 3000);
+      ring_send(1, 1 + shards[k], 0, 8, make_config(100, 2000, 1, 2));
+    end
+    ring_wait_idle(4000);
+    wait_ring(24);
+
+    // a ring reset with the PLL disabled
+    pll_stop(PLL_DEFAULT & ~(1 << 9));
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    wait_ring(6);
+    #1;
+    ring_rst_n = 1'b1;
+    wait_ring(10);
+    // the PLL keeps the controls that it last received
+    pll_start(PLL_DEFAULT);
+    wait_ring(24);
+
+    // registers 1 to 8 and config word 0
+    first = ring_responses.size();
+    foreach (shards[k]) begin
+      for (int r = 1; r <= 8; r++) begin
+        ring_send(0, 1 + shards[k], 0, r, 0);
+      end
+      ring_send(0, 1 + shards[k], 5, 0, 0);
+    end
+    ring_wait_idle(4000);
+    foreach (shards[k]) begin
+      for (int r = 1; r <= 9; r++) begin
+        int index;
+        index = first + 9 * k + r - 1;
+        value = (index < ring_responses.size()) ? ring_responses[index][63:0] : '1;
+        case (r)
+          3, 4, 5, 6: expected = QUANTUM_DEFAULT;
+          7: expected = RATE_BLOCK_DEFAULT;
+          8, 9: expected = make_config('hFFFF, 'h7FFFFF, 0, 0);
+          default: expected = 0;
+        endcase
+        expect_true(response_status(index) == RS_OK && value[62:0] == expected[62:0],
+                    $sformatf("shard %0d %s reads %016x after a ring reset with the core clock stopped, default %016x",
+                              shards[k], (r < 9) ? $sformatf("register %0d", r) : "config word 0", value,
+                              expected));
+      end
+    end
+  endtask
+
+  // A short ring reset while the answer of a read of shard s leaves the
+  // ring. The master takes words again as soon as ring_rst_n rises, and
+  // every word that it takes must belong to the reads sent after the reset:
+  // register 3 of every shard, at its default.
+  task automatic short_ring_reset(int s, int offset, int width, string mode);
+    realtime taken;
+    int cut;
+    int bad;
+    bit answered;
+    bit [15:0] expected;
+    string text;
+    text = $sformatf("%sring reset of width %0d from edge m + 7p + %0d, shard %0d read", mode, width, offset, s);
+    ring_send_taken(0, 1 + s, 0, 3, 0, mode == "", taken);
+    cut = ring_tx_edge + RING_HOP * model.ring_place(s) + offset;
+    while (ring_edge < cut) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_rst_n = 1'b0;
+    wait_ring(width);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_out_ready = 1'b1;
+    ring_rx_log.delete();
+    ring_rx_logging = 1;
+    for (int k = 0; k < SHARDS; k++) begin
+      ring_send(0, 1 + k, 0, 3, 0);
+    end
+    ring_wait_answered(text, answered);
+    wait_ring(20);
+    ring_rx_logging = 0;
+    bad = -1;
+    for (int i = 0; i < 6 * SHARDS && bad < 0; i++) begin
+      case (i % 6)
+        0: expected = {1'b1, 1'b0, 2'(RS_OK), 4'(1 + i / 6), 8'h00};
+        1: expected = 16'd3;
+        5: expected = 16'(QUANTUM_DEFAULT);
+        default: expected = 16'h0000;
+      endcase
+      if (i >= ring_rx_log.size() || ring_rx_log[i] != expected) begin
+        bad = i;
+      end
+    end
+    if (bad >= 0 || ring_rx_log.size() != 6 * SHARDS) begin
+      test_fail($sformatf("cycle %0d: %s: %0d words after the reset for %0d sent, word %0d is %s, expected %04x",
+                          cycle, text, ring_rx_log.size(), 6 * SHARDS, bad,
+                          (bad >= 0 && bad < ring_rx_log.size()) ? $sformatf("%04x", ring_rx_log[bad]) : "missing",
+                          expected));
+    end
+  endtask
+
+  // Short ring resets at the end of the ring. In test mode ring_rst_n
+  // passes no synchronizer, so a reset over one ring edge holds every
+  // shard's ring_rst_n pin low for exactly one edge.
+  task automatic short_ring_resets(bit test);
+    int shard_list [$];
+    int offset_list [$];
+    int width_list [$];
+    if (!test) begin
+      shard_list = '{4, 4, 5};
+      offset_list = '{7, 7, 14};
+      width_list = '{2, 3, 2};
+    end else begin
+      shard_list = '{4, 5};
+      offset_list = '{12, 17};
+      width_list = '{1, 1};
+    end
+    foreach (shard_list[k]) begin
+      short_ring_reset(shard_list[k], offset_list[k], width_list[k], test ? "test mode, " : "");
+    end
+  endtask
+
   task automatic test_core_reset();
     longint unsigned value;
     longint unsigned weights;
@@ -1668,6 +2167,7 @@
     arbiters_after_reset();
     short_core_reset(2.0, 0.0);
     short_core_reset(0.4, 0.1);
+    core_pulse_accesses();
     test_clock();
   endtask
 
@@ -1776,7 +2276,10 @@
     stop_traffic();
     table_write_cut(0, 40);
     table_write_cut(4, 41);
+    ring_reset_clock_stopped();
+    short_ring_resets(0);
     ring_release();
+    short_ring_resets(1);
   endtask
 
   // A table write cut by a ring reset lands once its shard has passed it to
@@ -1983,6 +2486,9 @@
     stop_traffic();
     pll_reset_bit();
     pll_program_disabled();
+    pll_stopped_access();
+    pll_stopped_back_to_back();
+    pll_write_in_reference_reset();
   endtask
 
   // The PLL reset bit of the control register stops the PLL, which loses
