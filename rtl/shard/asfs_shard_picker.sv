@@ -117,7 +117,11 @@ module asfs_shard_picker #(
 
   localparam int COPIES = (GROUP_SIZE + 7) / 8;
 
-  // next state of the per-aggregate flops and pointers, from further below
+  // Next state of the per-aggregate flops and pointers, from further below.
+  // The core reset is applied at the flops, not in this logic. It asserts
+  // asynchronously, so Verilator evaluates each combinational reader of it
+  // again at every event of the bench, and this is the widest logic of the
+  // shard.
   logic [AGGREGATES-1:0] known_l_next;
   logic [AGGREGATES-1:0] known_c_next;
   logic [AGGREGATES-1:0] blocked_next;
@@ -132,14 +136,23 @@ module asfs_shard_picker #(
   // from the next state of the flops and registered. S1 then needs no group
   // multiplexer, and sees the same bits as a read of the state flops.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < GROUP_SIZE; i++) begin
-      cand_known_l[i] <= known_l_next[int'(next_group) * GROUP_SIZE + i];
-      cand_known_c[i] <= known_c_next[int'(next_group) * GROUP_SIZE + i];
-      cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i];
-      cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i];
-      cand_owes[i] <= owes[int'(next_group) * GROUP_SIZE + i];
+    if (!rst_n) begin
+      cand_known_l <= '0;
+      cand_known_c <= '0;
+      cand_blocked <= '0;
+      cand_open <= '0;
+      cand_owes <= '0;
+      cand_pointer <= '1;
+    end else begin
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        cand_known_l[i] <= known_l_next[int'(next_group) * GROUP_SIZE + i];
+        cand_known_c[i] <= known_c_next[int'(next_group) * GROUP_SIZE + i];
+        cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i];
+        cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i];
+        cand_owes[i] <= owes[int'(next_group) * GROUP_SIZE + i];
+      end
+      cand_pointer <= pointer_from_next[next_group];
     end
-    cand_pointer <= pointer_from_next[next_group];
   end
 
   // the last pick's group compare, made a cycle ahead
@@ -750,33 +763,31 @@ module asfs_shard_picker #(
         owed_low_next[a] = owed_high[a] & !owed_low[a];
       end
     end
-
-    if (!rst_n) begin
-      known_l_next = '0;
-      known_c_next = '0;
-      blocked_next = '0;
-      open_turn_next = '0;
-      owed_high_next = '0;
-      owed_low_next = '0;
-    end
   end
 
   always_ff @(posedge clk) begin
-    known_l <= known_l_next;
-    known_c <= known_c_next;
-    blocked <= blocked_next;
-    open_turn <= open_turn_next;
-    owed_high <= owed_high_next;
-    owed_low <= owed_low_next;
+    if (!rst_n) begin
+      known_l <= '0;
+      known_c <= '0;
+      blocked <= '0;
+      open_turn <= '0;
+      owed_high <= '0;
+      owed_low <= '0;
+    end else begin
+      known_l <= known_l_next;
+      known_c <= known_c_next;
+      blocked <= blocked_next;
+      open_turn <= open_turn_next;
+      owed_high <= owed_high_next;
+      owed_low <= owed_low_next;
+    end
   end
 
   // pointers, as an index and as the mask of the indices at or above it
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       pointer_from_next[g] = pointer_from[g];
-      if (!rst_n) begin
-        pointer_from_next[g] = '1;
-      end else if (pass_valid && pass_group == 2'(g)) begin
+      if (pass_valid && pass_group == 2'(g)) begin
         pointer_from_next[g] = pick_from;
       end
     end
@@ -784,7 +795,11 @@ module asfs_shard_picker #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      pointer_from[g] <= pointer_from_next[g];
+      if (!rst_n) begin
+        pointer_from[g] <= '1;
+      end else begin
+        pointer_from[g] <= pointer_from_next[g];
+      end
     end
   end
 
