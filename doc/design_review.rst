@@ -8,10 +8,13 @@ requirements by working concrete cases through it. R1 to R12 come from the
 first review, and S1 to S6 from a second review of the corrected plan. P1
 and P2 record later changes of the plan, and W1 is a weakness found since,
 which is still open. F1 to F11 come from a review of the fairness rule
-proposed for W1, made against the requirements and the changed
-specification alone. The revised rule is specified in the ECO's patch of
-the interface (``eco/``) and tried on the reference model, and the RTL
-does not have it yet.
+first proposed for W1, and G1 to G7 from a review of the revised rule, each
+made against the requirements and the changed specification alone. The
+revised rule is written as patches of the specification, the model, the
+RTL and the bench in ``eco/w1/``, which the RTL does not have yet (runs
+record *Byte shares under interleaved turns*). D1 to D6 are faults found by
+driving the block at its ports against the specification. The RTL has the
+repairs of D1 to D5, and they have not been laid out yet.
 
 B1 to B7 come from a review of the boundary register on the update inputs
 (doc/plan.rst, Boundary register on the update inputs). That register is an
@@ -263,8 +266,10 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - Every circuit of the pointer credits every backlogged aggregate one
        quantum. A crossing that finds nothing owed keeps the round as a
        round due in a signed rounds count, and the next grant adds it
-       (*brocket-asfs interface*, section "Crossings"). Specified and in
-       the model, not yet in the RTL.
+       (*brocket-asfs interface*, section "Crossings", in the patch), and
+       open turns are resumed in turn (G1). In the patches of ``eco/w1/``,
+       not yet in the RTL, because its first implementation is too large
+       and too slow (F10, G2).
      - bench run ``drr``, byte-share case (89% on the released RTL); model,
        ``eco/run.sh model`` (99.4% in the bench configuration)
    * - F1
@@ -358,11 +363,11 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - The plan still counted 6 flops an aggregate and left the round due
        and the 3Q limit out of S4's loop and of the freeze table.
      - medium
-     - The plan counts 1,512 added flops a shard at A = 384 (9 bits an
-       aggregate), which alone would bring the frozen outline to about 55%.
-       S3 prepares the sums and limits so that S4 keeps one add in series.
-       The freeze section names the runs due when the RTL changes.
-     - none until the first synthesis of the changed RTL
+     - The plan counts the added flops and the S4 loop. The first synthesis
+       of the rule added 1,668 flops (7,949 against 6,281) and 26,228 cells,
+       most of them in the per-aggregate crossing logic, and at placement
+       the S4 loop missed by 340 ps and S1 by 218 ps (see G2).
+     - shard synthesis and placement of the rule's RTL (runs/w1_fairness.rst)
    * - F11
      - A ring write of one aggregate's deficit word also writes back its
        neighbour's, and the rounds counts cannot be set over the ring.
@@ -372,6 +377,132 @@ hand-off. Each is listed with the run that shows its fix or its state.
        now states that a deficit write leaves the counts and marks as they
        are.
      - none
+   * - G1
+     - Six aggregates, two each of 64, 700 and 1,500 bytes, one request every
+       second cycle: the resume search from ``cur[g]`` served the open turns
+       nearest the pointer first, and a 64-byte aggregate with credit, an
+       open turn and a free head waited. It got 74.2% of what its heads
+       carry on the model, against the 95% that the byte-share figure
+       claimed.
+     - high
+     - In the patches of ``eco/w1/``: the resume search starts from
+       ``rs[g]``, which every pick moves past the picked aggregate, so open
+       turns are resumed in turn (74.2% to 98.5% in that case). The figure
+       keeps its head-load condition, and an aggregate bound by what its
+       heads carry is stated apart, with the least figure seen (92%).
+     - model, ``eco/fairness.py`` sets (least 96.7% where the condition
+       holds); the bench patch's byte-share cases at one request every 1,
+       2, 4 and 8 cycles
+   * - G2
+     - The added flops alone take the frozen shard outline from 52% to
+       54.9%, outside the floorplan's 52% +/- 1, and sizing the outline for
+       52% needs more than the outline goal of 19,950 um2.
+     - high
+     - None in the rule. The floorplan sizes the core for 52% from the
+       synthesized cells, so the outline grows. The first synthesis of the
+       rule's RTL counted 73,587 cells (47,359 before) and a 155.6 x 155.5 um
+       core, so the outline goals of both levels would fail. The RTL does
+       not take the rule until its implementation is smaller.
+     - floorplan report of the shard; sign-off goal ``die_area_um2``
+   * - G3
+     - The plan had the crossings of an owed pick applied a cycle after the
+       pick and S3 choose the quantum multiple, while Decide counts an owed
+       pick made two cycles after the request's S1. An aggregate whose new
+       turn was followed by another's owed pick two cycles later was decided
+       with D = 0 and its turn closed, where the rule gives D = 1,500 and an
+       open turn.
+     - medium
+     - In the RTL patch, S4 works out the multiple itself, from the
+       crossings that land before the decision. The plan's paragraph is to
+       be rewritten with the implementation.
+     - model check of the patched tree (every bench run replayed through
+       the model)
+   * - G4
+     - With Q = 16,383 a decision forwarded the unsaturated deficit, and the
+       next grant read 32,767 where the rule gives 32,703. The text did not
+       say that credit above 32,767 is lost when 3Q exceeds the field.
+     - low
+     - The RTL patch writes and forwards the saturated deficit, and "Byte
+       shares" in the interface patch states the loss.
+     - model check of the patched tree
+   * - G5
+     - A request that picked an aggregate with a bad config word and found
+       both heads cleared at Decide gave NONE without the parity-error flag
+       in the reference model, while the text and the RTL flag it.
+     - low
+     - The model sets the flag and the sticky bit on that path too.
+     - model check; bench run ``parity``
+   * - G6
+     - The reference model took the time value and the rate-block clear from
+       the cycle count divided by the current period, so a write of P moved
+       ``now`` at once (640 to 1,282 after a write of 8), where the text
+       counts on.
+     - medium
+     - The model counts both as the text does, and the old rule's model with
+       this change replays every bench run of the released RTL.
+     - model check
+   * - G7
+     - Pick said every aggregate is crossed m times by an owed pick, while
+       Crossings said the aggregate on which a new turn starts is not
+       crossed, and the two readings give a different D.
+     - low
+     - Pick in the interface patch names the picked aggregate among those
+       crossed, as the model and the RTL patch do.
+     - model check of the patched tree
+   * - D1
+     - A core reset of 4 cycles while a shard config read or a read of top
+       register 2 crossed to the core domain left the access unanswered and
+       the ring stopped, because the sender missed a destination reset
+       shorter than its own clock period and the receiver never served the
+       request that was still high.
+     - high
+     - Each end of every handshake watches the other's reset through a
+       reset synchronizer that asserts at once. The acknowledge survives a
+       receiver reset, the sender waits three edges for a late one, and a
+       finished transfer is answered OK, an unfinished one RETRY.
+     - bench run ``core_reset``, three cases
+   * - D2
+     - With the PLL disabled, a shard access was never answered, because
+       the shard's core reset came through pipes clocked by the stopped core
+       clock, so the write that enables the PLL again could not pass.
+     - high
+     - The reset pipes toward and inside each shard assert at once, so the
+       shard's ring side sees its core domain in reset and answers RETRY
+       without a core clock.
+     - bench run ``ref_reset``, two cases
+   * - D3
+     - A ring reset of 2 or 3 ring cycles let words of a packet in flight
+       leave ``ring_out`` after the reset, because the last node was reset
+       four edges later.
+     - high
+     - The ring reset pipes assert at once, and every node masks its ready
+       and output valid with its reset.
+     - bench run ``ring_reset``
+   * - D4
+     - A write of top register 1 during a reference reset was answered OK
+       and lost, with status bit 2 clear.
+     - medium
+     - The transfer is repeated until the PLL control flops take it, and
+       bit 2 stays set until then.
+     - bench run ``ref_reset``
+   * - D5
+     - A ring reset while the core clock was stopped left the shard
+       registers as they were, because their reset came through a plain
+       two-flop synchronizer on the core clock.
+     - medium
+     - The shard registers take the ring reset through a reset synchronizer
+       that asserts at once and holds it until the core clock returns.
+     - bench run ``ring_reset``
+   * - D6
+     - A rate-limited aggregate given a new-turn grant and then a RATE in
+       each rate-block period gained Q - n of deficit a period until D
+       wrapped to -32,508 after 24 periods.
+     - medium
+     - In the patches of ``eco/w1/``: quanta added never take D above 3Q and
+       D is written saturated to 16 bits (the revised rule of W1). Open in
+       the RTL.
+     - the bench patch's case of 26 rate-block periods in run ``rate`` (fails
+       on the RTL: D read -32,508 in the 21st period)
    * - B1
      - Top-6 missed setup on the update words into shards 0 and 4 by 64.7 ps,
        so with the old 250 ps shard share the top's arrival would have been at

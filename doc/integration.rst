@@ -25,6 +25,11 @@ built the shard and then the top (top-16) on that shard's views and GDS.
 A row that names another run says so. The shard of that run equals
 shard-9 in every final report.
 
+The RTL has changed since release 1.1, and its block has not been laid out
+yet. The reset paths and handshakes were repaired (review rows D1 to D5).
+The behaviour below is that of the present RTL, and the sizes, pins and
+figures are release 1.1's, which the next layout will replace.
+
 Pins
 ----
 
@@ -316,18 +321,23 @@ leaves reset once the PLL has locked and is ready for traffic after the
    * - reset
      - what it does
    * - core (``core_rst_n`` low, or PLL lock lost)
-     - Reaches the port logic three cycles after the port falls. Clears
-       the pipelines, slots, FIFOs, credits and the per-aggregate bits.
-       Requests and grants in flight are void. ``upd_resync`` rises within
-       3 cycles of the reset reaching the core and stays high, and
+     - A pulse of any width is a whole reset. It reaches the port logic
+       and every shard at the first core edge after the port falls, also
+       while the core clock is stopped. Clears the pipelines, slots, FIFOs,
+       credits and the per-aggregate bits. Requests and grants in flight
+       are void. ``upd_resync`` rises at the next core edge and stays high,
+       and
        ``req{i}_ready`` and ``upd{j}_ready`` stay low, until every shard has
        swept its tables (256 cycles).
        Registers keep their values, and table accesses are answered RETRY
-       until the sweep is done.
+       until the sweep is done. Every ring access that meets the reset is
+       answered, OK if it was done and RETRY if not.
    * - ring (``ring_rst_n`` low)
-     - Registers return to their defaults and the ring drops what it
-       carries. ``ring_in_ready`` is low until the ring logic leaves
-       reset. Core traffic, tables and the PLL continue.
+     - Registers return to their defaults, also while the core clock is
+       stopped, and the ring drops what it carries: nothing from before the
+       reset leaves ``ring_out``, whatever the reset's width.
+       ``ring_in_ready`` is low until the ring logic leaves reset. Core
+       traffic, tables and the PLL continue.
    * - reference (``ref_rst_n`` low)
      - The PLL controls return to divider 9, bandwidth 4, enabled. The PLL
        restarts and loses lock, which resets the core domain as above.
@@ -497,14 +507,19 @@ the chip team should know them:
      - From a grant FIFO's read pointer to ``gnt1_data[23]``. The worst
        path between registers has +14.5 ps.
 
-One functional weakness is open as well. Review finding W1: with a
-group's requests every fourth cycle, aggregates with 64-byte packets took
-about 65% of the bytes of those with 700 and 1,500-byte packets, because
-several open turns of the deficit round robin can interleave under the
-resume rule. The figure comes from a unit simulation of the shard that
-this repository does not hold, and no bench case measures it yet. Until
-it is fixed, a group that mixes packet sizes is not byte-fair under that
-request pattern (doc/design_review.rst, W1).
+Two functional weaknesses are open as well. Review finding W1: with a
+group's requests every fourth cycle, aggregates with 64-byte packets got
+89% of the group's mean bytes (the byte-share case of the ``drr`` run in
+the bench patch of ``eco/w1/``), because several open turns of the deficit
+round robin interleave and a turn passed while open gets nothing for that
+round. Review row D6: a rate-limited aggregate that is given a new-turn
+grant and then a RATE in each rate-block period gains deficit until the
+16-bit field wraps from credit to debt, after which it is served once in
+four turns for a while. The revised rule in ``eco/w1/`` mends both (every
+aggregate of that case gets at least 95% of the mean, and D stays within
+3Q), and the RTL does not have it yet because its first implementation
+does not fit the shard's outline or clock (doc/design_review.rst, W1, D6,
+G2).
 
 Integration results on the final top
 ------------------------------------

@@ -58,6 +58,7 @@ def lock_resets(events):
 # | CORE, RING, REF | level | reset port changed after this edge |
 # | RING | 0, ring edge | ring_rst_n fell, after this ring_clk edge |
 # | CAL  | count | rate-block count of every shard in the first ready cycle after a core reset |
+# | STOP | | the core clock stopped after this edge, and the core domain is in reset from here |
 # | END  | | last edge of the run |
 def parse(path):
     events = defaultdict(list)
@@ -282,6 +283,9 @@ class Replay:
                         self.waiting_first_ready = True
                 elif kind == "REF" and args[0] == "0":
                     self.check_sweep_length = False
+                elif kind == "STOP" and model.active:
+                    # no core edge shows this reset
+                    self.core_reset(cycle)
                 elif kind == "RING" and args[0] == "0":
                     self.ring_reset(int(args[1]) if len(args) > 1 else None)
                 elif kind == "RTX":

@@ -1785,6 +1785,9 @@
   function automatic void core_clock_stopped();
     suspend = 1;
     suspend_until = 1 << 30;
+    if (trace_on) begin
+      $display("TR %0d STOP", cycle);
+    end
     if (model.active) begin
       void_core("core clock stopped");
     end

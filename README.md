@@ -27,7 +27,17 @@ flat timing included, `make handoff` built the hand-off files, and the
 figure below comes from that run. Release 1.0 (tag `v1.0`, commit b5cddc1)
 was the earlier release run of e5ebd4e, whose top placement did not
 repeat (runs/top_repeat.rst). The RTL was frozen at 7dd95fc and changed
-once since, with its reason (doc/plan.rst, RTL freeze).
+once before release 1.1, with its reason (doc/plan.rst, RTL freeze).
+
+The RTL of this commit is not the released one. Five faults found by
+driving the block at its ports (a short core reset or a stopped PLL could
+stop the ring, a short ring reset let old words out, a PLL control write
+during a reference reset was lost, and a ring reset without a core clock
+left the shard registers as they were) are repaired at both levels, each
+with a bench case that failed before the repair (doc/design_review.rst, D1
+to D5; runs/reset_repairs.rst). This RTL has not been laid out or signed
+off yet, so the results below are release 1.1's, of the RTL before the
+repairs.
 
 A clean `make signoff` of 6d91e73, whose build inputs are release 1.1's,
 on a second machine built another top (top-17) and missed the clock skew
@@ -86,14 +96,22 @@ port-register bar (47.8 ps against 55.6 ps, since the ECO's pad step read
 the slow corner only). The integration notes list them. The flow of this
 commit judges the port registers at both corners (25.4 ps at SS and
 24.2 ps at FF on top-19) and gave 80.6 ps of skew and 581.5 ps of
-insertion there. Review finding W1 is open: with a group's requests every
-fourth cycle, aggregates with 64-byte packets took about 65% of the bytes
-of those with 700 and 1,500-byte packets in a unit simulation of the shard
-that this repository does not hold, because several open turns of the
-deficit round robin can interleave. A bench case in the ECO's test patch
-(`eco/`) measures 89% on the released RTL. The revised rule is specified
-and tried on the reference model there, and the RTL does not have it yet
-(doc/design_review.rst, W1 and F1 to F11). The test command took 34
+insertion there. Review finding W1 is open: with a group's requests every fourth cycle,
+aggregates with 64-byte packets get 89% of the group's mean bytes, because
+several open turns of the deficit round robin interleave. So is review row
+D6: a rate-limited aggregate's deficit can grow until its 16-bit field
+wraps. The revised rule that mends both stands as patches of the
+specification, the model, the RTL and the bench in `eco/w1/`, which
+`eco/w1/apply.sh` applies to a copy of this commit. On the patched tree
+every bench grant matches both models, and the six-aggregate case gives
+every aggregate at least 95% of the mean at one request every fourth cycle.
+The RTL does not take the rule yet: its first implementation has 73,587
+shard cells against 47,359 and missed the clock by 340 ps at placement,
+and its mutant build ran out of the machine's 47 GB of memory in CI (runs
+record *Byte shares under interleaved turns*; doc/design_review.rst, W1,
+F1 to F11 and G1 to G7). The patches of the earlier functional ECO in
+`eco/` (`run.sh` and the patches beside it) run at commit 9270077 and are
+outside the build and CI. The test command took 34
 minutes on a clean clone of 96fc5ee against the aim of 20, on a busy
 machine. The top's mutant run binds it, and its one build of the mutated top
 takes about 27 minutes before the first mutant runs (run record *CI time*).
