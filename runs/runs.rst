@@ -417,5 +417,39 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - not recorded
      - 230,398
+   * - shard-r1
+     - ``asfs_shard``
+     - 64f78d5 (reset repairs)
+     - global placement, 4 threads
+     - -34.8
+     - not recorded
+     - -0.1
+     - not recorded
+     - not routed
+     - not recorded
+     - not recorded
+   * - shard-w1a
+     - ``asfs_shard``
+     - revised rule of W1, first form (d19436a, not in ``rtl/``)
+     - global placement, 4 threads
+     - -293.8
+     - -122.6
+     - -0.2
+     - 0
+     - not routed
+     - 87,096
+     - 24,203 (155.6 x 155.5 um core)
+   * - shard-w1b
+     - ``asfs_shard``
+     - revised rule of W1, state update from its own flop copies
+       (af7d207, not in ``rtl/``)
+     - global placement, 2 threads
+     - -340.4
+     - -108.3
+     - -0.2
+     - 0
+     - not routed
+     - 83,274
+     - 24,203 (155.6 x 155.5 um core)
 
 The records of cause and fix are in ``placement.rst``.

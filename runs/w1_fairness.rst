@@ -591,3 +591,117 @@ Not run after the revision
 - *brocket-asfs plan* is not changed in place; its text for the ECO is in
   ``eco/plan.rst.patch``. The review rows W1 and F1 to F11 stand in
   *brocket-asfs design review*.
+
+Second review, and the rule in the RTL
+--------------------------------------
+
+A second reviewer, with only the requirements, the changed plan and
+interface, the model and ``eco/fairness.py``, reported seven faults (G1 to
+G7 in *brocket-asfs design review*). The one that changed the rule is G1:
+the resume search started at ``cur[g]``, so the open turns nearest the
+pointer took the free picks first, and a 64-byte aggregate with credit and
+a free head waited. The rule now starts the resume search at ``rs[g]``,
+which every pick moves past the picked aggregate. Three forms were tried
+on the model, on the six-aggregate group of the bench case (least share of
+the smaller of the mean and C(a), ``figure.py`` of the review, 100 credited
+rounds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - resume search from
+     - every cycle
+     - every 2nd
+     - every 4th
+     - every 8th
+   * - ``cur[g]``
+     - 95.1
+     - 74.2
+     - 99.4
+     - 99.4
+   * - a pointer moved by resumes only
+     - 95.1
+     - 89.4
+     - 99.6
+     - 99.4
+   * - ``rs[g]``, moved by every pick
+     - 95.1
+     - 98.5
+     - 99.5
+     - 99.4
+
+Over 36 groups (mixes 64/700/1500, 64/256/1024/1500 and 64/576/1300, one to
+three copies, four spacings), the least figure went from 70.6% to 92.3%
+with ``rs[g]``. The misses left are at one request every second cycle, where
+two or three aggregates are bound by what their heads carry and their heads
+come back for the same request. A fourth form, which resumes aggregates
+with rounds due first, changed no figure by more than 0.6 points and was
+not taken. The ``fairness.py`` sets (review, half head load, other and 200
+random groups) give at least 96.7% of the mean wherever the head-load
+condition holds, with none below 95%.
+
+The rule was then written into the shard's RTL, and the bench's own model
+was brought to the rule from the text. On the patched tree of ``eco/w1/``
+(``eco/w1/apply.sh build/w1 model`` and ``... bench``) the model check
+replays all twelve runs with no mismatch, and the sign-off bench passes:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 221 s
+           note: the runs took 123 s in all; over 40 s makes gatesim and mutants slow
+   figures: bench_grant_rate_pct=100 bench_latency_max_cycles=16 bench_byte_share_min_pct=98
+
+The six-aggregate group's least share of the smaller of the mean and C(a)
+is 100.0%, 98.4%, 99.3% and 99.7% at one request every 1, 2, 4 and 8
+cycles, against 85% and 84% at every 4th and 2nd cycle on the RTL of this
+tree. The twelve runs take 109.6 s one at a time against 42.9 s on this
+tree: the ``drr`` and ``rate`` runs have 2.4 to 4 times the cycles for the
+new cases, and each cycle costs 1.5 to 2.1 times as much. The
+implementation's cost is far above the plan's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shard RTL
+     - cells
+     - area with macros (um2)
+     - flops
+   * - released rule
+     - 47,359
+     - 9,075.4
+     - 6,281
+   * - revised rule, first form
+     - 78,923
+     - 12,380.5
+     - 7,947
+   * - shorter crossing logic
+     - 76,304
+     - 12,180.7
+     - 7,947
+   * - state update from its own flop copies
+     - 73,587
+     - 11,857.7
+     - 7,949
+
+Most of the added logic is the crossing of each aggregate, about 40 gates
+an aggregate, since an owed pick can cross every aggregate of a group up to
+three times plus a pass. The floorplan sized the core for 52% at
+155.6 x 155.5 um (the release's shard core is 136.4 x 136.4 um). At
+placement the S4 loop missed by 340.4 ps and S1 by 217.6 ps, because S4
+works out the quantum multiple in series before its add: S3 cannot, since
+an owed pick in the request's own S3 cycle still counts (review row G3).
+
+With ``rs[g]`` the shard has 79,989 cells and 8,524 flops after
+synthesis; its placement was not run. A CI run of the tree before ``rs[g]``
+on this machine stopped in the top's mutants: the
+Verilator build of the mutated top was killed (``Verilator threw signal
+9``) while two Yosys reads of the mutated netlist held 12 to 15 GB each, on
+a machine of 47 GB.
+
+The rule is therefore kept out of ``rtl/``. Its specification, model, RTL
+and bench stand as patches in ``eco/w1/``, which ``eco/w1/apply.sh`` applies
+to a copy of the checkout. Two changes should bring it to size and speed
+before it goes in: one crossing unit of 96 aggregates for the group of the
+owed pick and one for the group of the pass, in place of logic at every
+aggregate of all four groups, and S4 sums for every multiple prepared in
+parallel, selected after the adders.

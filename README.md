@@ -103,11 +103,12 @@ D6: a rate-limited aggregate's deficit can grow until its 16-bit field
 wraps. The revised rule that mends both stands as patches of the
 specification, the model, the RTL and the bench in `eco/w1/`, which
 `eco/w1/apply.sh` applies to a copy of this commit. On the patched tree
-every bench grant matches both models, and the six-aggregate case gives
-every aggregate at least 95% of the mean at one request every fourth cycle.
-The RTL does not take the rule yet: its first implementation has 73,587
-shard cells against 47,359 and missed the clock by 340 ps at placement,
-and its mutant build ran out of the machine's 47 GB of memory in CI (runs
+every bench grant matches both models, and every aggregate of the
+six-aggregate case gets at least 98.4% of its share at one request every
+1, 2, 4 and 8 cycles. The RTL does not take the rule yet: its
+implementation has 79,989 shard cells against 47,359, its form before
+the resume start missed the clock by 340 ps at placement, and the mutant
+build of that form ran out of the machine's 47 GB of memory in CI (runs
 record *Byte shares under interleaved turns*; doc/design_review.rst, W1,
 F1 to F11 and G1 to G7). The patches of the earlier functional ECO in
 `eco/` (`run.sh` and the patches beside it) run at commit 9270077 and are
@@ -178,6 +179,6 @@ measure, each with its bad input), `make lint`, `make model-check` and `make vie
 | `scripts/` | floorplan check, model check and the own checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
-| `eco/` | patches of the functional ECO for W1 (interface, plan, model, bench) and the script that applies them to a copy |
+| `eco/` | patches of the first functional ECO for W1, which `run.sh` applies at commit 9270077, and in `w1/` the revised rule as patches of this tree's specification, model, RTL and bench |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
