@@ -1534,3 +1534,15 @@ The changes since the freeze are listed below.
        4, and flat timing by 198.3 ps on the same paths (runs/top_route.rst)
      - the model check, the bench at both levels, the ordering cases
        (doc/design_review.rst, B1 to B7)
+   * - Each handshake watches its far side through a reset synchronizer,
+       and its acknowledge survives a receiver reset. The reset stages
+       toward and inside each shard, and the top's north, east and ring
+       pipes, assert at once. Ring nodes mask ready and valid with their
+       reset. A PLL control transfer that meets a reference reset is
+       repeated. The picker takes the core reset at its flops.
+     - faults at the ports: a short core reset or a stopped PLL stopped the
+       ring, a short ring reset let old words out, a PLL control write was
+       lost, and shard registers missed a ring reset without a core clock
+       (doc/design_review.rst, D1 to D5; runs/reset_repairs.rst)
+     - the model check and the bench with a case for each fault; the layout
+       and sign-off of both levels are still to run
