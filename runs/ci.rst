@@ -201,3 +201,25 @@ job of the machine beside it. It passed in 2,652 s (44 min 12 s); the top's
 mutants took 2,650 s and bound it, the shard's 1,363 s. The lock check
 reads N/A in a clone outside the project's own folder, as in the earlier
 runs.
+
+After the reset repairs
+-----------------------
+
+``.ci/run`` on a clean clone of 885fb4c, with an empty HOME, passed in
+3,662 s (61 min). Other bench builds and a synthesis ran beside it. The
+bench and coverage of both levels passed (top 17 of 17, lines 99.2%,
+branches 97.8%; shard 16 of 16, 99.0% and 97.9%), and the model check
+replayed all twelve runs. The shard's mutants took 2,352 s and the top's
+3,660 s, each 93.3% of all mutants and 100% of the control mutants. The
+twelve bench runs took 52 s in all, against 58 s for the RTL before the
+repairs with the same bench, so the longer mutant runs come from the longer
+reset runs and from the machine's load. Two mutants of each level survived:
+
+.. code-block:: text
+
+   survivor 17 (all): rtl/common/asfs_sync.sv:10: u_init_done_sync.q stuck at 1
+   survivor 18 (all): rtl/shard/asfs_sram_1p_256x64.sv:11: u_tables.u_config_mem[1].u_sram.address[7] stuck at 1 ...
+   survivor 24 (all): rtl/top/brocket_asfs.sv:212: north_release_n stuck at 1 in 'north_assert_n & north_release_n', in the logic of north_rst_n
+   survivor 29 (all): rtl/shard/asfs_shard_datapath.sv:541: u_shard1.u_datapath.s4_burst_less_c[0] inverted
+
+No test was added for them yet.

@@ -112,10 +112,15 @@ build of that form ran out of the machine's 47 GB of memory in CI (runs
 record *Byte shares under interleaved turns*; doc/design_review.rst, W1,
 F1 to F11 and G1 to G7). The patches of the earlier functional ECO in
 `eco/` (`run.sh` and the patches beside it) run at commit 9270077 and are
-outside the build and CI. The test command took 34
-minutes on a clean clone of 96fc5ee against the aim of 20, on a busy
-machine. The top's mutant run binds it, and its one build of the mutated top
-takes about 27 minutes before the first mutant runs (run record *CI time*).
+outside the build and CI. The test command took 61
+minutes on a clean clone of 885fb4c against the aim of 20 (34 minutes at
+96fc5ee), while other simulations and syntheses ran beside it. The top's
+mutant run binds it (3,660 s), and its one build of the mutated top takes
+about 27 minutes before the first mutant runs (run record *CI time*). Two
+mutants of each level survived there: at the top, the release half of the
+north reset stage held at 1 and an inverted burst compare of S4; in the
+shard, the ring side's copy of ``init_done`` held at 1 and a config SRAM
+address bit held at 1. They want better tests.
 `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
 hand-off and the two `--release` runs.
