@@ -17,8 +17,8 @@ The picture is the routed top of release 1.1 (top-16): the eight shards
 (red) in the strips and channels and its core clock tree (green). Drawn
 from that run's final database, it is the same file as top-15's.
 
-The design is **signed off**. Release 1.1 (tag `v1.1`, commit 49ea599) is
-the release run of commit e6a05ab from a clean checkout (runs/release.rst),
+Release 1.1 is **signed off**, and the RTL of this commit is **not signed
+off** (below). Release 1.1 (tag `v1.1`, commit 49ea599) is the release run of commit e6a05ab from a clean checkout (runs/release.rst),
 and its build inputs are e6a05ab's: `make signoff`
 rebuilt both levels and gave SIGNOFF PASS at each, every own check passed,
 flat timing included, `make handoff` built the hand-off files, and the
