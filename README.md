@@ -86,9 +86,11 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the integration notes
 (`doc/integration.rst`), the full-size RTL of both levels at A = 384, the
 reference model, the testbench, and sign-off of both levels with every own
-check in the release run of e6a05ab.
+check in the release run of e6a05ab, for the RTL before the reset repairs.
 
-Open: some margins of release 1.1 are thin, among them the clock skew
+Open: the layout and sign-off of both levels with the repaired RTL, which
+have not been run (the clean rebuild and `make signoff` come next). Some
+margins of release 1.1 are thin, among them the clock skew
 (96.1 ps against 100 ps), the clock insertion (587.0 ps against 600 ps),
 the slow-corner setup of the shard and of flat timing (+6.3 ps), and the
 fast-corner offset of the north request registers against the
