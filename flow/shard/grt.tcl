@@ -36,8 +36,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
 # beside the west column, whose clock came 21 ps before the launch clock.
 # Capture flops that still fail and have room on their output paths are
 # clocked later, inside the tree's arrival window, and the repair runs again.
+# The skew buffers are judged on the global-route parasitics. Placement
+# estimates switched in here left the resizer's parasitics in a state that
+# stopped the next repair_timing with EST-0104.
 global_route -start_incremental
-set skewed [useful_skew $reports/grt_skew.txt]
+set skewed [useful_skew $reports/grt_skew.txt 0]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
