@@ -158,6 +158,10 @@ proc useful_skew {report_file {estimate 1}} {
     }
     set before [dict get $befores $key]
 
+    # names left by an earlier stage's skew buffers are skipped
+    while {[$block findInst clkbuf_skew_$index] ne "NULL" || [$block findNet clknet_skew_$index] ne "NULL"} {
+      incr index
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $skew_buffers 0]] clkbuf_skew_$index]
     set output [odb::dbNet_create $block clknet_skew_$index]
     $output setSigType CLOCK
