@@ -461,7 +461,10 @@ pulse of any width therefore reaches every shard at once, also while the
 core clock is stopped, and only its release is pipelined. The shard's
 ring side then sees its core domain in reset and answers RETRY without a
 core clock, and the shard registers, which live in the core domain under
-the ring reset, stay in reset until the core clock returns. The core reset
+the ring reset, stay in reset until the core clock returns. Their
+synchronizer is the one stage that ``test_mode`` does not bypass, because
+the ring reset pin would otherwise reach core-domain register inputs in
+scan shift, and a crossing is bounded by one core period in every mode. The core reset
 is also asserted while the PLL is not locked. What a reset of
 one domain alone does is specified in *brocket-asfs interface*, section
 "Resets". The AND of the eight ``init_done`` bits is formed at mid-north
@@ -1380,7 +1383,8 @@ chain of their own on ``pll_ref_clk``. That gives 8 x 3 + 1 = 25 chains,
 numbered as in Numbering.
 
 Shift runs at 100 MHz, with ``test_clk`` selected at the PLL output and the
-reset synchronizers bypassed by ``test_mode``. A chain never changes clock
+reset synchronizers bypassed by ``test_mode``, except the shard registers'
+own (see Clocks, resets and modes). A chain never changes clock
 domain, so there are no lock-up latches between domains. The per-aggregate
 flops alone are 2,304 a shard at A = 384, so each core chain will hold about
 2,000 flops (estimate). The chain lengths are not yet measured. A shift

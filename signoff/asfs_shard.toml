@@ -130,7 +130,7 @@ reason = "the core side of the table-access handshake and the core-domain shard 
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so each reset pin reaches the other domain's synchronizers and the shard registers directly. The tester holds both pins static while the chains shift."
+reason = "test_mode bypasses the pin reset synchronizers, so each reset pin clears the other domain's reset synchronizers directly. The tester holds both pins static while the chains shift."
 
 # handshake data
 [[crossing]]

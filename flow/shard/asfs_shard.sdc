@@ -94,17 +94,19 @@ set_load 10 [all_outputs]
 # central channel, so the top takes 850 ps of them. The shard's 226 ps
 # include hold buffers for port flops clocked late in the tree. Ring ports
 # run at 100 MHz and take 4 ns, as at the top's west edge,
-# and so does every port in scan shift. Test and scan ports on the core clock
+# and so does every port but the resets in scan shift. Test and scan ports on the core clock
 # take 600 ps in the other modes, because the top threads the chains through
 # its own flops in the west strip.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival $core_clock]
 set ring_edge [at_mean_arrival clk_ring]
 
+# The reset pins keep their budget in scan shift, because they cross into
+# the other clock's reset synchronizers there too, under the one-period bound.
+set reset_budget 600
 if {$shard_mode eq "shift"} {
   set req_budget 4000
   set update_budget 4000
-  set reset_budget 4000
   set grant_budget 4000
   set cfg_budget 4000
   set done_budget 4000
@@ -112,7 +114,6 @@ if {$shard_mode eq "shift"} {
 } else {
   set req_budget 400
   set update_budget 850
-  set reset_budget 600
   set grant_budget 600
   set cfg_budget 500
   set done_budget 600

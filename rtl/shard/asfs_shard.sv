@@ -88,10 +88,13 @@ module asfs_shard #(
   // Shard registers live in the core domain under the ring reset. The reset
   // is held from the ring reset until clk has run two edges after it, so a
   // ring reset while clk is stopped still returns them to their defaults.
+  // This synchronizer stays in use in test mode. Bypassed, it let the ring
+  // reset pin reach 130 core-domain register inputs in scan shift, across
+  // the one-period crossing bound.
   asfs_reset_sync u_register_reset (
     .clk         (clk),
     .rst_n_async (ring_reset_n),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .rst_n       (register_rst_n)
   );
 
