@@ -1451,6 +1451,54 @@
     wait_core(300);
     ring_read(1, 5, 7, value);
     expect_true(value[62:0] == written[62:0], $sformatf("config word 7 reads %016x after the sweep", value));
+
+    // a register write during the sweep
+    default_config_in_sweep();
+  endtask
+
+  // Shard register 8 written while the sweep runs. Row r of both config
+  // macros is swept in one cycle, so config words 0 and 256 (row 0 of
+  // macros 0 and 1) must both keep the old default when the write lands
+  // after row 0. The write is sent during a core reset and the reset ends
+  // 9 ring cycles before the shard passes it to its core domain, so it lands
+  // in the first half of the sweep. Both models sweep with the value that
+  // register 8 holds when the sweep is done, so we read no word that the
+  // write reached, and a second sweep then makes every word equal again.
+  task automatic default_config_in_sweep();
+    int index;
+    int resets;
+    bit answered;
+    realtime taken;
+    longint unsigned old_word;
+    longint unsigned new_word;
+    longint unsigned low_word;
+    longint unsigned high_word;
+    old_word = model.default_config[0];
+    new_word = make_config(1000, 50000, 7, 3);
+    resets = core_resets_seen;
+    ring_wait_idle(4000);
+    core_rst_n = 1'b0;
+    wait_core(20);
+    index = ring_responses.size();
+    ring_send_taken(1, 1, 0, 8, new_word, 0, taken);
+    #(taken + 1.0 - $realtime);
+    core_rst_n = 1'b1;
+    ring_wait_answered("register 8 write during the sweep", answered);
+    expect_true(response_status(index) == RS_OK,
+                $sformatf("register 8 write during the sweep answered status %0d", response_status(index)));
+    wait_active();
+    expect_true(core_resets_seen == resets + 1, "core reset for the register 8 write seen once");
+    ring_read(1, 5, 0, low_word);
+    ring_read(1, 5, 256, high_word);
+    $display("config words 0 and 256 after a register 8 write during the sweep: %016x %016x", low_word, high_word);
+    expect_true(low_word == old_word, "config word 0 was swept before the register 8 write landed");
+    expect_true(high_word == low_word, "config words 0 and 256 are swept in the same cycle");
+
+    // back to the old default in every word
+    register_write(1, 8, old_word);
+    reset_core_port(25.0);
+    wait_active();
+    wait_core(40);
   endtask
 
   //--------------------------------------------------------------------------
