@@ -523,6 +523,91 @@
     ring_wait_idle(4000);
     $display("config writes forwarded to a pick within four slots: %0d", model.config_hits);
     expect_true(model.config_hits > 0, "no pick fell within four slots of a ring config write");
+
+    // distance 1 across a tick, with the refill over the burst
+    tick_forward_over_burst();
+  endtask
+
+  // Aggregate a is granted L (300 bytes) and then C (400) by consecutive
+  // requests, so the C decide takes the tokens of the L grant from the
+  // forward at distance 1. With rate 65535 and burst 2000 both refills pass
+  // the burst, and a pair that straddles a tick leaves 2000 - 400 = 1600
+  // tokens through the clamp of the forwarded word, any other 1300. Neither
+  // the ports nor the models know the phase of the tick, so we place one
+  // pair at every phase, each on its own aggregate of group 1 of shards 0
+  // and 1, and make the outcome the same for both values. With rate 0, a
+  // grant of 1601 bytes then leaves -1 or -301, and the next request at
+  // distance 1 must be RATE. One token more after the clamp would grant it.
+  task automatic tick_forward_over_burst();
+    int first;
+    int modelled [2];
+    longint unsigned burst_config;
+    first = GROUP_SIZE + 20;
+    modelled = '{0, 0};
+    burst_config = make_config(65535, 2000, 0, 0);
+
+    // eight phases, from a core reset with the burst as default
+    ring_send(1, 1, 0, 8, burst_config);
+    ring_send(1, 2, 0, 8, burst_config);
+    ring_send(1, 0, 0, 2, 8);
+    ring_wait_idle(4000);
+    wait_ring(24);
+    reset_core_port(25.0);
+    wait_active();
+    wait_core(40);
+
+    for (int k = 0; k < model.tick_period; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        bm_add(s, first + k, 0, 1, 300);
+        bm_add(s, first + k, 1, 1, 400);
+      end
+      wait_updates(200);
+      while (cycle % model.tick_period != k) begin
+        @(posedge clk_east);
+      end
+      for (int s = 0; s < 2; s++) begin
+        send(s, channel_of(s, 1, 0), cycle + 2);
+        send(s, channel_of(s, 1, 1), cycle + 2);
+      end
+      drain(200);
+      for (int s = 0; s < 2; s++) begin
+        modelled[s] += int'(model.tokens[s][first + k] == 1600);
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      expect_true(modelled[s] == 1, $sformatf("shard %0d: %0d of %0d pairs straddle a tick in the model", s,
+                                              modelled[s], model.tick_period));
+    end
+
+    for (int k = 0; k < model.tick_period; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        ring_send(1, 1 + s, 5, first + k, make_config(0, 2000, 0, 0));
+      end
+    end
+    ring_wait_idle(4000);
+
+    for (int k = 0; k < model.tick_period; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        bm_add(s, first + k, 0, 1, 1601);
+        bm_add(s, first + k, 1, 1, 1601);
+      end
+      wait_updates(200);
+      grant_log.delete();
+      log_grants = 1;
+      for (int s = 0; s < 2; s++) begin
+        send(s, channel_of(s, 1, 2), cycle + 2);
+        send(s, channel_of(s, 1, 3), cycle + 2);
+      end
+      drain(200);
+      log_grants = 0;
+      foreach (grant_log[g]) begin
+        if (grant_log[g].word[35:32] == 4'hB) begin
+          expect_true(grant_status(grant_log[g].word) == ST_RATE,
+                      $sformatf("shard %0d aggregate %0d: request after the 1601-byte grant gave %s",
+                                grant_log[g].stream, first + k, grant_text(grant_log[g].word)));
+        end
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
