@@ -222,4 +222,43 @@ reset runs and from the machine's load. Two mutants of each level survived:
    survivor 24 (all): rtl/top/brocket_asfs.sv:212: north_release_n stuck at 1 in 'north_assert_n & north_release_n', in the logic of north_rst_n
    survivor 29 (all): rtl/shard/asfs_shard_datapath.sv:541: u_shard1.u_datapath.s4_burst_less_c[0] inverted
 
-No test was added for them yet.
+Two of them now have bench cases, each seen to fail on a copy of the RTL
+with the mutation made by hand:
+
+- Survivor 18 moves rows 0 to 127 of config macro 1 onto rows 128 to 255,
+  which only the sweep writes, so reads and writes stayed consistent.
+  ``default_config_in_sweep``, at the end of ``ring_traffic``, changes
+  register 8 during a sweep and reads config words 0 and 256, which are
+  swept in the same cycle (663ba5e). On the mutant: ``BENCH FAIL cycle
+  24821: ring response word 3 is 1b80, expected 007f``.
+- Survivor 29 is read only when a request forwards the token word of the
+  request just ahead, that word is a tick older and its refill passes the
+  burst. ``tick_forward_over_burst``, at the end of ``forwarding``, builds
+  that case at each phase of an 8-cycle tick (946b254). On the mutant:
+  ``BENCH FAIL cycle 17387: stream 1 grant ch 2b agg 1.123 flow 0 len 1601
+  status 1 perr 0, model ... status 2``.
+
+The other two have no case, because the specification fixes nothing that
+they change:
+
+- Survivor 17 lets a table access that the ring side would answer RETRY
+  before the sweep is done cross to the core side, which answers RETRY
+  too. Status and data stay the same, and only the response comes later
+  (623 core cycles in place of 578 in a traced ``core_reset`` run).
+  *brocket-asfs interface*, section "Ring", leaves the response time open.
+  An access within the synchronizer's lag after the sweep gets OK in place
+  of RETRY, which the specification also allows.
+- Survivor 24 releases the north logic two edges early, while every north
+  input still holds its reset value (``init_done`` low, ``cfg_hold`` low,
+  no grant taken), so every north flop keeps its reset value. In test mode
+  it differs only for a core reset that no ``test_clk`` edge samples, for
+  which the reset table specifies nothing. The full traces of
+  ``core_reset``, ``ref_reset`` and ``ring_reset`` equal the real RTL's.
+
+A draft of the first case, placed inside ``core_reset``, made mutant 12
+(``asfs_handshake.sv:222``, acknowledge condition inverted) survive the
+shard's mutant run, because shard 0's handshake then held an answer equal
+to the word that the next access reads. In ``ring_traffic`` the case
+changes no earlier check. The catch of mutant 12 in ``core_reset`` rests
+on shard 0's handshake holding no earlier answer there, so a shard-0 ring
+access added ahead of it would hide the mutant again.

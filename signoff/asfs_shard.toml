@@ -46,14 +46,16 @@ name = "time_now*"
 modes = ["func"]
 input_ns = [0.0, 0.85]
 
+# The reset pins keep their budget in scan shift, where they cross into the
+# other clock's reset synchronizers under the one-period bound.
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "ring_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
