@@ -31,7 +31,9 @@ arrive.
   ring pipes were synchronous, so a reset reached a shard only with core
   clock edges. They now assert at once and release through the same number
   of stages as before (``asfs_reset_sync``, bypassed by ``test_mode``, and
-  ``asfs_reset_pipe`` with ``ASYNC_ASSERT``). The shard's ring side then
+  ``asfs_reset_pipe`` with ``ASYNC_ASSERT``). Since 2f906fb
+  ``u_register_reset`` is not bypassed (runs record *Layout trial of the
+  repaired RTL*). The shard's ring side then
   sees its core domain in reset without a core clock and answers RETRY.
 - Every ring node masks its ready and output valid with its reset.
 - ``asfs_top_control`` left ``src_done`` and ``src_retry`` of the PLL

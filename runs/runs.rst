@@ -451,5 +451,30 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - not routed
      - 83,274
      - 24,203 (155.6 x 155.5 um core)
+   * - shard-w1c
+     - ``asfs_shard``
+     - revised rule of W1 with the resume start (the patches of
+       ``eco/w1/`` on bd941b3, not in ``rtl/``)
+     - global placement, 4 threads
+     - -225.8
+     - -83.2
+     - -8.0
+     - not recorded
+     - not routed
+     - 89,634
+     - 25,385 (159.4 x 159.3 um core)
+   * - shard-r2
+     - ``asfs_shard``
+     - bd941b3 (reset repairs), with the flow of 34a7c8e and 3aec2b6
+     - final database and sign-off run, 8 threads
+       (``make signoff`` of a clean clone)
+     - -1.6 (extracted, func; -117.3 at global placement)
+     - -0.0016
+     - 5.5
+     - 0
+     - 0 router markers
+     - 50,215
+     - 18,525 (136.1 x 136.1 um core)
 
-The records of cause and fix are in ``placement.rst``.
+The records of cause and fix are in ``placement.rst``, and for shard-r2 in
+``repaired_layout.rst``.

@@ -35,9 +35,16 @@ stop the ring, a short ring reset let old words out, a PLL control write
 during a reference reset was lost, and a ring reset without a core clock
 left the shard registers as they were) are repaired at both levels, each
 with a bench case that failed before the repair (doc/design_review.rst, D1
-to D5; runs/reset_repairs.rst). This RTL has not been laid out or signed
-off yet, so the results below are release 1.1's, of the RTL before the
-repairs.
+to D5; runs/reset_repairs.rst). The results below are release 1.1's, of
+the RTL before the repairs. A layout trial of the repaired RTL, without
+the W1 rule below, ran `make signoff` to the shard's sign-off and found
+what the repairs need from the flow and the constraints (runs record
+*Layout trial of the repaired RTL*). Two flow stages that release 1.1 had
+passed stopped and are mended, and the shard's scan-shift reset paths
+missed the one-period crossing bound by 3.6 ns. Since 2f906fb the reset
+pins keep their 600 ps budget in shift and the shard registers' reset
+synchronizer is no longer bypassed by `test_mode`. That trial is not the
+rebuild: it has no W1 rule, and its shard missed setup by 1.6 ps.
 
 A clean `make signoff` of 6d91e73, whose build inputs are release 1.1's,
 on a second machine built another top (top-17) and missed the clock skew
@@ -88,8 +95,8 @@ table (`doc/design_review.rst`), the integration notes
 reference model, the testbench, and sign-off of both levels with every own
 check in the release run of e6a05ab, for the RTL before the reset repairs.
 
-Open: the layout and sign-off of both levels with the repaired RTL, which
-have not been run (the clean rebuild and `make signoff` come next). Some
+Open: the rebuild and sign-off of both levels with the repaired RTL and
+the W1 rule, which have not been run. Some
 margins of release 1.1 are thin, among them the clock skew
 (96.1 ps against 100 ps), the clock insertion (587.0 ps against 600 ps),
 the slow-corner setup of the shard and of flat timing (+6.3 ps), and the
@@ -108,8 +115,9 @@ specification, the model, the RTL and the bench in `eco/w1/`, which
 every bench grant matches both models, and every aggregate of the
 six-aggregate case gets at least 98.4% of its share at one request every
 1, 2, 4 and 8 cycles. The RTL does not take the rule yet: its
-implementation has 79,989 shard cells against 47,359, its form before
-the resume start missed the clock by 340 ps at placement, and the mutant
+implementation has 79,989 shard cells against 47,359, it missed the
+clock by 225.8 ps at placement with the resume start (shard-w1c) and by
+340 ps before it, and the mutant
 build of that form ran out of the machine's 47 GB of memory in CI (runs
 record *Byte shares under interleaved turns*; doc/design_review.rst, W1,
 F1 to F11 and G1 to G7). The patches of the earlier functional ECO in
@@ -119,10 +127,12 @@ minutes on a clean clone of 885fb4c against the aim of 20 (34 minutes at
 96fc5ee), while other simulations and syntheses ran beside it. The top's
 mutant run binds it (3,660 s), and its one build of the mutated top takes
 about 27 minutes before the first mutant runs (run record *CI time*). Two
-mutants of each level survived there: at the top, the release half of the
-north reset stage held at 1 and an inverted burst compare of S4; in the
-shard, the ring side's copy of ``init_done`` held at 1 and a config SRAM
-address bit held at 1. They want better tests.
+mutants of each level survived there. The inverted burst compare of S4
+and the stuck config SRAM address bit now have bench cases that fail on
+them. The release half of the north reset stage held at 1 and the ring
+side's copy of ``init_done`` held at 1 change nothing that the
+specification fixes, one only a response time, so they have no case (run
+record *CI time*).
 `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
 hand-off and the two `--release` runs.
