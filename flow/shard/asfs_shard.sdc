@@ -179,3 +179,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks $core_clock]
 # direction, so the same bound applies.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_ring]
+
+# In scan shift the bypass of u_core_reset joins the rst_n pin to the ring
+# side's reset synchronizer, under the one-period bound from the pin. The
+# flow holds test_mode at 0, so it keeps that branch short from the
+# synchronizer's output instead: the pin's 600 ps budget and its input
+# buffers leave it about 200 ps. At the end of the core reset tree it took
+# 750 ps and missed the bound in shift by 428 ps.
+if {$shard_mode eq "place"} {
+  set_max_delay 200 -ignore_clock_latency -from [get_cells u_core_reset.stage2*] \
+    -to [get_pins u_access_handshake.u_dst_reset_sync.stage*/RESETN]
+}
