@@ -80,3 +80,41 @@ marks both reset pins asynchronous in the shard's design description.
 
 The function-mode miss of 1.6 ps is an S4 path of the ECO's result. It is
 left for the rebuild, whose RTL changes the shard's S4 with the W1 rule.
+
+The shift crossings after the fix
+---------------------------------
+
+The shard flow of 2f906fb ran again to global route (6 threads), and its
+shift-mode crossings were timed there in an sta session of our own, with
+placement estimates and the shift SDC. The 130 register endpoints and four
+of the six synchronizer endpoints met, and
+``u_access_handshake.u_dst_reset_sync`` still missed:
+
+.. code-block:: text
+
+   u_access_handshake.u_dst_reset_sync.stage1$_DFF_PN0_/RESETN  1130.83  1559.04  -428.21 (VIOLATED)
+   u_register_reset.stage2$_DFF_PN0_/RESETN                     1130.70  1015.53   115.17 (MET)
+
+That synchronizer hangs at the end of the core reset tree, five buffer
+levels (750 ps) after the bypass of ``u_core_reset``. In function mode
+the same branch starts at the synchronizer's flop under the one-period
+bound and had 500 ps to spare, so no repair shortened it. The flow holds
+``test_mode`` at 0, so since 58ca69e its SDC bounds that branch from the
+synchronizer's output at 200 ps in the flow's own mode. A ``repair_timing``
+pass with that bound on the same database took the branch from 701.7 ps to
+236.3 ps, and the shift-mode check then found no failing path, with the
+synchronizer at +17.3 ps. This was a trial on a copy of the database, and
+the rebuild runs the constraint through every stage. The early check of
+that placement also showed that the sign-off configuration still gave the
+reset pins the 4 ns shift budget, which 85838c9 mends.
+
+Top
+---
+
+The top of the trial was built on the shard of shard-r2. At global route
+its skew over both levels was 84.4 ps and its worst setup slack +5.6 ps.
+The function-mode ECO started from -27.6 ps of setup (12 endpoints) and
+-57.5 ps of hold (41 endpoints) on the extracted route and ended at
++5.9 ps and +10.2 ps before its reroute. The scan-shift side had +350.3 ps
+of setup and +4.2 ps of hold. The top's sign-off run had not started when
+this record was written, so it has no result here.
