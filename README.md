@@ -43,8 +43,11 @@ what the repairs need from the flow and the constraints (runs record
 passed stopped and are mended, and the shard's scan-shift reset paths
 missed the one-period crossing bound by 3.6 ns. Since 2f906fb the reset
 pins keep their 600 ps budget in shift and the shard registers' reset
-synchronizer is no longer bypassed by `test_mode`. That trial is not the
-rebuild: it has no W1 rule, and its shard missed setup by 1.6 ps.
+synchronizer is no longer bypassed by `test_mode`, and since 58ca69e the
+flow bounds the branch from the core reset synchronizer to the ring side's.
+A trial on the global-route database then found no failing shift path.
+That trial is not the rebuild: it has no W1 rule, its shard missed setup
+by 1.6 ps, and its top had not reached sign-off.
 
 A clean `make signoff` of 6d91e73, whose build inputs are release 1.1's,
 on a second machine built another top (top-17) and missed the clock skew
