@@ -262,3 +262,12 @@ to the word that the next access reads. In ``ring_traffic`` the case
 changes no earlier check. The catch of mutant 12 in ``core_reset`` rests
 on shard 0's handshake holding no earlier answer there, so a shard-0 ring
 access added ahead of it would hide the mutant again.
+
+On a clean clone of 946b254, which has both cases and the shift-mode change
+of the shard's register reset (2f906fb), the shard's mutants ran alone at
+three jobs in 2,992 s: 96.7% of all mutants and 100% of the control
+mutants were caught, and the one survivor was ``u_init_done_sync.q`` held
+at 1 (numbered 16 in that draw). The lint, the model check (twelve runs,
+no mismatch) and the bench and coverage of both levels passed in the same
+clone. The top's mutants did not run there, since the top's RTL is as in
+the run above.
