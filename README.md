@@ -45,7 +45,8 @@ missed the one-period crossing bound by 3.6 ns. Since 2f906fb the reset
 pins keep their 600 ps budget in shift and the shard registers' reset
 synchronizer is no longer bypassed by `test_mode`, and since 58ca69e the
 flow bounds the branch from the core reset synchronizer to the ring side's.
-A trial on the global-route database then found no failing shift path.
+A repair pass with that bound on a copy of the trial's global-route
+database left no failing shift path.
 That trial is not the rebuild: it has no W1 rule, its shard missed setup
 by 1.6 ps, and its top had not reached sign-off.
 
