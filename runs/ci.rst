@@ -271,3 +271,8 @@ at 1 (numbered 16 in that draw). The lint, the model check (twelve runs,
 no mismatch) and the bench and coverage of both levels passed in the same
 clone. The top's mutants did not run there, since the top's RTL is as in
 the run above.
+The CI flow group (``make ci-flow``, 4 threads) then ran on a clean clone
+of 389889d, which has the constraint changes of 85838c9 and 58ca69e: the
+floorplan and scan checks and the early runs of both levels passed
+(shard sdc 23 of 23, top sdc 24 of 24), with a 140.94 x 140.94 um shard
+die.
