@@ -325,7 +325,7 @@ leaves reset once the PLL has locked and is ready for traffic after the
        and every shard at the first core edge after the port falls, also
        while the core clock is stopped. Clears the pipelines, slots, FIFOs,
        credits and the per-aggregate bits. Requests and grants in flight
-       are void. ``upd_resync`` rises at the next core edge and stays high,
+       are void. ``upd_resync`` rises at that edge and stays high,
        and
        ``req{i}_ready`` and ``upd{j}_ready`` stay low, until every shard has
        swept its tables (256 cycles).

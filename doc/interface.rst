@@ -447,9 +447,9 @@ serves stream 0 first.
      - Pipelines, slots, FIFOs, credits, head-known, rate-blocked, open-turn
        and rounds-owed bits and pointers clear. Requests and grants in flight
        are void, and no grant is given for a request accepted before the reset.
-       ``upd_resync`` rises at the first core edge after the reset reaches
-       the core domain and stays high until every shard has swept its
-       tables. ``req*_ready`` and ``upd*_ready`` stay low for that time and
+       ``upd_resync`` rises at the first core edge after ``core_rst_n``
+       falls, the edge at which the ready outputs fall, and stays high until
+       every shard has swept its tables. ``req*_ready`` and ``upd*_ready`` stay low for that time and
        ``gnt*_valid`` is low. ``upd*_ready`` rises and ``upd_resync`` falls
        one cycle after ``req*_ready`` rises. Each shard writes every table row with zeros and
        good parity, and each config word with shard register 8, in 256 cycles,
@@ -731,8 +731,8 @@ RTL and stitched by the flow.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
-     - test mode, which also bypasses the shard's reset synchronizers, and
-       scan enable
+     - test mode, which also bypasses the synchronizers of ``rst_n`` and
+       ``ring_rst_n``, and scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 3
