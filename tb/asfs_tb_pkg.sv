@@ -51,6 +51,16 @@ package asfs_tb_pkg;
     return int'(raw);
   endfunction
 
+  function automatic int sat16(int value);
+    if (value > 32767) begin
+      return 32767;
+    end
+    if (value < -32768) begin
+      return -32768;
+    end
+    return value;
+  endfunction
+
   function automatic int sat15(int value);
     if (value > 16383) begin
       return 16383;
@@ -178,8 +188,12 @@ package asfs_tb_pkg;
     int head_early[SHARDS][2][AGGREGATES];
     bit rate_blocked[SHARDS][AGGREGATES];
     bit open_turn[SHARDS][AGGREGATES];
-    int rounds_owed[SHARDS][AGGREGATES];
+    int rounds[SHARDS][AGGREGATES];
+    bit fresh[SHARDS][AGGREGATES];
+    bit empty[SHARDS][2][AGGREGATES];
     int current[SHARDS][4];
+    int resume_start[SHARDS][4];
+    longint pointer_travel[SHARDS][4];
     slot_t pipe[SHARDS][16];
     bit pipe_valid[SHARDS][16];
     ring_access pipe_access[SHARDS][16];
@@ -206,6 +220,12 @@ package asfs_tb_pkg;
     int first_ready;
     int tick_offset;
     int rate_block_start;
+    int tick_count;
+    int time_value;
+    int time_cycle;
+    int time_history[64];
+    int rate_block_count[SHARDS];
+    int rate_block_next;
     bit slot_valid[STREAMS];
     int slot_channel[STREAMS];
     int round_robin[SHARDS];
@@ -226,9 +246,12 @@ package asfs_tb_pkg;
     int eoc_open_clear;
     int eoc_current_group;
     int eoc_current;
-    int eoc_owed_clear_group;
-    int eoc_owed_add_aggregate;
-    int eoc_owed_add;
+    int eoc_resume_group;
+    int eoc_resume;
+    int eoc_circuits_group;
+    int eoc_circuits;
+    int eoc_settled;
+    int eoc_settled_rounds;
     int eoc_known_clear_flow;
     int eoc_known_clear;
     int eoc_rate_set;
@@ -344,7 +367,10 @@ package asfs_tb_pkg;
         head_early[s][1][a] = 0;
         rate_blocked[s][a] = 0;
         open_turn[s][a] = 0;
-        rounds_owed[s][a] = 0;
+        rounds[s][a] = 0;
+        fresh[s][a] = 0;
+        empty[s][0][a] = 1;
+        empty[s][1][a] = 1;
         lower_mask[s][a] = 0;
         lower_next_mask[s][a] = 0;
       end
@@ -353,6 +379,8 @@ package asfs_tb_pkg;
       end
       for (int g = 0; g < 4; g++) begin
         current[s][g] = g * GROUP_SIZE;
+        resume_start[s][g] = g * GROUP_SIZE;
+        pointer_travel[s][g] = 0;
       end
       // a pending inject bit takes the sweep's first write, row 0
       bad_token[s][0] = consume_inject(s, TB_TOKEN);
@@ -362,32 +390,71 @@ package asfs_tb_pkg;
       bad_config[s][0] = consume_inject(s, TB_CONFIG);
     endfunction
 
+    // tick_offset counts the core cycles from the reset to the first ready cycle
     function void sweep_done(int cycle);
       active = 1;
       first_ready = cycle;
+      tick_count = tick_offset % tick_period;
+      time_value = (tick_offset / tick_period) & 'hFFFF;
+      time_cycle = cycle;
+      rate_block_next = cycle;
       for (int s = 0; s < SHARDS; s++) begin
         sweep(s);
+        rate_block_count[s] = (rate_block_start < 0) ? 0 : rate_block_start % rate_block_period[s];
+      end
+    endfunction
+
+    // The tick and rate-block counts end in a cycle in which they are P - 1
+    // or more, so a write of P takes effect from the count as it stands.
+    function void advance_time(int cycle);
+      while (time_cycle <= cycle) begin
+        time_history[time_cycle & 63] = time_value;
+        if (tick_count >= tick_period - 1) begin
+          time_value = (time_value + 1) & 'hFFFF;
+          tick_count = 0;
+        end else begin
+          tick_count++;
+        end
+        time_cycle++;
       end
     endfunction
 
     function int now_of(int cycle);
-      return ((cycle - first_ready + tick_offset) / tick_period) & 'hFFFF;
+      if (first_ready < 0 || cycle < first_ready) begin
+        return 0;
+      end
+      advance_time(cycle);
+      return time_history[cycle & 63];
     endfunction
 
     // The count runs from 0 after a core reset; rate_block_start is its
     // value in the first ready cycle, -1 while it is not known.
     function bit rate_block_clear(int s, int cycle);
-      if (rate_block_start < 0) begin
+      bit clear;
+      if (rate_block_start < 0 || first_ready < 0 || cycle < first_ready) begin
         return 0;
       end
-      return ((cycle - first_ready + rate_block_start) % rate_block_period[s]) == rate_block_period[s] - 1;
+      clear = rate_block_count[s] >= rate_block_period[s] - 1;
+      rate_block_count[s] = clear ? 0 : rate_block_count[s] + 1;
+      rate_block_next = cycle + 1;
+      return clear;
     endfunction
 
-    // first cycle from `from` on at whose end the rate-blocked bits clear
+    // first cycle from `from` on at whose end the rate-blocked bits clear,
+    // with the period as it stands
     function int next_rate_clear(int s, int from);
       int count;
-      count = (from - first_ready + rate_block_start) % rate_block_period[s];
-      return from + rate_block_period[s] - 1 - count;
+      count = rate_block_count[s];
+      for (int n = rate_block_next; ; n++) begin
+        if (count >= rate_block_period[s] - 1) begin
+          if (n >= from) begin
+            return n;
+          end
+          count = 0;
+        end else begin
+          count++;
+        end
+      end
     endfunction
 
     function bit consume_inject(int s, int which);
@@ -456,15 +523,18 @@ package asfs_tb_pkg;
       int offset;
       int chosen;
       int mode;
+      int circuits;
+      int resume_offset;
       group = pipe[s][index].group;
       base = group * GROUP_SIZE;
       offset = current[s][group] - base;
+      resume_offset = resume_start[s][group] - base;
       chosen = -1;
       mode = 0;
       for (int i = 0; i < GROUP_SIZE; i++) begin
         int a;
-        a = base + (offset + i) % GROUP_SIZE;
-        if (open_turn[s][a] && rounds_owed[s][a] == 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
+        a = base + (resume_offset + i) % GROUP_SIZE;
+        if (open_turn[s][a] && rounds[s][a] <= 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
           chosen = a;
           mode = 1;
           break;
@@ -474,21 +544,27 @@ package asfs_tb_pkg;
         for (int i = 0; i < GROUP_SIZE; i++) begin
           int a;
           a = base + (offset + 1 + i) % GROUP_SIZE;
-          if (rounds_owed[s][a] == 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
+          if (rounds[s][a] <= 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
             chosen = a;
             mode = 2;
             break;
           end
         end
       end
+      // owed: the pointer first goes round the group as often as the least count held
+      circuits = 0;
       if (chosen < 0) begin
         for (int i = 0; i < GROUP_SIZE; i++) begin
           int a;
           a = base + (offset + 1 + i) % GROUP_SIZE;
-          if (rounds_owed[s][a] > 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
-            chosen = a;
-            mode = 3;
-            break;
+          if (rounds[s][a] > 0 && heads_free(s, pipe[s][index].dispatch, a)) begin
+            if (chosen < 0) begin
+              chosen = a;
+              mode = 3;
+              circuits = rounds[s][a];
+            end else if (rounds[s][a] < circuits) begin
+              circuits = rounds[s][a];
+            end
           end
         end
       end
@@ -497,15 +573,19 @@ package asfs_tb_pkg;
       end
 
       pipe[s][index].aggregate = chosen;
+      eoc_resume_group = group;
+      eoc_resume = base + (chosen - base + 1) % GROUP_SIZE;
       if (mode >= 2) begin
         pipe[s][index].new_turn = 1;
         eoc_open_set_valid = 1;
         eoc_open_set = chosen;
         eoc_current_group = group;
         eoc_current = chosen;
+        pointer_travel[s][group] += longint'(circuits) * GROUP_SIZE;
         for (int i = 0; i < GROUP_SIZE; i++) begin
           int a;
           a = base + (offset + 1 + i) % GROUP_SIZE;
+          pointer_travel[s][group]++;
           if (a == chosen) begin
             break;
           end
@@ -513,7 +593,8 @@ package asfs_tb_pkg;
           lower_next_any[s] = 1;
         end
         if (mode == 3) begin
-          eoc_owed_clear_group = group;
+          eoc_circuits_group = group;
+          eoc_circuits = circuits;
         end
       end
 
@@ -546,6 +627,42 @@ package asfs_tb_pkg;
       eoc_open_clear = a;
     endfunction
 
+    // The grant settles the whole rounds count into D. Quanta added never take
+    // D above 3Q and never lower it.
+    function int deficit_start(int s, int a, bit new_turn, int count);
+      int q;
+      int start;
+      int added;
+      q = quantum[s][a / GROUP_SIZE];
+      start = fresh[s][a] ? 0 : deficit[s][a];
+      added = (int'(new_turn) - count) * q;
+      if (added <= 0) begin
+        return start + added;
+      end
+      if (start + added > 3 * q) begin
+        return (start > 3 * q) ? start : 3 * q;
+      end
+      return start + added;
+    endfunction
+
+    // the pointer goes past an aggregate
+    function void cross_over(int s, int a);
+      if (rounds[s][a] > 0) begin
+        rounds[s][a]--;
+      end else if (empty[s][0][a] && empty[s][1][a]) begin
+        open_turn[s][a] = 0;
+        rounds[s][a] = 0;
+        fresh[s][a] = 1;
+      end else if (!rate_blocked[s][a] && !fresh[s][a] && rounds[s][a] > -3) begin
+        rounds[s][a]--;
+      end
+    endfunction
+
+    // circuits of the group's pointer since the sweep
+    function int circuits_of(int s, int g);
+      return int'(pointer_travel[s][g] / GROUP_SIZE);
+    endfunction
+
     // decide, S4
     function void decide(int s, int index, int cycle);
       int a;
@@ -562,6 +679,7 @@ package asfs_tb_pkg;
       int fd;
       int d2;
       int q;
+      int owed;
       int dispatch;
       dispatch = pipe[s][index].dispatch;
       a = pipe[s][index].aggregate;
@@ -613,7 +731,8 @@ package asfs_tb_pkg;
       known_l = head_known[s][0][a];
       known_c = head_known[s][1][a];
       if (!known_l && !known_c) begin
-        pipe[s][index].word = make_grant(channel, 0, 0, 0, ST_NONE, 0);
+        sticky[s] |= errors;
+        pipe[s][index].word = make_grant(channel, 0, 0, 0, ST_NONE, int'(errors != 0));
         return;
       end
       fd = flow_deficit[s][a];
@@ -634,24 +753,20 @@ package asfs_tb_pkg;
         flow_deficit[s][a] = fd;
       end
       q = quantum[s][pipe[s][index].group];
-      d2 = deficit[s][a] - length;
-      if (pipe[s][index].new_turn) begin
-        d2 += q;
-      end
+      d2 = deficit_start(s, a, pipe[s][index].new_turn, rounds[s][a]) - length;
       if (d2 <= 0) begin
         end_turn(s, dispatch, a);
       end
+      owed = 0;
       if (d2 < 0) begin
-        int owed;
         owed = (-d2 + q - 1) / q;
         if (owed > 3) begin
           owed = 3;
         end
-        d2 += owed * q;
-        eoc_owed_add_aggregate = a;
-        eoc_owed_add = owed;
       end
-      deficit[s][a] = wrap_signed(longint'(d2), 16);
+      deficit[s][a] = sat16(d2 + owed * q);
+      eoc_settled = a;
+      eoc_settled_rounds = owed;
       pipe[s][index].token_row = a;
       pipe[s][index].deficit_row = a >> 1;
       bad_token[s][a] = consume_inject(s, TB_TOKEN);
@@ -816,8 +931,9 @@ package asfs_tb_pkg;
       eoc_open_set_valid = 0;
       eoc_open_clear = -1;
       eoc_current_group = -1;
-      eoc_owed_clear_group = -1;
-      eoc_owed_add_aggregate = -1;
+      eoc_resume_group = -1;
+      eoc_circuits_group = -1;
+      eoc_settled = -1;
       eoc_known_clear = -1;
       eoc_rate_set = -1;
 
@@ -857,16 +973,23 @@ package asfs_tb_pkg;
         end
       end
 
-      // end of cycle
-      if (eoc_owed_clear_group >= 0) begin
-        for (int a = eoc_owed_clear_group * GROUP_SIZE; a < (eoc_owed_clear_group + 1) * GROUP_SIZE; a++) begin
-          rounds_owed[s][a] = 0;
+      // end of cycle: the decision, then an owed pick's circuits, then the
+      // passes of the previous cycle's new turn
+      if (eoc_settled >= 0) begin
+        rounds[s][eoc_settled] = eoc_settled_rounds;
+        fresh[s][eoc_settled] = 0;
+      end
+      if (eoc_circuits_group >= 0) begin
+        for (int a = eoc_circuits_group * GROUP_SIZE; a < (eoc_circuits_group + 1) * GROUP_SIZE; a++) begin
+          for (int k = 0; k < eoc_circuits; k++) begin
+            cross_over(s, a);
+          end
         end
       end
       if (lower_any[s]) begin
         for (int a = 0; a < AGGREGATES; a++) begin
-          if (lower_mask[s][a] && rounds_owed[s][a] > 0) begin
-            rounds_owed[s][a]--;
+          if (lower_mask[s][a]) begin
+            cross_over(s, a);
           end
           lower_mask[s][a] = lower_next_mask[s][a];
           lower_next_mask[s][a] = 0;
@@ -879,12 +1002,6 @@ package asfs_tb_pkg;
       end
       lower_any[s] = lower_next_any[s];
       lower_next_any[s] = 0;
-      if (eoc_owed_add_aggregate >= 0) begin
-        rounds_owed[s][eoc_owed_add_aggregate] += eoc_owed_add;
-        if (rounds_owed[s][eoc_owed_add_aggregate] > 3) begin
-          rounds_owed[s][eoc_owed_add_aggregate] = 3;
-        end
-      end
       if (eoc_open_clear >= 0) begin
         open_turn[s][eoc_open_clear] = 0;
       end
@@ -894,6 +1011,9 @@ package asfs_tb_pkg;
       if (eoc_current_group >= 0) begin
         current[s][eoc_current_group] = eoc_current;
       end
+      if (eoc_resume_group >= 0) begin
+        resume_start[s][eoc_resume_group] = eoc_resume;
+      end
       if (eoc_known_clear >= 0) begin
         head_known[s][eoc_known_clear_flow][eoc_known_clear] = 0;
       end
@@ -901,6 +1021,7 @@ package asfs_tb_pkg;
         head_event_t entry;
         entry = known_events[s].pop_front();
         head_known[s][entry.flow][entry.aggregate] = entry.set;
+        empty[s][entry.flow][entry.aggregate] = !entry.set;
       end
       if (rate_block_clear(s, cycle)) begin
         for (int a = 0; a < AGGREGATES; a++) begin
@@ -985,6 +1106,9 @@ package asfs_tb_pkg;
     // transfers at edge c
     function void advance(int cycle, int taken_mask, int request_mask, int request_channel[STREAMS],
                           int update_mask, longint unsigned update_word[2]);
+      if (first_ready >= 0 && cycle >= first_ready) begin
+        advance_time(cycle);
+      end
       for (int s = 0; s < SHARDS; s++) begin
         shard_step(s, cycle);
       end

@@ -276,6 +276,7 @@ module brocket_asfs_tb;
 
   // model-side counters of interest to the tests
   int config_forward_hits;
+  int shard_mismatches [SHARDS];
 
   function automatic int flow_index(int s, int a, int f);
     return ((s * AGGREGATES) + a) * 2 + f;
@@ -682,12 +683,15 @@ module brocket_asfs_tb;
         if (comparing) begin
           if (take[i] && !model.expected_valid[i]) begin
             fail($sformatf("cycle %0d: stream %0d grant %s, model has none", cycle, i, grant_text(s_gnt_data[i])));
+            shard_mismatches[s_gnt_data[i][39:37]]++;
           end else if (!take[i] && model.expected_valid[i]) begin
             fail($sformatf("cycle %0d: stream %0d no grant, model %s", cycle, i,
                            grant_text(model.expected_grant[i])));
+            shard_mismatches[model.expected_grant[i][39:37]]++;
           end else if (take[i] && longint'(s_gnt_data[i]) != model.expected_grant[i]) begin
             fail($sformatf("cycle %0d: stream %0d grant %s, model %s", cycle, i, grant_text(s_gnt_data[i]),
                            grant_text(model.expected_grant[i])));
+            shard_mismatches[s_gnt_data[i][39:37]]++;
           end
         end
       end
@@ -1068,9 +1072,10 @@ module brocket_asfs_tb;
       case (run)
         "four_streams": timeout_us = 10.0;
         "backpressure", "workload": timeout_us = 20.0;
-        "drr", "forwarding": timeout_us = 30.0;
-        "rate", "consecutive": timeout_us = 40.0;
+        "forwarding": timeout_us = 30.0;
+        "consecutive": timeout_us = 40.0;
         "core_reset", "ring_reset", "ref_reset": timeout_us = 110.0;
+        "drr": timeout_us = 140.0;
         default: timeout_us = 60.0;
       endcase
     end
@@ -1136,6 +1141,9 @@ module brocket_asfs_tb;
     end
     for (int j = 0; j < 2; j++) begin
       upd_data[j] = '0;
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      shard_mismatches[s] = 0;
     end
     for (int x = 0; x < FLOWS; x++) begin
       bm_count[x] = 0;

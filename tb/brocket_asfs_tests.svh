@@ -543,14 +543,14 @@
   endfunction
 
   // Head length that leaves aggregate a with deficit `after` when it is
-  // granted alone: a resume while its turn is open, else a new turn.
+  // granted alone: a resume while its turn is open, else a new turn. An
+  // owed pick of a alone pays its rounds with its circuits.
   function automatic int length_to(int s, int a, int after);
-    int d;
-    d = model.deficit[s][a];
-    if (!model.open_turn[s][a]) begin
-      d += model.quantum[s][a / GROUP_SIZE];
-    end
-    return d - after;
+    bit resume;
+    int count;
+    resume = model.open_turn[s][a] && model.rounds[s][a] <= 0;
+    count = (model.rounds[s][a] > 0) ? 0 : model.rounds[s][a];
+    return model.deficit_start(s, a, !resume, count) - after;
   endfunction
 
   // deficit after a grant that leaves `rounds` owed, or 0 for a turn that
@@ -643,9 +643,9 @@
       pick_step("owed lowering, another group passes the index of x");
       for (int s = 0; s < SHARDS; s++) begin
         if (group[s] >= 0 && other[s] >= 0) begin
-          expect_true(model.rounds_owed[s][x[s]] == rounds[s],
+          expect_true(model.rounds[s][x[s]] == rounds[s],
                       $sformatf("owed lowering: shard %0d aggregate %0d owes %0d rounds in the model, not %0d", s, x[s],
-                                model.rounds_owed[s][x[s]], rounds[s]));
+                                model.rounds[s][x[s]], rounds[s]));
         end
       end
     end
@@ -720,10 +720,12 @@
     pick_step("turn end in its write, the head left");
   endtask
 
-  // An owed pick of x clears every count of its group. Aggregate w keeps its
-  // turn open across it and resumes, although v comes first after x, and
-  // then owes a round. The next requests go to v, to u ahead of w, which
-  // still owes, and last to w.
+  // An owed pick of x takes the pointer once round the group and then all the
+  // way round again to x. Aggregate w has an open turn and both flows empty,
+  // so the circuit finds it idle and closes its turn. Given heads again, w
+  // does not resume, and v, first after x, starts the next turn. Then w
+  // starts afresh from a deficit of 0 and owes a round, u comes next, and
+  // the owed pick of w pays that round with one more circuit.
   task automatic owed_clear(int s, int g);
     int w;
     int u;
@@ -742,15 +744,17 @@
     bm_add(s, x, 0, 1, 64);
     ask(s, g, x, 0, 0);
     pick_step("owed clear, owed pick of x");
+    expect_true(model.fresh[s][w] && !model.open_turn[s][w],
+                "owed clear: the owed pick's circuit left w with an open turn or without its fresh mark");
     backlog(s, w, 1, length_to(s, w, owing(s, w, 1)));
     bm_add(s, v, 0, 1, 64);
-    ask(s, g, w, 0, 0);
-    pick_step("owed clear, w resumes");
-    bm_add(s, u, 0, 1, 64);
     ask(s, g, v, 0, 0);
+    pick_step("owed clear, v before the closed turn of w");
+    bm_add(s, u, 0, 1, 64);
+    ask(s, g, w, 0, 0);
     ask(s, g, u, 0, 8);
     ask(s, g, w, 0, 16);
-    pick_step("owed clear, v, u and w");
+    pick_step("owed clear, w, u and w");
   endtask
 
   // S4 reads the rounds that x owes in the cycle in which a new turn passes
@@ -789,8 +793,8 @@
   endtask
 
   // Aggregate a owes a round and is held until a new turn passes it, and the
-  // owed pick of b clears every count of the group, so that c is granted
-  // ahead of d right after it. The group's pointer stands below a.
+  // owed pick of b takes the pointer once round the group, so that c is
+  // granted ahead of d right after it. The group's pointer stands below a.
   task automatic held_then_cleared(int s, int g);
     int a;
     int b;
@@ -857,8 +861,8 @@
     ring_send(1, 1 + s, 5, a, make_config('hFFFF, 'h7FFFFF, 0, 0));
   endtask
 
-  // Directed cases for the pick's masks, the rounds-owed counts and the
-  // refill clamp, from the state that the sweep leaves
+  // Directed cases for the pick's masks, the rounds counts and the refill
+  // clamp, from the state that the sweep leaves
   task automatic owed_round_cases();
     int group [SHARDS];
     int index [SHARDS];
@@ -976,14 +980,255 @@
     x_grants = bm_grants[flow_index(s, x, 0)] + bm_grants[flow_index(s, x, 1)];
     $display("1500-byte aggregate against quantum 512: %0d grants", x_grants);
     expect_true(x_grants >= 34, "too few grants to wrap an unguarded 16-bit deficit");
+    // Quanta never take D above 3Q. Packets over 2Q can leave D far below 0,
+    // where it saturates, and the model checks the whole word of each read.
     for (int k = 0; k < 3; k++) begin
       int d;
       ring_read(1 + s, 2, (x >> 1) + k, value);
       d = int'($signed(value[15:0]));
-      expect_true(d <= 1024 && d >= -1024, $sformatf("aggregate %0d deficit %0d outside two quanta", x + 2 * k, d));
+      expect_true(d <= 3 * 512, $sformatf("aggregate %0d deficit %0d above 3Q (Q 512)", x + 2 * k, d));
     end
     drr_rounds_owed();
     drr_stress();
+    byte_share_cases();
+  endtask
+
+  // Byte shares of a group of six aggregates, two each of 64, 700 and
+  // 1,500-byte packets on both flows, under the default quantum. Each case
+  // asks its own group once every `spacing` cycles from its own stream, and
+  // the buffer manager answers every grant in the next cycle. After a
+  // warm-up of 4 circuits of the group's pointer, grants are counted by the
+  // cycle in which their request was accepted, over a span of T cycles in
+  // which the pointer makes at least 100 more. Each aggregate must get 95% of
+  // the smaller of the group's mean bytes and
+  // C(a) = (n(a, 0) + n(a, 1)) * T / (ceil(13 / s) * s), what its two heads
+  // carry when each is back 13 cycles after its pick.
+  localparam int SHARE_CASES = 4;
+  localparam int SHARE_WARM = 4;
+  localparam int SHARE_CIRCUITS = 101;
+  localparam int SHARE_MIN_PCT = 95;
+
+  typedef struct {
+    int shard;
+    int group;
+    int spacing;
+    int offset;
+    int stream;
+    int least;
+    int least_permille;
+  } share_case_t;
+
+  // Cases run side by side on different shards. Their offsets put their
+  // requests, and so their grants, in different cycles, so that the block
+  // still grants at most one packet a cycle and every head is back 13 cycles
+  // after its pick.
+  task automatic byte_shares(ref share_case_t cases [$]);
+    int lengths [3];
+    int members [SHARE_CASES][6];
+    int base_circuits [SHARE_CASES];
+    int start [SHARE_CASES];
+    int finish [SHARE_CASES];
+    int at [SHARE_CASES];
+    int sent [SHARE_CASES];
+    int mismatches [SHARE_CASES];
+    bit running;
+    lengths = '{64, 700, 1500};
+    foreach (cases[c]) begin
+      for (int k = 0; k < 6; k++) begin
+        members[c][k] = cases[c].group * GROUP_SIZE + 16 * k;
+        backlog(cases[c].shard, members[c][k], 6000 / cases[c].spacing + 1500, lengths[k % 3]);
+      end
+    end
+    wait_updates(400);
+
+    // the conditions of the figure: the rest of the group empty, WL = WC and
+    // a quantum of at least half the longest packet
+    foreach (cases[c]) begin
+      int s;
+      int g;
+      s = cases[c].shard;
+      g = cases[c].group;
+      for (int a = g * GROUP_SIZE; a < (g + 1) * GROUP_SIZE; a++) begin
+        bit member;
+        member = 0;
+        for (int k = 0; k < 6; k++) begin
+          member |= (a == members[c][k]);
+        end
+        if (member) begin
+          expect_true(model.config_table[s][a][42:39] == model.config_table[s][a][46:43],
+                      $sformatf("byte share every %0d cycles: aggregate %0d.%0d has WL %0d and WC %0d",
+                                cases[c].spacing, s, a, model.config_table[s][a][42:39],
+                                model.config_table[s][a][46:43]));
+        end else begin
+          for (int f = 0; f < 2; f++) begin
+            expect_true(bm_count[flow_index(s, a, f)] == 0 && !model.head_known[s][f][a] && model.empty[s][f][a],
+                        $sformatf("byte share every %0d cycles: flow %0d.%0d.%0d of the group is not empty",
+                                  cases[c].spacing, s, a, f));
+          end
+        end
+      end
+      expect_true(2 * model.quantum[s][g] >= 1500, $sformatf("byte share every %0d cycles: quantum %0d below 750",
+                                                             cases[c].spacing, model.quantum[s][g]));
+    end
+
+    grant_log.delete();
+    log_grants = 1;
+    foreach (cases[c]) begin
+      mismatches[c] = shard_mismatches[cases[c].shard];
+      base_circuits[c] = model.circuits_of(cases[c].shard, cases[c].group);
+      at[c] = cycle + 8 + cases[c].offset;
+      sent[c] = 0;
+      start[c] = -1;
+      finish[c] = -1;
+    end
+    do begin
+      running = 0;
+      foreach (cases[c]) begin
+        int circuits;
+        if (finish[c] >= 0) begin
+          continue;
+        end
+        running = 1;
+        while (request_queue[cases[c].stream].size() < 8) begin
+          send(cases[c].stream, channel_of(cases[c].shard, cases[c].group, sent[c] % 8), at[c]);
+          at[c] += cases[c].spacing;
+          sent[c]++;
+        end
+        circuits = model.circuits_of(cases[c].shard, cases[c].group) - base_circuits[c];
+        if (start[c] < 0 && circuits >= SHARE_WARM) begin
+          start[c] = cycle;
+          base_circuits[c] += circuits;
+        end else if (start[c] >= 0 && circuits >= SHARE_CIRCUITS) begin
+          finish[c] = cycle;
+          request_queue[cases[c].stream].delete();
+        end else if (sent[c] > 200000 / cases[c].spacing) begin
+          test_fail($sformatf("cycle %0d: byte share every %0d cycles: the pointer made %0d circuits in %0d requests",
+                              cycle, cases[c].spacing, circuits, sent[c]));
+          finish[c] = cycle;
+          request_queue[cases[c].stream].delete();
+        end
+      end
+      @(posedge clk_east);
+    end while (running);
+    drain(400);
+    log_grants = 0;
+
+    foreach (cases[c]) begin
+      longint bytes [6];
+      longint total;
+      int span;
+      int reuse;
+      span = finish[c] - start[c];
+      for (int k = 0; k < 6; k++) begin
+        bytes[k] = 0;
+      end
+      foreach (grant_log[n]) begin
+        if (grant_status(grant_log[n].word) != ST_GRANT || grant_log[n].accepted < start[c]
+            || grant_log[n].accepted >= finish[c] || int'(grant_log[n].word[31:29]) != cases[c].shard) begin
+          continue;
+        end
+        for (int k = 0; k < 6; k++) begin
+          if (grant_aggregate(grant_log[n].word) == members[c][k]) begin
+            bytes[k] += grant_log[n].word[17:4];
+          end
+        end
+      end
+      total = 0;
+      for (int k = 0; k < 6; k++) begin
+        total += bytes[k];
+      end
+
+      // requests once every s cycles, no RATE, and both flows of every
+      // member backlogged until the last grant of the span
+      begin
+        int previous;
+        int gaps;
+        int rates;
+        previous = -1;
+        gaps = 0;
+        rates = 0;
+        foreach (grant_log[n]) begin
+          if (grant_log[n].stream != cases[c].stream || grant_log[n].accepted < start[c]
+              || grant_log[n].accepted >= finish[c]) begin
+            continue;
+          end
+          if (previous >= 0 && grant_log[n].accepted - previous != cases[c].spacing) begin
+            gaps++;
+          end
+          if (grant_status(grant_log[n].word) == ST_RATE) begin
+            rates++;
+          end
+          previous = grant_log[n].accepted;
+        end
+        expect_true(gaps == 0 && rates == 0,
+                    $sformatf("byte share every %0d cycles: %0d requests off the spacing and %0d RATE in the span",
+                              cases[c].spacing, gaps, rates));
+        for (int k = 0; k < 6; k++) begin
+          for (int f = 0; f < 2; f++) begin
+            expect_true(bm_count[flow_index(cases[c].shard, members[c][k], f)] > 0,
+                        $sformatf("byte share every %0d cycles: flow %0d.%0d.%0d ran empty", cases[c].spacing,
+                                  cases[c].shard, members[c][k], f));
+          end
+        end
+      end
+      reuse = ((13 + cases[c].spacing - 1) / cases[c].spacing) * cases[c].spacing;
+      cases[c].least_permille = 10000;
+      for (int k = 0; k < 6; k++) begin
+        longint capacity;
+        longint bound;
+        int share;
+        capacity = (2 * longint'(lengths[k % 3]) * span) / reuse;
+        bound = (total / 6 < capacity) ? total / 6 : capacity;
+        share = (bound > 0) ? int'((1000 * bytes[k]) / bound) : 0;
+        $display("byte share every %0d cycles: aggregate %0d.%0d, %0d-byte packets, %0d bytes, mean %0d, C(a) %0d, %0d.%0d%% of the smaller",
+                 cases[c].spacing, cases[c].shard, members[c][k], lengths[k % 3], bytes[k], total / 6, capacity,
+                 share / 10, share % 10);
+        if (share < cases[c].least_permille) begin
+          cases[c].least_permille = share;
+        end
+      end
+      cases[c].least = cases[c].least_permille / 10;
+      $display("byte share every %0d cycles: %0d cycles from %0d, %0d bytes, least share %0d.%0d%%", cases[c].spacing,
+               span, start[c], total, cases[c].least_permille / 10, cases[c].least_permille % 10);
+      // the model's report of each wrong grant stops after the first few of a run
+      mismatches[c] = shard_mismatches[cases[c].shard] - mismatches[c];
+      if (mismatches[c] > 0) begin
+        test_fail($sformatf("cycle %0d: byte share every %0d cycles: %0d grants of shard %0d differ from the model", cycle,
+                            cases[c].spacing, mismatches[c], cases[c].shard));
+      end
+    end
+  endtask
+
+  // Every second, fourth and eighth cycle side by side, with requests in
+  // odd cycles, in cycles 2 and 6 and in cycle 0 of every eight; then every
+  // cycle alone.
+  task automatic byte_share_cases();
+    share_case_t cases [$];
+    share_case_t done [$];
+    int figure;
+    cases.push_back('{shard: 1, group: 0, spacing: 4, offset: 2, stream: 0, least: 0, least_permille: 0});
+    cases.push_back('{shard: 2, group: 0, spacing: 2, offset: 1, stream: 1, least: 0, least_permille: 0});
+    cases.push_back('{shard: 4, group: 0, spacing: 8, offset: 0, stream: 2, least: 0, least_permille: 0});
+    byte_shares(cases);
+    done = cases;
+    cases.delete();
+    cases.push_back('{shard: 1, group: 1, spacing: 1, offset: 0, stream: 3, least: 0, least_permille: 0});
+    byte_shares(cases);
+    done.push_back(cases[0]);
+
+    figure = 1000;
+    foreach (done[k]) begin
+      if (done[k].least < figure) begin
+        figure = done[k].least;
+      end
+    end
+    $display("FIGURE byte_share_min_pct %0d", figure);
+    foreach (done[k]) begin
+      if (done[k].least < SHARE_MIN_PCT) begin
+        test_fail($sformatf("cycle %0d: byte share every %0d cycles: least share %0d%%, below %0d%% (FIGURE byte_share_min_pct %0d)",
+                            cycle, done[k].spacing, done[k].least, SHARE_MIN_PCT, figure));
+      end
+    end
   endtask
 
   // Random aggregates of every group of every shard, with lengths that are
@@ -1190,7 +1435,9 @@
       $display("TR %0d CAL %0d", cycle, start);
     end
 
-    // checked epoch, after a core reset that starts the count again from 0
+    // checked epoch, after a core reset that starts the count again from 0,
+    // with the shortest rate-block period on shard 6
+    register_write(7, 7, 256);
     reset_core_port(20.0);
     wait_active();
     wait_core(40);
@@ -1304,6 +1551,259 @@
     end
     expect_true(grant_log.size() - rate_grants >= over * (rate_span / 513 - 1),
                 "over-rate aggregates were not picked again after each rate-block clear");
+
+    deficit_under_rate(6, 2 * GROUP_SIZE + 7, 26);
+    rate_period_writes(4, 3 * GROUP_SIZE + 1);
+    tick_period_writes(5, 2);
+  endtask
+
+  // Requests to group g of shard s in n consecutive cycles from `from`. The
+  // rate-blocked bits cleared 3 cycles after the acceptance of the first
+  // RATE, and -1 means that none came.
+  task automatic probe_clear(int s, int g, int from, int n, output int clear);
+    if (from - cycle > 20) begin
+      wait_core(from - cycle - 20);
+    end
+    grant_log.delete();
+    log_grants = 1;
+    for (int k = 0; k < n; k++) begin
+      send(3, channel_of(s, g, k % 8), from + k);
+    end
+    drain(200);
+    log_grants = 0;
+    expect_true(grant_log.size() == n && grant_log[0].accepted == from,
+                $sformatf("rate-block probe: %0d requests not accepted back to back from cycle %0d", n, from));
+    clear = -1;
+    foreach (grant_log[k]) begin
+      if (clear < 0 && grant_status(grant_log[k].word) == ST_RATE) begin
+        clear = grant_log[k].accepted + 3;
+      end
+    end
+  endtask
+
+  // Writes of the rate-block period while its count runs. Aggregate a has
+  // rate 0, so it is RATE once after every clear. A raised period written
+  // just after a clear gives the next clear one new period after it, and so
+  // does a period lowered to above the count, because a write does not
+  // restart the count. A period lowered below the count clears the bits at
+  // once. The cycle in which a register write lands is not stated, so that
+  // case only checks that the bits are clear soon after the write response,
+  // long before the old period or a restarted count would clear them.
+  task automatic rate_period_writes(int s, int a);
+    int g;
+    int clear;
+    int seen;
+    int answered;
+    g = a / GROUP_SIZE;
+    config_write(s, a, 0, 'h7FFFFF, 0, 0);
+    bm_add(s, a, 0, 8, 1500);
+    wait_updates(100);
+    send(3, channel_of(s, g, 0), cycle + 2);
+    drain(200);
+
+    // 2048 raised to 4096
+    clear = model.next_rate_clear(s, cycle + 2);
+    wait_core(clear - cycle + 1);
+    send(3, channel_of(s, g, 0), cycle + 2);
+    ring_send(1, 1 + s, 0, 7, 4096);
+    ring_wait_idle(4000);
+    drain(200);
+    probe_clear(s, g, clear + 4096 - 3 - 12, 24, seen);
+    $display("rate-block period 2048 raised to 4096 after the clear at cycle %0d: next clear at %0d", clear, seen);
+    expect_true(seen == clear + 4096, $sformatf("rate-block period raised to 4096: clear at cycle %0d, expected %0d",
+                                                seen, clear + 4096));
+
+    // 4096 lowered to 1280, above the count
+    clear = clear + 4096;
+    ring_send(1, 1 + s, 0, 7, 1280);
+    ring_wait_idle(4000);
+    answered = cycle;
+    probe_clear(s, g, clear + 1280 - 3 - 12, 24, seen);
+    $display("rate-block period 4096 lowered to 1280, answered at count %0d: next clear at %0d", answered - clear,
+             seen);
+    expect_true(seen == clear + 1280, $sformatf("rate-block period lowered to 1280: clear at cycle %0d, expected %0d",
+                                                seen, clear + 1280));
+
+    // 1280 lowered to 256, below the count
+    clear = clear + 1280;
+    wait_core(clear + 280 - cycle);
+    ring_send(1, 1 + s, 0, 7, 256);
+    ring_wait_idle(4000);
+    answered = cycle;
+    probe_clear(s, g, cycle + 40, 1, seen);
+    $display("rate-block period 1280 lowered to 256 from count 280, answered at count %0d: %s 40 cycles after the answer",
+             answered - clear, (seen < 0) ? "NONE" : "RATE");
+    expect_true(seen >= 0 && answered + 44 < clear + 1280,
+                $sformatf("rate-block period lowered to 256 from count 280: bits not clear 40 cycles after the answer at count %0d",
+                          answered - clear));
+  endtask
+
+  // Time values of requests accepted at the given cycles, read back as L of
+  // the token word of the aggregate that each was granted
+  task automatic tick_samples(int s, int g, int at [$], output int now [$]);
+    int first;
+    grant_log.delete();
+    log_grants = 1;
+    foreach (at[k]) begin
+      send(1, channel_of(s, g, k % 8), at[k]);
+    end
+    wait_core(at[at.size() - 1] - cycle);
+    drain(200);
+    log_grants = 0;
+    now.delete();
+    expect_true(grant_log.size() == at.size(), $sformatf("tick samples: %0d grants for %0d requests",
+                                                         grant_log.size(), at.size()));
+    first = ring_responses.size();
+    foreach (grant_log[k]) begin
+      expect_true(grant_status(grant_log[k].word) == ST_GRANT && grant_log[k].accepted == at[k],
+                  $sformatf("tick sample %0d: status %0d, accepted at %0d instead of %0d", k,
+                            grant_status(grant_log[k].word), grant_log[k].accepted, at[k]));
+      ring_send(0, 1 + s, 1, grant_aggregate(grant_log[k].word), 0);
+    end
+    ring_wait_idle(8000);
+    for (int k = first; k < ring_responses.size(); k++) begin
+      now.push_back(int'(ring_responses[k][39:24]));
+    end
+  endtask
+
+  // Writes of the tick period P while the count runs, seen in the time
+  // values that grants write to L. Every aggregate of group g holds one
+  // packet, so each sample takes a new one. The cycle in which the write
+  // lands is not stated. After P is raised from 16 to 64 the ticks keep the
+  // phase that they had modulo 16, because the count runs on to 63. After P
+  // is lowered from 64 to 8 the time value advances once every 8 cycles
+  // whatever the count was. A restarted count would shift the phase of the
+  // first, and a count that ends only at P - 1 exactly would stop the time
+  // value for 65,536 cycles in the second.
+  task automatic tick_period_writes(int s, int g);
+    int at [$];
+    int now [$];
+    int phase;
+    int start;
+    int jumps;
+    int where;
+    for (int k = 0; k < 27; k++) begin
+      bm_add(s, g * GROUP_SIZE + k, 0, 1, 64);
+    end
+    wait_updates(200);
+
+    // phase at P = 16
+    start = cycle + 20;
+    for (int k = 0; k < 17; k++) begin
+      at.push_back(start + k);
+    end
+    tick_samples(s, g, at, now);
+    phase = -1;
+    jumps = 0;
+    for (int k = 0; k + 1 < now.size(); k++) begin
+      if (((now[k + 1] - now[k]) & 'hFFFF) != 0) begin
+        jumps++;
+        phase = at[k];
+      end
+    end
+    expect_true(now.size() == 17 && jumps == 1 && ((now[16] - now[0]) & 'hFFFF) == 1,
+                $sformatf("tick period 16: %0d steps of the time value in 17 cycles", jumps));
+
+    // raised to 64
+    register_write(0, 2, 64);
+    start = cycle + 20;
+    start += (phase - start) & 15;
+    at.delete();
+    for (int k = 0; k < 4; k++) begin
+      at.push_back(start + 16 * k);
+      at.push_back(start + 16 * k + 1);
+    end
+    tick_samples(s, g, at, now);
+    jumps = 0;
+    where = -1;
+    for (int k = 0; k < 4 && now.size() == 8; k++) begin
+      if (((now[2 * k + 1] - now[2 * k]) & 'hFFFF) != 0) begin
+        jumps++;
+        where = k;
+      end
+    end
+    $display("tick period 16 raised to 64: steps after cycles %0d mod 16 before, %0d of 4 sample pairs step after",
+             phase % 16, jumps);
+    expect_true(now.size() == 8 && jumps == 1 && ((now[7] - now[0]) & 'hFFFF) == 1,
+                $sformatf("tick period raised to 64: %0d of 4 sample pairs at the old phase step, %0d steps over 49 cycles",
+                          jumps, (now.size() == 8) ? (now[7] - now[0]) & 'hFFFF : -1));
+
+    // lowered to 8
+    register_write(0, 2, 8);
+    at.delete();
+    at.push_back(cycle + 20);
+    at.push_back(cycle + 100);
+    tick_samples(s, g, at, now);
+    $display("tick period 64 lowered to 8: %0d steps in 80 cycles", (now.size() == 2) ? (now[1] - now[0]) & 'hFFFF : -1);
+    expect_true(now.size() == 2 && ((now[1] - now[0]) & 'hFFFF) == 10,
+                $sformatf("tick period lowered to 8: %0d steps of the time value in 80 cycles",
+                          (now.size() == 2) ? (now[1] - now[0]) & 'hFFFF : -1));
+    register_write(0, 2, TICK_DEFAULT);
+  endtask
+
+  // Aggregate a has rate 8 a tick and no burst, and only its L flow is
+  // backlogged, with 64-byte packets. Its group is asked every other cycle,
+  // so in each rate-block period of 256 cycles a gets one grant on a new turn
+  // and then a RATE, which ends the turn with its credit kept. Quanta never
+  // take D above 3Q, so the deficit read back over the ring once a period
+  // stays above 0 and at most 3Q. Without that bound D would grow by 1,436 a
+  // period and pass 32,767 after 23 periods.
+  task automatic deficit_under_rate(int s, int a, int periods);
+    int g;
+    int q;
+    int first;
+    int grants;
+    int worst;
+    string seen;
+    g = a / GROUP_SIZE;
+    q = model.quantum[s][g];
+    config_write(s, a, 8, 0, 0, 0);
+    bm_add(s, a, 0, 2 * periods + 8, 64);
+    wait_updates(100);
+
+    grant_log.delete();
+    log_grants = 1;
+    first = ring_responses.size();
+    for (int k = 0; k < periods * 128; k++) begin
+      send(2, channel_of(s, g, k % 8), cycle + 2 + 2 * k);
+    end
+    for (int p = 0; p < periods; p++) begin
+      wait_core(256);
+      ring_send(0, 1 + s, 2, a >> 1, 0);
+    end
+    drain(1000);
+    ring_wait_idle(8000);
+    log_grants = 0;
+
+    grants = 0;
+    foreach (grant_log[k]) begin
+      if (grant_status(grant_log[k].word) == ST_GRANT && grant_aggregate(grant_log[k].word) == a) begin
+        grants++;
+      end
+    end
+    worst = 0;
+    seen = "";
+    for (int k = first; k < ring_responses.size(); k++) begin
+      longint unsigned value;
+      int d;
+      value = ring_responses[k][63:0];
+      d = (a % 2 == 0) ? int'($signed(value[15:0])) : int'($signed(value[46:31]));
+      seen = {seen, $sformatf(" %0d", d)};
+      if (d > worst) begin
+        worst = d;
+      end
+      expect_true(d > 0 && d <= 3 * q,
+                  $sformatf("rate-limited aggregate %0d.%0d: deficit %0d in read %0d, outside 1 to 3Q (%0d)", s, a,
+                            d, k - first + 1, 3 * q));
+    end
+    $display("rate-limited aggregate %0d.%0d: %0d grants in %0d periods of 256 cycles, deficit read back (largest %0d):%s",
+             s, a, grants, periods, worst, seen);
+    expect_true(ring_responses.size() - first == periods,
+                $sformatf("rate-limited aggregate: %0d deficit reads answered of %0d", ring_responses.size() - first,
+                          periods));
+    expect_true(grants >= periods - 1,
+                $sformatf("rate-limited aggregate %0d.%0d: %0d grants in %0d rate-block periods", s, a, grants,
+                          periods));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1468,6 +1968,7 @@
   task automatic test_parity();
     int s;
     int x;
+    int y;
     longint unsigned word;
     longint unsigned value;
     s = 2;
@@ -1521,6 +2022,31 @@
     ring_read(1 + s, 0, 1, value);
     ring_read(1 + s, 0, 2, value);
     expect_true(value[4:0] == 0, "every inject bit cleared after its write");
+
+    // A NONE decided after a pick checks the words read for it. Aggregate y
+    // has a bad config word and both heads, and EMPTY updates for both flows
+    // are accepted with the request, so that they clear the heads after its
+    // pick and before its decide.
+    y = 2 * GROUP_SIZE + 5;
+    register_write(1 + s, 2, 1 << 4);
+    config_write(s, y, 'hFFFF, 'h7FFFFF, 0, 0);
+    update_queue[0].push_back(update_word(s, y, OP_HEAD, 64));
+    update_queue[1].push_back(update_word(s, y, OP_HEAD, 64));
+    wait_updates(100);
+    grant_log.delete();
+    log_grants = 1;
+    update_queue[0].push_back(update_word(s, y, OP_EMPTY, 0));
+    update_queue[1].push_back(update_word(s, y, OP_EMPTY, 0));
+    send(0, channel_of(s, 2, 0), 0);
+    drain(200);
+    log_grants = 0;
+    word = (grant_log.size() > 0) ? grant_log[0].word : 0;
+    expect_true(grant_log.size() == 1 && word[3:2] == ST_NONE && word[1] == 1,
+                $sformatf("NONE after a pick of a bad config word: status %0d, parity error %0d", word[3:2], word[1]));
+    ring_read(1 + s, 0, 1, value);
+    expect_true(value[4:0] == 5'b10000, $sformatf("NONE after a pick of a bad config word: sticky bits %b", value[4:0]));
+    register_write(1 + s, 1, 'h1F);
+    config_write(s, y, 'hFFFF, 'h7FFFFF, 0, 0);
 
     // Config words 44, 172 and 300 (rows 44 and 172 of macro 0, row 44 of
     // macro 1), then the sweep after a core reset: its first write of each

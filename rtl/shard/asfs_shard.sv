@@ -279,6 +279,8 @@ module asfs_shard #(
   logic [1:0]    early_l_valid_next;
   logic [1:0]    early_l_group_next [2];
   logic [GW-1:0] early_l_index_next [2];
+  logic [AGGREGATES-1:0] empty_l;
+  logic [AGGREGATES-1:0] empty_l_next;
   logic          head_c_write;
   logic [AW-3:0] head_c_write_word;
   logic [63:0]   head_c_write_data;
@@ -293,6 +295,8 @@ module asfs_shard #(
   logic [1:0]    early_c_valid_next;
   logic [1:0]    early_c_group_next [2];
   logic [GW-1:0] early_c_index_next [2];
+  logic [AGGREGATES-1:0] empty_c;
+  logic [AGGREGATES-1:0] empty_c_next;
 
   asfs_shard_update #(.AGGREGATES(AGGREGATES)) u_update_l (
     .clk             (clk),
@@ -315,6 +319,8 @@ module asfs_shard #(
     .known_apply     (known_l_apply),
     .known_set       (known_l_set),
     .known_aggregate (known_l_aggregate),
+    .empty           (empty_l),
+    .empty_next      (empty_l_next),
     .early_valid_next (early_l_valid_next),
     .early_group_next (early_l_group_next),
     .early_index_next (early_l_index_next)
@@ -341,6 +347,8 @@ module asfs_shard #(
     .known_apply     (known_c_apply),
     .known_set       (known_c_set),
     .known_aggregate (known_c_aggregate),
+    .empty           (empty_c),
+    .empty_next      (empty_c_next),
     .early_valid_next (early_c_valid_next),
     .early_group_next (early_c_group_next),
     .early_index_next (early_c_index_next)
@@ -352,13 +360,16 @@ module asfs_shard #(
   logic [AW-1:0] pick_aggregate;
   logic          decide_grant;
   logic          decide_flow;
-  logic [1:0]    decide_rounds;
   logic [1:0]    decide_known;
+  logic [2:0]    decide_count;
+  logic [2:0]    decide_crossings;
+  logic          decide_idle;
+  logic          decide_blocked;
   logic          outcome_grant;
   logic          outcome_flow;
   logic          outcome_rate;
   logic          outcome_turn_end;
-  logic          outcome_owes;
+  logic [1:0]    outcome_rounds;
 
   asfs_shard_picker #(.AGGREGATES(AGGREGATES)) u_picker (
     .clk               (clk),
@@ -370,14 +381,17 @@ module asfs_shard #(
     .new_turn          (new_turn),
     .aggregate         (pick_aggregate),
     .decide_known      (decide_known),
+    .decide_count      (decide_count),
+    .decide_crossings  (decide_crossings),
+    .decide_idle       (decide_idle),
+    .decide_blocked    (decide_blocked),
     .decide_grant      (decide_grant),
     .decide_flow       (decide_flow),
-    .decide_rounds     (decide_rounds),
     .outcome_grant     (outcome_grant),
     .outcome_flow      (outcome_flow),
     .outcome_rate      (outcome_rate),
     .outcome_turn_end  (outcome_turn_end),
-    .outcome_owes      (outcome_owes),
+    .outcome_rounds    (outcome_rounds),
     .known_l_apply     (known_l_apply),
     .known_l_set       (known_l_set),
     .known_l_aggregate (known_l_aggregate),
@@ -390,6 +404,10 @@ module asfs_shard #(
     .early_c_valid_next (early_c_valid_next),
     .early_c_group_next (early_c_group_next),
     .early_c_index_next (early_c_index_next),
+    .empty_l           (empty_l),
+    .empty_c           (empty_c),
+    .empty_l_next      (empty_l_next),
+    .empty_c_next      (empty_c_next),
     .rate_clear        (rate_clear)
   );
 
@@ -444,14 +462,17 @@ module asfs_shard #(
     .c_through_field    (c_through_field),
     .c_through_data     (c_through_data),
     .decide_known       (decide_known),
+    .decide_count       (decide_count),
+    .decide_crossings   (decide_crossings),
+    .decide_idle        (decide_idle),
+    .decide_blocked     (decide_blocked),
     .decide_grant       (decide_grant),
     .decide_flow        (decide_flow),
-    .decide_rounds      (decide_rounds),
     .outcome_grant      (outcome_grant),
     .outcome_flow       (outcome_flow),
     .outcome_rate       (outcome_rate),
     .outcome_turn_end   (outcome_turn_end),
-    .outcome_owes       (outcome_owes),
+    .outcome_rounds     (outcome_rounds),
     .inject_token       (inject[0]),
     .inject_deficit     (inject[1]),
     .token_write        (token_write),

@@ -53,14 +53,17 @@ module asfs_shard_datapath #(
 
   // S4 outcome to the picker, from the S5 flops
   input  logic [1:0]    decide_known,
+  input  logic [2:0]    decide_count,
+  input  logic [2:0]    decide_crossings,
+  input  logic          decide_idle,
+  input  logic          decide_blocked,
   output logic          decide_grant,
   output logic          decide_flow,
-  output logic [1:0]    decide_rounds,
   output logic          outcome_grant,
   output logic          outcome_flow,
   output logic          outcome_rate,
   output logic          outcome_turn_end,
-  output logic          outcome_owes,
+  output logic [1:0]    outcome_rounds,
 
   // S5 table writes
   input  logic          inject_token,
@@ -99,12 +102,31 @@ module asfs_shard_datapath #(
   localparam logic [1:0] STATUS_GRANT = 2'd1;
   localparam logic [1:0] STATUS_RATE = 2'd2;
 
+  // rounds count code of a fresh aggregate
+  localparam logic [2:0] FRESH = 3'b100;
+
   // parity error bits
   localparam int ERROR_TOKEN = 0;
   localparam int ERROR_DEFICIT = 1;
   localparam int ERROR_HEAD_L = 2;
   localparam int ERROR_HEAD_C = 3;
   localparam int ERROR_CONFIG = 4;
+
+  // rounds count after n crossings, as the picker applies them
+  function automatic logic [2:0] crossed_count(logic [2:0] count_in, logic [2:0] n, logic idle, logic blocked);
+    logic signed [3:0] lowered;
+
+    lowered = 4'(signed'(count_in)) - 4'(n);
+    if (count_in == FRESH || (lowered[3] && n != 3'd0 && idle)) begin
+      return FRESH;
+    end else if (lowered[3] && n != 3'd0 && blocked) begin
+      return count_in[2] ? count_in : 3'd0;
+    end else if (lowered < -4'sd3) begin
+      return 3'b101;
+    end else begin
+      return lowered[2:0];
+    end
+  endfunction
 
   logic ring_token_write;
   logic ring_deficit_write;
@@ -175,6 +197,8 @@ module asfs_shard_datapath #(
   logic          s5_deficit_write;
   logic [AW-2:0] s5_deficit_key;
   logic [63:0]   s5_deficit_word;
+  logic [1:0]    s5_status;
+  logic [1:0]    s5_rounds;
   logic          s6_token_write;
   logic [AW-1:0] s6_token_key;
   logic [40:0]   s6_token_word;
@@ -481,16 +505,15 @@ module asfs_shard_datapath #(
   // weighted lengths and the sums that S4 selects from
   logic [15:0]        weighted_l;
   logic [15:0]        weighted_c;
-  logic [15:0]        quantum_multiple [5];
+  logic [15:0]        quantum_multiple [4];
 
   assign weighted_l = 16'((19'(s3_length_l) * (19'(s3_weight_c) + 19'd1)) >> 3);
   assign weighted_c = 16'((19'(s3_length_c) * (19'(s3_weight_l) + 19'd1)) >> 3);
-  // multiples 0 to 4 of the group quantum, one more for a new turn
+  // multiples 0 to 3 of the group quantum
   assign quantum_multiple[0] = 16'd0;
   assign quantum_multiple[1] = 16'(group_quantum[s3_channel[4:3]]);
   assign quantum_multiple[2] = {1'b0, group_quantum[s3_channel[4:3]], 1'b0};
   assign quantum_multiple[3] = group_quantum_3[s3_channel[4:3]];
-  assign quantum_multiple[4] = {group_quantum[s3_channel[4:3]], 2'b00};
 
   // S4
 
@@ -524,6 +547,10 @@ module asfs_shard_datapath #(
   logic [23:0]        s4_burst_less_c;
   logic signed [17:0] s4_credit_l [4];
   logic signed [17:0] s4_credit_c [4];
+  logic               s4_new_turn;
+  logic               s4_same_aggregate;
+  logic [13:0]        s4_quantum;
+  logic [15:0]        s4_quantum_3;
   logic [4:0]         s4_errors;
 
   always_ff @(posedge clk) begin
@@ -566,9 +593,13 @@ module asfs_shard_datapath #(
     s4_burst_less_l <= s3_burst_signed - 24'(s3_length_l);
     s4_burst_less_c <= s3_burst_signed - 24'(s3_length_c);
     for (int j = 0; j < 4; j++) begin
-      s4_credit_l[j] <= 18'(quantum_multiple[s3_new_turn ? j + 1 : j]) - 18'(s3_length_l);
-      s4_credit_c[j] <= 18'(quantum_multiple[s3_new_turn ? j + 1 : j]) - 18'(s3_length_c);
+      s4_credit_l[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_l);
+      s4_credit_c[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_c);
     end
+    s4_new_turn <= s3_new_turn;
+    s4_same_aggregate <= s3_aggregate == s4_aggregate;
+    s4_quantum <= quantum_multiple[1][13:0];
+    s4_quantum_3 <= quantum_multiple[3];
     s4_errors[ERROR_TOKEN] <= s3_errors[ERROR_TOKEN] && !s3_token_forward;
     s4_errors[ERROR_DEFICIT] <= s3_errors[ERROR_DEFICIT] && !s3_deficit_forward;
     s4_errors[4:2] <= s3_errors[4:2];
@@ -656,18 +687,110 @@ module asfs_shard_datapath #(
   assign rate_status = s4_pick && rate_limited;
   assign grant = s4_pick && !rate_limited && (known_l || known_c);
 
-  // aggregate deficit D2, and D2 + kQ for k = 1 to 3
-  logic signed [17:0] deficit_sum [4];
+  // Rounds count as the rule has it at the decision: the count read in S3,
+  // or the count just settled by the request ahead for this aggregate, after
+  // the crossings that land before the decision.
+  logic       settled_ahead;
+  logic [2:0] count_before;
+  logic [2:0] count;
+  logic       fresh;
+  logic [3:0] quanta;
+
+  assign settled_ahead = s4_same_aggregate && s5_status == STATUS_GRANT;
+  assign count_before = settled_ahead ? {1'b0, s5_rounds} : decide_count;
+  assign count = crossed_count(count_before, decide_crossings, decide_idle, decide_blocked);
+  assign fresh = count == FRESH;
+  assign quanta = 4'(s4_new_turn) - (fresh ? 4'd0 : 4'(signed'(count)));
+
+  // The added quanta are capped at 3Q and never lower D, so
+  // D2 = min(D0 + cQ - n, max(D0 - n, 3Q - n)). The choice between the three
+  // sums does not depend on the rounds added back after it, so each is
+  // prepared with its multiples of Q and one select picks the result.
+  logic signed [17:0] base;
+  logic signed [17:0] quantum_1;
+  logic signed [17:0] quantum_3;
+  logic signed [17:0] count_quanta;
+  logic signed [17:0] credit [4];
+
+  assign base = fresh ? 18'sd0 : 18'(aggregate_deficit);
+  assign quantum_1 = 18'(s4_quantum);
+  assign quantum_3 = 18'(s4_quantum_3);
 
   always_comb begin
+    case (quanta)
+      4'hd: count_quanta = -quantum_3;
+      4'he: count_quanta = -(quantum_1 <<< 1);
+      4'hf: count_quanta = -quantum_1;
+      4'h1: count_quanta = quantum_1;
+      4'h2: count_quanta = quantum_1 <<< 1;
+      4'h3: count_quanta = quantum_3;
+      4'h4: count_quanta = quantum_1 <<< 2;
+      default: count_quanta = 18'sd0;
+    endcase
     for (int j = 0; j < 4; j++) begin
-      deficit_sum[j] = 18'(aggregate_deficit) + (choose_c ? s4_credit_c[j] : s4_credit_l[j]);
+      credit[j] = choose_c ? s4_credit_c[j] : s4_credit_l[j];
     end
   end
 
-  logic        turn_open;
-  logic [1:0]  rounds;
-  logic [15:0] deficit_next;
+  logic signed [17:0] full_sum [4];
+  logic signed [17:0] kept_sum [4];
+  logic signed [17:0] limit_sum [4];
+  logic [17:0]        full_save [4];
+  logic [17:0]        full_carry [4];
+  logic [17:0]        below_save;
+  logic [17:0]        below_carry;
+  logic               below_limit;
+  logic               above_limit;
+
+  for (genvar j = 0; j < 4; j++) begin : sums
+    asfs_carry_save #(.WIDTH(18)) u_full (
+      .a     (base),
+      .b     (count_quanta),
+      .c     (credit[j]),
+      .sum   (full_save[j]),
+      .carry (full_carry[j])
+    );
+
+    assign full_sum[j] = full_save[j] + full_carry[j];
+    assign kept_sum[j] = base + credit[j];
+    assign limit_sum[j] = quantum_3 + credit[j];
+  end
+
+  // D0 + cQ - 3Q - 1 and D0 - 3Q
+  asfs_carry_save #(.WIDTH(18)) u_below (
+    .a     (base),
+    .b     (count_quanta),
+    .c     (~quantum_3),
+    .sum   (below_save),
+    .carry (below_carry)
+  );
+
+  assign below_limit = signed'(below_save + below_carry) < 18'sd0;
+  assign above_limit = base >= quantum_3;
+
+  logic               use_full;
+  logic               use_kept;
+  logic signed [17:0] deficit_sum [4];
+
+  assign use_full = quanta[3] || quanta == 4'd0 || below_limit;
+  assign use_kept = above_limit;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (use_full) begin
+        deficit_sum[j] = full_sum[j];
+      end else if (use_kept) begin
+        deficit_sum[j] = kept_sum[j];
+      end else begin
+        deficit_sum[j] = limit_sum[j];
+      end
+    end
+  end
+
+  logic               turn_open;
+  logic [1:0]         rounds;
+  logic signed [17:0] deficit_settled;
+  logic [15:0]        deficit_next;
 
   always_comb begin
     turn_open = deficit_sum[0] > 18'sd0;
@@ -680,7 +803,14 @@ module asfs_shard_datapath #(
     end else begin
       rounds = 2'd3;
     end
-    deficit_next = deficit_sum[rounds][15:0];
+    deficit_settled = deficit_sum[rounds];
+    if (deficit_settled > 18'sd32767) begin
+      deficit_next = 16'h7fff;
+    end else if (deficit_settled < -18'sd32768) begin
+      deficit_next = 16'h8000;
+    end else begin
+      deficit_next = deficit_settled[15:0];
+    end
   end
 
   // flow deficit, only when both heads were known
@@ -710,14 +840,12 @@ module asfs_shard_datapath #(
   logic          s5_request;
   logic [1:0]    s5_stream;
   logic [4:0]    s5_channel;
-  logic [1:0]    s5_status;
   logic [AW-1:0] s5_aggregate;
   logic          s5_flow;
   logic [13:0]   s5_length;
   logic [4:0]    s5_errors;
   logic [61:0]   s5_deficit_fields;
   logic          s5_deficit_parity;
-  logic [1:0]    s5_rounds;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -803,11 +931,10 @@ module asfs_shard_datapath #(
   assign outcome_flow = choose_c;
   assign outcome_rate = rate_status;
   assign outcome_turn_end = rate_status || (grant && !turn_open);
-  assign outcome_owes = grant && rounds != 2'd0;
+  assign outcome_rounds = rounds;
 
   assign decide_grant = s5_status == STATUS_GRANT;
   assign decide_flow = s5_flow;
-  assign decide_rounds = s5_rounds;
 
   assign ring_result_ready = s5_ring;
   assign ring_result = (ring_space == SPACE_DEFICIT) ? s5_deficit_word : s5_token_word;

@@ -4,11 +4,12 @@
 // one that is held only by owed rounds. It keeps its own copy of the picks in
 // S2 to S5 to count heads already in flight.
 //
-// The S4 outcome and the pick's own open-turn bit, pointer and owed-rounds
-// clear reach the state flops one cycle late, from flops, so neither loop
-// drives the wide state update. Until they land, the pending changes are
-// folded into what S1 and S4 see. The result is the same state, cycle by
-// cycle, as an update at the end of S4 and S1. The candidates of the next
+// The rounds counts, fresh marks and open-turn bits run one cycle behind the
+// specified state: each cycle applies, from flops, the decision, the owed
+// crossings and the passes that the rule puts at the end of the cycle
+// before, in the rule's order and against the empty and rate-blocked bits of
+// that cycle. What S1 and S4 see is corrected for the changes still on
+// their way, so neither loop drives the wide state update. The candidates of the next
 // request's group are read from the next state into flops, and the picks in
 // flight, the early HEADs and the pointers are kept as decoded slots and
 // masks, so the search starts from flops without a multiplexer or decoder.
@@ -29,20 +30,24 @@ module asfs_shard_picker #(
   output logic          new_turn,
   output logic [AW-1:0] aggregate,
 
-  // heads known to S4
+  // heads known to S4, and the rounds count with the crossings that land
+  // before the decision
   output logic [1:0]    decide_known,
+  output logic [2:0]    decide_count,
+  output logic [2:0]    decide_crossings,
+  output logic          decide_idle,
+  output logic          decide_blocked,
 
   // S4 outcome, from the S5 flops
   input  logic          decide_grant,
   input  logic          decide_flow,
-  input  logic [1:0]    decide_rounds,
 
   // S4 outcome before the S5 flops
   input  logic          outcome_grant,
   input  logic          outcome_flow,
   input  logic          outcome_rate,
   input  logic          outcome_turn_end,
-  input  logic          outcome_owes,
+  input  logic [1:0]    outcome_rounds,
 
   // head-known changes from the update streams
   input  logic          known_l_apply,
@@ -58,15 +63,61 @@ module asfs_shard_picker #(
   input  logic [1:0]    early_c_group_next [2],
   input  logic [GW-1:0] early_c_index_next [2],
 
+  // empty bits, one cycle behind the head-known bits
+  input  logic [AGGREGATES-1:0] empty_l,
+  input  logic [AGGREGATES-1:0] empty_c,
+  input  logic [AGGREGATES-1:0] empty_l_next,
+  input  logic [AGGREGATES-1:0] empty_c_next,
+
   input  logic          rate_clear
 );
+
+  // Rounds count, two's complement from 3 owed to 3 due, with the spare code
+  // for a fresh aggregate (count 0, fresh mark set).
+  localparam logic [2:0] FRESH = 3'b100;
+
+  // Count after n crossings. The crossings lower the count by n, to no
+  // less than 3 due. Once one finds the count at 0 or below, an idle
+  // aggregate turns fresh and a rate-blocked one keeps what it has.
+  function automatic logic [2:0] crossed_count(logic [2:0] count, logic [2:0] n, logic idle, logic blocked);
+    logic signed [3:0] lowered;
+
+    lowered = 4'(signed'(count)) - 4'(n);
+    if (count == FRESH || (lowered[3] && n != 3'd0 && idle)) begin
+      return FRESH;
+    end else if (lowered[3] && n != 3'd0 && blocked) begin
+      return count[2] ? count : 3'd0;
+    end else if (lowered < -4'sd3) begin
+      return 3'b101;
+    end else begin
+      return lowered[2:0];
+    end
+  endfunction
+
+  // whether a crossing finds the aggregate idle
+  function automatic logic idle_crossed(logic [2:0] count, logic [2:0] n, logic idle);
+    return idle && n != 3'd0 && (count == FRESH || 4'(signed'(count)) < signed'({1'b0, n}));
+  endfunction
+
+  // rounds owed, 0 for a count of 0 or below
+  function automatic logic [1:0] owed(logic [2:0] count);
+    return count[2] ? 2'd0 : count[1:0];
+  endfunction
+
+  function automatic logic [2:0] at_least(logic [1:0] rounds);
+    return {rounds == 2'd3, rounds[1], rounds != 2'd0};
+  endfunction
+
+  // strictly between the old pointer and the new turn, in search order
+  function automatic logic between(logic [GW-1:0] from, logic [GW-1:0] to, logic [GW-1:0] index);
+    return (from < to) ? (index > from && index < to) : (index > from || index < to);
+  endfunction
 
   logic [AGGREGATES-1:0] known_l;
   logic [AGGREGATES-1:0] known_c;
   logic [AGGREGATES-1:0] blocked;
   logic [AGGREGATES-1:0] open_turn;
-  logic [AGGREGATES-1:0] owed_low;
-  logic [AGGREGATES-1:0] owed_high;
+  logic [AGGREGATES-1:0] rounds [3];
   logic [GW-1:0]         pointer [4];
 
   // picks in flight, S2 to S5
@@ -107,13 +158,14 @@ module asfs_shard_picker #(
   assign settle_clear_c = settle_valid && decide_grant && decide_flow && !update_won_c;
 
   // candidates of the requested group
-  logic [AGGREGATES-1:0] owes;
   logic [GROUP_SIZE-1:0] cand_known_l;
   logic [GROUP_SIZE-1:0] cand_known_c;
   logic [GROUP_SIZE-1:0] cand_blocked;
   logic [GROUP_SIZE-1:0] cand_open;
-  logic [GROUP_SIZE-1:0] cand_owes;
+  logic [GROUP_SIZE-1:0] cand_idle;
+  logic [GROUP_SIZE-1:0] cand_owed [1:3];
   logic [GROUP_SIZE-1:0] cand_pointer;
+  logic [GROUP_SIZE-1:0] cand_resume;
 
   localparam int COPIES = (GROUP_SIZE + 7) / 8;
 
@@ -126,32 +178,59 @@ module asfs_shard_picker #(
   logic [AGGREGATES-1:0] known_c_next;
   logic [AGGREGATES-1:0] blocked_next;
   logic [AGGREGATES-1:0] open_turn_next;
-  logic [AGGREGATES-1:0] owed_low_next;
-  logic [AGGREGATES-1:0] owed_high_next;
+  logic [AGGREGATES-1:0] rounds_next [3];
+  logic [AGGREGATES-1:0] idle_next;
   logic [GROUP_SIZE-1:0] pointer_from_next [4];
+  logic [GROUP_SIZE-1:0] resume_from_next [4];
 
-  assign owes = owed_low_next | owed_high_next;
+  // the last cycle's pick, and its passed aggregates
+  logic                  pass_valid;
+  logic                  pass_owed;
+  logic [1:0]            pass_group;
+  logic [GW-1:0]         pass_from;
+  logic [GW-1:0]         pass_to;
+  logic [1:0]            pass_rounds;
+  logic [GROUP_SIZE-1:0] passed;
 
   // The next request's group is known in S0, so its candidates are taken
   // from the next state of the flops and registered. S1 then needs no group
-  // multiplexer, and sees the same bits as a read of the state flops.
+  // multiplexer. The passes of the pick now in the pass flops land after
+  // the next state, so they are applied here on the way in, and S1 only has
+  // to add the decision and the owed crossings of the cycle before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_known_l <= '0;
       cand_known_c <= '0;
       cand_blocked <= '0;
       cand_open <= '0;
-      cand_owes <= '0;
+      cand_idle <= '1;
+      for (int k = 1; k <= 3; k++) begin
+        cand_owed[k] <= '0;
+      end
       cand_pointer <= '1;
+      cand_resume <= '1;
     end else begin
       for (int i = 0; i < GROUP_SIZE; i++) begin
+        logic       crossed;
+        logic       idle;
+        logic [1:0] rounds_owed;
+
+        crossed = pass_valid && pass_group == next_group && passed[i];
+        idle = idle_next[int'(next_group) * GROUP_SIZE + i];
+        rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
+                            rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
+        if (crossed && rounds_owed != 2'd0) begin
+          rounds_owed = rounds_owed - 2'd1;
+        end
         cand_known_l[i] <= known_l_next[int'(next_group) * GROUP_SIZE + i];
         cand_known_c[i] <= known_c_next[int'(next_group) * GROUP_SIZE + i];
-        cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i];
-        cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i];
-        cand_owes[i] <= owes[int'(next_group) * GROUP_SIZE + i];
+        cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i] && !rate_clear;
+        cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && rounds_owed == 2'd0);
+        cand_idle[i] <= idle;
+        {cand_owed[3][i], cand_owed[2][i], cand_owed[1][i]} <= at_least(rounds_owed);
       end
       cand_pointer <= pointer_from_next[next_group];
+      cand_resume <= resume_from_next[next_group];
     end
   end
 
@@ -224,29 +303,49 @@ module asfs_shard_picker #(
   // The S5 outcome reaches every candidate and state bit. It is registered
   // from the S4 outcome in one copy for every eight candidates, so that no
   // buffer tree stands between the flops and the candidate search.
-  logic                     won_l_next;
-  logic                     won_c_next;
+  logic              won_l_next;
+  logic              won_c_next;
+  logic              recross_next;
+  logic [1:0]        settle_owed_next;
   logic [COPIES-1:0] copy_clear_l;
   logic [COPIES-1:0] copy_clear_c;
   logic [COPIES-1:0] copy_block;
   logic [COPIES-1:0] copy_end;
-  logic [COPIES-1:0] copy_owes;
+  logic [COPIES-1:0] copy_grant;
+  logic [COPIES-1:0] copy_recross;
+  logic [COPIES-1:0] copy_owed [1:3];
 
   assign won_l_next = known_l_apply && known_l_aggregate == flight_aggregate[4];
   assign won_c_next = known_c_apply && known_c_aggregate == flight_aggregate[4];
 
-  logic [4:0] outcome_next;
+  // The pick now in the pass flops crosses the S4 aggregate after its
+  // decision, at the end of the next cycle.
+  assign recross_next = pass_valid && pass_group == flight_group[4]
+                        && between(pass_from, pass_to, flight_index[4]);
+  assign settle_owed_next = (recross_next && outcome_rounds != 2'd0) ? outcome_rounds - 2'd1 : outcome_rounds;
+
+  logic [8:0] outcome_next;
 
   assign outcome_next[0] = flight_valid[4] && outcome_grant && !outcome_flow && !won_l_next;
   assign outcome_next[1] = flight_valid[4] && outcome_grant && outcome_flow && !won_c_next;
   assign outcome_next[2] = flight_valid[4] && outcome_rate;
   assign outcome_next[3] = flight_valid[4] && outcome_turn_end && !keep_open_next;
-  assign outcome_next[4] = flight_valid[4] && outcome_owes;
+  assign outcome_next[4] = flight_valid[4] && outcome_grant;
+  assign outcome_next[5] = recross_next;
+  assign outcome_next[8:6] = at_least(settle_owed_next);
+
+  // The state update takes the settled count from its own flops, so that the
+  // S5 flops of the S4 loop drive no wide fan-out.
+  logic [1:0] settle_rounds;
+
+  always_ff @(posedge clk) begin
+    settle_rounds <= outcome_rounds;
+  end
 
   for (genvar c = 0; c < COPIES; c++) begin : outcome_copy
-    logic [4:0] q;
+    logic [8:0] q;
 
-    for (genvar b = 0; b < 5; b++) begin : bit_copy
+    for (genvar b = 0; b < 9; b++) begin : bit_copy
       asfs_replica_flop u_flop (
         .clk (clk),
         .d   (outcome_next[b]),
@@ -258,9 +357,12 @@ module asfs_shard_picker #(
     assign copy_clear_c[c] = q[1];
     assign copy_block[c] = q[2];
     assign copy_end[c] = q[3];
-    assign copy_owes[c] = q[4];
+    assign copy_grant[c] = q[4];
+    assign copy_recross[c] = q[5];
+    assign copy_owed[1][c] = q[6];
+    assign copy_owed[2][c] = q[7];
+    assign copy_owed[3][c] = q[8];
   end
-
 
   // HEADs on their way to the head-known bits count for the pick
   logic [GROUP_SIZE-1:0] early_l [2];
@@ -307,7 +409,7 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] settle_clear_c_slot;
   logic [GROUP_SIZE-1:0] settle_block_slot;
   logic [GROUP_SIZE-1:0] settle_end_slot;
-  logic [GROUP_SIZE-1:0] settle_owes_slot;
+  logic [GROUP_SIZE-1:0] settle_grant_slot;
 
   always_comb begin
     for (int i = 0; i < GROUP_SIZE; i++) begin
@@ -315,21 +417,14 @@ module asfs_shard_picker #(
       settle_clear_c_slot[i] = settle_slot[i] & copy_clear_c[i / 8];
       settle_block_slot[i] = settle_slot[i] & copy_block[i / 8];
       settle_end_slot[i] = settle_slot[i] & copy_end[i / 8];
-      settle_owes_slot[i] = settle_slot[i] & copy_owes[i / 8];
+      settle_grant_slot[i] = settle_slot[i] & copy_grant[i / 8];
     end
   end
 
   assign pick_known_l = (cand_known_l & ~settle_clear_l_slot) | early_l[0] | early_l[1];
   assign pick_known_c = (cand_known_c & ~settle_clear_c_slot) | early_c[0] | early_c[1];
 
-  // the last cycle's pick, applied to the state one cycle late
-  logic                  pass_valid;
-  logic                  pass_owed;
-  logic [1:0]            pass_group;
-  logic [GW-1:0]         pass_from;
-  logic [GW-1:0]         pass_to;
   logic [GROUP_SIZE-1:0] pass_slot;
-  logic                  pass_clear;
 
   always_comb begin
     for (int i = 0; i < GROUP_SIZE; i++) begin
@@ -337,14 +432,23 @@ module asfs_shard_picker #(
     end
   end
 
-  assign pass_clear = pass_owed && last_match;
+  // An owed pick of the last cycle in this group, as m >= 1, 2 and 3, in one
+  // copy for every eight candidates
+  logic [COPIES-1:0] owed_here [1:3];
 
   // pointer masks
   logic [GW-1:0]         current;
   logic [GROUP_SIZE-1:0] after_pointer;
+  // Only the new-turn searches read the pointer mask, one place up, so its
+  // top bit has no reader since the resume search has a mask of its own.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [GROUP_SIZE-1:0] from_pointer;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUP_SIZE-1:0] pick_from;
   logic [GROUP_SIZE-1:0] pointer_from [4];
+  logic [GROUP_SIZE-1:0] from_resume;
+  logic [GROUP_SIZE-1:0] pick_after;
+  logic [GROUP_SIZE-1:0] resume_from [4];
 
   // a new turn of the last cycle is not in the pointer flops yet
   assign current = (pass_valid && last_match) ? pass_to : pointer[group];
@@ -357,6 +461,41 @@ module asfs_shard_picker #(
   end
 
   assign after_pointer = {from_pointer[GROUP_SIZE-2:0], 1'b0};
+
+  // The resume start is kept the same way, from_resume[i] = i >= rs, and
+  // any pick of the last cycle in this group has set it. After the group's
+  // last aggregate the mask is empty, which the rotating search takes as a
+  // start at 0.
+  always_comb begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      from_resume[i] = here[2][i / 8] ? pick_after[i] : cand_resume[i];
+    end
+  end
+
+  // Rounds owed as the rule has them in this cycle: the last decision's
+  // count, then the last owed pick's crossings. Each is a threshold mask.
+  logic [GROUP_SIZE-1:0] base_owed [1:3];
+  logic [GROUP_SIZE-1:0] owed_now [1:3];
+  logic [GROUP_SIZE-1:0] idle_now;
+
+  always_comb begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      for (int k = 1; k <= 3; k++) begin
+        base_owed[k][i] = settle_grant_slot[i] ? copy_owed[k][i / 8] : cand_owed[k][i];
+      end
+      owed_now[1][i] = (base_owed[1][i] & ~owed_here[1][i / 8]) | (base_owed[2][i] & ~owed_here[2][i / 8])
+                       | (base_owed[3][i] & ~owed_here[3][i / 8]);
+      owed_now[2][i] = (base_owed[2][i] & ~owed_here[1][i / 8]) | (base_owed[3][i] & ~owed_here[2][i / 8]);
+      owed_now[3][i] = base_owed[3][i] & ~owed_here[1][i / 8];
+      // a granted turn still open owes nothing, so any crossing finds it idle
+      if (settle_grant_slot[i]) begin
+        idle_now[i] = cand_idle[i] & (copy_recross[i / 8] | owed_here[1][i / 8]);
+      end else begin
+        idle_now[i] = cand_idle[i] & ((owed_here[1][i / 8] & ~cand_owed[1][i]) | (owed_here[2][i / 8] & ~cand_owed[2][i])
+                                      | (owed_here[3][i / 8] & ~cand_owed[3][i]));
+      end
+    end
+  end
 
   // A head is free when the known heads outnumber the picks in flight.
   logic [GROUP_SIZE-1:0] one_flight;
@@ -371,11 +510,20 @@ module asfs_shard_picker #(
   assign one_flight = in_flight[2] | in_flight[3] | in_flight[4];
   assign two_flight = (in_flight[2] & in_flight[3]) | (in_flight[2] & in_flight[4]) | (in_flight[3] & in_flight[4]);
   assign heads_free = ((pick_known_l | pick_known_c) & ~one_flight) | (pick_known_l & pick_known_c & ~two_flight);
-  assign open_now = (cand_open & ~settle_end_slot) | pass_slot;
+  assign open_now = (cand_open & ~settle_end_slot & ~idle_now) | pass_slot;
   assign blocked_now = cand_blocked | settle_block_slot;
-  assign owes_now = (cand_owes & ~{GROUP_SIZE{pass_clear}}) | settle_owes_slot;
+  assign owes_now = owed_now[1];
   assign available = heads_free & ~blocked_now & ~owes_now;
   assign held = heads_free & ~blocked_now & owes_now;
+
+  // least count among the held aggregates, beside the searches
+  logic       held_one;
+  logic       held_below_three;
+  logic [1:0] least;
+
+  assign held_one = |(held & ~owed_now[2]);
+  assign held_below_three = |(held & ~owed_now[3]);
+  assign least = held_one ? 2'd1 : (held_below_three ? 2'd2 : 2'd3);
 
   // rotating searches, first at or above the start, else first from the bottom
   logic          resume_high_found;
@@ -392,7 +540,7 @@ module asfs_shard_picker #(
   logic [GW-1:0] owed_low_index;
 
   asfs_find_first #(.WIDTH(GROUP_SIZE)) u_resume_high (
-    .request (available & open_now & from_pointer),
+    .request (available & open_now & from_resume),
     .found   (resume_high_found),
     .index   (resume_high_index)
   );
@@ -437,7 +585,7 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] pick_mask;
 
   asfs_prefix_or #(.WIDTH(GROUP_SIZE)) u_resume_high_mask (
-    .request (available & open_now & from_pointer),
+    .request (available & open_now & from_resume),
     .mask    (resume_high_mask)
   );
 
@@ -509,13 +657,51 @@ module asfs_shard_picker #(
   assign here_next[2] = request && (resume_low_mask[TOP] || turn_low_mask[TOP] || owed_low_mask[TOP])
                         && next_group == group;
 
-  // slot and pointer mask of the pick, empty without a pick
+  logic       owed_next;
+  logic [3:1] owed_here_next;
+
+  assign owed_next = request && !turn_low_mask[TOP] && owed_low_mask[TOP];
+  assign owed_here_next[1] = owed_next && next_group == group;
+  assign owed_here_next[2] = owed_here_next[1] && least >= 2'd2;
+  assign owed_here_next[3] = owed_here_next[1] && least == 2'd3;
+
+  for (genvar c = 0; c < COPIES; c++) begin : owed_copy
+    for (genvar k = 1; k <= 3; k++) begin : bit_copy
+      asfs_replica_flop u_flop (
+        .clk (clk),
+        .d   (rst_n && owed_here_next[k]),
+        .q   (owed_here[k][c])
+      );
+    end
+  end
+
+  // slot of the pick, empty without a pick
   always_ff @(posedge clk) begin
-    pick_from <= pick_mask;
     flight_slot[2] <= pick_mask & ~{pick_mask[GROUP_SIZE-2:0], 1'b0};
     for (int k = 3; k <= 4; k++) begin
       flight_slot[k] <= flight_slot[k-1];
     end
+  end
+
+  // The resume mask of the pick is the pointer mask one place up. Both are
+  // replica flops, because synthesis otherwise merges each pointer mask
+  // flop into its resume twin and doubles the load on the S1 loop.
+  for (genvar i = 0; i < GROUP_SIZE; i++) begin : from_copy
+    asfs_replica_flop u_flop (
+      .clk (clk),
+      .d   (pick_mask[i]),
+      .q   (pick_from[i])
+    );
+  end
+
+  assign pick_after[0] = 1'b0;
+
+  for (genvar i = 1; i < GROUP_SIZE; i++) begin : after_copy
+    asfs_replica_flop u_flop (
+      .clk (clk),
+      .d   (pick_mask[i-1]),
+      .q   (pick_after[i])
+    );
   end
 
   // picks in flight
@@ -541,10 +727,8 @@ module asfs_shard_picker #(
   end
 
   // S4 sees its heads with the S5 clear already taken off
-  logic [AW-1:0] decide_aggregate;
   logic          same_as_settle;
 
-  assign decide_aggregate = flight_aggregate[4];
   assign same_as_settle = flight_aggregate[5] == flight_aggregate[4];
   // The head-known bits of the S4 aggregate are read in S3, with this
   // cycle's changes to them applied, so that S4 starts from flops.
@@ -588,19 +772,24 @@ module asfs_shard_picker #(
     update_won_c <= won_c_next;
   end
 
-  // Aggregates passed over by a new turn owe one round less, at the end of
-  // the cycle after the pick as specified.
+  // Passes of a new turn. The pick's own open-turn bit and pointer land
+  // one cycle late, its crossings two cycles late, beside those of the
+  // decisions and owed picks of the cycle before.
   logic [GROUP_SIZE-1:0] above_from;
   logic [GROUP_SIZE-1:0] from_to;
-  logic [GROUP_SIZE-1:0] passed;
+  logic                  cross_valid;
+  logic [1:0]            cross_group;
+  logic [GROUP_SIZE-1:0] cross_passed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
       pass_owed <= 1'b0;
+      cross_valid <= 1'b0;
     end else begin
       pass_valid <= new_turn;
       pass_owed <= owed_pick;
+      cross_valid <= pass_valid;
     end
   end
 
@@ -608,6 +797,9 @@ module asfs_shard_picker #(
     pass_group <= group;
     pass_from <= current;
     pass_to <= index;
+    pass_rounds <= least;
+    cross_group <= pass_group;
+    cross_passed <= passed;
   end
 
   asfs_threshold #(.WIDTH(GW), .OUTPUTS(GROUP_SIZE), .INCLUSIVE(1'b0)) u_above_from (
@@ -622,55 +814,34 @@ module asfs_shard_picker #(
 
   assign passed = (pass_from < pass_to) ? (above_from & ~from_to) : (above_from | ~from_to);
 
-  // Rounds owed by the S5 aggregate are found in the specified order, with
-  // the clear of the last pick first, then the S4 addition, then the
-  // lowering of the last pick.
-  logic [1:0] settle_rounds_before;
-  logic [2:0] settle_rounds_sum;
-  logic [1:0] settle_rounds_after;
-  logic       settle_in_pass_group;
-
-  // The S5 aggregate's rounds owed are read in S4, with this cycle's update
-  // of that aggregate applied in the same order as the state flops take it.
-  logic [1:0] decide_rounds_now;
-  logic [1:0] decide_rounds_ahead;
-  logic       decide_group_passed;
-  logic [1:0] decide_group;
-  logic [GW-1:0] decide_index;
-
-  assign decide_group = flight_group[4];
-  assign decide_index = flight_index[4];
-  assign decide_rounds_now = {owed_high[decide_aggregate], owed_low[decide_aggregate]};
-  assign decide_group_passed = pass_valid && pass_group == decide_group && passed[decide_index];
-
-  always_comb begin
-    if (settle_valid && settle_aggregate == decide_aggregate) begin
-      decide_rounds_ahead = settle_rounds_after;
-    end else if (pass_owed && pass_group == decide_group) begin
-      decide_rounds_ahead = 2'd0;
-    end else if (decide_group_passed) begin
-      decide_rounds_ahead = {decide_rounds_now[1] & decide_rounds_now[0], decide_rounds_now[1] & !decide_rounds_now[0]};
-    end else begin
-      decide_rounds_ahead = decide_rounds_now;
-    end
-  end
+  // The S4 aggregate's rounds count, empty and rate-blocked bits are read
+  // from the next state in S3. S4 then adds the crossings that land before
+  // its decision: the owed pick of the last cycle and the passes of the
+  // pick before it.
+  logic [2:0] read_count;
+  logic       read_idle;
+  logic       read_blocked;
+  logic       read_passed;
+  logic [2:0] owed_crossings;
 
   always_ff @(posedge clk) begin
-    settle_rounds_before <= decide_rounds_ahead;
-  end
-  assign settle_in_pass_group = pass_group == flight_group[5];
-
-  always_comb begin
-    if (pass_owed && settle_in_pass_group) begin
-      settle_rounds_sum = {1'b0, decide_rounds};
+    if (!rst_n) begin
+      read_count <= '0;
+      read_idle <= 1'b1;
+      read_blocked <= 1'b0;
     end else begin
-      settle_rounds_sum = {1'b0, settle_rounds_before} + {1'b0, decide_rounds};
+      read_count <= {rounds_next[2][ahead_aggregate], rounds_next[1][ahead_aggregate], rounds_next[0][ahead_aggregate]};
+      read_idle <= idle_next[ahead_aggregate];
+      read_blocked <= blocked_next[ahead_aggregate];
     end
-    settle_rounds_after = settle_rounds_sum[2] ? 2'd3 : settle_rounds_sum[1:0];
-    if (pass_valid && settle_in_pass_group && passed[flight_index[5]] && settle_rounds_after != 2'd0) begin
-      settle_rounds_after = settle_rounds_after - 2'd1;
-    end
+    read_passed <= pass_valid && pass_group == flight_group[3] && between(pass_from, pass_to, flight_index[3]);
   end
+
+  assign owed_crossings = (pass_owed && pass_group == flight_group[4]) ? {1'b0, pass_rounds} : 3'd0;
+  assign decide_count = read_count;
+  assign decide_crossings = owed_crossings + {2'd0, read_passed};
+  assign decide_idle = read_idle;
+  assign decide_blocked = read_blocked;
 
   // one-hot selects
   logic [AGGREGATES-1:0] settle_select;
@@ -678,8 +849,9 @@ module asfs_shard_picker #(
   logic [AGGREGATES-1:0] known_c_select;
   logic [GROUP_SIZE-1:0] pass_select;
   logic [3:0]            turn_group;
-  logic [3:0]            clear_group;
-  logic [3:0]            lower_group;
+  logic [2:0]            group_crossings [4];
+  logic [3:0]            cross_here;
+  logic                  clear_blocked;
 
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
@@ -708,23 +880,33 @@ module asfs_shard_picker #(
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       turn_group[g] = pass_valid && pass_group == 2'(g);
-      clear_group[g] = pass_owed && pass_group == 2'(g);
-      lower_group[g] = pass_valid && pass_group == 2'(g);
+      group_crossings[g] = (pass_owed && pass_group == 2'(g)) ? {1'b0, pass_rounds} : 3'd0;
+      cross_here[g] = cross_valid && cross_group == 2'(g);
     end
   end
+
+  // A period clear lands with the crossings of its cycle, so the rate-blocked
+  // flops also run a cycle behind and S1 takes the clear from the input.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_blocked <= 1'b0;
+    end else begin
+      clear_blocked <= rate_clear;
+    end
+  end
+
+  assign idle_next = empty_l_next & empty_c_next;
 
   // per-aggregate state
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
-      logic lower;
-      logic clear;
+      logic [2:0] count;
+      logic [2:0] crossings;
+      logic       idle;
 
       known_l_next[a] = known_l[a];
       known_c_next[a] = known_c[a];
-      blocked_next[a] = blocked[a];
       open_turn_next[a] = open_turn[a];
-      owed_high_next[a] = owed_high[a];
-      owed_low_next[a] = owed_low[a];
 
       if (known_l_select[a]) begin
         known_l_next[a] = known_l_set;
@@ -737,30 +919,20 @@ module asfs_shard_picker #(
         known_c_next[a] = 1'b0;
       end
 
-      // a clear of the period falls after the block it follows
-      if (rate_clear) begin
-        blocked_next[a] = 1'b0;
-      end else if (settle_select[a] && copy_block[(a % GROUP_SIZE) / 8]) begin
-        blocked_next[a] = 1'b1;
-      end
+      // a clear of the period falls before the block that follows it
+      blocked_next[a] = (blocked[a] && !clear_blocked) || (settle_select[a] && copy_block[(a % GROUP_SIZE) / 8]);
+
+      // the decision, then the owed crossings, then the passes
+      count = (settle_select[a] && copy_grant[(a % GROUP_SIZE) / 8]) ? {1'b0, settle_rounds}
+                                                                     : {rounds[2][a], rounds[1][a], rounds[0][a]};
+      crossings = group_crossings[a / GROUP_SIZE] + {2'd0, cross_here[a / GROUP_SIZE] && cross_passed[a % GROUP_SIZE]};
+      idle = empty_l[a] && empty_c[a];
+      {rounds_next[2][a], rounds_next[1][a], rounds_next[0][a]} = crossed_count(count, crossings, idle, blocked[a]);
 
       if (turn_group[a / GROUP_SIZE] && pass_select[a % GROUP_SIZE]) begin
         open_turn_next[a] = 1'b1;
-      end else if (settle_select[a] && copy_end[(a % GROUP_SIZE) / 8]) begin
+      end else if ((settle_select[a] && copy_end[(a % GROUP_SIZE) / 8]) || idle_crossed(count, crossings, idle)) begin
         open_turn_next[a] = 1'b0;
-      end
-
-      lower = lower_group[a / GROUP_SIZE] && passed[a % GROUP_SIZE];
-      clear = clear_group[a / GROUP_SIZE];
-      if (settle_select[a]) begin
-        owed_high_next[a] = settle_rounds_after[1];
-        owed_low_next[a] = settle_rounds_after[0];
-      end else if (clear) begin
-        owed_high_next[a] = 1'b0;
-        owed_low_next[a] = 1'b0;
-      end else if (lower) begin
-        owed_high_next[a] = owed_high[a] & owed_low[a];
-        owed_low_next[a] = owed_high[a] & !owed_low[a];
       end
     end
   end
@@ -771,15 +943,15 @@ module asfs_shard_picker #(
       known_c <= '0;
       blocked <= '0;
       open_turn <= '0;
-      owed_high <= '0;
-      owed_low <= '0;
+      for (int b = 0; b < 3; b++) begin
+        rounds[b] <= '0;
+      end
     end else begin
       known_l <= known_l_next;
       known_c <= known_c_next;
       blocked <= blocked_next;
       open_turn <= open_turn_next;
-      owed_high <= owed_high_next;
-      owed_low <= owed_low_next;
+      rounds <= rounds_next;
     end
   end
 
@@ -799,6 +971,26 @@ module asfs_shard_picker #(
         pointer_from[g] <= '1;
       end else begin
         pointer_from[g] <= pointer_from_next[g];
+      end
+    end
+  end
+
+  // resume starts, moved past every pick
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      resume_from_next[g] = resume_from[g];
+      if (flight_valid[2] && flight_group[2] == 2'(g)) begin
+        resume_from_next[g] = pick_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (!rst_n) begin
+        resume_from[g] <= '1;
+      end else begin
+        resume_from[g] <= resume_from_next[g];
       end
     end
   end

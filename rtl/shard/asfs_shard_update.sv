@@ -1,7 +1,8 @@
 // Backlog update stream of one flow class. An update is flopped at the port,
 // writes its head field in the next cycle, offers that field to the S2
 // write-through in the cycle after, and changes the head-known bit one cycle
-// later again.
+// later again. The flow's empty bits follow one cycle behind the head-known
+// bit, as the picker's rounds counts do.
 module asfs_shard_update #(
   parameter int AGGREGATES = 384,
   localparam int AW = $clog2(AGGREGATES),
@@ -35,6 +36,10 @@ module asfs_shard_update #(
   output logic          known_apply,
   output logic          known_set,
   output logic [AW-1:0] known_aggregate,
+
+  // empty bits, and their next state
+  output logic [AGGREGATES-1:0] empty,
+  output logic [AGGREGATES-1:0] empty_next,
 
   // HEADs still on their way to the head-known bit, for the picker
   // one cycle ahead, so that the picker can decode them into flops
@@ -145,6 +150,47 @@ module asfs_shard_update #(
   always_ff @(posedge clk) begin
     known_set <= through_head;
     known_aggregate <= through_aggregate;
+  end
+
+  // empty bits
+  logic          late_apply;
+  logic          late_head;
+  logic [AW-1:0] late_aggregate;
+  logic [AGGREGATES-1:0] late_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_apply <= 1'b0;
+    end else begin
+      late_apply <= known_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_head <= known_set;
+    late_aggregate <= known_aggregate;
+  end
+
+  asfs_decoder #(.WIDTH(AW), .OUTPUTS(AGGREGATES)) u_late_decoder (
+    .enable (late_apply),
+    .value  (late_aggregate),
+    .select (late_select)
+  );
+
+  always_comb begin
+    for (int a = 0; a < AGGREGATES; a++) begin
+      empty_next[a] = late_select[a] ? !late_head : empty[a];
+    end
+  end
+
+  // The core reset is applied here and not in empty_next, which the picker
+  // reads only into flops that reset to the same value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= '1;
+    end else begin
+      empty <= empty_next;
+    end
   end
 
   // The picker counts a HEAD from the cycle after the one it sits in the
