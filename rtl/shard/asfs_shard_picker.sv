@@ -219,9 +219,6 @@ module asfs_shard_picker #(
         idle = idle_next[int'(next_group) * GROUP_SIZE + i];
         rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
                             rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
-        if (crossed && rounds_owed != 2'd0) begin
-          rounds_owed = rounds_owed - 2'd1;
-        end
         cand_known_l[i] <= known_l_next[int'(next_group) * GROUP_SIZE + i];
         cand_known_c[i] <= known_c_next[int'(next_group) * GROUP_SIZE + i];
         cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i] && !rate_clear;
@@ -777,19 +774,14 @@ module asfs_shard_picker #(
   // decisions and owed picks of the cycle before.
   logic [GROUP_SIZE-1:0] above_from;
   logic [GROUP_SIZE-1:0] from_to;
-  logic                  cross_valid;
-  logic [1:0]            cross_group;
-  logic [GROUP_SIZE-1:0] cross_passed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
       pass_owed <= 1'b0;
-      cross_valid <= 1'b0;
     end else begin
       pass_valid <= new_turn;
       pass_owed <= owed_pick;
-      cross_valid <= pass_valid;
     end
   end
 
@@ -798,8 +790,6 @@ module asfs_shard_picker #(
     pass_from <= current;
     pass_to <= index;
     pass_rounds <= least;
-    cross_group <= pass_group;
-    cross_passed <= passed;
   end
 
   asfs_threshold #(.WIDTH(GW), .OUTPUTS(GROUP_SIZE), .INCLUSIVE(1'b0)) u_above_from (
@@ -819,6 +809,7 @@ module asfs_shard_picker #(
   // its decision: the owed pick of the last cycle and the passes of the
   // pick before it.
   logic [2:0] read_count;
+  logic [2:0] ahead_count;
   logic       read_idle;
   logic       read_blocked;
   logic       read_passed;
@@ -830,7 +821,7 @@ module asfs_shard_picker #(
       read_idle <= 1'b1;
       read_blocked <= 1'b0;
     end else begin
-      read_count <= {rounds_next[2][ahead_aggregate], rounds_next[1][ahead_aggregate], rounds_next[0][ahead_aggregate]};
+      read_count <= ahead_count;
       read_idle <= idle_next[ahead_aggregate];
       read_blocked <= blocked_next[ahead_aggregate];
     end
@@ -849,8 +840,7 @@ module asfs_shard_picker #(
   logic [AGGREGATES-1:0] known_c_select;
   logic [GROUP_SIZE-1:0] pass_select;
   logic [3:0]            turn_group;
-  logic [2:0]            group_crossings [4];
-  logic [3:0]            cross_here;
+  logic [3:0]            unit_group;
   logic                  clear_blocked;
 
   always_comb begin
@@ -880,8 +870,7 @@ module asfs_shard_picker #(
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       turn_group[g] = pass_valid && pass_group == 2'(g);
-      group_crossings[g] = (pass_owed && pass_group == 2'(g)) ? {1'b0, pass_rounds} : 3'd0;
-      cross_here[g] = cross_valid && cross_group == 2'(g);
+      unit_group[g] = pass_group == 2'(g);
     end
   end
 
@@ -897,12 +886,87 @@ module asfs_shard_picker #(
 
   assign idle_next = empty_l_next & empty_c_next;
 
+  always_comb begin
+    for (int a = 0; a < AGGREGATES; a++) begin
+      blocked_next[a] = (blocked[a] && !clear_blocked) || (settle_select[a] && copy_block[(a % GROUP_SIZE) / 8]);
+    end
+  end
+
+  // Count settled by the S5 grant. The passes of the pick two cycles back
+  // were applied before the decision, so they cross the settled count again.
+  logic       settle_granted;
+  logic       settle_recross;
+  logic       settle_idle;
+  logic       settle_blocked;
+  logic       settle_deferred;
+  logic [2:0] settle_count;
+  logic       settle_idle_crossed;
+
+  assign settle_count = settle_recross ? crossed_count({1'b0, settle_rounds}, 3'd1, settle_idle, settle_blocked)
+                                       : {1'b0, settle_rounds};
+  assign settle_idle_crossed = settle_recross && settle_idle && settle_rounds == 2'd0;
+
+  // Crossing unit. Every crossing of a cycle falls in the pass group: the
+  // owed crossings of the last pick against the bits of the last cycle, and
+  // its passes, one cycle ahead of the rule, against the bits of this cycle.
+  logic [2:0]            unit_owed_crossed [GROUP_SIZE];
+  logic [2:0]            unit_crossed [GROUP_SIZE];
+  logic [GROUP_SIZE-1:0] unit_open_clear;
+  logic [GROUP_SIZE-1:0] unit_pass_idle;
+  logic [GROUP_SIZE-1:0] unit_idle_next;
+  logic [GROUP_SIZE-1:0] unit_blocked_next;
+  logic [GROUP_SIZE-1:0] unit_decide;
+
+  // The pass of the aggregate now in S4 clears its open turn only after the
+  // decision, so that a grant can take that crossing from its own count.
+  assign unit_decide = settle_index_next & {GROUP_SIZE{flight_valid[4] && flight_group[4] == pass_group}};
+
+  always_comb begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      logic [2:0] count;
+      logic [2:0] crossings;
+      logic       idle;
+      logic       blocked_before;
+      logic       pass;
+
+      count = '0;
+      idle = 1'b0;
+      blocked_before = 1'b0;
+      unit_idle_next[i] = 1'b0;
+      unit_blocked_next[i] = 1'b0;
+      for (int g = 0; g < 4; g++) begin
+        if (unit_group[g]) begin
+          count = (settle_select[g * GROUP_SIZE + i] && settle_granted) ? settle_count
+                  : {rounds[2][g * GROUP_SIZE + i], rounds[1][g * GROUP_SIZE + i], rounds[0][g * GROUP_SIZE + i]};
+          idle = empty_l[g * GROUP_SIZE + i] && empty_c[g * GROUP_SIZE + i];
+          blocked_before = blocked[g * GROUP_SIZE + i];
+          unit_idle_next[i] = idle_next[g * GROUP_SIZE + i];
+          unit_blocked_next[i] = blocked_next[g * GROUP_SIZE + i];
+        end
+      end
+      crossings = pass_owed ? {1'b0, pass_rounds} : 3'd0;
+      pass = pass_valid && passed[i];
+      unit_owed_crossed[i] = crossed_count(count, crossings, idle, blocked_before);
+      unit_crossed[i] = pass ? crossed_count(unit_owed_crossed[i], 3'd1, unit_idle_next[i], unit_blocked_next[i])
+                             : unit_owed_crossed[i];
+      unit_pass_idle[i] = pass && idle_crossed(unit_owed_crossed[i], 3'd1, unit_idle_next[i]);
+      unit_open_clear[i] = idle_crossed(count, crossings, idle) || (unit_pass_idle[i] && !unit_decide[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_granted <= flight_valid[4] && outcome_grant;
+    settle_recross <= recross_next;
+    settle_idle <= |(settle_index_next & unit_idle_next);
+    settle_blocked <= |(settle_index_next & unit_blocked_next);
+    settle_deferred <= |(unit_decide & unit_pass_idle);
+  end
+
   // per-aggregate state
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
       logic [2:0] count;
-      logic [2:0] crossings;
-      logic       idle;
+      logic       settle_clear;
 
       known_l_next[a] = known_l[a];
       known_c_next[a] = known_c[a];
@@ -919,19 +983,16 @@ module asfs_shard_picker #(
         known_c_next[a] = 1'b0;
       end
 
-      // a clear of the period falls before the block that follows it
-      blocked_next[a] = (blocked[a] && !clear_blocked) || (settle_select[a] && copy_block[(a % GROUP_SIZE) / 8]);
+      count = (settle_select[a] && settle_granted) ? settle_count : {rounds[2][a], rounds[1][a], rounds[0][a]};
+      if (unit_group[a / GROUP_SIZE]) begin
+        count = unit_crossed[a % GROUP_SIZE];
+      end
+      {rounds_next[2][a], rounds_next[1][a], rounds_next[0][a]} = count;
 
-      // the decision, then the owed crossings, then the passes
-      count = (settle_select[a] && copy_grant[(a % GROUP_SIZE) / 8]) ? {1'b0, settle_rounds}
-                                                                     : {rounds[2][a], rounds[1][a], rounds[0][a]};
-      crossings = group_crossings[a / GROUP_SIZE] + {2'd0, cross_here[a / GROUP_SIZE] && cross_passed[a % GROUP_SIZE]};
-      idle = empty_l[a] && empty_c[a];
-      {rounds_next[2][a], rounds_next[1][a], rounds_next[0][a]} = crossed_count(count, crossings, idle, blocked[a]);
-
+      settle_clear = copy_end[(a % GROUP_SIZE) / 8] || (settle_granted ? settle_idle_crossed : settle_deferred);
       if (turn_group[a / GROUP_SIZE] && pass_select[a % GROUP_SIZE]) begin
         open_turn_next[a] = 1'b1;
-      end else if ((settle_select[a] && copy_end[(a % GROUP_SIZE) / 8]) || idle_crossed(count, crossings, idle)) begin
+      end else if ((settle_select[a] && settle_clear) || (unit_group[a / GROUP_SIZE] && unit_open_clear[a % GROUP_SIZE])) begin
         open_turn_next[a] = 1'b0;
       end
     end
@@ -951,7 +1012,21 @@ module asfs_shard_picker #(
       known_c <= known_c_next;
       blocked <= blocked_next;
       open_turn <= open_turn_next;
-      rounds <= rounds_next;
+      for (int b = 0; b < 3; b++) begin
+        rounds[b] <= rounds_next[b];
+      end
+    end
+  end
+
+  // Rounds count of the S3 aggregate as the rule has it at the end of this
+  // cycle, without the passes that the unit applies ahead of the rule.
+  always_comb begin
+    if (flight_group[3] == pass_group) begin
+      ahead_count = unit_owed_crossed[flight_index[3]];
+    end else if (ahead_settle && settle_granted) begin
+      ahead_count = settle_count;
+    end else begin
+      ahead_count = {rounds[2][ahead_aggregate], rounds[1][ahead_aggregate], rounds[0][ahead_aggregate]};
     end
   end
 
