@@ -810,6 +810,19 @@ module asfs_shard_picker #(
   // pick before it.
   logic [2:0] read_count;
   logic [2:0] ahead_count;
+  logic       clear_blocked;
+  logic [2:0] taken_count;
+  logic       taken_empty_l;
+  logic       taken_empty_c;
+  logic       taken_blocked;
+  logic       taken_update_l;
+  logic       taken_update_c;
+  logic       taken_head_l;
+  logic       taken_head_c;
+  logic       settle_rated;
+  logic       ahead_empty_l;
+  logic       ahead_empty_c;
+  logic [2:0] ahead_settled;
   logic       read_idle;
   logic       read_blocked;
   logic       read_passed;
@@ -822,8 +835,8 @@ module asfs_shard_picker #(
       read_blocked <= 1'b0;
     end else begin
       read_count <= ahead_count;
-      read_idle <= idle_next[ahead_aggregate];
-      read_blocked <= blocked_next[ahead_aggregate];
+      read_idle <= ahead_empty_l && ahead_empty_c;
+      read_blocked <= (taken_blocked && !clear_blocked) || (ahead_settle && settle_rated);
     end
     read_passed <= pass_valid && pass_group == flight_group[3] && between(pass_from, pass_to, flight_index[3]);
   end
@@ -841,7 +854,6 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] pass_select;
   logic [3:0]            turn_group;
   logic [3:0]            unit_group;
-  logic                  clear_blocked;
 
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
@@ -914,6 +926,8 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] unit_open_clear;
   logic [GROUP_SIZE-1:0] unit_pass_idle;
   logic [GROUP_SIZE-1:0] unit_idle_next;
+  logic [GROUP_SIZE-1:0] unit_empty_l_next;
+  logic [GROUP_SIZE-1:0] unit_empty_c_next;
   logic [GROUP_SIZE-1:0] unit_blocked_next;
   logic [GROUP_SIZE-1:0] unit_decide;
 
@@ -933,6 +947,8 @@ module asfs_shard_picker #(
       idle = 1'b0;
       blocked_before = 1'b0;
       unit_idle_next[i] = 1'b0;
+      unit_empty_l_next[i] = 1'b0;
+      unit_empty_c_next[i] = 1'b0;
       unit_blocked_next[i] = 1'b0;
       for (int g = 0; g < 4; g++) begin
         if (unit_group[g]) begin
@@ -941,6 +957,8 @@ module asfs_shard_picker #(
           idle = empty_l[g * GROUP_SIZE + i] && empty_c[g * GROUP_SIZE + i];
           blocked_before = blocked[g * GROUP_SIZE + i];
           unit_idle_next[i] = idle_next[g * GROUP_SIZE + i];
+          unit_empty_l_next[i] = empty_l_next[g * GROUP_SIZE + i];
+          unit_empty_c_next[i] = empty_c_next[g * GROUP_SIZE + i];
           unit_blocked_next[i] = blocked_next[g * GROUP_SIZE + i];
         end
       end
@@ -1018,15 +1036,32 @@ module asfs_shard_picker #(
     end
   end
 
-  // Rounds count of the S3 aggregate as the rule has it at the end of this
-  // cycle, without the passes that the unit applies ahead of the rule.
+  // The unit works on the group of the pick now in S2, so that pick takes
+  // its aggregate's next state from the unit. In S3 the update, decision and
+  // owed crossings of that cycle are added, and the passes that the unit
+  // applies ahead of the rule are left out.
+
+  always_ff @(posedge clk) begin
+    taken_count <= unit_crossed[flight_index[2]];
+    taken_empty_l <= unit_empty_l_next[flight_index[2]];
+    taken_empty_c <= unit_empty_c_next[flight_index[2]];
+    taken_blocked <= unit_blocked_next[flight_index[2]];
+    taken_update_l <= known_l_apply && known_l_aggregate == flight_aggregate[2];
+    taken_update_c <= known_c_apply && known_c_aggregate == flight_aggregate[2];
+    taken_head_l <= known_l_set;
+    taken_head_c <= known_c_set;
+    settle_rated <= flight_valid[4] && outcome_rate;
+  end
+
+  assign ahead_empty_l = taken_update_l ? !taken_head_l : taken_empty_l;
+  assign ahead_empty_c = taken_update_c ? !taken_head_c : taken_empty_c;
+  assign ahead_settled = (ahead_settle && settle_granted) ? settle_count : taken_count;
+
   always_comb begin
+    ahead_count = ahead_settled;
     if (flight_group[3] == pass_group) begin
-      ahead_count = unit_owed_crossed[flight_index[3]];
-    end else if (ahead_settle && settle_granted) begin
-      ahead_count = settle_count;
-    end else begin
-      ahead_count = {rounds[2][ahead_aggregate], rounds[1][ahead_aggregate], rounds[0][ahead_aggregate]};
+      ahead_count = crossed_count(ahead_settled, pass_owed ? {1'b0, pass_rounds} : 3'd0, taken_empty_l && taken_empty_c,
+                                  taken_blocked);
     end
   end
 
