@@ -180,8 +180,8 @@ module asfs_shard_picker #(
   logic [AGGREGATES-1:0] open_turn_next;
   logic [AGGREGATES-1:0] rounds_next [3];
   logic [AGGREGATES-1:0] idle_next;
-  logic [GROUP_SIZE-1:0] pointer_from_next [4];
-  logic [GROUP_SIZE-1:0] resume_from_next [4];
+  logic [GROUP_SIZE-1:0] pointer_from_next;
+  logic [GROUP_SIZE-1:0] resume_from_next;
 
   // the last cycle's pick, and its passed aggregates
   logic                  pass_valid;
@@ -226,8 +226,8 @@ module asfs_shard_picker #(
         cand_idle[i] <= idle;
         {cand_owed[3][i], cand_owed[2][i], cand_owed[1][i]} <= at_least(rounds_owed);
       end
-      cand_pointer <= pointer_from_next[next_group];
-      cand_resume <= resume_from_next[next_group];
+      cand_pointer <= pointer_from_next;
+      cand_resume <= resume_from_next;
     end
   end
 
@@ -442,10 +442,8 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] from_pointer;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [GROUP_SIZE-1:0] pick_from;
-  logic [GROUP_SIZE-1:0] pointer_from [4];
   logic [GROUP_SIZE-1:0] from_resume;
   logic [GROUP_SIZE-1:0] pick_after;
-  logic [GROUP_SIZE-1:0] resume_from [4];
 
   // a new turn of the last cycle is not in the pointer flops yet
   assign current = (pass_valid && last_match) ? pass_to : pointer[group];
@@ -980,16 +978,11 @@ module asfs_shard_picker #(
     settle_deferred <= |(unit_decide & unit_pass_idle);
   end
 
-  // per-aggregate state
+  // head-known bits
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
-      logic [2:0] count;
-      logic       settle_clear;
-
       known_l_next[a] = known_l[a];
       known_c_next[a] = known_c[a];
-      open_turn_next[a] = open_turn[a];
-
       if (known_l_select[a]) begin
         known_l_next[a] = known_l_set;
       end else if (settle_select[a] && copy_clear_l[(a % GROUP_SIZE) / 8]) begin
@@ -1000,7 +993,16 @@ module asfs_shard_picker #(
       end else if (settle_select[a] && copy_clear_c[(a % GROUP_SIZE) / 8]) begin
         known_c_next[a] = 1'b0;
       end
+    end
+  end
 
+  // rounds counts and open turns
+  always_comb begin
+    for (int a = 0; a < AGGREGATES; a++) begin
+      logic [2:0] count;
+      logic       settle_clear;
+
+      open_turn_next[a] = open_turn[a];
       count = (settle_select[a] && settle_granted) ? settle_count : {rounds[2][a], rounds[1][a], rounds[0][a]};
       if (unit_group[a / GROUP_SIZE]) begin
         count = unit_crossed[a % GROUP_SIZE];
@@ -1065,45 +1067,12 @@ module asfs_shard_picker #(
     end
   end
 
-  // pointers, as an index and as the mask of the indices at or above it
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      pointer_from_next[g] = pointer_from[g];
-      if (pass_valid && pass_group == 2'(g)) begin
-        pointer_from_next[g] = pick_from;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (!rst_n) begin
-        pointer_from[g] <= '1;
-      end else begin
-        pointer_from[g] <= pointer_from_next[g];
-      end
-    end
-  end
-
-  // resume starts, moved past every pick
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      resume_from_next[g] = resume_from[g];
-      if (flight_valid[2] && flight_group[2] == 2'(g)) begin
-        resume_from_next[g] = pick_after;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (!rst_n) begin
-        resume_from[g] <= '1;
-      end else begin
-        resume_from[g] <= resume_from_next[g];
-      end
-    end
-  end
+  // Pointers and resume starts are kept as indices. The next request's
+  // group has its masks decoded from the next index on the way into the
+  // candidate flops.
+  logic [GW-1:0] resume_start [4];
+  logic [GW-1:0] pointer_ahead;
+  logic [GW-1:0] resume_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1114,5 +1083,29 @@ module asfs_shard_picker #(
       pointer[pass_group] <= pass_to;
     end
   end
+
+  // after the group's last aggregate the start is the group size, an empty mask
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        resume_start[g] <= '0;
+      end
+    end else if (flight_valid[2]) begin
+      resume_start[flight_group[2]] <= flight_index[2] + GW'(1);
+    end
+  end
+
+  assign pointer_ahead = (pass_valid && pass_group == next_group) ? pass_to : pointer[next_group];
+  assign resume_ahead = (flight_valid[2] && flight_group[2] == next_group) ? flight_index[2] + GW'(1) : resume_start[next_group];
+
+  asfs_threshold #(.WIDTH(GW), .OUTPUTS(GROUP_SIZE), .INCLUSIVE(1'b1)) u_pointer_ahead (
+    .value (pointer_ahead),
+    .mask  (pointer_from_next)
+  );
+
+  asfs_threshold #(.WIDTH(GW), .OUTPUTS(GROUP_SIZE), .INCLUSIVE(1'b1)) u_resume_ahead (
+    .value (resume_ahead),
+    .mask  (resume_from_next)
+  );
 
 endmodule
