@@ -819,6 +819,12 @@ module asfs_shard_picker #(
   logic       taken_head_c;
   logic       settle_rated;
   logic       ahead_empty_l;
+  logic       decide_empty_l;
+  logic       decide_empty_c;
+  logic       decide_update_l;
+  logic       decide_update_c;
+  logic       decide_head_l;
+  logic       decide_head_c;
   logic       ahead_empty_c;
   logic [2:0] ahead_settled;
   logic       read_idle;
@@ -836,6 +842,12 @@ module asfs_shard_picker #(
       read_idle <= ahead_empty_l && ahead_empty_c;
       read_blocked <= (taken_blocked && !clear_blocked) || (ahead_settle && settle_rated);
     end
+    decide_empty_l <= ahead_empty_l;
+    decide_empty_c <= ahead_empty_c;
+    decide_update_l <= known_l_apply && known_l_aggregate == ahead_aggregate;
+    decide_update_c <= known_c_apply && known_c_aggregate == ahead_aggregate;
+    decide_head_l <= known_l_set;
+    decide_head_c <= known_c_set;
     read_passed <= pass_valid && pass_group == flight_group[3] && between(pass_from, pass_to, flight_index[3]);
   end
 
@@ -954,12 +966,12 @@ module asfs_shard_picker #(
                   : {rounds[2][g * GROUP_SIZE + i], rounds[1][g * GROUP_SIZE + i], rounds[0][g * GROUP_SIZE + i]};
           idle = empty_l[g * GROUP_SIZE + i] && empty_c[g * GROUP_SIZE + i];
           blocked_before = blocked[g * GROUP_SIZE + i];
-          unit_idle_next[i] = idle_next[g * GROUP_SIZE + i];
           unit_empty_l_next[i] = empty_l_next[g * GROUP_SIZE + i];
           unit_empty_c_next[i] = empty_c_next[g * GROUP_SIZE + i];
-          unit_blocked_next[i] = blocked_next[g * GROUP_SIZE + i];
         end
       end
+      unit_idle_next[i] = unit_empty_l_next[i] && unit_empty_c_next[i];
+      unit_blocked_next[i] = (blocked_before && !clear_blocked) || (settle_index_select[i] && settle_group_select[pass_group] && settle_rated);
       crossings = pass_owed ? {1'b0, pass_rounds} : 3'd0;
       pass = pass_valid && passed[i];
       unit_owed_crossed[i] = crossed_count(count, crossings, idle, blocked_before);
@@ -973,8 +985,8 @@ module asfs_shard_picker #(
   always_ff @(posedge clk) begin
     settle_granted <= flight_valid[4] && outcome_grant;
     settle_recross <= recross_next;
-    settle_idle <= |(settle_index_next & unit_idle_next);
-    settle_blocked <= |(settle_index_next & unit_blocked_next);
+    settle_idle <= (decide_update_l ? !decide_head_l : decide_empty_l) && (decide_update_c ? !decide_head_c : decide_empty_c);
+    settle_blocked <= (read_blocked && !clear_blocked) || (settle_valid && same_as_settle && settle_rated);
     settle_deferred <= |(unit_decide & unit_pass_idle);
   end
 
