@@ -190,6 +190,8 @@ module asfs_shard_picker #(
   logic [GW-1:0]         pass_from;
   logic [GW-1:0]         pass_to;
   logic [1:0]            pass_rounds;
+  logic [1:0]            decide_rounds;
+  logic [2:0]            decide_rounds_passed;
   logic [GROUP_SIZE-1:0] passed;
 
   // The next request's group is known in S0, so its candidates are taken
@@ -207,8 +209,6 @@ module asfs_shard_picker #(
       for (int k = 1; k <= 3; k++) begin
         cand_owed[k] <= '0;
       end
-      cand_pointer <= '1;
-      cand_resume <= '1;
     end else begin
       for (int i = 0; i < GROUP_SIZE; i++) begin
         logic       crossed;
@@ -217,17 +217,15 @@ module asfs_shard_picker #(
 
         crossed = pass_valid && pass_group == next_group && passed[i];
         idle = idle_next[int'(next_group) * GROUP_SIZE + i];
-        rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
-                            rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
         cand_known_l[i] <= known_l_next[int'(next_group) * GROUP_SIZE + i];
         cand_known_c[i] <= known_c_next[int'(next_group) * GROUP_SIZE + i];
         cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i] && !rate_clear;
+        rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
+                            rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
         cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && rounds_owed == 2'd0);
         cand_idle[i] <= idle;
         {cand_owed[3][i], cand_owed[2][i], cand_owed[1][i]} <= at_least(rounds_owed);
       end
-      cand_pointer <= pointer_from_next;
-      cand_resume <= resume_from_next;
     end
   end
 
@@ -441,31 +439,20 @@ module asfs_shard_picker #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [GROUP_SIZE-1:0] from_pointer;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [GROUP_SIZE-1:0] pick_from;
   logic [GROUP_SIZE-1:0] from_resume;
-  logic [GROUP_SIZE-1:0] pick_after;
 
   // a new turn of the last cycle is not in the pointer flops yet
   assign current = (pass_valid && last_match) ? pass_to : pointer[group];
 
-  // The masks of the pointer are kept as flops, from_pointer[i] = i >= pointer.
-  always_comb begin
-    for (int i = 0; i < GROUP_SIZE; i++) begin
-      from_pointer[i] = here[1][i / 8] ? pick_from[i] : cand_pointer[i];
-    end
-  end
+  // The masks of the pointer and the resume start come from flops,
+  // from_pointer[i] = i >= cur[g] and from_resume[i] = i >= rs[g]. After the
+  // group's last aggregate the resume mask is empty, which the rotating
+  // search takes as a start at 0.
+  assign from_pointer = cand_pointer;
+  assign from_resume = cand_resume;
 
   assign after_pointer = {from_pointer[GROUP_SIZE-2:0], 1'b0};
 
-  // The resume start is kept the same way, from_resume[i] = i >= rs, and
-  // any pick of the last cycle in this group has set it. After the group's
-  // last aggregate the mask is empty, which the rotating search takes as a
-  // start at 0.
-  always_comb begin
-    for (int i = 0; i < GROUP_SIZE; i++) begin
-      from_resume[i] = here[2][i / 8] ? pick_after[i] : cand_resume[i];
-    end
-  end
 
   // Rounds owed as the rule has them in this cycle: the last decision's
   // count, then the last owed pick's crossings. Each is a threshold mask.
@@ -678,25 +665,12 @@ module asfs_shard_picker #(
     end
   end
 
-  // The resume mask of the pick is the pointer mask one place up. Both are
-  // replica flops, because synthesis otherwise merges each pointer mask
-  // flop into its resume twin and doubles the load on the S1 loop.
-  for (genvar i = 0; i < GROUP_SIZE; i++) begin : from_copy
-    asfs_replica_flop u_flop (
-      .clk (clk),
-      .d   (pick_mask[i]),
-      .q   (pick_from[i])
-    );
-  end
-
-  assign pick_after[0] = 1'b0;
-
-  for (genvar i = 1; i < GROUP_SIZE; i++) begin : after_copy
-    asfs_replica_flop u_flop (
-      .clk (clk),
-      .d   (pick_mask[i-1]),
-      .q   (pick_after[i])
-    );
+  // A pick of this cycle in the next request's group sets that request's
+  // pointer and resume masks directly, so that S1 starts from these flops.
+  // The pick's masks are taken in reset too, as the pick's own flops are.
+  always_ff @(posedge clk) begin
+    cand_pointer <= here_next[1] ? pick_mask : (rst_n ? pointer_from_next : '1);
+    cand_resume <= here_next[2] ? {pick_mask[GROUP_SIZE-2:0], 1'b0} : (rst_n ? resume_from_next : '1);
   end
 
   // picks in flight
@@ -788,6 +762,8 @@ module asfs_shard_picker #(
     pass_from <= current;
     pass_to <= index;
     pass_rounds <= least;
+    decide_rounds <= owed_next ? least : 2'd0;
+    decide_rounds_passed <= held_one ? 3'd2 : (held_below_three ? 3'd3 : 3'd4);
   end
 
   asfs_threshold #(.WIDTH(GW), .OUTPUTS(GROUP_SIZE), .INCLUSIVE(1'b0)) u_above_from (
@@ -810,6 +786,8 @@ module asfs_shard_picker #(
   logic [2:0] ahead_count;
   logic       clear_blocked;
   logic [2:0] taken_count;
+  logic [2:0] taken_owed_crossed;
+  logic       taken_pass;
   logic       taken_empty_l;
   logic       taken_empty_c;
   logic       taken_blocked;
@@ -830,7 +808,7 @@ module asfs_shard_picker #(
   logic       read_idle;
   logic       read_blocked;
   logic       read_passed;
-  logic [2:0] owed_crossings;
+  logic       decide_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -851,9 +829,24 @@ module asfs_shard_picker #(
     read_passed <= pass_valid && pass_group == flight_group[3] && between(pass_from, pass_to, flight_index[3]);
   end
 
-  assign owed_crossings = (pass_owed && pass_group == flight_group[4]) ? {1'b0, pass_rounds} : 3'd0;
+  // whether the last pick was owed and in the group of the S4 aggregate, from a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide_owed <= 1'b0;
+    end else begin
+      decide_owed <= owed_next && group == flight_group[3];
+    end
+  end
+
   assign decide_count = read_count;
-  assign decide_crossings = owed_crossings + {2'd0, read_passed};
+  always_comb begin
+    case ({decide_owed, read_passed})
+      2'b00: decide_crossings = 3'd0;
+      2'b01: decide_crossings = 3'd1;
+      2'b10: decide_crossings = {1'b0, decide_rounds};
+      default: decide_crossings = decide_rounds_passed;
+    endcase
+  end
   assign decide_idle = read_idle;
   assign decide_blocked = read_blocked;
 
@@ -962,29 +955,30 @@ module asfs_shard_picker #(
       unit_blocked_next[i] = 1'b0;
       for (int g = 0; g < 4; g++) begin
         if (unit_group[g]) begin
-          count = (settle_select[g * GROUP_SIZE + i] && settle_granted) ? settle_count
-                  : {rounds[2][g * GROUP_SIZE + i], rounds[1][g * GROUP_SIZE + i], rounds[0][g * GROUP_SIZE + i]};
+          count = {rounds[2][g * GROUP_SIZE + i], rounds[1][g * GROUP_SIZE + i], rounds[0][g * GROUP_SIZE + i]};
           idle = empty_l[g * GROUP_SIZE + i] && empty_c[g * GROUP_SIZE + i];
           blocked_before = blocked[g * GROUP_SIZE + i];
           unit_empty_l_next[i] = empty_l_next[g * GROUP_SIZE + i];
           unit_empty_c_next[i] = empty_c_next[g * GROUP_SIZE + i];
         end
       end
+      if (settle_index_select[i] && settle_group_select[pass_group] && copy_grant[i / 8]) begin
+        count = settle_count;
+      end
       unit_idle_next[i] = unit_empty_l_next[i] && unit_empty_c_next[i];
-      unit_blocked_next[i] = (blocked_before && !clear_blocked) || (settle_index_select[i] && settle_group_select[pass_group] && settle_rated);
+      unit_blocked_next[i] = (blocked_before && !clear_blocked) || (settle_index_select[i] && settle_group_select[pass_group] && copy_block[i / 8]);
       crossings = pass_owed ? {1'b0, pass_rounds} : 3'd0;
       pass = pass_valid && passed[i];
       unit_owed_crossed[i] = crossed_count(count, crossings, idle, blocked_before);
-      unit_crossed[i] = pass ? crossed_count(unit_owed_crossed[i], 3'd1, unit_idle_next[i], unit_blocked_next[i])
-                             : unit_owed_crossed[i];
-      unit_pass_idle[i] = pass && idle_crossed(unit_owed_crossed[i], 3'd1, unit_idle_next[i]);
+      unit_crossed[i] = crossed_count(unit_owed_crossed[i], {2'd0, pass}, unit_idle_next[i], unit_blocked_next[i]);
+      unit_pass_idle[i] = idle_crossed(unit_owed_crossed[i], {2'd0, pass}, unit_idle_next[i]);
       unit_open_clear[i] = idle_crossed(count, crossings, idle) || (unit_pass_idle[i] && !unit_decide[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     settle_granted <= flight_valid[4] && outcome_grant;
-    settle_recross <= recross_next;
+    settle_recross <= recross_next && flight_valid[4];
     settle_idle <= (decide_update_l ? !decide_head_l : decide_empty_l) && (decide_update_c ? !decide_head_c : decide_empty_c);
     settle_blocked <= (read_blocked && !clear_blocked) || (settle_valid && same_as_settle && settle_rated);
     settle_deferred <= |(unit_decide & unit_pass_idle);
@@ -1015,13 +1009,13 @@ module asfs_shard_picker #(
       logic       settle_clear;
 
       open_turn_next[a] = open_turn[a];
-      count = (settle_select[a] && settle_granted) ? settle_count : {rounds[2][a], rounds[1][a], rounds[0][a]};
+      count = (settle_select[a] && copy_grant[(a % GROUP_SIZE) / 8]) ? settle_count : {rounds[2][a], rounds[1][a], rounds[0][a]};
       if (unit_group[a / GROUP_SIZE]) begin
         count = unit_crossed[a % GROUP_SIZE];
       end
       {rounds_next[2][a], rounds_next[1][a], rounds_next[0][a]} = count;
 
-      settle_clear = copy_end[(a % GROUP_SIZE) / 8] || (settle_granted ? settle_idle_crossed : settle_deferred);
+      settle_clear = copy_end[(a % GROUP_SIZE) / 8] || (copy_grant[(a % GROUP_SIZE) / 8] ? settle_idle_crossed : settle_deferred);
       if (turn_group[a / GROUP_SIZE] && pass_select[a % GROUP_SIZE]) begin
         open_turn_next[a] = 1'b1;
       end else if ((settle_select[a] && settle_clear) || (unit_group[a / GROUP_SIZE] && unit_open_clear[a % GROUP_SIZE])) begin
@@ -1056,7 +1050,8 @@ module asfs_shard_picker #(
   // applies ahead of the rule are left out.
 
   always_ff @(posedge clk) begin
-    taken_count <= unit_crossed[flight_index[2]];
+    taken_owed_crossed <= unit_owed_crossed[flight_index[2]];
+    taken_pass <= pass_valid && passed[flight_index[2]];
     taken_empty_l <= unit_empty_l_next[flight_index[2]];
     taken_empty_c <= unit_empty_c_next[flight_index[2]];
     taken_blocked <= unit_blocked_next[flight_index[2]];
@@ -1069,6 +1064,7 @@ module asfs_shard_picker #(
 
   assign ahead_empty_l = taken_update_l ? !taken_head_l : taken_empty_l;
   assign ahead_empty_c = taken_update_c ? !taken_head_c : taken_empty_c;
+  assign taken_count = crossed_count(taken_owed_crossed, {2'd0, taken_pass}, taken_empty_l && taken_empty_c, taken_blocked);
   assign ahead_settled = (ahead_settle && settle_granted) ? settle_count : taken_count;
 
   always_comb begin
