@@ -4,15 +4,15 @@
 // one that is held only by owed rounds. It keeps its own copy of the picks in
 // S2 to S5 to count heads already in flight.
 //
-// The rounds counts, fresh marks and open-turn bits run one cycle behind the
-// specified state: each cycle applies, from flops, the decision, the owed
-// crossings and the passes that the rule puts at the end of the cycle
-// before, in the rule's order and against the empty and rate-blocked bits of
-// that cycle. What S1 and S4 see is corrected for the changes still on
-// their way, so neither loop drives the wide state update. The candidates of the next
-// request's group are read from the next state into flops, and the picks in
-// flight, the early HEADs and the pointers are kept as decoded slots and
-// masks, so the search starts from flops without a multiplexer or decoder.
+// The state flops run one cycle behind the rule and take the decision and
+// the picks from flops. Every crossing of a cycle falls in the group of the
+// last pick, its owed crossings and, one cycle ahead of the rule, its passes,
+// so one crossing unit of GROUP_SIZE aggregates serves all four groups, and
+// the S2 pick reads its aggregate's state from that unit. What S1 and S4 see
+// is corrected for the changes still on their way. The candidates of the
+// next request's group are read from the next state into flops, and the
+// picks in flight, the early HEADs and the pointer masks are kept as decoded
+// slots and masks, so the search starts from flops.
 module asfs_shard_picker #(
   parameter int AGGREGATES = 384,
   localparam int GROUP_SIZE = AGGREGATES / 4,
@@ -762,6 +762,7 @@ module asfs_shard_picker #(
     pass_from <= current;
     pass_to <= index;
     pass_rounds <= least;
+    // a copy of pass_rounds for S4, with an input of its own so that it stays a copy
     decide_rounds <= owed_next ? least : 2'd0;
     decide_rounds_passed <= held_one ? 3'd2 : (held_below_three ? 3'd3 : 3'd4);
   end
@@ -856,7 +857,7 @@ module asfs_shard_picker #(
   logic [AGGREGATES-1:0] known_c_select;
   logic [GROUP_SIZE-1:0] pass_select;
   logic [3:0]            turn_group;
-  logic [3:0]            unit_group;
+  logic [COPIES-1:0]     unit_group [4];
 
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
@@ -885,7 +886,18 @@ module asfs_shard_picker #(
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       turn_group[g] = pass_valid && pass_group == 2'(g);
-      unit_group[g] = pass_group == 2'(g);
+    end
+  end
+
+  // The unit's group is the last request's, registered in one copy for every
+  // eight candidates, because it selects every input of the unit.
+  for (genvar c = 0; c < COPIES; c++) begin : unit_copy
+    for (genvar g = 0; g < 4; g++) begin : group_copy
+      asfs_replica_flop u_flop (
+        .clk (clk),
+        .d   (group == 2'(g)),
+        .q   (unit_group[g][c])
+      );
     end
   end
 
@@ -954,7 +966,7 @@ module asfs_shard_picker #(
       unit_empty_c_next[i] = 1'b0;
       unit_blocked_next[i] = 1'b0;
       for (int g = 0; g < 4; g++) begin
-        if (unit_group[g]) begin
+        if (unit_group[g][i / 8]) begin
           count = {rounds[2][g * GROUP_SIZE + i], rounds[1][g * GROUP_SIZE + i], rounds[0][g * GROUP_SIZE + i]};
           idle = empty_l[g * GROUP_SIZE + i] && empty_c[g * GROUP_SIZE + i];
           blocked_before = blocked[g * GROUP_SIZE + i];
@@ -966,7 +978,8 @@ module asfs_shard_picker #(
         count = settle_count;
       end
       unit_idle_next[i] = unit_empty_l_next[i] && unit_empty_c_next[i];
-      unit_blocked_next[i] = (blocked_before && !clear_blocked) || (settle_index_select[i] && settle_group_select[pass_group] && copy_block[i / 8]);
+      unit_blocked_next[i] = (blocked_before && !clear_blocked)
+                             || (settle_index_select[i] && settle_group_select[pass_group] && copy_block[i / 8]);
       crossings = pass_owed ? {1'b0, pass_rounds} : 3'd0;
       pass = pass_valid && passed[i];
       unit_owed_crossed[i] = crossed_count(count, crossings, idle, blocked_before);
@@ -976,6 +989,8 @@ module asfs_shard_picker #(
     end
   end
 
+  // The valid term keeps settle_recross apart from its outcome replica,
+  // which synthesis would otherwise merge it into.
   always_ff @(posedge clk) begin
     settle_granted <= flight_valid[4] && outcome_grant;
     settle_recross <= recross_next && flight_valid[4];
@@ -1010,7 +1025,7 @@ module asfs_shard_picker #(
 
       open_turn_next[a] = open_turn[a];
       count = (settle_select[a] && copy_grant[(a % GROUP_SIZE) / 8]) ? settle_count : {rounds[2][a], rounds[1][a], rounds[0][a]};
-      if (unit_group[a / GROUP_SIZE]) begin
+      if (unit_group[a / GROUP_SIZE][(a % GROUP_SIZE) / 8]) begin
         count = unit_crossed[a % GROUP_SIZE];
       end
       {rounds_next[2][a], rounds_next[1][a], rounds_next[0][a]} = count;
@@ -1018,7 +1033,8 @@ module asfs_shard_picker #(
       settle_clear = copy_end[(a % GROUP_SIZE) / 8] || (copy_grant[(a % GROUP_SIZE) / 8] ? settle_idle_crossed : settle_deferred);
       if (turn_group[a / GROUP_SIZE] && pass_select[a % GROUP_SIZE]) begin
         open_turn_next[a] = 1'b1;
-      end else if ((settle_select[a] && settle_clear) || (unit_group[a / GROUP_SIZE] && unit_open_clear[a % GROUP_SIZE])) begin
+      end else if ((settle_select[a] && settle_clear)
+                   || (unit_group[a / GROUP_SIZE][(a % GROUP_SIZE) / 8] && unit_open_clear[a % GROUP_SIZE])) begin
         open_turn_next[a] = 1'b0;
       end
     end
