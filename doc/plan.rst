@@ -410,7 +410,14 @@ masks, and which ends in flops. The request after an owed pick takes the
 lowered counts from those flops, where the released rule takes its clear of
 the counts, so no gate is added in series on the path from the in-flight
 count to the pick. The crossings are applied from flops in the cycle after
-the pick, in the state update, like the lowering of the count now.
+the pick. The owed crossings and the passes of one pick fall in that pick's
+group, so the state update takes the passes one cycle ahead of the rule,
+beside the owed crossings, and one crossing unit of A/4 aggregates serves
+all four groups. A decision on an aggregate that such an early pass has
+already crossed takes that crossing again from its own count. Because the
+unit works on the group of the pick in S2, that pick reads its aggregate's
+count, empty bits and rate-blocked bit from the unit with an A/4-way select
+instead of an A-way one.
 
 S2 reads the rounds count and the fresh mark of its aggregate a cycle ahead,
 as it reads the head-known bits, so S3 has them from flops. S3 then selects
