@@ -161,8 +161,8 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] cand_known_l;
   logic [GROUP_SIZE-1:0] cand_known_c;
   logic [GROUP_SIZE-1:0] cand_blocked;
-  logic [GROUP_SIZE-1:0] cand_open;
-  logic [GROUP_SIZE-1:0] cand_idle;
+  logic [GROUP_SIZE-1:0] cand_open_busy;
+  logic [GROUP_SIZE-1:0] cand_open_idle;
   logic [GROUP_SIZE-1:0] cand_owed [1:3];
   logic [GROUP_SIZE-1:0] cand_pointer;
   logic [GROUP_SIZE-1:0] cand_resume;
@@ -204,8 +204,8 @@ module asfs_shard_picker #(
       cand_known_l <= '0;
       cand_known_c <= '0;
       cand_blocked <= '0;
-      cand_open <= '0;
-      cand_idle <= '1;
+      cand_open_busy <= '0;
+      cand_open_idle <= '0;
       for (int k = 1; k <= 3; k++) begin
         cand_owed[k] <= '0;
       end
@@ -213,6 +213,7 @@ module asfs_shard_picker #(
       for (int i = 0; i < GROUP_SIZE; i++) begin
         logic       crossed;
         logic       idle;
+        logic       open;
         logic [1:0] rounds_owed;
 
         crossed = pass_valid && pass_group == next_group && passed[i];
@@ -222,8 +223,9 @@ module asfs_shard_picker #(
         cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i] && !rate_clear;
         rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
                             rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
-        cand_open[i] <= open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && rounds_owed == 2'd0);
-        cand_idle[i] <= idle;
+        open = open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && rounds_owed == 2'd0);
+        cand_open_busy[i] <= open && !idle;
+        cand_open_idle[i] <= open && idle;
         {cand_owed[3][i], cand_owed[2][i], cand_owed[1][i]} <= at_least(rounds_owed);
       end
     end
@@ -237,11 +239,13 @@ module asfs_shard_picker #(
   // Picks in flight are kept as one-hot slots, and whether slot k is a pick
   // of the requested group is registered a cycle ahead, in one copy for
   // every eight candidates.
-  logic [GROUP_SIZE-1:0] flight_slot [2:4];
-  logic [GROUP_SIZE-1:0] in_flight [2:4];
+  logic [GROUP_SIZE-1:0] flight_slot [2:3];
+  logic [GROUP_SIZE-1:0] in_flight;
+  logic [GROUP_SIZE-1:0] older_one;
+  logic [GROUP_SIZE-1:0] older_two;
   logic [GROUP_SIZE-1:0] settle_slot;
   logic [4:1]            here_next;
-  logic [COPIES-1:0]     here [4:1];
+  logic [COPIES-1:0]     here [2:1];
 
   // slot 1 stands for the new turn of the last pick, set further below
   for (genvar k = 3; k <= 4; k++) begin : flight_here
@@ -249,7 +253,7 @@ module asfs_shard_picker #(
   end
 
   for (genvar c = 0; c < COPIES; c++) begin : here_copy
-    for (genvar k = 1; k <= 4; k++) begin : slot_copy
+    for (genvar k = 1; k <= 2; k++) begin : slot_copy
       asfs_replica_flop u_flop (
         .clk (clk),
         .d   (here_next[k]),
@@ -259,11 +263,16 @@ module asfs_shard_picker #(
   end
 
   always_comb begin
-    for (int k = 2; k <= 4; k++) begin
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        in_flight[k][i] = flight_slot[k][i] & here[k][i / 8];
-      end
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      in_flight[i] = flight_slot[2][i] & here[2][i / 8];
     end
+  end
+
+  // The picks that will be in S3 and S4 are known a cycle ahead, so one or
+  // both of them in flight on a candidate is registered.
+  always_ff @(posedge clk) begin
+    older_one <= (flight_slot[2] & {GROUP_SIZE{here_next[3]}}) | (flight_slot[3] & {GROUP_SIZE{here_next[4]}});
+    older_two <= flight_slot[2] & flight_slot[3] & {GROUP_SIZE{here_next[3] && here_next[4]}};
   end
 
   // The S5 pick is decoded a cycle ahead from S4, as an index and a group,
@@ -456,25 +465,35 @@ module asfs_shard_picker #(
 
   // Rounds owed as the rule has them in this cycle: the last decision's
   // count, then the last owed pick's crossings. Each is a threshold mask.
-  logic [GROUP_SIZE-1:0] base_owed [1:3];
+  // The decided slot takes its terms from the outcome copies, worked out for
+  // each copy, so that one select follows the candidate terms.
   logic [GROUP_SIZE-1:0] owed_now [1:3];
-  logic [GROUP_SIZE-1:0] idle_now;
+  logic [GROUP_SIZE-1:0] idle_crossing;
+  logic [COPIES-1:0]     settled_owed [1:3];
+  logic [COPIES-1:0]     settled_crossing;
 
   always_comb begin
-    for (int i = 0; i < GROUP_SIZE; i++) begin
-      for (int k = 1; k <= 3; k++) begin
-        base_owed[k][i] = settle_grant_slot[i] ? copy_owed[k][i / 8] : cand_owed[k][i];
-      end
-      owed_now[1][i] = (base_owed[1][i] & ~owed_here[1][i / 8]) | (base_owed[2][i] & ~owed_here[2][i / 8])
-                       | (base_owed[3][i] & ~owed_here[3][i / 8]);
-      owed_now[2][i] = (base_owed[2][i] & ~owed_here[1][i / 8]) | (base_owed[3][i] & ~owed_here[2][i / 8]);
-      owed_now[3][i] = base_owed[3][i] & ~owed_here[1][i / 8];
+    for (int c = 0; c < COPIES; c++) begin
+      settled_owed[1][c] = (copy_owed[1][c] & ~owed_here[1][c]) | (copy_owed[2][c] & ~owed_here[2][c])
+                           | (copy_owed[3][c] & ~owed_here[3][c]);
+      settled_owed[2][c] = (copy_owed[2][c] & ~owed_here[1][c]) | (copy_owed[3][c] & ~owed_here[2][c]);
+      settled_owed[3][c] = copy_owed[3][c] & ~owed_here[1][c];
       // a granted turn still open owes nothing, so any crossing finds it idle
+      settled_crossing[c] = copy_recross[c] | owed_here[1][c];
+    end
+    for (int i = 0; i < GROUP_SIZE; i++) begin
       if (settle_grant_slot[i]) begin
-        idle_now[i] = cand_idle[i] & (copy_recross[i / 8] | owed_here[1][i / 8]);
+        for (int k = 1; k <= 3; k++) begin
+          owed_now[k][i] = settled_owed[k][i / 8];
+        end
+        idle_crossing[i] = settled_crossing[i / 8];
       end else begin
-        idle_now[i] = cand_idle[i] & ((owed_here[1][i / 8] & ~cand_owed[1][i]) | (owed_here[2][i / 8] & ~cand_owed[2][i])
-                                      | (owed_here[3][i / 8] & ~cand_owed[3][i]));
+        owed_now[1][i] = (cand_owed[1][i] & ~owed_here[1][i / 8]) | (cand_owed[2][i] & ~owed_here[2][i / 8])
+                         | (cand_owed[3][i] & ~owed_here[3][i / 8]);
+        owed_now[2][i] = (cand_owed[2][i] & ~owed_here[1][i / 8]) | (cand_owed[3][i] & ~owed_here[2][i / 8]);
+        owed_now[3][i] = cand_owed[3][i] & ~owed_here[1][i / 8];
+        idle_crossing[i] = (owed_here[1][i / 8] & ~cand_owed[1][i]) | (owed_here[2][i / 8] & ~cand_owed[2][i])
+                           | (owed_here[3][i / 8] & ~cand_owed[3][i]);
       end
     end
   end
@@ -489,10 +508,10 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] available;
   logic [GROUP_SIZE-1:0] held;
 
-  assign one_flight = in_flight[2] | in_flight[3] | in_flight[4];
-  assign two_flight = (in_flight[2] & in_flight[3]) | (in_flight[2] & in_flight[4]) | (in_flight[3] & in_flight[4]);
+  assign one_flight = in_flight | older_one;
+  assign two_flight = (in_flight & older_one) | older_two;
   assign heads_free = ((pick_known_l | pick_known_c) & ~one_flight) | (pick_known_l & pick_known_c & ~two_flight);
-  assign open_now = (cand_open & ~settle_end_slot & ~idle_now) | pass_slot;
+  assign open_now = ((cand_open_busy | (cand_open_idle & ~idle_crossing)) & ~settle_end_slot) | pass_slot;
   assign blocked_now = cand_blocked | settle_block_slot;
   assign owes_now = owed_now[1];
   assign available = heads_free & ~blocked_now & ~owes_now;
@@ -660,9 +679,7 @@ module asfs_shard_picker #(
   // slot of the pick, empty without a pick
   always_ff @(posedge clk) begin
     flight_slot[2] <= pick_mask & ~{pick_mask[GROUP_SIZE-2:0], 1'b0};
-    for (int k = 3; k <= 4; k++) begin
-      flight_slot[k] <= flight_slot[k-1];
-    end
+    flight_slot[3] <= flight_slot[2];
   end
 
   // A pick of this cycle in the next request's group sets that request's
@@ -858,6 +875,8 @@ module asfs_shard_picker #(
   logic [GROUP_SIZE-1:0] pass_select;
   logic [3:0]            turn_group;
   logic [COPIES-1:0]     unit_group [4];
+  logic [COPIES-1:0]     unit_settle;
+  logic [COPIES-1:0]     unit_decide_here;
 
   always_comb begin
     for (int a = 0; a < AGGREGATES; a++) begin
@@ -899,6 +918,20 @@ module asfs_shard_picker #(
         .q   (unit_group[g][c])
       );
     end
+
+    // whether the S5 and the S4 picks are in the unit's group, cleared by a
+    // core reset like the pick flops they stand for
+    asfs_replica_flop u_settle_flop (
+      .clk (clk),
+      .d   (rst_n && flight_valid[4] && flight_group[4] == group),
+      .q   (unit_settle[c])
+    );
+
+    asfs_replica_flop u_decide_flop (
+      .clk (clk),
+      .d   (rst_n && flight_valid[3] && flight_group[3] == group),
+      .q   (unit_decide_here[c])
+    );
   end
 
   // A period clear lands with the crossings of its cycle, so the rate-blocked
@@ -948,7 +981,11 @@ module asfs_shard_picker #(
 
   // The pass of the aggregate now in S4 clears its open turn only after the
   // decision, so that a grant can take that crossing from its own count.
-  assign unit_decide = settle_index_next & {GROUP_SIZE{flight_valid[4] && flight_group[4] == pass_group}};
+  always_comb begin
+    for (int i = 0; i < GROUP_SIZE; i++) begin
+      unit_decide[i] = settle_index_next[i] & unit_decide_here[i / 8];
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < GROUP_SIZE; i++) begin
@@ -974,12 +1011,12 @@ module asfs_shard_picker #(
           unit_empty_c_next[i] = empty_c_next[g * GROUP_SIZE + i];
         end
       end
-      if (settle_index_select[i] && settle_group_select[pass_group] && copy_grant[i / 8]) begin
+      if (settle_index_select[i] && unit_settle[i / 8] && copy_grant[i / 8]) begin
         count = settle_count;
       end
       unit_idle_next[i] = unit_empty_l_next[i] && unit_empty_c_next[i];
       unit_blocked_next[i] = (blocked_before && !clear_blocked)
-                             || (settle_index_select[i] && settle_group_select[pass_group] && copy_block[i / 8]);
+                             || (settle_index_select[i] && unit_settle[i / 8] && copy_block[i / 8]);
       crossings = pass_owed ? {1'b0, pass_rounds} : 3'd0;
       pass = pass_valid && passed[i];
       unit_owed_crossed[i] = crossed_count(count, crossings, idle, blocked_before);
