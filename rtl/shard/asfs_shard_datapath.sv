@@ -128,6 +128,55 @@ module asfs_shard_datapath #(
     end
   endfunction
 
+  // outcome of a decision for the rounds count, turn end and the D written
+  typedef struct packed {
+    logic        open;
+    logic [1:0]  rounds;
+    logic [15:0] deficit;
+  } settlement_t;
+
+  function automatic logic [15:0] saturate(logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // rounds owed: the first of the sums below 3 that is not negative
+  function automatic logic [1:0] first_settled(logic [2:0] negative);
+    if (!negative[0]) begin
+      return 2'd0;
+    end else if (!negative[1]) begin
+      return 2'd1;
+    end else if (!negative[2]) begin
+      return 2'd2;
+    end else begin
+      return 2'd3;
+    end
+  endfunction
+
+  // Settles D2 = m[0] - n with m[k] = m[0] + kQ: the rounds owed are the
+  // first k below 3 with m[k] >= n, or 3, and D becomes m[k] - n.
+  function automatic settlement_t settle(logic [17:0] multiples [4], logic [13:0] length);
+    settlement_t result;
+
+    if (multiples[0] >= 18'(length)) begin
+      result.rounds = 2'd0;
+    end else if (multiples[1] >= 18'(length)) begin
+      result.rounds = 2'd1;
+    end else if (multiples[2] >= 18'(length)) begin
+      result.rounds = 2'd2;
+    end else begin
+      result.rounds = 2'd3;
+    end
+    result.open = multiples[0] > 18'(length);
+    result.deficit = saturate(signed'(multiples[result.rounds] - 18'(length)));
+    return result;
+  endfunction
+
   logic ring_token_write;
   logic ring_deficit_write;
   logic ring_token_read;
@@ -502,18 +551,53 @@ module asfs_shard_datapath #(
 
   assign refilled = s3_token_forward ? refill_forward_tokens : refill_product_tokens;
 
-  // weighted lengths and the sums that S4 selects from
-  logic [15:0]        weighted_l;
-  logic [15:0]        weighted_c;
-  logic [15:0]        quantum_multiple [4];
+  // weighted lengths
+  logic [15:0] weighted_l;
+  logic [15:0] weighted_c;
 
   assign weighted_l = 16'((19'(s3_length_l) * (19'(s3_weight_c) + 19'd1)) >> 3);
   assign weighted_c = 16'((19'(s3_length_c) * (19'(s3_weight_l) + 19'd1)) >> 3);
-  // multiples 0 to 3 of the group quantum
-  assign quantum_multiple[0] = 16'd0;
-  assign quantum_multiple[1] = 16'(group_quantum[s3_channel[4:3]]);
-  assign quantum_multiple[2] = {1'b0, group_quantum[s3_channel[4:3]], 1'b0};
-  assign quantum_multiple[3] = group_quantum_3[s3_channel[4:3]];
+
+  // multiples of the group quantum for S4
+  logic [13:0]        quantum_1;
+  logic [15:0]        quantum_3;
+  logic [16:0]        quantum_5;
+  logic [16:0]        quantum_7;
+  logic [17:0]        quantum_multiple [7];
+
+  assign quantum_1 = group_quantum[s3_channel[4:3]];
+  assign quantum_3 = group_quantum_3[s3_channel[4:3]];
+  assign quantum_5 = {1'b0, quantum_1, 2'b00} + 17'(quantum_1);
+  assign quantum_7 = {quantum_1, 3'b000} - 17'(quantum_1);
+  assign quantum_multiple[0] = 18'd0;
+  assign quantum_multiple[1] = 18'(quantum_1);
+  assign quantum_multiple[2] = 18'({quantum_1, 1'b0});
+  assign quantum_multiple[3] = 18'(quantum_3);
+  assign quantum_multiple[4] = 18'({quantum_1, 2'b00});
+  assign quantum_multiple[5] = 18'(quantum_5);
+  assign quantum_multiple[6] = 18'({quantum_3, 1'b0});
+
+  // A fresh aggregate settles from D2 = uQ - n and one held at the 3Q limit
+  // from D2 = 3Q - n. Neither depends on D, so both are settled here for
+  // each flow and S4 only selects them.
+  settlement_t fresh_l;
+  settlement_t fresh_c;
+  settlement_t limit_l;
+  settlement_t limit_c;
+
+  always_comb begin
+    logic [17:0] fresh_multiple [4];
+    logic [17:0] limit_multiple [4];
+
+    for (int j = 0; j < 4; j++) begin
+      fresh_multiple[j] = quantum_multiple[j + (s3_new_turn ? 1 : 0)];
+      limit_multiple[j] = quantum_multiple[j + 3];
+    end
+    fresh_l = settle(fresh_multiple, s3_length_l);
+    fresh_c = settle(fresh_multiple, s3_length_c);
+    limit_l = settle(limit_multiple, s3_length_l);
+    limit_c = settle(limit_multiple, s3_length_c);
+  end
 
   // S4
 
@@ -545,12 +629,18 @@ module asfs_shard_datapath #(
   logic [23:0]        s4_rate_less_c;
   logic [23:0]        s4_burst_less_l;
   logic [23:0]        s4_burst_less_c;
-  logic signed [17:0] s4_credit_l [4];
-  logic signed [17:0] s4_credit_c [4];
   logic               s4_new_turn;
   logic               s4_same_aggregate;
   logic [13:0]        s4_quantum;
   logic [15:0]        s4_quantum_3;
+  logic [16:0]        s4_quantum_5;
+  logic [16:0]        s4_quantum_7;
+  logic signed [17:0] s4_minus_quantum;
+  logic signed [17:0] s4_minus_quantum_3;
+  settlement_t        s4_fresh_l;
+  settlement_t        s4_fresh_c;
+  settlement_t        s4_limit_l;
+  settlement_t        s4_limit_c;
   logic [4:0]         s4_errors;
 
   always_ff @(posedge clk) begin
@@ -592,14 +682,18 @@ module asfs_shard_datapath #(
     s4_rate_less_c <= 24'(s3_rate) - 24'(s3_length_c);
     s4_burst_less_l <= s3_burst_signed - 24'(s3_length_l);
     s4_burst_less_c <= s3_burst_signed - 24'(s3_length_c);
-    for (int j = 0; j < 4; j++) begin
-      s4_credit_l[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_l);
-      s4_credit_c[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_c);
-    end
     s4_new_turn <= s3_new_turn;
     s4_same_aggregate <= s3_aggregate == s4_aggregate;
-    s4_quantum <= quantum_multiple[1][13:0];
-    s4_quantum_3 <= quantum_multiple[3];
+    s4_quantum <= quantum_1;
+    s4_quantum_3 <= quantum_3;
+    s4_quantum_5 <= quantum_5;
+    s4_quantum_7 <= quantum_7;
+    s4_minus_quantum <= -18'(quantum_1);
+    s4_minus_quantum_3 <= -18'(quantum_3);
+    s4_fresh_l <= fresh_l;
+    s4_fresh_c <= fresh_c;
+    s4_limit_l <= limit_l;
+    s4_limit_c <= limit_c;
     s4_errors[ERROR_TOKEN] <= s3_errors[ERROR_TOKEN] && !s3_token_forward;
     s4_errors[ERROR_DEFICIT] <= s3_errors[ERROR_DEFICIT] && !s3_deficit_forward;
     s4_errors[4:2] <= s3_errors[4:2];
@@ -702,114 +796,153 @@ module asfs_shard_datapath #(
   assign fresh = count == FRESH;
   assign quanta = 4'(s4_new_turn) - (fresh ? 4'd0 : 4'(signed'(count)));
 
-  // The added quanta are capped at 3Q and never lower D, so
-  // D2 = min(D0 + cQ - n, max(D0 - n, 3Q - n)). The choice between the three
-  // sums does not depend on the rounds added back after it, so each is
-  // prepared with its multiples of Q and one select picks the result.
-  logic signed [17:0] base;
-  logic signed [17:0] quantum_1;
-  logic signed [17:0] quantum_3;
-  logic signed [17:0] count_quanta;
-  logic signed [17:0] credit [4];
+  // The quanta added are capped at 3Q and never lower D, so the decision
+  // settles one of four starts: D0 + cQ (full), D0 itself when it is already
+  // above the limit (kept), 3Q (limit) or uQ for a fresh aggregate. The last
+  // two are settled in S3. For the other two, D is added to every multiple
+  // (u + r)Q - n that the count can call for, r from -3 to 6, and the count,
+  // which comes late from the crossings, only selects among the sums.
+  logic signed [17:0] deficit_in;
+  logic signed [17:0] quantum_times [11];
+  logic [17:0]        length_inverse;
 
-  assign base = fresh ? 18'sd0 : 18'(aggregate_deficit);
-  assign quantum_1 = 18'(s4_quantum);
-  assign quantum_3 = 18'(s4_quantum_3);
+  assign deficit_in = 18'(aggregate_deficit);
+  assign quantum_times[0] = s4_minus_quantum_3;
+  assign quantum_times[1] = s4_minus_quantum <<< 1;
+  assign quantum_times[2] = s4_minus_quantum;
+  assign quantum_times[3] = 18'sd0;
+  assign quantum_times[4] = 18'(s4_quantum);
+  assign quantum_times[5] = 18'({s4_quantum, 1'b0});
+  assign quantum_times[6] = 18'(s4_quantum_3);
+  assign quantum_times[7] = 18'({s4_quantum, 2'b00});
+  assign quantum_times[8] = 18'(s4_quantum_5);
+  assign quantum_times[9] = 18'({s4_quantum_3, 1'b0});
+  assign quantum_times[10] = 18'(s4_quantum_7);
+  assign length_inverse = ~18'(choose_c ? s4_length_c : s4_length_l);
+
+  logic signed [17:0] sum [10];
+  logic [9:0]         sum_negative;
+  logic [9:0]         sum_positive;
+  logic [15:0]        sum_deficit [10];
+
+  // The carry word's free low bit takes the 1 that completes -n, and the
+  // sum without it gives D2 > 0 without a test for zero.
+  for (genvar r = 0; r < 10; r++) begin : sums
+    logic [17:0] save;
+    logic [17:0] carry;
+
+    asfs_carry_save #(.WIDTH(18)) u_sum (
+      .a     (deficit_in),
+      .b     (s4_new_turn ? quantum_times[r + 1] : quantum_times[r]),
+      .c     (length_inverse),
+      .sum   (save),
+      .carry (carry)
+    );
+
+    assign sum[r] = save + (carry | 18'd1);
+    assign sum_negative[r] = sum[r] < 18'sd0;
+    assign sum_positive[r] = signed'(save + carry) >= 18'sd0;
+    assign sum_deficit[r] = saturate(sum[r]);
+  end
+
+  // rounds owed and turn end of the full and kept starts
+  logic [2:0] full_negative;
+  logic       full_open;
+  logic [1:0] full_rounds;
+  logic [2:0] kept_negative;
+  logic       kept_open;
+  logic [1:0] kept_rounds;
+
+  always_comb begin
+    full_negative = '0;
+    full_open = 1'b0;
+    for (int v = -3; v <= 3; v++) begin
+      if (count == 3'(v)) begin
+        for (int j = 0; j < 3; j++) begin
+          full_negative[j] = sum_negative[j - v + 3];
+        end
+        full_open = sum_positive[3 - v];
+      end
+    end
+    for (int j = 0; j < 3; j++) begin
+      kept_negative[j] = s4_new_turn ? sum_negative[j + 2] : sum_negative[j + 3];
+    end
+    kept_open = s4_new_turn ? sum_positive[2] : sum_positive[3];
+  end
+
+  assign full_rounds = first_settled(full_negative);
+  assign kept_rounds = first_settled(kept_negative);
+
+  // D0 + cQ <= 3Q, for c from 1 to 4
+  logic below_limit;
+  logic above_limit;
 
   always_comb begin
     case (quanta)
-      4'hd: count_quanta = -quantum_3;
-      4'he: count_quanta = -(quantum_1 <<< 1);
-      4'hf: count_quanta = -quantum_1;
-      4'h1: count_quanta = quantum_1;
-      4'h2: count_quanta = quantum_1 <<< 1;
-      4'h3: count_quanta = quantum_3;
-      4'h4: count_quanta = quantum_1 <<< 2;
-      default: count_quanta = 18'sd0;
+      4'h1: below_limit = deficit_in <= quantum_times[5];
+      4'h2: below_limit = deficit_in <= quantum_times[4];
+      4'h3: below_limit = deficit_in <= 18'sd0;
+      4'h4: below_limit = deficit_in <= quantum_times[2];
+      default: below_limit = 1'b0;
     endcase
-    for (int j = 0; j < 4; j++) begin
-      credit[j] = choose_c ? s4_credit_c[j] : s4_credit_l[j];
+  end
+
+  assign above_limit = deficit_in >= quantum_times[6];
+
+  // start of the settlement
+  logic        take_full;
+  logic        take_kept;
+  logic        take_constant;
+  settlement_t constant;
+
+  assign take_full = !fresh && (quanta[3] || quanta == 4'd0 || below_limit);
+  assign take_kept = !fresh && !take_full && above_limit;
+  assign take_constant = !take_full && !take_kept;
+
+  always_comb begin
+    if (fresh) begin
+      constant = choose_c ? s4_fresh_c : s4_fresh_l;
+    end else begin
+      constant = choose_c ? s4_limit_c : s4_limit_l;
     end
   end
 
-  logic signed [17:0] full_sum [4];
-  logic signed [17:0] kept_sum [4];
-  logic signed [17:0] limit_sum [4];
-  logic [17:0]        full_save [4];
-  logic [17:0]        full_carry [4];
-  logic [17:0]        below_save;
-  logic [17:0]        below_carry;
-  logic               below_limit;
-  logic               above_limit;
-
-  for (genvar j = 0; j < 4; j++) begin : sums
-    asfs_carry_save #(.WIDTH(18)) u_full (
-      .a     (base),
-      .b     (count_quanta),
-      .c     (credit[j]),
-      .sum   (full_save[j]),
-      .carry (full_carry[j])
-    );
-
-    assign full_sum[j] = full_save[j] + full_carry[j];
-    assign kept_sum[j] = base + credit[j];
-    assign limit_sum[j] = quantum_3 + credit[j];
-  end
-
-  // D0 + cQ - 3Q - 1 and D0 - 3Q
-  asfs_carry_save #(.WIDTH(18)) u_below (
-    .a     (base),
-    .b     (count_quanta),
-    .c     (~quantum_3),
-    .sum   (below_save),
-    .carry (below_carry)
-  );
-
-  assign below_limit = signed'(below_save + below_carry) < 18'sd0;
-  assign above_limit = base >= quantum_3;
-
-  logic               use_full;
-  logic               use_kept;
-  logic signed [17:0] deficit_sum [4];
-
-  assign use_full = quanta[3] || quanta == 4'd0 || below_limit;
-  assign use_kept = above_limit;
+  // The written D is the sum r = k - count (full) or k - u (kept), taken by
+  // a one-hot select straight from the saturated sums.
+  logic [9:0]  take_sum;
+  logic        turn_open;
+  logic [1:0]  rounds;
+  logic [15:0] deficit_next;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      if (use_full) begin
-        deficit_sum[j] = full_sum[j];
-      end else if (use_kept) begin
-        deficit_sum[j] = kept_sum[j];
-      end else begin
-        deficit_sum[j] = limit_sum[j];
+    take_sum = '0;
+    for (int v = -3; v <= 3; v++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (take_full && count == 3'(v) && full_rounds == 2'(k)) begin
+          take_sum[k - v + 3] = 1'b1;
+        end
       end
     end
-  end
-
-  logic               turn_open;
-  logic [1:0]         rounds;
-  logic signed [17:0] deficit_settled;
-  logic [15:0]        deficit_next;
-
-  always_comb begin
-    turn_open = deficit_sum[0] > 18'sd0;
-    if (deficit_sum[0] >= 18'sd0) begin
-      rounds = 2'd0;
-    end else if (deficit_sum[1] >= 18'sd0) begin
-      rounds = 2'd1;
-    end else if (deficit_sum[2] >= 18'sd0) begin
-      rounds = 2'd2;
-    end else begin
-      rounds = 2'd3;
+    for (int k = 0; k < 4; k++) begin
+      if (take_kept && kept_rounds == 2'(k)) begin
+        take_sum[k + 3 - (s4_new_turn ? 1 : 0)] = 1'b1;
+      end
     end
-    deficit_settled = deficit_sum[rounds];
-    if (deficit_settled > 18'sd32767) begin
-      deficit_next = 16'h7fff;
-    end else if (deficit_settled < -18'sd32768) begin
-      deficit_next = 16'h8000;
+
+    deficit_next = constant.deficit & {16{take_constant}};
+    for (int r = 0; r < 10; r++) begin
+      deficit_next = deficit_next | (sum_deficit[r] & {16{take_sum[r]}});
+    end
+
+    if (take_full) begin
+      rounds = full_rounds;
+      turn_open = full_open;
+    end else if (take_kept) begin
+      rounds = kept_rounds;
+      turn_open = kept_open;
     end else begin
-      deficit_next = deficit_settled[15:0];
+      rounds = constant.rounds;
+      turn_open = constant.open;
     end
   end
 
