@@ -128,13 +128,6 @@ module asfs_shard_datapath #(
     end
   endfunction
 
-  // outcome of a decision for the rounds count, turn end and the D written
-  typedef struct packed {
-    logic        open;
-    logic [1:0]  rounds;
-    logic [15:0] deficit;
-  } settlement_t;
-
   function automatic logic [15:0] saturate(logic signed [17:0] value);
     if (value > 18'sd32767) begin
       return 16'h7fff;
@@ -156,25 +149,6 @@ module asfs_shard_datapath #(
     end else begin
       return 2'd3;
     end
-  endfunction
-
-  // Settles D2 = m[0] - n with m[k] = m[0] + kQ: the rounds owed are the
-  // first k below 3 with m[k] >= n, or 3, and D becomes m[k] - n.
-  function automatic settlement_t settle(logic [17:0] multiples [4], logic [13:0] length);
-    settlement_t result;
-
-    if (multiples[0] >= 18'(length)) begin
-      result.rounds = 2'd0;
-    end else if (multiples[1] >= 18'(length)) begin
-      result.rounds = 2'd1;
-    end else if (multiples[2] >= 18'(length)) begin
-      result.rounds = 2'd2;
-    end else begin
-      result.rounds = 2'd3;
-    end
-    result.open = multiples[0] > 18'(length);
-    result.deficit = saturate(signed'(multiples[result.rounds] - 18'(length)));
-    return result;
   endfunction
 
   logic ring_token_write;
@@ -559,45 +533,15 @@ module asfs_shard_datapath #(
   assign weighted_c = 16'((19'(s3_length_c) * (19'(s3_weight_l) + 19'd1)) >> 3);
 
   // multiples of the group quantum for S4
-  logic [13:0]        quantum_1;
-  logic [15:0]        quantum_3;
-  logic [16:0]        quantum_5;
-  logic [16:0]        quantum_7;
-  logic [17:0]        quantum_multiple [7];
+  logic [13:0] quantum_1;
+  logic [15:0] quantum_3;
+  logic [16:0] quantum_5;
+  logic [16:0] quantum_7;
 
   assign quantum_1 = group_quantum[s3_channel[4:3]];
   assign quantum_3 = group_quantum_3[s3_channel[4:3]];
   assign quantum_5 = {1'b0, quantum_1, 2'b00} + 17'(quantum_1);
   assign quantum_7 = {quantum_1, 3'b000} - 17'(quantum_1);
-  assign quantum_multiple[0] = 18'd0;
-  assign quantum_multiple[1] = 18'(quantum_1);
-  assign quantum_multiple[2] = 18'({quantum_1, 1'b0});
-  assign quantum_multiple[3] = 18'(quantum_3);
-  assign quantum_multiple[4] = 18'({quantum_1, 2'b00});
-  assign quantum_multiple[5] = 18'(quantum_5);
-  assign quantum_multiple[6] = 18'({quantum_3, 1'b0});
-
-  // A fresh aggregate settles from D2 = uQ - n and one held at the 3Q limit
-  // from D2 = 3Q - n. Neither depends on D, so both are settled here for
-  // each flow and S4 only selects them.
-  settlement_t fresh_l;
-  settlement_t fresh_c;
-  settlement_t limit_l;
-  settlement_t limit_c;
-
-  always_comb begin
-    logic [17:0] fresh_multiple [4];
-    logic [17:0] limit_multiple [4];
-
-    for (int j = 0; j < 4; j++) begin
-      fresh_multiple[j] = quantum_multiple[j + (s3_new_turn ? 1 : 0)];
-      limit_multiple[j] = quantum_multiple[j + 3];
-    end
-    fresh_l = settle(fresh_multiple, s3_length_l);
-    fresh_c = settle(fresh_multiple, s3_length_c);
-    limit_l = settle(limit_multiple, s3_length_l);
-    limit_c = settle(limit_multiple, s3_length_c);
-  end
 
   // S4
 
@@ -637,10 +581,6 @@ module asfs_shard_datapath #(
   logic [16:0]        s4_quantum_7;
   logic signed [17:0] s4_minus_quantum;
   logic signed [17:0] s4_minus_quantum_3;
-  settlement_t        s4_fresh_l;
-  settlement_t        s4_fresh_c;
-  settlement_t        s4_limit_l;
-  settlement_t        s4_limit_c;
   logic [4:0]         s4_errors;
 
   always_ff @(posedge clk) begin
@@ -690,10 +630,6 @@ module asfs_shard_datapath #(
     s4_quantum_7 <= quantum_7;
     s4_minus_quantum <= -18'(quantum_1);
     s4_minus_quantum_3 <= -18'(quantum_3);
-    s4_fresh_l <= fresh_l;
-    s4_fresh_c <= fresh_c;
-    s4_limit_l <= limit_l;
-    s4_limit_c <= limit_c;
     s4_errors[ERROR_TOKEN] <= s3_errors[ERROR_TOKEN] && !s3_token_forward;
     s4_errors[ERROR_DEFICIT] <= s3_errors[ERROR_DEFICIT] && !s3_deficit_forward;
     s4_errors[4:2] <= s3_errors[4:2];
@@ -798,12 +734,14 @@ module asfs_shard_datapath #(
 
   // The quanta added are capped at 3Q and never lower D, so the decision
   // settles one of four starts: D0 + cQ (full), D0 itself when it is already
-  // above the limit (kept), 3Q (limit) or uQ for a fresh aggregate. The last
-  // two are settled in S3. For the other two, D is added to every multiple
-  // (u + r)Q - n that the count can call for, r from -3 to 6, and the count,
-  // which comes late from the crossings, only selects among the sums.
+  // above the limit (kept), 3Q (limit) or uQ for a fresh aggregate. D is
+  // added to every multiple (u + r)Q - n that the first two can call for, r
+  // from -3 to 6, beside the D-free sums mQ - n of the other two, m from 0
+  // to 6. The rounds count comes late from the crossings, so it only selects
+  // among finished sums.
   logic signed [17:0] deficit_in;
   logic signed [17:0] quantum_times [11];
+  logic [13:0]        length;
   logic [17:0]        length_inverse;
 
   assign deficit_in = 18'(aggregate_deficit);
@@ -818,7 +756,8 @@ module asfs_shard_datapath #(
   assign quantum_times[8] = 18'(s4_quantum_5);
   assign quantum_times[9] = 18'({s4_quantum_3, 1'b0});
   assign quantum_times[10] = 18'(s4_quantum_7);
-  assign length_inverse = ~18'(choose_c ? s4_length_c : s4_length_l);
+  assign length = choose_c ? s4_length_c : s4_length_l;
+  assign length_inverse = ~18'(length);
 
   logic signed [17:0] sum [10];
   logic [9:0]         sum_negative;
@@ -845,13 +784,28 @@ module asfs_shard_datapath #(
     assign sum_deficit[r] = saturate(sum[r]);
   end
 
-  // rounds owed and turn end of the full and kept starts
+  // Only 3Q - n of the D-free sums can be written above 32,767.
+  logic signed [17:0] credit [7];
+  logic [6:0]         credit_negative;
+  logic [15:0]        credit_deficit [7];
+
+  for (genvar m = 0; m < 7; m++) begin : credits
+    assign credit[m] = quantum_times[m + 3] - 18'(length);
+    assign credit_negative[m] = credit[m] < 18'sd0;
+    assign credit_deficit[m] = (m == 3) ? saturate(credit[m]) : credit[m][15:0];
+  end
+
+  // rounds owed and turn end of each start
   logic [2:0] full_negative;
   logic       full_open;
   logic [1:0] full_rounds;
   logic [2:0] kept_negative;
   logic       kept_open;
   logic [1:0] kept_rounds;
+  logic [2:0] fresh_negative;
+  logic       fresh_open;
+  logic [1:0] fresh_rounds;
+  logic [1:0] limit_rounds;
 
   always_comb begin
     full_negative = '0;
@@ -866,12 +820,16 @@ module asfs_shard_datapath #(
     end
     for (int j = 0; j < 3; j++) begin
       kept_negative[j] = s4_new_turn ? sum_negative[j + 2] : sum_negative[j + 3];
+      fresh_negative[j] = s4_new_turn ? credit_negative[j + 1] : credit_negative[j];
     end
     kept_open = s4_new_turn ? sum_positive[2] : sum_positive[3];
+    fresh_open = (s4_new_turn ? credit[1] : credit[0]) > 18'sd0;
   end
 
   assign full_rounds = first_settled(full_negative);
   assign kept_rounds = first_settled(kept_negative);
+  assign fresh_rounds = first_settled(fresh_negative);
+  assign limit_rounds = first_settled(credit_negative[5:3]);
 
   // D0 + cQ <= 3Q, for c from 1 to 4
   logic below_limit;
@@ -889,60 +847,62 @@ module asfs_shard_datapath #(
 
   assign above_limit = deficit_in >= quantum_times[6];
 
-  // start of the settlement
-  logic        take_full;
-  logic        take_kept;
-  logic        take_constant;
-  settlement_t constant;
+  logic take_full;
+  logic take_kept;
+  logic take_limit;
 
   assign take_full = !fresh && (quanta[3] || quanta == 4'd0 || below_limit);
   assign take_kept = !fresh && !take_full && above_limit;
-  assign take_constant = !take_full && !take_kept;
+  assign take_limit = !fresh && !take_full && !above_limit;
 
-  always_comb begin
-    if (fresh) begin
-      constant = choose_c ? s4_fresh_c : s4_fresh_l;
-    end else begin
-      constant = choose_c ? s4_limit_c : s4_limit_l;
-    end
-  end
-
-  // The written D is the sum r = k - count (full) or k - u (kept), taken by
-  // a one-hot select straight from the saturated sums.
+  // The written D is sum r = k - count (full) or k - u (kept), or credit
+  // u + k (fresh) or 3 + k (limit), taken by one one-hot select.
   logic [9:0]  take_sum;
+  logic [6:0]  take_credit;
   logic        turn_open;
   logic [1:0]  rounds;
   logic [15:0] deficit_next;
 
   always_comb begin
     take_sum = '0;
-    for (int v = -3; v <= 3; v++) begin
-      for (int k = 0; k < 4; k++) begin
+    take_credit = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int v = -3; v <= 3; v++) begin
         if (take_full && count == 3'(v) && full_rounds == 2'(k)) begin
           take_sum[k - v + 3] = 1'b1;
         end
       end
-    end
-    for (int k = 0; k < 4; k++) begin
       if (take_kept && kept_rounds == 2'(k)) begin
         take_sum[k + 3 - (s4_new_turn ? 1 : 0)] = 1'b1;
       end
+      if (fresh && fresh_rounds == 2'(k)) begin
+        take_credit[k + (s4_new_turn ? 1 : 0)] = 1'b1;
+      end
+      if (take_limit && limit_rounds == 2'(k)) begin
+        take_credit[k + 3] = 1'b1;
+      end
     end
 
-    deficit_next = constant.deficit & {16{take_constant}};
+    deficit_next = 16'd0;
     for (int r = 0; r < 10; r++) begin
       deficit_next = deficit_next | (sum_deficit[r] & {16{take_sum[r]}});
     end
+    for (int m = 0; m < 7; m++) begin
+      deficit_next = deficit_next | (credit_deficit[m] & {16{take_credit[m]}});
+    end
 
-    if (take_full) begin
+    if (fresh) begin
+      rounds = fresh_rounds;
+      turn_open = fresh_open;
+    end else if (take_full) begin
       rounds = full_rounds;
       turn_open = full_open;
     end else if (take_kept) begin
       rounds = kept_rounds;
       turn_open = kept_open;
     end else begin
-      rounds = constant.rounds;
-      turn_open = constant.open;
+      rounds = limit_rounds;
+      turn_open = credit[3] > 18'sd0;
     end
   end
 
