@@ -220,6 +220,8 @@ module asfs_shard_datapath #(
   logic          s5_deficit_write;
   logic [AW-2:0] s5_deficit_key;
   logic [63:0]   s5_deficit_word;
+  logic [61:0]   s5_deficit_fields;
+  logic          s5_deficit_granted;
   logic [1:0]    s5_status;
   logic [1:0]    s5_rounds;
   logic          s6_token_write;
@@ -433,6 +435,10 @@ module asfs_shard_datapath #(
   assign s3_token_forward = s3_token_use && s5_token_write && !s5_ring && s5_token_key == s3_token_key && !s3_token_ring_near;
   assign s3_deficit_forward = s3_deficit_use && s5_deficit_write && !s5_ring && s5_deficit_key == s3_deficit_key && !s3_deficit_ring_near;
 
+  logic [62:0] deficit_word_s3;
+
+  assign deficit_word_s3 = s3_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s3_deficit_word;
+
   // The refill product takes one multiple of R per 3-bit digit of the time,
   // added to T in carry-save form. One more compressor level subtracts B, so
   // the clamp decision comes from a second final adder beside the sum.
@@ -553,14 +559,15 @@ module asfs_shard_datapath #(
   logic [AW-1:0]      s4_token_key;
   logic [AW-2:0]      s4_deficit_key;
   logic               s4_token_use;
-  logic               s4_deficit_use;
   logic               s4_token_match;
-  logic               s4_deficit_match;
+  logic               s4_deficit_pending;
   logic signed [23:0] s4_refilled;
   logic [23:0]        s4_tokens;
   logic [15:0]        s4_last;
   logic               s4_token_parity;
   logic [62:0]        s4_deficit_word;
+  logic signed [15:0] s4_own_deficit;
+  logic signed [14:0] s4_own_flow;
   logic [15:0]        s4_now;
   logic [13:0]        s4_length_l;
   logic [13:0]        s4_length_c;
@@ -602,14 +609,15 @@ module asfs_shard_datapath #(
     s4_token_key <= s3_token_key;
     s4_deficit_key <= s3_deficit_key;
     s4_token_use <= s3_token_use;
-    s4_deficit_use <= s3_deficit_use;
     s4_token_match <= (s3_token_key == s4_token_key);
-    s4_deficit_match <= (s3_deficit_key == s4_deficit_key);
+    s4_deficit_pending <= s3_deficit_use && (s3_deficit_key == s4_deficit_key);
     s4_refilled <= refilled;
     s4_tokens <= s3_token_forward ? s5_tokens : s3_tokens;
     s4_last <= s3_token_forward ? s5_last : s3_last;
     s4_token_parity <= s3_token_forward ? s5_token_parity : s3_token_parity;
-    s4_deficit_word <= s3_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s3_deficit_word;
+    s4_deficit_word <= deficit_word_s3;
+    s4_own_deficit <= s3_aggregate[0] ? deficit_word_s3[46:31] : deficit_word_s3[15:0];
+    s4_own_flow <= s3_aggregate[0] ? deficit_word_s3[61:47] : deficit_word_s3[30:16];
     s4_now <= s3_now;
     s4_length_l <= s3_length_l;
     s4_length_c <= s3_length_c;
@@ -640,7 +648,7 @@ module asfs_shard_datapath #(
   logic s4_deficit_forward;
 
   assign s4_token_forward = s4_token_use && s5_token_write && !s5_ring && s4_token_match;
-  assign s4_deficit_forward = s4_deficit_use && s5_deficit_write && !s5_ring && s4_deficit_match;
+  assign s4_deficit_forward = s4_deficit_pending && s5_deficit_granted;
 
   // Tokens. The forwarded path adds R or nothing to the S5 word and takes
   // every clamp and debit from sums prepared in S3.
@@ -699,8 +707,10 @@ module asfs_shard_datapath #(
   logic signed [14:0] flow_deficit;
 
   assign deficit_row = s4_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s4_deficit_word;
-  assign aggregate_deficit = s4_aggregate[0] ? deficit_row[46:31] : deficit_row[15:0];
-  assign flow_deficit = s4_aggregate[0] ? deficit_row[61:47] : deficit_row[30:16];
+  // The aggregate's own half is chosen ahead for both sources, so D and F
+  // leave the S5 flops through two selects that are settled from flops.
+  assign aggregate_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[46:31] : s5_deficit_fields[15:0]) : s4_own_deficit;
+  assign flow_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[61:47] : s5_deficit_fields[30:16]) : s4_own_flow;
 
   // flow choice
   logic known_l;
@@ -937,7 +947,6 @@ module asfs_shard_datapath #(
   logic          s5_flow;
   logic [13:0]   s5_length;
   logic [4:0]    s5_errors;
-  logic [61:0]   s5_deficit_fields;
   logic          s5_deficit_parity;
 
   always_ff @(posedge clk) begin
@@ -946,11 +955,13 @@ module asfs_shard_datapath #(
       s5_ring <= 1'b0;
       s5_token_write <= 1'b0;
       s5_deficit_write <= 1'b0;
+      s5_deficit_granted <= 1'b0;
     end else begin
       s5_request <= s4_request;
       s5_ring <= s4_ring;
       s5_token_write <= grant || rate_status || (s4_ring && ring_token_write);
       s5_deficit_write <= grant || (s4_ring && ring_deficit_write);
+      s5_deficit_granted <= grant && !s4_ring;
     end
   end
 
