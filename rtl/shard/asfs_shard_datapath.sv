@@ -138,17 +138,33 @@ module asfs_shard_datapath #(
     end
   endfunction
 
-  // rounds owed: the first of the sums below 3 that is not negative
-  function automatic logic [1:0] first_settled(logic [2:0] negative);
-    if (!negative[0]) begin
-      return 2'd0;
-    end else if (!negative[1]) begin
-      return 2'd1;
-    end else if (!negative[2]) begin
-      return 2'd2;
-    end else begin
-      return 2'd3;
+  // A start settles on its sums s[b], s[b+1], ... (b one-hot in start),
+  // which step up by Q and do not wrap, so a sum below a negative one is
+  // negative too. The rounds owed are the negative sums among the first
+  // three, and D is written from the first that is not negative, or from
+  // the fourth.
+  function automatic logic [9:0] written(logic [9:0] start, logic [9:0] negative);
+    logic [9:0] take;
+
+    for (int r = 0; r < 10; r++) begin
+      take[r] = start[r] && !negative[r];
+      if (r >= 1) take[r] = take[r] || (start[r-1] && negative[r-1] && !negative[r]);
+      if (r >= 2) take[r] = take[r] || (start[r-2] && negative[r-1] && !negative[r]);
+      if (r >= 3) take[r] = take[r] || (start[r-3] && negative[r-1]);
     end
+    return take;
+  endfunction
+
+  function automatic logic [1:0] owed(logic [9:0] start, logic [9:0] negative);
+    logic [2:0] below;
+
+    below = '0;
+    for (int j = 0; j < 3; j++) begin
+      for (int b = 0; b + j < 10; b++) begin
+        below[j] = below[j] || (start[b] && negative[b + j]);
+      end
+    end
+    return {below[1], (below[0] && !below[1]) || below[2]};
   endfunction
 
   logic ring_token_write;
@@ -797,49 +813,15 @@ module asfs_shard_datapath #(
   // Only 3Q - n of the D-free sums can be written above 32,767.
   logic signed [17:0] credit [7];
   logic [6:0]         credit_negative;
+  logic [6:0]         credit_positive;
   logic [15:0]        credit_deficit [7];
 
   for (genvar m = 0; m < 7; m++) begin : credits
     assign credit[m] = quantum_times[m + 3] - 18'(length);
     assign credit_negative[m] = credit[m] < 18'sd0;
+    assign credit_positive[m] = credit[m] > 18'sd0;
     assign credit_deficit[m] = (m == 3) ? saturate(credit[m]) : credit[m][15:0];
   end
-
-  // rounds owed and turn end of each start
-  logic [2:0] full_negative;
-  logic       full_open;
-  logic [1:0] full_rounds;
-  logic [2:0] kept_negative;
-  logic       kept_open;
-  logic [1:0] kept_rounds;
-  logic [2:0] fresh_negative;
-  logic       fresh_open;
-  logic [1:0] fresh_rounds;
-  logic [1:0] limit_rounds;
-
-  always_comb begin
-    full_negative = '0;
-    full_open = 1'b0;
-    for (int v = -3; v <= 3; v++) begin
-      if (count == 3'(v)) begin
-        for (int j = 0; j < 3; j++) begin
-          full_negative[j] = sum_negative[j - v + 3];
-        end
-        full_open = sum_positive[3 - v];
-      end
-    end
-    for (int j = 0; j < 3; j++) begin
-      kept_negative[j] = s4_new_turn ? sum_negative[j + 2] : sum_negative[j + 3];
-      fresh_negative[j] = s4_new_turn ? credit_negative[j + 1] : credit_negative[j];
-    end
-    kept_open = s4_new_turn ? sum_positive[2] : sum_positive[3];
-    fresh_open = (s4_new_turn ? credit[1] : credit[0]) > 18'sd0;
-  end
-
-  assign full_rounds = first_settled(full_negative);
-  assign kept_rounds = first_settled(kept_negative);
-  assign fresh_rounds = first_settled(fresh_negative);
-  assign limit_rounds = first_settled(credit_negative[5:3]);
 
   // D0 + cQ <= 3Q, for c from 1 to 4
   logic below_limit;
@@ -865,33 +847,39 @@ module asfs_shard_datapath #(
   assign take_kept = !fresh && !take_full && above_limit;
   assign take_limit = !fresh && !take_full && !above_limit;
 
-  // The written D is sum r = k - count (full) or k - u (kept), or credit
-  // u + k (fresh) or 3 + k (limit), taken by one one-hot select.
+  // first sum of each start: full r = -count, kept r = -u, fresh m = u and
+  // limit m = 3
+  logic [9:0] full_start;
+  logic [9:0] kept_start;
+  logic [9:0] fresh_start;
+  logic [9:0] limit_start;
+  logic [9:0] credit_low;
+  logic [9:0] credit_high;
+
+  always_comb begin
+    full_start = '0;
+    for (int v = -3; v <= 3; v++) begin
+      full_start[3 - v] = count == 3'(v);
+    end
+    kept_start = s4_new_turn ? 10'b0000000100 : 10'b0000001000;
+    fresh_start = s4_new_turn ? 10'b0000000010 : 10'b0000000001;
+    limit_start = 10'b0000001000;
+  end
+
+  assign credit_low = {3'b000, credit_negative};
+  assign credit_high = {3'b000, credit_positive};
+
   logic [9:0]  take_sum;
-  logic [6:0]  take_credit;
+  logic [9:0]  take_credit;
   logic        turn_open;
   logic [1:0]  rounds;
   logic [15:0] deficit_next;
 
   always_comb begin
-    take_sum = '0;
-    take_credit = '0;
-    for (int k = 0; k < 4; k++) begin
-      for (int v = -3; v <= 3; v++) begin
-        if (take_full && count == 3'(v) && full_rounds == 2'(k)) begin
-          take_sum[k - v + 3] = 1'b1;
-        end
-      end
-      if (take_kept && kept_rounds == 2'(k)) begin
-        take_sum[k + 3 - (s4_new_turn ? 1 : 0)] = 1'b1;
-      end
-      if (fresh && fresh_rounds == 2'(k)) begin
-        take_credit[k + (s4_new_turn ? 1 : 0)] = 1'b1;
-      end
-      if (take_limit && limit_rounds == 2'(k)) begin
-        take_credit[k + 3] = 1'b1;
-      end
-    end
+    take_sum = (written(full_start, sum_negative) & {10{take_full}})
+             | (written(kept_start, sum_negative) & {10{take_kept}});
+    take_credit = (written(fresh_start, credit_low) & {10{fresh}})
+                | (written(limit_start, credit_low) & {10{take_limit}});
 
     deficit_next = 16'd0;
     for (int r = 0; r < 10; r++) begin
@@ -902,17 +890,17 @@ module asfs_shard_datapath #(
     end
 
     if (fresh) begin
-      rounds = fresh_rounds;
-      turn_open = fresh_open;
+      rounds = owed(fresh_start, credit_low);
+      turn_open = |(fresh_start & credit_high);
     end else if (take_full) begin
-      rounds = full_rounds;
-      turn_open = full_open;
+      rounds = owed(full_start, sum_negative);
+      turn_open = |(full_start & sum_positive);
     end else if (take_kept) begin
-      rounds = kept_rounds;
-      turn_open = kept_open;
+      rounds = owed(kept_start, sum_negative);
+      turn_open = |(kept_start & sum_positive);
     end else begin
-      rounds = limit_rounds;
-      turn_open = credit[3] > 18'sd0;
+      rounds = owed(limit_start, credit_low);
+      turn_open = |(limit_start & credit_high);
     end
   end
 
