@@ -1,10 +1,10 @@
 // Shard pipeline from the table read (S2) to the grant flop (S6).
 // S2 takes the macro words with the forwards from S5 and S6, checks parity and
 // finds the refill time. S3 does the refill multiply-add, takes the S5 forward
-// and prepares the sums that S4 selects from. S4 decides eligibility, flow and
-// debits against its own previous result, S5 writes the tables and S6 drives
-// the grant. A ring write in a stolen slot is known from the start, so it is
-// forwarded in S2 at every distance and later forwards skip it.
+// and prepares the sums and quantum multiples for S4. S4 decides eligibility,
+// flow and debits against its own previous result, S5 writes the tables and S6
+// drives the grant. A ring write in a stolen slot is known from the start, so
+// it is forwarded in S2 at every distance and later forwards skip it.
 module asfs_shard_datapath #(
   parameter int AGGREGATES = 384,
   localparam int AW = $clog2(AGGREGATES)
@@ -766,7 +766,7 @@ module asfs_shard_datapath #(
   // to 6. The rounds count comes late from the crossings, so it only selects
   // among finished sums.
   logic signed [17:0] deficit_in;
-  logic signed [17:0] quantum_times [11];
+  logic signed [17:0] quantum_times [11];  // -3Q to 7Q
   logic [13:0]        length;
   logic [17:0]        length_inverse;
 
@@ -812,9 +812,12 @@ module asfs_shard_datapath #(
 
   // Only 3Q - n of the D-free sums can be written above 32,767.
   logic signed [17:0] credit [7];
-  logic [6:0]         credit_negative;
-  logic [6:0]         credit_positive;
+  logic [9:0]         credit_negative;
+  logic [9:0]         credit_positive;
   logic [15:0]        credit_deficit [7];
+
+  assign credit_negative[9:7] = '0;
+  assign credit_positive[9:7] = '0;
 
   for (genvar m = 0; m < 7; m++) begin : credits
     assign credit[m] = quantum_times[m + 3] - 18'(length);
@@ -853,8 +856,6 @@ module asfs_shard_datapath #(
   logic [9:0] kept_start;
   logic [9:0] fresh_start;
   logic [9:0] limit_start;
-  logic [9:0] credit_low;
-  logic [9:0] credit_high;
 
   always_comb begin
     full_start = '0;
@@ -866,9 +867,6 @@ module asfs_shard_datapath #(
     limit_start = 10'b0000001000;
   end
 
-  assign credit_low = {3'b000, credit_negative};
-  assign credit_high = {3'b000, credit_positive};
-
   logic [9:0]  take_sum;
   logic [9:0]  take_credit;
   logic        turn_open;
@@ -878,8 +876,8 @@ module asfs_shard_datapath #(
   always_comb begin
     take_sum = (written(full_start, sum_negative) & {10{take_full}})
              | (written(kept_start, sum_negative) & {10{take_kept}});
-    take_credit = (written(fresh_start, credit_low) & {10{fresh}})
-                | (written(limit_start, credit_low) & {10{take_limit}});
+    take_credit = (written(fresh_start, credit_negative) & {10{fresh}})
+                | (written(limit_start, credit_negative) & {10{take_limit}});
 
     deficit_next = 16'd0;
     for (int r = 0; r < 10; r++) begin
@@ -890,8 +888,8 @@ module asfs_shard_datapath #(
     end
 
     if (fresh) begin
-      rounds = owed(fresh_start, credit_low);
-      turn_open = |(fresh_start & credit_high);
+      rounds = owed(fresh_start, credit_negative);
+      turn_open = |(fresh_start & credit_positive);
     end else if (take_full) begin
       rounds = owed(full_start, sum_negative);
       turn_open = |(full_start & sum_positive);
@@ -899,8 +897,8 @@ module asfs_shard_datapath #(
       rounds = owed(kept_start, sum_negative);
       turn_open = |(kept_start & sum_positive);
     end else begin
-      rounds = owed(limit_start, credit_low);
-      turn_open = |(limit_start & credit_high);
+      rounds = owed(limit_start, credit_negative);
+      turn_open = |(limit_start & credit_positive);
     end
   end
 
