@@ -138,33 +138,27 @@ module asfs_shard_datapath #(
     end
   endfunction
 
-  // A start settles on its sums s[b], s[b+1], ... (b one-hot in start),
-  // which step up by Q and do not wrap, so a sum below a negative one is
-  // negative too. The rounds owed are the negative sums among the first
-  // three, and D is written from the first that is not negative, or from
-  // the fourth.
-  function automatic logic [9:0] written(logic [9:0] start, logic [9:0] negative);
-    logic [9:0] take;
+  // rounds owed, turn end and written D of one decision
+  typedef struct packed {
+    logic        open;
+    logic [1:0]  rounds;
+    logic [15:0] deficit;
+  } settlement_t;
 
-    for (int r = 0; r < 10; r++) begin
-      take[r] = start[r] && !negative[r];
-      if (r >= 1) take[r] = take[r] || (start[r-1] && negative[r-1] && !negative[r]);
-      if (r >= 2) take[r] = take[r] || (start[r-2] && negative[r-1] && !negative[r]);
-      if (r >= 3) take[r] = take[r] || (start[r-3] && negative[r-1]);
-    end
-    return take;
-  endfunction
+  // A start settles on four sums that step up by Q and do not wrap, so a sum
+  // below a negative one is negative too. The rounds owed are the negative
+  // sums among the first three, and D is written from the first sum that is
+  // not negative, or from the fourth.
+  function automatic settlement_t settle(logic [15:0] deficit [4], logic [2:0] negative, logic open);
+    settlement_t result;
 
-  function automatic logic [1:0] owed(logic [9:0] start, logic [9:0] negative);
-    logic [2:0] below;
-
-    below = '0;
-    for (int j = 0; j < 3; j++) begin
-      for (int b = 0; b + j < 10; b++) begin
-        below[j] = below[j] || (start[b] && negative[b + j]);
-      end
-    end
-    return {below[1], (below[0] && !below[1]) || below[2]};
+    result.open = open;
+    result.rounds = {negative[1], (negative[0] && !negative[1]) || negative[2]};
+    result.deficit = (deficit[0] & {16{!negative[0]}})
+                   | (deficit[1] & {16{negative[0] && !negative[1]}})
+                   | (deficit[2] & {16{negative[1] && !negative[2]}})
+                   | (deficit[3] & {16{negative[2]}});
+    return result;
   endfunction
 
   logic ring_token_write;
@@ -750,13 +744,11 @@ module asfs_shard_datapath #(
   logic [2:0] count_before;
   logic [2:0] count;
   logic       fresh;
-  logic [3:0] quanta;
 
   assign settled_ahead = s4_same_aggregate && s5_status == STATUS_GRANT;
   assign count_before = settled_ahead ? {1'b0, s5_rounds} : decide_count;
   assign count = crossed_count(count_before, decide_crossings, decide_idle, decide_blocked);
   assign fresh = count == FRESH;
-  assign quanta = 4'(s4_new_turn) - (fresh ? 4'd0 : 4'(signed'(count)));
 
   // The quanta added are capped at 3Q and never lower D, so the decision
   // settles one of four starts: D0 + cQ (full), D0 itself when it is already
@@ -812,95 +804,91 @@ module asfs_shard_datapath #(
 
   // Only 3Q - n of the D-free sums can be written above 32,767.
   logic signed [17:0] credit [7];
-  logic [9:0]         credit_negative;
-  logic [9:0]         credit_positive;
+  logic [5:0]         credit_negative;
   logic [15:0]        credit_deficit [7];
-
-  assign credit_negative[9:7] = '0;
-  assign credit_positive[9:7] = '0;
 
   for (genvar m = 0; m < 7; m++) begin : credits
     assign credit[m] = quantum_times[m + 3] - 18'(length);
-    assign credit_negative[m] = credit[m] < 18'sd0;
-    assign credit_positive[m] = credit[m] > 18'sd0;
+    if (m < 6) begin : sign
+      assign credit_negative[m] = credit[m] < 18'sd0;
+    end
     assign credit_deficit[m] = (m == 3) ? saturate(credit[m]) : credit[m][15:0];
   end
 
-  // D0 + cQ <= 3Q, for c from 1 to 4
-  logic below_limit;
-  logic above_limit;
+  // The start is full for c <= 0 and for D0 + cQ <= 3Q, index c + 3.
+  logic [7:0] full_for;
+  logic       above_limit;
 
-  always_comb begin
-    case (quanta)
-      4'h1: below_limit = deficit_in <= quantum_times[5];
-      4'h2: below_limit = deficit_in <= quantum_times[4];
-      4'h3: below_limit = deficit_in <= 18'sd0;
-      4'h4: below_limit = deficit_in <= quantum_times[2];
-      default: below_limit = 1'b0;
-    endcase
-  end
-
+  assign full_for[3:0] = 4'b1111;
+  assign full_for[4] = deficit_in <= quantum_times[5];
+  assign full_for[5] = deficit_in <= quantum_times[4];
+  assign full_for[6] = deficit_in <= 18'sd0;
+  assign full_for[7] = deficit_in <= quantum_times[2];
   assign above_limit = deficit_in >= quantum_times[6];
 
-  logic take_full;
-  logic take_kept;
-  logic take_limit;
-
-  assign take_full = !fresh && (quanta[3] || quanta == 4'd0 || below_limit);
-  assign take_kept = !fresh && !take_full && above_limit;
-  assign take_limit = !fresh && !take_full && !above_limit;
-
-  // first sum of each start: full r = -count, kept r = -u, fresh m = u and
-  // limit m = 3
-  logic [9:0] full_start;
-  logic [9:0] kept_start;
-  logic [9:0] fresh_start;
-  logic [9:0] limit_start;
+  // Each start is settled on its own window: full on sums -count to
+  // 3 - count, kept on -u to 3 - u, fresh on credits u to u + 3 and limit
+  // on credits 3 to 6.
+  settlement_t full [7];
+  settlement_t kept;
+  settlement_t fresh_start;
+  settlement_t limit;
 
   always_comb begin
-    full_start = '0;
-    for (int v = -3; v <= 3; v++) begin
-      full_start[3 - v] = count == 3'(v);
+    logic [15:0] window [4];
+
+    for (int v = 0; v < 7; v++) begin
+      for (int j = 0; j < 4; j++) begin
+        window[j] = sum_deficit[6 - v + j];
+      end
+      full[v] = settle(window, sum_negative[6 - v +: 3], sum_positive[6 - v]);
     end
-    kept_start = s4_new_turn ? 10'b0000000100 : 10'b0000001000;
-    fresh_start = s4_new_turn ? 10'b0000000010 : 10'b0000000001;
-    limit_start = 10'b0000001000;
+    for (int j = 0; j < 4; j++) begin
+      window[j] = s4_new_turn ? sum_deficit[2 + j] : sum_deficit[3 + j];
+    end
+    kept = settle(window, s4_new_turn ? sum_negative[2 +: 3] : sum_negative[3 +: 3],
+                  s4_new_turn ? sum_positive[2] : sum_positive[3]);
+    for (int j = 0; j < 4; j++) begin
+      window[j] = s4_new_turn ? credit_deficit[1 + j] : credit_deficit[j];
+    end
+    fresh_start = settle(window, s4_new_turn ? credit_negative[1 +: 3] : credit_negative[0 +: 3],
+                         (s4_new_turn ? credit[1] : credit[0]) > 18'sd0);
+    for (int j = 0; j < 4; j++) begin
+      window[j] = credit_deficit[3 + j];
+    end
+    limit = settle(window, credit_negative[3 +: 3], credit[3] > 18'sd0);
   end
 
-  logic [9:0]  take_sum;
-  logic [9:0]  take_credit;
+  // The count arrives last, so it picks among the results for each of its
+  // values, with c = u - count.
+  settlement_t capped;
+  settlement_t by_count [7];
+  settlement_t settlement;
+
+  assign capped = above_limit ? kept : limit;
+
+  always_comb begin
+    for (int v = 0; v < 7; v++) begin
+      if (s4_new_turn ? full_for[7 - v] : full_for[6 - v]) begin
+        by_count[v] = full[v];
+      end else begin
+        by_count[v] = capped;
+      end
+    end
+
+    settlement = fresh ? fresh_start : '0;
+    for (int v = 0; v < 7; v++) begin
+      settlement = settlement | (by_count[v] & {19{count == 3'(v - 3)}});
+    end
+  end
+
   logic        turn_open;
   logic [1:0]  rounds;
   logic [15:0] deficit_next;
 
-  always_comb begin
-    take_sum = (written(full_start, sum_negative) & {10{take_full}})
-             | (written(kept_start, sum_negative) & {10{take_kept}});
-    take_credit = (written(fresh_start, credit_negative) & {10{fresh}})
-                | (written(limit_start, credit_negative) & {10{take_limit}});
-
-    deficit_next = 16'd0;
-    for (int r = 0; r < 10; r++) begin
-      deficit_next = deficit_next | (sum_deficit[r] & {16{take_sum[r]}});
-    end
-    for (int m = 0; m < 7; m++) begin
-      deficit_next = deficit_next | (credit_deficit[m] & {16{take_credit[m]}});
-    end
-
-    if (fresh) begin
-      rounds = owed(fresh_start, credit_negative);
-      turn_open = |(fresh_start & credit_positive);
-    end else if (take_full) begin
-      rounds = owed(full_start, sum_negative);
-      turn_open = |(full_start & sum_positive);
-    end else if (take_kept) begin
-      rounds = owed(kept_start, sum_negative);
-      turn_open = |(kept_start & sum_positive);
-    end else begin
-      rounds = owed(limit_start, credit_negative);
-      turn_open = |(limit_start & credit_positive);
-    end
-  end
+  assign turn_open = settlement.open;
+  assign rounds = settlement.rounds;
+  assign deficit_next = settlement.deficit;
 
   // flow deficit, only when both heads were known
   logic signed [16:0] flow_sum;
