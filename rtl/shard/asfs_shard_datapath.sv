@@ -1,10 +1,10 @@
 // Shard pipeline from the table read (S2) to the grant flop (S6).
 // S2 takes the macro words with the forwards from S5 and S6, checks parity and
 // finds the refill time. S3 does the refill multiply-add, takes the S5 forward
-// and prepares the sums that S4 selects from. S4 decides eligibility, flow and
-// debits against its own previous result, S5 writes the tables and S6 drives
-// the grant. A ring write in a stolen slot is known from the start, so it is
-// forwarded in S2 at every distance and later forwards skip it.
+// and prepares the sums and quantum multiples for S4. S4 decides eligibility,
+// flow and debits against its own previous result, S5 writes the tables and S6
+// drives the grant. A ring write in a stolen slot is known from the start, so
+// it is forwarded in S2 at every distance and later forwards skip it.
 module asfs_shard_datapath #(
   parameter int AGGREGATES = 384,
   localparam int AW = $clog2(AGGREGATES)
@@ -128,6 +128,39 @@ module asfs_shard_datapath #(
     end
   endfunction
 
+  function automatic logic [15:0] saturate(logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // rounds owed, turn end and written D of one decision
+  typedef struct packed {
+    logic        open;
+    logic [1:0]  rounds;
+    logic [15:0] deficit;
+  } settlement_t;
+
+  // A start settles on four sums that step up by Q and do not wrap, so a sum
+  // below a negative one is negative too. The rounds owed are the negative
+  // sums among the first three, and D is written from the first sum that is
+  // not negative, or from the fourth.
+  function automatic settlement_t settle(logic [15:0] deficit [4], logic [2:0] negative, logic open);
+    settlement_t result;
+
+    result.open = open;
+    result.rounds = {negative[1], (negative[0] && !negative[1]) || negative[2]};
+    result.deficit = (deficit[0] & {16{!negative[0]}})
+                   | (deficit[1] & {16{negative[0] && !negative[1]}})
+                   | (deficit[2] & {16{negative[1] && !negative[2]}})
+                   | (deficit[3] & {16{negative[2]}});
+    return result;
+  endfunction
+
   logic ring_token_write;
   logic ring_deficit_write;
   logic ring_token_read;
@@ -197,6 +230,8 @@ module asfs_shard_datapath #(
   logic          s5_deficit_write;
   logic [AW-2:0] s5_deficit_key;
   logic [63:0]   s5_deficit_word;
+  logic [61:0]   s5_deficit_fields;
+  logic          s5_deficit_granted;
   logic [1:0]    s5_status;
   logic [1:0]    s5_rounds;
   logic          s6_token_write;
@@ -410,6 +445,10 @@ module asfs_shard_datapath #(
   assign s3_token_forward = s3_token_use && s5_token_write && !s5_ring && s5_token_key == s3_token_key && !s3_token_ring_near;
   assign s3_deficit_forward = s3_deficit_use && s5_deficit_write && !s5_ring && s5_deficit_key == s3_deficit_key && !s3_deficit_ring_near;
 
+  logic [62:0] deficit_word_s3;
+
+  assign deficit_word_s3 = s3_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s3_deficit_word;
+
   // The refill product takes one multiple of R per 3-bit digit of the time,
   // added to T in carry-save form. One more compressor level subtracts B, so
   // the clamp decision comes from a second final adder beside the sum.
@@ -502,18 +541,23 @@ module asfs_shard_datapath #(
 
   assign refilled = s3_token_forward ? refill_forward_tokens : refill_product_tokens;
 
-  // weighted lengths and the sums that S4 selects from
-  logic [15:0]        weighted_l;
-  logic [15:0]        weighted_c;
-  logic [15:0]        quantum_multiple [4];
+  // weighted lengths
+  logic [15:0] weighted_l;
+  logic [15:0] weighted_c;
 
   assign weighted_l = 16'((19'(s3_length_l) * (19'(s3_weight_c) + 19'd1)) >> 3);
   assign weighted_c = 16'((19'(s3_length_c) * (19'(s3_weight_l) + 19'd1)) >> 3);
-  // multiples 0 to 3 of the group quantum
-  assign quantum_multiple[0] = 16'd0;
-  assign quantum_multiple[1] = 16'(group_quantum[s3_channel[4:3]]);
-  assign quantum_multiple[2] = {1'b0, group_quantum[s3_channel[4:3]], 1'b0};
-  assign quantum_multiple[3] = group_quantum_3[s3_channel[4:3]];
+
+  // multiples of the group quantum for S4
+  logic [13:0] quantum_1;
+  logic [15:0] quantum_3;
+  logic [16:0] quantum_5;
+  logic [16:0] quantum_7;
+
+  assign quantum_1 = group_quantum[s3_channel[4:3]];
+  assign quantum_3 = group_quantum_3[s3_channel[4:3]];
+  assign quantum_5 = {1'b0, quantum_1, 2'b00} + 17'(quantum_1);
+  assign quantum_7 = {quantum_1, 3'b000} - 17'(quantum_1);
 
   // S4
 
@@ -525,14 +569,15 @@ module asfs_shard_datapath #(
   logic [AW-1:0]      s4_token_key;
   logic [AW-2:0]      s4_deficit_key;
   logic               s4_token_use;
-  logic               s4_deficit_use;
   logic               s4_token_match;
-  logic               s4_deficit_match;
+  logic               s4_deficit_pending;
   logic signed [23:0] s4_refilled;
   logic [23:0]        s4_tokens;
   logic [15:0]        s4_last;
   logic               s4_token_parity;
   logic [62:0]        s4_deficit_word;
+  logic signed [15:0] s4_own_deficit;
+  logic signed [14:0] s4_own_flow;
   logic [15:0]        s4_now;
   logic [13:0]        s4_length_l;
   logic [13:0]        s4_length_c;
@@ -545,12 +590,14 @@ module asfs_shard_datapath #(
   logic [23:0]        s4_rate_less_c;
   logic [23:0]        s4_burst_less_l;
   logic [23:0]        s4_burst_less_c;
-  logic signed [17:0] s4_credit_l [4];
-  logic signed [17:0] s4_credit_c [4];
   logic               s4_new_turn;
   logic               s4_same_aggregate;
   logic [13:0]        s4_quantum;
   logic [15:0]        s4_quantum_3;
+  logic [16:0]        s4_quantum_5;
+  logic [16:0]        s4_quantum_7;
+  logic signed [17:0] s4_minus_quantum;
+  logic signed [17:0] s4_minus_quantum_3;
   logic [4:0]         s4_errors;
 
   always_ff @(posedge clk) begin
@@ -572,14 +619,15 @@ module asfs_shard_datapath #(
     s4_token_key <= s3_token_key;
     s4_deficit_key <= s3_deficit_key;
     s4_token_use <= s3_token_use;
-    s4_deficit_use <= s3_deficit_use;
     s4_token_match <= (s3_token_key == s4_token_key);
-    s4_deficit_match <= (s3_deficit_key == s4_deficit_key);
+    s4_deficit_pending <= s3_deficit_use && (s3_deficit_key == s4_deficit_key);
     s4_refilled <= refilled;
     s4_tokens <= s3_token_forward ? s5_tokens : s3_tokens;
     s4_last <= s3_token_forward ? s5_last : s3_last;
     s4_token_parity <= s3_token_forward ? s5_token_parity : s3_token_parity;
-    s4_deficit_word <= s3_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s3_deficit_word;
+    s4_deficit_word <= deficit_word_s3;
+    s4_own_deficit <= s3_aggregate[0] ? deficit_word_s3[46:31] : deficit_word_s3[15:0];
+    s4_own_flow <= s3_aggregate[0] ? deficit_word_s3[61:47] : deficit_word_s3[30:16];
     s4_now <= s3_now;
     s4_length_l <= s3_length_l;
     s4_length_c <= s3_length_c;
@@ -592,14 +640,14 @@ module asfs_shard_datapath #(
     s4_rate_less_c <= 24'(s3_rate) - 24'(s3_length_c);
     s4_burst_less_l <= s3_burst_signed - 24'(s3_length_l);
     s4_burst_less_c <= s3_burst_signed - 24'(s3_length_c);
-    for (int j = 0; j < 4; j++) begin
-      s4_credit_l[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_l);
-      s4_credit_c[j] <= 18'(quantum_multiple[j]) - 18'(s3_length_c);
-    end
     s4_new_turn <= s3_new_turn;
     s4_same_aggregate <= s3_aggregate == s4_aggregate;
-    s4_quantum <= quantum_multiple[1][13:0];
-    s4_quantum_3 <= quantum_multiple[3];
+    s4_quantum <= quantum_1;
+    s4_quantum_3 <= quantum_3;
+    s4_quantum_5 <= quantum_5;
+    s4_quantum_7 <= quantum_7;
+    s4_minus_quantum <= -18'(quantum_1);
+    s4_minus_quantum_3 <= -18'(quantum_3);
     s4_errors[ERROR_TOKEN] <= s3_errors[ERROR_TOKEN] && !s3_token_forward;
     s4_errors[ERROR_DEFICIT] <= s3_errors[ERROR_DEFICIT] && !s3_deficit_forward;
     s4_errors[4:2] <= s3_errors[4:2];
@@ -610,7 +658,7 @@ module asfs_shard_datapath #(
   logic s4_deficit_forward;
 
   assign s4_token_forward = s4_token_use && s5_token_write && !s5_ring && s4_token_match;
-  assign s4_deficit_forward = s4_deficit_use && s5_deficit_write && !s5_ring && s4_deficit_match;
+  assign s4_deficit_forward = s4_deficit_pending && s5_deficit_granted;
 
   // Tokens. The forwarded path adds R or nothing to the S5 word and takes
   // every clamp and debit from sums prepared in S3.
@@ -669,8 +717,10 @@ module asfs_shard_datapath #(
   logic signed [14:0] flow_deficit;
 
   assign deficit_row = s4_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s4_deficit_word;
-  assign aggregate_deficit = s4_aggregate[0] ? deficit_row[46:31] : deficit_row[15:0];
-  assign flow_deficit = s4_aggregate[0] ? deficit_row[61:47] : deficit_row[30:16];
+  // The aggregate's own half is chosen ahead for both sources, so D and F
+  // leave the S5 flops through two selects that are settled from flops.
+  assign aggregate_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[46:31] : s5_deficit_fields[15:0]) : s4_own_deficit;
+  assign flow_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[61:47] : s5_deficit_fields[30:16]) : s4_own_flow;
 
   // flow choice
   logic known_l;
@@ -694,124 +744,151 @@ module asfs_shard_datapath #(
   logic [2:0] count_before;
   logic [2:0] count;
   logic       fresh;
-  logic [3:0] quanta;
 
   assign settled_ahead = s4_same_aggregate && s5_status == STATUS_GRANT;
   assign count_before = settled_ahead ? {1'b0, s5_rounds} : decide_count;
   assign count = crossed_count(count_before, decide_crossings, decide_idle, decide_blocked);
   assign fresh = count == FRESH;
-  assign quanta = 4'(s4_new_turn) - (fresh ? 4'd0 : 4'(signed'(count)));
 
-  // The added quanta are capped at 3Q and never lower D, so
-  // D2 = min(D0 + cQ - n, max(D0 - n, 3Q - n)). The choice between the three
-  // sums does not depend on the rounds added back after it, so each is
-  // prepared with its multiples of Q and one select picks the result.
-  logic signed [17:0] base;
-  logic signed [17:0] quantum_1;
-  logic signed [17:0] quantum_3;
-  logic signed [17:0] count_quanta;
-  logic signed [17:0] credit [4];
+  // The quanta added are capped at 3Q and never lower D, so the decision
+  // settles one of four starts: D0 + cQ (full), D0 itself when it is already
+  // above the limit (kept), 3Q (limit) or uQ for a fresh aggregate. D is
+  // added to every multiple (u + r)Q - n that the first two can call for, r
+  // from -3 to 6, beside the D-free sums mQ - n of the other two, m from 0
+  // to 6. The rounds count comes late from the crossings, so it only selects
+  // among finished sums.
+  logic signed [17:0] deficit_in;
+  logic signed [17:0] quantum_times [11];  // -3Q to 7Q
+  logic [13:0]        length;
+  logic [17:0]        length_inverse;
 
-  assign base = fresh ? 18'sd0 : 18'(aggregate_deficit);
-  assign quantum_1 = 18'(s4_quantum);
-  assign quantum_3 = 18'(s4_quantum_3);
+  assign deficit_in = 18'(aggregate_deficit);
+  assign quantum_times[0] = s4_minus_quantum_3;
+  assign quantum_times[1] = s4_minus_quantum <<< 1;
+  assign quantum_times[2] = s4_minus_quantum;
+  assign quantum_times[3] = 18'sd0;
+  assign quantum_times[4] = 18'(s4_quantum);
+  assign quantum_times[5] = 18'({s4_quantum, 1'b0});
+  assign quantum_times[6] = 18'(s4_quantum_3);
+  assign quantum_times[7] = 18'({s4_quantum, 2'b00});
+  assign quantum_times[8] = 18'(s4_quantum_5);
+  assign quantum_times[9] = 18'({s4_quantum_3, 1'b0});
+  assign quantum_times[10] = 18'(s4_quantum_7);
+  assign length = choose_c ? s4_length_c : s4_length_l;
+  assign length_inverse = ~18'(length);
 
-  always_comb begin
-    case (quanta)
-      4'hd: count_quanta = -quantum_3;
-      4'he: count_quanta = -(quantum_1 <<< 1);
-      4'hf: count_quanta = -quantum_1;
-      4'h1: count_quanta = quantum_1;
-      4'h2: count_quanta = quantum_1 <<< 1;
-      4'h3: count_quanta = quantum_3;
-      4'h4: count_quanta = quantum_1 <<< 2;
-      default: count_quanta = 18'sd0;
-    endcase
-    for (int j = 0; j < 4; j++) begin
-      credit[j] = choose_c ? s4_credit_c[j] : s4_credit_l[j];
-    end
-  end
+  logic signed [17:0] sum [10];
+  logic [9:0]         sum_negative;
+  logic [9:0]         sum_positive;
+  logic [15:0]        sum_deficit [10];
 
-  logic signed [17:0] full_sum [4];
-  logic signed [17:0] kept_sum [4];
-  logic signed [17:0] limit_sum [4];
-  logic [17:0]        full_save [4];
-  logic [17:0]        full_carry [4];
-  logic [17:0]        below_save;
-  logic [17:0]        below_carry;
-  logic               below_limit;
-  logic               above_limit;
+  // The carry word's free low bit takes the 1 that completes -n, and the
+  // sum without it gives D2 > 0 without a test for zero.
+  for (genvar r = 0; r < 10; r++) begin : sums
+    logic [17:0] save;
+    logic [17:0] carry;
 
-  for (genvar j = 0; j < 4; j++) begin : sums
-    asfs_carry_save #(.WIDTH(18)) u_full (
-      .a     (base),
-      .b     (count_quanta),
-      .c     (credit[j]),
-      .sum   (full_save[j]),
-      .carry (full_carry[j])
+    asfs_carry_save #(.WIDTH(18)) u_sum (
+      .a     (deficit_in),
+      .b     (s4_new_turn ? quantum_times[r + 1] : quantum_times[r]),
+      .c     (length_inverse),
+      .sum   (save),
+      .carry (carry)
     );
 
-    assign full_sum[j] = full_save[j] + full_carry[j];
-    assign kept_sum[j] = base + credit[j];
-    assign limit_sum[j] = quantum_3 + credit[j];
+    assign sum[r] = save + (carry | 18'd1);
+    assign sum_negative[r] = sum[r] < 18'sd0;
+    assign sum_positive[r] = signed'(save + carry) >= 18'sd0;
+    assign sum_deficit[r] = saturate(sum[r]);
   end
 
-  // D0 + cQ - 3Q - 1 and D0 - 3Q
-  asfs_carry_save #(.WIDTH(18)) u_below (
-    .a     (base),
-    .b     (count_quanta),
-    .c     (~quantum_3),
-    .sum   (below_save),
-    .carry (below_carry)
-  );
+  // Only 3Q - n of the D-free sums can be written above 32,767.
+  logic signed [17:0] credit [7];
+  logic [5:0]         credit_negative;
+  logic [15:0]        credit_deficit [7];
 
-  assign below_limit = signed'(below_save + below_carry) < 18'sd0;
-  assign above_limit = base >= quantum_3;
+  for (genvar m = 0; m < 7; m++) begin : credits
+    assign credit[m] = quantum_times[m + 3] - 18'(length);
+    if (m < 6) begin : sign
+      assign credit_negative[m] = credit[m] < 18'sd0;
+    end
+    assign credit_deficit[m] = (m == 3) ? saturate(credit[m]) : credit[m][15:0];
+  end
 
-  logic               use_full;
-  logic               use_kept;
-  logic signed [17:0] deficit_sum [4];
+  // The start is full for c <= 0 and for D0 + cQ <= 3Q, index c + 3.
+  logic [7:0] full_for;
+  logic       above_limit;
 
-  assign use_full = quanta[3] || quanta == 4'd0 || below_limit;
-  assign use_kept = above_limit;
+  assign full_for[3:0] = 4'b1111;
+  assign full_for[4] = deficit_in <= quantum_times[5];
+  assign full_for[5] = deficit_in <= quantum_times[4];
+  assign full_for[6] = deficit_in <= 18'sd0;
+  assign full_for[7] = deficit_in <= quantum_times[2];
+  assign above_limit = deficit_in >= quantum_times[6];
+
+  // Each start is settled on its own window: full on sums -count to
+  // 3 - count, kept on -u to 3 - u, fresh on credits u to u + 3 and limit
+  // on credits 3 to 6.
+  settlement_t full [7];
+  settlement_t kept;
+  settlement_t fresh_start;
+  settlement_t limit;
 
   always_comb begin
+    logic [15:0] window [4];
+
+    for (int v = 0; v < 7; v++) begin
+      for (int j = 0; j < 4; j++) begin
+        window[j] = sum_deficit[6 - v + j];
+      end
+      full[v] = settle(window, sum_negative[6 - v +: 3], sum_positive[6 - v]);
+    end
     for (int j = 0; j < 4; j++) begin
-      if (use_full) begin
-        deficit_sum[j] = full_sum[j];
-      end else if (use_kept) begin
-        deficit_sum[j] = kept_sum[j];
+      window[j] = s4_new_turn ? sum_deficit[2 + j] : sum_deficit[3 + j];
+    end
+    kept = settle(window, s4_new_turn ? sum_negative[2 +: 3] : sum_negative[3 +: 3],
+                  s4_new_turn ? sum_positive[2] : sum_positive[3]);
+    for (int j = 0; j < 4; j++) begin
+      window[j] = s4_new_turn ? credit_deficit[1 + j] : credit_deficit[j];
+    end
+    fresh_start = settle(window, s4_new_turn ? credit_negative[1 +: 3] : credit_negative[0 +: 3],
+                         (s4_new_turn ? credit[1] : credit[0]) > 18'sd0);
+    for (int j = 0; j < 4; j++) begin
+      window[j] = credit_deficit[3 + j];
+    end
+    limit = settle(window, credit_negative[3 +: 3], credit[3] > 18'sd0);
+  end
+
+  // The count arrives last, so it picks among the results for each of its
+  // values, with c = u - count.
+  settlement_t capped;
+  settlement_t by_count [7];
+  settlement_t settlement;
+
+  assign capped = above_limit ? kept : limit;
+
+  always_comb begin
+    for (int v = 0; v < 7; v++) begin
+      if (s4_new_turn ? full_for[7 - v] : full_for[6 - v]) begin
+        by_count[v] = full[v];
       end else begin
-        deficit_sum[j] = limit_sum[j];
+        by_count[v] = capped;
       end
     end
-  end
 
-  logic               turn_open;
-  logic [1:0]         rounds;
-  logic signed [17:0] deficit_settled;
-  logic [15:0]        deficit_next;
-
-  always_comb begin
-    turn_open = deficit_sum[0] > 18'sd0;
-    if (deficit_sum[0] >= 18'sd0) begin
-      rounds = 2'd0;
-    end else if (deficit_sum[1] >= 18'sd0) begin
-      rounds = 2'd1;
-    end else if (deficit_sum[2] >= 18'sd0) begin
-      rounds = 2'd2;
-    end else begin
-      rounds = 2'd3;
-    end
-    deficit_settled = deficit_sum[rounds];
-    if (deficit_settled > 18'sd32767) begin
-      deficit_next = 16'h7fff;
-    end else if (deficit_settled < -18'sd32768) begin
-      deficit_next = 16'h8000;
-    end else begin
-      deficit_next = deficit_settled[15:0];
+    settlement = fresh ? fresh_start : '0;
+    for (int v = 0; v < 7; v++) begin
+      settlement = settlement | (by_count[v] & {19{count == 3'(v - 3)}});
     end
   end
+
+  logic        turn_open;
+  logic [1:0]  rounds;
+  logic [15:0] deficit_next;
+
+  assign turn_open = settlement.open;
+  assign rounds = settlement.rounds;
+  assign deficit_next = settlement.deficit;
 
   // flow deficit, only when both heads were known
   logic signed [16:0] flow_sum;
@@ -844,7 +921,6 @@ module asfs_shard_datapath #(
   logic          s5_flow;
   logic [13:0]   s5_length;
   logic [4:0]    s5_errors;
-  logic [61:0]   s5_deficit_fields;
   logic          s5_deficit_parity;
 
   always_ff @(posedge clk) begin
@@ -853,11 +929,13 @@ module asfs_shard_datapath #(
       s5_ring <= 1'b0;
       s5_token_write <= 1'b0;
       s5_deficit_write <= 1'b0;
+      s5_deficit_granted <= 1'b0;
     end else begin
       s5_request <= s4_request;
       s5_ring <= s4_ring;
       s5_token_write <= grant || rate_status || (s4_ring && ring_token_write);
       s5_deficit_write <= grant || (s4_ring && ring_deficit_write);
+      s5_deficit_granted <= grant && !s4_ring;
     end
   end
 
