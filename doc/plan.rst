@@ -211,19 +211,21 @@ number of flipped bits and corrects none ("Fault-Tolerant Design", section
 grant and mended by its next write.
 
 The per-aggregate state that every pick looks at is kept in flip-flops
-beside the tables: two head-known bits, a rate-blocked bit, an open-turn bit
-and a 2-bit rounds-owed count. That is 6 bits an aggregate, or 2,304 flops
-at A = 384. Each group also has a pointer register, kept both as an index and
-as a mask of the indices at or above it.
+beside the tables: two head-known bits, two empty bits, a rate-blocked bit,
+an open-turn bit and a 3-bit rounds count (*brocket-asfs interface*, section
+"Scheduling"). The count runs from three rounds owed to three rounds due,
+and its eighth code marks a fresh aggregate, which needs no flop of its own
+because the fresh bit is only set while the count is 0. That is 9 bits an
+aggregate, or 3,456 flops at A = 384, 4,608 at 512 and 6,912 at 768. The
+picker holds seven of them. The empty bits of each flow sit in its update
+stream and follow the head-known bit one edge later, as the picker's state
+flops run one cycle behind the rule. Each group also has a pointer
+``cur[g]`` and a resume start ``rs[g]``, both kept as indices only. The
+masks that the searches need, of the indices at or above each, are decoded
+for the next request's group on the way into its candidate flops.
 
-The fairness change of review row W1 (*brocket-asfs interface*, section
-"Scheduling") is specified but not yet in the RTL. It replaces the
-rounds-owed count by a 3-bit rounds count and adds two empty bits. The
-count runs from three rounds owed to three rounds due, and its eighth code
-marks a fresh aggregate, which needs no flop of its own because the fresh
-bit is only set while the count is 0. That makes 9 bits an aggregate, or
-3,456 flops at A = 384, 4,608 at 512 and 6,912 at 768. The change adds
-these flops to a shard at A = 384:
+The RTL of the rule of review finding W1 adds and removes these flops in a
+shard at A = 384, counted from the RTL against the RTL without the rule:
 
 .. list-table::
    :header-rows: 1
@@ -231,36 +233,48 @@ these flops to a shard at A = 384:
    * - flops
      - count
      - stage
-   * - third bit of the rounds count (rounds due, fresh mark)
+   * - third bit of the rounds count
      - 384
-     - state update, from S1's passes and S4's result
-   * - empty bits, two an aggregate
-     - 768
-     - update path, at the edge that changes the head-known bit
-   * - candidate masks of the next group for a count of 2 or more and of 3
-     - 192
+     - state flops, from the crossing unit and the S5 grant
+   * - empty bits, two an aggregate, and the stage of each update stream
+       that sets them
+     - 790
+     - update streams, one edge after the head-known bit
+   * - candidates of the next group: counts of 2 or more and of 3, open
+       turns split by the idle bit, resume mask
+     - 384
      - S0, registered into S1
-   * - least count m of an owed pick, in one copy for every eight candidates
-     - 24
-     - S1, registered into S2
-   * - rounds count and fresh mark of the requests in S3 and S4
-     - 8
-     - S2 to S4
-   * - 5Q and 7Q of each group, registered beside Q and 3Q
-     - 136
-     - quantum registers, read by S3
+   * - pointer masks of the four groups, now decoded from the index
+     - -384
+     -
+   * - resume starts ``rs[g]``, as indices
+     - 28
+     - loaded from the pick in S2
+   * - copies for every eight candidates: the crossing unit's group and the
+       S4 and S5 picks' match with it (72), the owed pick's m (36), four more
+       S5 outcome bits (48)
+     - 156
+     - S1 and S4, registered
+   * - picks in S3 and S4 against each candidate, loaded a cycle ahead, in
+       place of the S4 slot, the pick mask and two slot matches
+     - -24
+     - S1
+   * - counts, crossings, empty and rate-blocked bits carried from S2 to S5
+     - 38
+     - S2 to S5
+   * - Q, 3Q, 5Q, 7Q, -Q and -3Q of the request's group and the
+       aggregate's own D and F, in place of the eight sums of S3
+     - -11
+     - S3, registered into S4
    * - total
-     - 1,512
+     - 1,361
      -
 
-At 0.3645 um2 a scan flop these take 551 um2 before their next-state logic.
-The outline is frozen for 52% with 9,732 um2 of cells, taps and macros on a
-core of 18,715 um2, so the flops alone would bring the shard to about 55%,
-outside the 52% +/- 1 of the floorplan rules. Without the empty bits the
-change would still come to 53.5%, and the round-due bit of the first
-proposal alone to 52.7%. The outline or its utilization window therefore
-has to be settled before the change goes into the RTL, and the figures above
-are to be replaced by the first synthesis of the changed RTL.
+At 0.3645 um2 a scan flop these take about 496 um2. The synthesized cells
+of the shard grew from about 6,260 um2 to about 8,940 um2 with the rule, and
+the rest of the growth is its logic. At 52% that would take the shard die
+past its area goal, so the floorplan sizes the shard core at 67% (see RTL
+freeze).
 
 The single-port config macro is read by S1 and written only by the ring and
 the sweep. A ring write takes a stolen pipeline slot (see Pipeline and
