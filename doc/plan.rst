@@ -324,17 +324,21 @@ the request.
      - S2 read
      - shard
      - macro data, parity check, forwards from S6 and S5, head write-through,
-       ``now - L`` and the first partial products of the refill
+       ``now - L`` and the first partial products of the refill, the
+       aggregate's rounds count, empty and rate-blocked bits from the
+       crossing unit
    * - 6
      - S3 refill
      - shard
      - refill product finished, clamp candidates, weighted lengths, forward
-       from S5, sums and limits of the rounds count for S4
+       from S5, the rounds count after the crossings of this cycle, the
+       multiples of the group quantum for S4
    * - 7
      - S4 decide
      - shard
-     - eligibility, flow choice, debits, 3Q limit, turn end and rounds owed,
-       forward of its own result
+     - eligibility, flow choice, debits, rounds count at the decision, D added
+       to every multiple of Q that the count can call for, 3Q limit, 16-bit
+       saturation, turn end and rounds owed, forward of its own result
    * - 8
      - S5 write
      - shard
@@ -412,43 +416,57 @@ over S2 and S3 for the same reason. S2 starts ``now - L`` and the partial
 products of ``R * elapsed`` (16 x 10 bits) once the read data arrives, and
 S3 only finishes the product and the clamp.
 
-The fairness change keeps both loops as they are. In S1 the searches and
-the in-flight count do not change, and the resume search takes its start
-from a second pointer register per group, ``rs[g]``, kept like ``cur[g]`` as
-an index and a mask (4 x 103 flops). Every pick loads it with the aggregate
-after the picked one, from the find-first's own output, as a new turn loads
-``cur[g]``. An owed pick needs m, the
-least count among the held aggregates, which two OR reductions over the
-held candidates find beside the find-first, from the two added candidate
-masks, and which ends in flops. The request after an owed pick takes the
-lowered counts from those flops, where the released rule takes its clear of
-the counts, so no gate is added in series on the path from the in-flight
-count to the pick. The crossings are applied from flops in the cycle after
-the pick. The owed crossings and the passes of one pick fall in that pick's
-group, so the state update takes the passes one cycle ahead of the rule,
-beside the owed crossings, and one crossing unit of A/4 aggregates serves
-all four groups. A decision on an aggregate that such an early pass has
-already crossed takes that crossing again from its own count. Because the
-unit works on the group of the pick in S2, that pick reads its aggregate's
-count, empty bits and rate-blocked bit from the unit with an A/4-way select
-instead of an A-way one.
+The rounds count keeps both loops as they are. In S1 the searches do not
+change, and the in-flight count takes the picks in S3 and S4 from flops
+loaded a cycle ahead, one or both of them against each candidate. The
+resume start ``rs[g]`` is written from the pick's index in S2. A pick in the
+next request's group loads that request's pointer and resume masks directly
+from its own search masks, so S1 starts from flops and sees both at once. An
+owed pick needs m, the least count among the held aggregates, which two OR
+reductions over the held candidates find beside the find-first, from the two
+added candidate masks. m ends in flops, as its thresholds in one copy for
+every eight candidates, and the request after an owed pick in the same
+group takes the lowered counts from them. No gate is therefore added in
+series on the path from the in-flight count to the pick.
 
-S2 reads the rounds count and the fresh mark of its aggregate a cycle ahead,
-as it reads the head-known bits, so S3 has them from flops. S3 then selects
-the multiple ``c = u - rc`` of the group quantum (from -3 to 4), and
-prepares for each flow the four sums ``(c + j) * Q - n`` (j from 0 to 3) of
-the released design, a second group of four without the count's quanta for
-a deficit already above 3Q, the sums ``(3 + j) * Q - n`` that follow when
-the limit applies, and the two limits ``(3 - c) * Q`` and ``3 * Q``. For a fresh aggregate the prepared sums
-are already the result, since its deficit counts as 0. S4 keeps one add of
-D in series. It adds D to both groups of sums, compares D with the two
-limits beside the adders, and chooses among the groups in the final select
-that already picks the rounds owed, which takes one more gate level. When
-the request just ahead decided the same aggregate, S4 forwards D2 from
-before its rounds were added back, so that the multiple comes only from the
-new-turn mark and from a crossing in that cycle, both known from flops. The
-16-bit saturation is one more test of the sum's upper bits beside the sign
-tests. The S4 slack must be checked on the first synthesis of the change.
+The state flops run one cycle behind the rule, and the crossings are
+applied from flops. Every crossing of a cycle falls in the group of the
+last pick: its owed crossings and, one cycle ahead of the rule, its passes.
+One crossing unit of A/4 aggregates therefore serves all four groups, and
+the state update only selects its result. The unit's group is that of the
+pick now in S2, registered in one copy for every eight candidates, because
+it selects every input of the unit. A grant on an aggregate that such an
+early pass has already crossed takes that crossing again from its own
+count, and the pass of the aggregate in S4 clears its open turn only after
+the decision. The pick in S2 reads its aggregate's count after the owed
+crossings, and its empty and rate-blocked bits, from the unit with an
+A/4-way select instead of an A-way one, so the select follows one crossing.
+S3 applies the pass, or takes the count just settled by a grant of the same
+aggregate, then adds the owed crossings of its own cycle and registers the
+count for S4. S4 takes the crossings that still land before its decision
+(none, a pass, m or m + 1) from flops as well.
+
+S3 selects Q and 3Q of the request's group from their registers, forms 5Q,
+7Q, -Q and -3Q from them, and registers these with the aggregate's own D
+and F from its deficit row, so that S4 starts from flops. In S4 the count
+comes last, from the crossings, so it only selects among finished results.
+S4 adds D to every multiple ``(u + r) * Q - n`` that the count can call
+for, with r from -3 to 6, in ten carry-save adders, and forms beside them
+the seven D-free sums ``m * Q - n`` (m from 0 to 6) of a fresh start and of
+the 3Q limit. Every sum with D is saturated to 16 bits, and so is
+``3 * Q - n``, the only D-free sum that can pass 32,767. The sums of one
+start step up by Q and do not wrap, so the rounds owed are the number of
+negative sums among the first three of its window of four, and D is written
+from the first sum that is not negative, or from the fourth. Each of the
+seven counts settles its own window, from ``D + c * Q - n`` up, and so do a
+start that keeps a D already above 3Q, the 3Q limit and a fresh start. The
+compares of D with 3Q and with ``(3 - c) * Q`` run beside the adders, and the
+count drives only the last select. ``D2 > 0`` comes from the carry-save sum
+before its +1, without a test for zero. When the request just ahead granted
+the same aggregate, S4 takes its written D and its rounds owed from the S5
+flops and applies the crossings of its own cycle to that count. The S4
+slack is measured in the layout of the rule (run record *Layout of the W1
+rule*).
 
 A ring access to a table steals one pipeline slot. The shard raises
 ``cfg_hold`` for a cycle, the top dispatches nothing to that shard once, and
