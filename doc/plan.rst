@@ -611,7 +611,8 @@ Partitions and floorplan
 ------------------------
 
 Utilization counts standard cells and macros over the core area, as the
-flow and sign-off count it. Shards start at 52%.
+flow and sign-off count it. Shards were planned at 52%, and the floorplan
+sizes the shard core at 67% (see RTL freeze).
 
 The shard outline is first derived for A = 512. The cell area is the
 trial estimate, and the macro area follows from the macro sizes. The first
@@ -916,7 +917,7 @@ these figures.
    * - rule
      - figure
    * - shard utilization at the floorplan, cells and macros
-     - 52% +/- 1
+     - 67% +/- 1 (``CORE_UTILIZATION``)
    * - die outline
      - 2:1
    * - channels between shards
@@ -1630,22 +1631,42 @@ The outline freezes with it. The shard die is 141.1 x 141.2 um (core
 rectangle with 11.97 and 11.88 um channels (runs/placement.rst, shard-5
 and top-4).
 
-The floorplan stage still sizes the shard from its synthesized cells at
-52%, and the goals on die area in the limits hold the outline to these
-figures. Release 1.1's shard die is 140.724 x 140.670 um (19,796 um2,
-goal 19,950 um2), and its top die is 678.82 x 339.41 um (230,398 um2, goal
-231,700 um2), still 2.0:1, with channels of 11.96 and 11.88 um.
+The floorplan stage sizes the shard core from its synthesized cells at
+the flow's ``CORE_UTILIZATION``, and the goals on die area in the limits
+hold the outline near these figures. Release 1.1 was sized at 52%. Its
+shard die is 140.724 x 140.670 um (19,796 um2, goal 19,950 um2), and its
+top die is 678.82 x 339.41 um (230,398 um2, goal 231,700 um2), still 2.0:1,
+with channels of 11.96 and 11.88 um.
+
+The rule of review finding W1 took the synthesized cells from about
+6,260 um2 to about 8,940 um2 (see Shard memories). At 52% the core would
+then need (8,936.4 + 3,370.8) / 0.52 = 23,668 um2 before the taps, more
+than the shard's goal for the whole die, so the core is sized at 67%. The
+floorplan stage reads:
+
+.. list-table:: Shard floorplan stage
+   :header-rows: 1
+
+   * - RTL
+     - utilization
+     - cells
+     - die
+   * - without the rule
+     - 52%
+     - 6,258.5 um2
+     - 140.940 x 140.940 um, 19,864 um2
+   * - with the rule
+     - 67%
+     - 8,936.4 um2
+     - 140.238 x 140.130 um, 19,652 um2
+
+With the rule the core is 135.918 x 135.810 um and holds 3,370.8 um2 of
+macros. The top die of this RTL comes from its layout (run record *Layout
+of the W1 rule*).
 
 From here on an RTL change needs a reason from a report, a review finding or
 a failing test, and the commit message names it. The flow, constraints,
 testbench and sign-off configuration are not frozen.
-
-The fairness change of review row W1 and of the review of its rule is not
-in the table below, because the RTL does not have it yet. When it is made,
-its row names that review, and the model check, the bench at both levels
-with its byte-share case, coverage, mutants, gate simulation and sign-off of
-both levels run again, since the shard's cells change and its outline or
-utilization with them (see Shard memories).
 
 The changes since the freeze are listed below.
 
@@ -1673,5 +1694,21 @@ The changes since the freeze are listed below.
        ring, a short ring reset let old words out, a PLL control write was
        lost, and shard registers missed a ring reset without a core clock
        (doc/design_review.rst, D1 to D5; runs/reset_repairs.rst)
-     - the model check and the bench with a case for each fault; the layout
-       and sign-off of both levels are still to run
+     - the model check and the bench with a case for each fault, and the
+       layout and sign-off of both levels in the same rebuild as the W1 rule
+       (next row)
+   * - The deficit round robin takes the rule of review finding W1: a 3-bit
+       rounds count with a fresh mark in place of the 2-bit count of rounds
+       owed, two empty bits an aggregate, a resume start per group, the
+       crossings in one unit of A/4 aggregates, and a grant that settles the
+       whole count into D. Quanta never take D above 3Q, and D is written
+       saturated to 16 bits. The shard core is sized at 67%. The reference
+       model and the testbench moved with it.
+     - review finding W1, where 64-byte aggregates got 89% of the group's
+       mean bytes at one request every fourth cycle, fault D6, where a
+       rate-limited aggregate's D wrapped after 24 rate-block periods, and
+       the review of the rule, G1 to G7 (doc/design_review.rst)
+     - the model check, the bench at both levels with the byte-share and
+       deficit-bound cases, coverage, mutants, and the layout and sign-off
+       of both levels (see the runs records, among them *Layout of the W1
+       rule*)
