@@ -1503,17 +1503,18 @@ Shift runs at 100 MHz, with ``test_clk`` selected at the PLL output and the
 reset synchronizers bypassed by ``test_mode``, except the shard registers'
 own (see Clocks, resets and modes). A chain never changes clock
 domain, so there are no lock-up latches between domains. The per-aggregate
-flops alone are 2,304 a shard at A = 384, and 3,456 with the fairness change
-(see Shard memories), so each core chain will hold about 2,000 flops
-(estimate), and about 2,750 with the change. The chain lengths are not yet
-measured. A shift simulation through every chain checks the stitching.
+flops alone are 3,456 a shard at A = 384. The shard of top-9, without the
+rule of review finding W1, had 6,271 scan flops in its three chains
+(runs/top_route.rst). The rule adds 1,361 flops (see Shard memories), and
+the scan shift check counts the chains of every build. A shift simulation
+through every chain checks the stitching.
 
 Aggregates per shard
 --------------------
 
 A is a parameter of ``asfs_shard``, from 384 to 768, and 512 was planned. It
-sets the number of SRAMs, the per-aggregate flops (6 A, and 9 A with the
-fairness change), the width of the pick (A/4 candidates) and the outline.
+sets the number of SRAMs, the per-aggregate flops (9 A), the width of the
+pick (A/4 candidates) and the outline.
 The cell areas for 384 and 768 below are the trial estimate scaled in
 proportion to A. This overstates the change, because the pipeline and the
 top do not grow with A.
@@ -1538,9 +1539,9 @@ top do not grow with A.
      - 3,652 um2
      - 5,758 um2
    * - per-aggregate flops
-     - 2,304
-     - 3,072
+     - 3,456
      - 4,608
+     - 6,912
    * - cell area (estimate)
      - 2,250 um2
      - 3,000 um2
