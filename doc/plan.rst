@@ -218,8 +218,7 @@ and its eighth code marks a fresh aggregate, which needs no flop of its own
 because the fresh bit is only set while the count is 0. That is 9 bits an
 aggregate, or 3,456 flops at A = 384, 4,608 at 512 and 6,912 at 768. The
 picker holds seven of them. The empty bits of each flow sit in its update
-stream and follow the head-known bit one edge later, as the picker's state
-flops run one cycle behind the rule. Each group also has a pointer
+stream and follow the head-known bit one edge later. Each group also has a pointer
 ``cur[g]`` and a resume start ``rs[g]``, both kept as indices only. The
 masks that the searches need, of the indices at or above each, are decoded
 for the next request's group on the way into its candidate flops.
@@ -254,9 +253,9 @@ shard at A = 384, counted from the RTL against the RTL without the rule:
        S4 and S5 picks' match with it (72), the owed pick's m (36), four more
        S5 outcome bits (48)
      - 156
-     - S1 and S4, registered
+     - registered from S1 to S4
    * - picks in S3 and S4 against each candidate, loaded a cycle ahead, in
-       place of the S4 slot, the pick mask and two slot matches
+       place of the S4 slot, the last pick's mask and two slot matches
      - -24
      - S1
    * - counts, crossings, empty and rate-blocked bits carried from S2 to S5
@@ -450,7 +449,7 @@ S3 selects Q and 3Q of the request's group from their registers, forms 5Q,
 7Q, -Q and -3Q from them, and registers these with the aggregate's own D
 and F from its deficit row, so that S4 starts from flops. In S4 the count
 comes last, from the crossings, so it only selects among finished results.
-S4 adds D to every multiple ``(u + r) * Q - n`` that the count can call
+S4 forms ``D + (u + r) * Q - n`` for every multiple that the count can call
 for, with r from -3 to 6, in ten carry-save adders, and forms beside them
 the seven D-free sums ``m * Q - n`` (m from 0 to 6) of a fresh start and of
 the 3Q limit. Every sum with D is saturated to 16 bits, and so is
