@@ -6,15 +6,15 @@ brocket-asfs is a 900 MHz ASAP7 scheduler built from eight hardened
 PLL. Before design work began, its plan was reviewed against the
 requirements by working concrete cases through it. R1 to R12 come from the
 first review, and S1 to S6 from a second review of the corrected plan. P1
-and P2 record later changes of the plan, and W1 is a weakness found since,
-which is still open. F1 to F11 come from a review of the fairness rule
-first proposed for W1, and G1 to G7 from a review of the revised rule, each
-made against the requirements and the changed specification alone. The
-revised rule is written as patches of the specification, the model, the
-RTL and the bench in ``eco/w1/``, which the RTL does not have yet (runs
-record *Byte shares under interleaved turns*). D1 to D6 are faults found by
-driving the block at its ports against the specification. The RTL has the
-repairs of D1 to D5, and they have not been laid out yet.
+and P2 record later changes of the plan, and W1 is a weakness found since.
+F1 to F11 come from a review of the fairness rule first proposed for W1,
+and G1 to G7 from a review of the revised rule, each made against the
+requirements and the changed specification alone (runs record *Byte shares
+under interleaved turns*). The RTL has the revised rule. D1 to D6 are
+faults found by driving the block at its ports against the specification.
+The RTL has the repairs of D1 to D5, and the rule mends D6. The repairs and
+the rule are laid out together in one rebuild, whose result goes into the
+run record *Layout of the W1 rule*.
 
 B1 to B7 come from a review of the boundary register on the update inputs
 (doc/plan.rst, Boundary register on the update inputs). That register is an
