@@ -266,12 +266,13 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - Every circuit of the pointer credits every backlogged aggregate one
        quantum. A crossing that finds nothing owed keeps the round as a
        round due in a signed rounds count, and the next grant adds it
-       (*brocket-asfs interface*, section "Crossings", in the patch), and
-       open turns are resumed in turn (G1). In the patches of ``eco/w1/``,
-       not yet in the RTL, because its first implementation is too large
-       and too slow (F10, G2).
-     - bench run ``drr``, byte-share case (89% on the released RTL); model,
-       ``eco/run.sh model`` (99.4% in the bench configuration)
+       (*brocket-asfs interface*, section "Crossings"), and open turns are
+       resumed in turn (G1). The RTL has the rule, with the crossings of
+       each cycle applied in one unit of A/4 aggregates (G2). Its layout
+       goes into the run record *Layout of the W1 rule*.
+     - bench run ``drr``, byte-share cases at one request every 1, 2, 4 and
+       8 cycles (89% on the released RTL); model, ``eco/run.sh model``
+       (99.4% in the bench configuration)
    * - F1
      - An owed pick cleared every rounds-owed count of the group, so debts
        of 1 and 3 rounds were forgiven alike. Every cycle, ten aggregates
@@ -385,25 +386,27 @@ hand-off. Each is listed with the run that shows its fix or its state.
        carry on the model, against the 95% that the byte-share figure
        claimed.
      - high
-     - In the patches of ``eco/w1/``: the resume search starts from
-       ``rs[g]``, which every pick moves past the picked aggregate, so open
-       turns are resumed in turn (74.2% to 98.5% in that case). The figure
-       keeps its head-load condition, and an aggregate bound by what its
-       heads carry is stated apart, with the least figure seen (92%).
+     - The resume search starts from ``rs[g]``, which every pick moves past
+       the picked aggregate, so open turns are resumed in turn (74.2% to
+       98.5% in that case). The figure keeps its head-load condition, and an
+       aggregate bound by what its heads carry is stated apart, with the
+       least figure seen (92%).
      - model, ``eco/fairness.py`` sets (least 96.7% where the condition
-       holds); the bench patch's byte-share cases at one request every 1,
+       holds); bench run ``drr``, byte-share cases at one request every 1,
        2, 4 and 8 cycles
    * - G2
      - The added flops alone take the frozen shard outline from 52% to
        54.9%, outside the floorplan's 52% +/- 1, and sizing the outline for
        52% needs more than the outline goal of 19,950 um2.
      - high
-     - None in the rule. The floorplan sizes the core for 52% from the
-       synthesized cells, so the outline grows. The first synthesis of the
-       rule's RTL counted 73,587 cells (47,359 before) and a 155.6 x 155.5 um
-       core, so the outline goals of both levels would fail. The RTL does
-       not take the rule until its implementation is smaller.
-     - floorplan report of the shard; sign-off goal ``die_area_um2``
+     - None in the rule. Its first implementation, with the crossings at
+       every aggregate, counted 73,587 cells (47,359 before) and a 155.6 x
+       155.5 um core at 52%. The RTL applies the crossings of each cycle in
+       one unit of A/4 aggregates instead, and the floorplan sizes the
+       shard core at 67% (doc/plan.rst, RTL freeze), which keeps the die
+       of the floorplan stage within its goal.
+     - floorplan report of the shard; sign-off goal ``die_area_um2``; run
+       record *Layout of the W1 rule*
    * - G3
      - The plan had the crossings of an owed pick applied a cycle after the
        pick and S3 choose the quantum multiple, while Decide counts an owed
@@ -412,19 +415,19 @@ hand-off. Each is listed with the run that shows its fix or its state.
        with D = 0 and its turn closed, where the rule gives D = 1,500 and an
        open turn.
      - medium
-     - In the RTL patch, S4 works out the multiple itself, from the
-       crossings that land before the decision. The plan's paragraph is to
-       be rewritten with the implementation.
-     - model check of the patched tree (every bench run replayed through
-       the model)
+     - S4 works out the count itself, from the count read in S3 and the
+       crossings that land before the decision, and the count only selects
+       among sums prepared for each of its values (doc/plan.rst, Pipeline
+       and latency).
+     - model check (every bench run replayed through the model)
    * - G4
      - With Q = 16,383 a decision forwarded the unsaturated deficit, and the
        next grant read 32,767 where the rule gives 32,703. The text did not
        say that credit above 32,767 is lost when 3Q exceeds the field.
      - low
-     - The RTL patch writes and forwards the saturated deficit, and "Byte
-       shares" in the interface patch states the loss.
-     - model check of the patched tree
+     - The RTL writes and forwards the saturated deficit, and
+       *brocket-asfs interface*, section "Byte shares", states the loss.
+     - model check
    * - G5
      - A request that picked an aggregate with a bad config word and found
        both heads cleared at Decide gave NONE without the parity-error flag
@@ -446,9 +449,9 @@ hand-off. Each is listed with the run that shows its fix or its state.
        Crossings said the aggregate on which a new turn starts is not
        crossed, and the two readings give a different D.
      - low
-     - Pick in the interface patch names the picked aggregate among those
-       crossed, as the model and the RTL patch do.
-     - model check of the patched tree
+     - Pick in *brocket-asfs interface* names the picked aggregate among
+       those crossed, as the model and the RTL do.
+     - model check
    * - D1
      - A core reset of 4 cycles while a shard config read or a read of top
        register 2 crossed to the core domain left the access unanswered and
@@ -498,11 +501,11 @@ hand-off. Each is listed with the run that shows its fix or its state.
        each rate-block period gained Q - n of deficit a period until D
        wrapped to -32,508 after 24 periods.
      - medium
-     - In the patches of ``eco/w1/``: quanta added never take D above 3Q and
-       D is written saturated to 16 bits (the revised rule of W1). Open in
-       the RTL.
-     - the bench patch's case of 26 rate-block periods in run ``rate`` (fails
-       on the RTL: D read -32,508 in the 21st period)
+     - Quanta added never take D above 3Q, and D is written saturated to 16
+       bits. Both are part of the rule of W1, which the RTL has, and are laid
+       out with it (run record *Layout of the W1 rule*).
+     - the case of 26 rate-block periods in run ``rate``, which failed on
+       the RTL without the rule (D read -32,508 in the 21st period)
    * - B1
      - Top-6 missed setup on the update words into shards 0 and 4 by 64.7 ps,
        so with the old 250 ps shard share the top's arrival would have been at
