@@ -60,8 +60,8 @@ hand-off. Each is listed with the run that shows its fix or its state.
        older picks in flight and it is neither rate-blocked nor owing
        rounds, and the current aggregate keeps its turn only while it is
        available. The turn-end report names the aggregate, and an overdraft
-       is kept as a saturating rounds-owed count that the picker skips and
-       counts down.
+       is kept as up to three rounds owed in the rounds count, which the
+       picker skips and counts down, with the rest left in D (W1, F5).
      - bench run ``drr``
    * - R3
      - Flow X.L holds packets and a known head when a core reset (direct,
@@ -187,16 +187,17 @@ hand-off. Each is listed with the run that shows its fix or its state.
        ``clk_east``, both tapped from the tree at leaf level. The port
        budgets count from the tree's mean arrival at the port registers,
        which the forwarded clocks share.
-     - a flow check of the forwarded clocks' arrival against the port
-       registers, not yet written
+     - own check of the forwarded clocks against their edge's port
+       registers on the routed top (``make own-checks``)
    * - S2
      - The only backlogged aggregate of a group owes a round. The picker
        skips it and no other pick moves the pointer past it, so its count
        never falls and the group answers NONE from then on.
      - high
      - Fixed by the owed-round search. When no aggregate of the group is
-       available, the picker takes the first one that owes rounds and clears
-       the group's counts.
+       available, the picker takes the first one that owes rounds and lowers
+       every count of the group by the least count among the held aggregates
+       (F1).
      - bench run ``drr``
    * - S3
      - After a core reset the buffer manager sends the updates it queued
@@ -333,7 +334,7 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - The 3Q limit caps only the quanta added and never lowers D. A ring
        reset returns the registers at a cycle in no stated order against
        the requests, as a register write does.
-     - none yet; a directed case goes into the bench with the RTL change
+     - none; no bench case lowers Q(g) below a third of D
    * - F7
      - A tick or rate-block period lowered below the running count: the
        specification had the counts end at P - 1 only.
@@ -793,7 +794,9 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - The review table kept W1 open, but the README and the integration
        notes did not list it.
      - medium
-     - Both list it with its figure and where the figure comes from.
+     - Both list the open review rows with their figures and where the
+       figures come from. W1 is mended in the RTL, and the integration notes
+       state the byte shares that the block keeps.
      - 7565afa
    * - H5
      - CI took 42 to 48 minutes against the 20-minute aim, bound by the
