@@ -27,8 +27,12 @@ shard-9 in every final report.
 
 The RTL has changed since release 1.1, and its block has not been laid out
 yet. The reset paths and handshakes were repaired (review rows D1 to D5).
-The behaviour below is that of the present RTL, and the sizes, pins and
-figures are release 1.1's, which the next layout will replace.
+The aggregates of a group that stay backlogged get the byte shares given in
+*brocket-asfs interface*, section "Byte shares", and quanta never take an
+aggregate's deficit above three quanta of its group, with the deficit
+written saturated to 16 bits (section "Decide (S4)"). The behaviour below
+is that of the present RTL, and the sizes, pins and figures are release
+1.1's, which the rebuild will replace.
 
 Pins
 ----
@@ -506,20 +510,6 @@ the chip team should know them:
      - 0 ps
      - From a grant FIFO's read pointer to ``gnt1_data[23]``. The worst
        path between registers has +14.5 ps.
-
-Two functional weaknesses are open as well. Review finding W1: with a
-group's requests every fourth cycle, aggregates with 64-byte packets got
-89% of the group's mean bytes (the byte-share case of the ``drr`` run in
-the bench patch of ``eco/w1/``), because several open turns of the deficit
-round robin interleave and a turn passed while open gets nothing for that
-round. Review row D6: a rate-limited aggregate that is given a new-turn
-grant and then a RATE in each rate-block period gains deficit until the
-16-bit field wraps from credit to debt, after which it is served once in
-four turns for a while. The revised rule in ``eco/w1/`` mends both (every
-aggregate of that case gets at least 95% of the mean, and D stays within
-3Q), and the RTL does not have it yet because its first implementation
-does not fit the shard's outline or clock (doc/design_review.rst, W1, D6,
-G2).
 
 Integration results on the final top
 ------------------------------------
