@@ -269,11 +269,9 @@ shard at A = 384, counted from the RTL against the RTL without the rule:
      - 1,361
      -
 
-At 0.3645 um2 a scan flop these take about 496 um2. The synthesized cells
-of the shard grew from about 6,260 um2 to about 8,940 um2 with the rule, and
-the rest of the growth is its logic. At 52% that would take the shard die
-past its area goal, so the floorplan sizes the shard core at 67% (see RTL
-freeze).
+At 0.3645 um2 a scan flop these take about 496 um2 of the 2,680 um2 by
+which the rule grew the synthesized cells, and the rest is its logic. The
+floorplan therefore sizes the shard core at 67% (see RTL freeze).
 
 The single-port config macro is read by S1 and written only by the ring and
 the sweep. A ring write takes a stolen pipeline slot (see Pipeline and
@@ -1638,11 +1636,10 @@ shard die is 140.724 x 140.670 um (19,796 um2, goal 19,950 um2), and its
 top die is 678.82 x 339.41 um (230,398 um2, goal 231,700 um2), still 2.0:1,
 with channels of 11.96 and 11.88 um.
 
-The rule of review finding W1 took the synthesized cells from about
-6,260 um2 to about 8,940 um2 (see Shard memories). At 52% the core would
-then need (8,936.4 + 3,370.8) / 0.52 = 23,668 um2 before the taps, more
-than the shard's goal for the whole die, so the core is sized at 67%. The
-floorplan stage reads:
+With the rule of review finding W1, a core at 52% would need
+(8,936.4 + 3,370.8) / 0.52 = 23,668 um2 before the taps, more than the
+shard's goal for the whole die, so the core is sized at 67%. The floorplan
+stage reads:
 
 .. list-table:: Shard floorplan stage
    :header-rows: 1
