@@ -418,8 +418,8 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - medium
      - S4 works out the count itself, from the count read in S3 and the
        crossings that land before the decision, and the count only selects
-       among sums prepared for each of its values (doc/plan.rst, Pipeline
-       and latency).
+       among the settlements worked out for each of its values
+       (doc/plan.rst, Pipeline and latency).
      - model check (every bench run replayed through the model)
    * - G4
      - With Q = 16,383 a decision forwarded the unsaturated deficit, and the

@@ -417,8 +417,9 @@ The rounds count keeps both loops as they are. In S1 the searches do not
 change, and the in-flight count takes the picks in S3 and S4 from flops
 loaded a cycle ahead, one or both of them against each candidate. The
 resume start ``rs[g]`` is written from the pick's index in S2. A pick in the
-next request's group loads that request's pointer and resume masks directly
-from its own search masks, so S1 starts from flops and sees both at once. An
+next request's group loads that request's resume mask, and a new turn its
+pointer mask, directly from the pick's own search mask, so S1 starts from
+flops and sees both at once. An
 owed pick needs m, the least count among the held aggregates, which two OR
 reductions over the held candidates find beside the find-first, from the two
 added candidate masks. m ends in flops, as its thresholds in one copy for
