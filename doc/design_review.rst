@@ -404,8 +404,8 @@ hand-off. Each is listed with the run that shows its fix or its state.
        every aggregate, counted 73,587 cells (47,359 before) and a 155.6 x
        155.5 um core at 52%. The RTL applies the crossings of each cycle in
        one unit of A/4 aggregates instead, and the floorplan sizes the
-       shard core at 67% (doc/plan.rst, RTL freeze), which keeps the die
-       of the floorplan stage within its goal.
+       shard core at 67% (*brocket-asfs plan*, section "RTL freeze"), which
+       keeps the die of the floorplan stage within its goal.
      - floorplan report of the shard; sign-off goal ``die_area_um2``; run
        record *Layout of the W1 rule*
    * - G3
@@ -419,7 +419,7 @@ hand-off. Each is listed with the run that shows its fix or its state.
      - S4 works out the count itself, from the count read in S3 and the
        crossings that land before the decision, and the count only selects
        among the settlements worked out for each of its values
-       (doc/plan.rst, Pipeline and latency).
+       (*brocket-asfs plan*, section "Pipeline and latency").
      - model check (every bench run replayed through the model)
    * - G4
      - With Q = 16,383 a decision forwarded the unsaturated deficit, and the

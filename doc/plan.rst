@@ -1502,9 +1502,9 @@ reset synchronizers bypassed by ``test_mode``, except the shard registers'
 own (see Clocks, resets and modes). A chain never changes clock
 domain, so there are no lock-up latches between domains. The per-aggregate
 flops alone are 3,456 a shard at A = 384. The shard of top-9, without the
-rule of review finding W1, had 6,271 scan flops in its three chains
-(runs/top_route.rst). The rule adds 1,361 flops (see Shard memories), and
-the scan shift check counts the chains of every build. A shift simulation
+rule of review finding W1, had 6,271 scan flops in its three chains (runs
+record *Top level to GDS (top-6)*). The rule adds 1,361 flops (see Shard
+memories), and the scan shift check counts the chains of every build. A shift simulation
 through every chain checks the stitching.
 
 Aggregates per shard
@@ -1705,7 +1705,7 @@ The changes since the freeze are listed below.
      - review finding W1, where 64-byte aggregates got 89% of the group's
        mean bytes at one request every fourth cycle, fault D6, where a
        rate-limited aggregate's D wrapped after 24 rate-block periods, and
-       the review of the rule, G1 to G7 (doc/design_review.rst)
+       the review of the rule, G1 to G7 (*brocket-asfs design review*)
      - the model check, the bench at both levels with the byte-share and
        deficit-bound cases, coverage, mutants, and the layout and sign-off
        of both levels (see the runs records, among them *Layout of the W1
