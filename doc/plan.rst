@@ -1504,8 +1504,8 @@ domain, so there are no lock-up latches between domains. The per-aggregate
 flops alone are 3,456 a shard at A = 384. The shard of top-9, without the
 rule of review finding W1, had 6,271 scan flops in its three chains (runs
 record *Top level to GDS (top-6)*). The rule adds 1,361 flops (see Shard
-memories), and the scan shift check counts the chains of every build. A shift simulation
-through every chain checks the stitching.
+memories), and the scan shift check counts the chains of every build. A
+shift simulation through every chain checks the stitching.
 
 Aggregates per shard
 --------------------
