@@ -218,10 +218,10 @@ and its eighth code marks a fresh aggregate, which needs no flop of its own
 because the fresh bit is only set while the count is 0. That is 9 bits an
 aggregate, or 3,456 flops at A = 384, 4,608 at 512 and 6,912 at 768. The
 picker holds seven of them. The empty bits of each flow sit in its update
-stream and follow the head-known bit one edge later. Each group also has a pointer
-``cur[g]`` and a resume start ``rs[g]``, both kept as indices only. The
-masks that the searches need, of the indices at or above each, are decoded
-for the next request's group on the way into its candidate flops.
+stream and follow the head-known bit one edge later. Each group also has a
+pointer ``cur[g]`` and a resume start ``rs[g]``, both kept as indices only.
+The masks that the searches need, of the indices at or above each, are
+decoded for the next request's group on the way into its candidate flops.
 
 The RTL of the rule of review finding W1 adds and removes these flops in a
 shard at A = 384, counted from the RTL against the RTL without the rule:
