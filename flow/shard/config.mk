@@ -41,7 +41,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 52
+# The core is sized from the synthesized cells and macros. At 67% the die
+# stays within the shard's die-area goal with the deficit round robin state.
+export CORE_UTILIZATION = 67
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4

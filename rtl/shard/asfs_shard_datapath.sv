@@ -717,10 +717,28 @@ module asfs_shard_datapath #(
   logic signed [14:0] flow_deficit;
 
   assign deficit_row = s4_deficit_forward ? {s5_deficit_word[63], s5_deficit_word[61:0]} : s4_deficit_word;
+
   // The aggregate's own half is chosen ahead for both sources, so D and F
   // leave the S5 flops through two selects that are settled from flops.
-  assign aggregate_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[46:31] : s5_deficit_fields[15:0]) : s4_own_deficit;
-  assign flow_deficit = s4_deficit_forward ? (s4_aggregate[0] ? s5_deficit_fields[61:47] : s5_deficit_fields[30:16]) : s4_own_flow;
+  // Their half selects are copies of their own, because synthesis merges
+  // s4_aggregate with the picker's S4 index, whose load made the select late.
+  logic s4_half_deficit;
+  logic s4_half_flow;
+
+  asfs_replica_flop u_half_deficit (
+    .clk (clk),
+    .d   (s3_aggregate[0]),
+    .q   (s4_half_deficit)
+  );
+
+  asfs_replica_flop u_half_flow (
+    .clk (clk),
+    .d   (s3_aggregate[0]),
+    .q   (s4_half_flow)
+  );
+
+  assign aggregate_deficit = s4_deficit_forward ? (s4_half_deficit ? s5_deficit_fields[46:31] : s5_deficit_fields[15:0]) : s4_own_deficit;
+  assign flow_deficit = s4_deficit_forward ? (s4_half_flow ? s5_deficit_fields[61:47] : s5_deficit_fields[30:16]) : s4_own_flow;
 
   // flow choice
   logic known_l;
