@@ -10,21 +10,18 @@ module asfs_prefix_or #(
   output logic [WIDTH-1:0] mask
 );
 
-  logic [WIDTH-1:0] stage [LEVELS+1];
-
-  assign stage[0] = request;
-
-  // level l joins each block of 2**l bits to the top bit of the block below
-  for (genvar l = 0; l < LEVELS; l++) begin : level
-    for (genvar i = 0; i < WIDTH; i++) begin : position
-      if (((i >> l) & 1) == 1) begin : join_below
-        assign stage[l+1][i] = stage[l][i] | stage[l][((i >> l) << l) - 1];
-      end else begin : keep
-        assign stage[l+1][i] = stage[l][i];
+  // Level l joins each block of 2**l bits to the top bit of the block below.
+  // That bit lies outside every block joined at level l, so the update can
+  // be made in place, and no level needs a named copy of the bits it keeps.
+  always_comb begin
+    mask = request;
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (((i >> l) & 1) == 1) begin
+          mask[i] = mask[i] | mask[((i >> l) << l) - 1];
+        end
       end
     end
   end
-
-  assign mask = stage[LEVELS];
 
 endmodule

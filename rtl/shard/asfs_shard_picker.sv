@@ -199,6 +199,9 @@ module asfs_shard_picker #(
   // multiplexer. The passes of the pick now in the pass flops land after
   // the next state, so they are applied here on the way in, and S1 only has
   // to add the decision and the owed crossings of the cycle before it.
+  // the pass group's counts before the pass, from the crossing unit below
+  logic [2:0] unit_owed_crossed [GROUP_SIZE];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_known_l <= '0;
@@ -223,7 +226,7 @@ module asfs_shard_picker #(
         cand_blocked[i] <= blocked_next[int'(next_group) * GROUP_SIZE + i] && !rate_clear;
         rounds_owed = owed({rounds_next[2][int'(next_group) * GROUP_SIZE + i], rounds_next[1][int'(next_group) * GROUP_SIZE + i],
                             rounds_next[0][int'(next_group) * GROUP_SIZE + i]});
-        open = open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && rounds_owed == 2'd0);
+        open = open_turn_next[int'(next_group) * GROUP_SIZE + i] && !(crossed && idle && owed(unit_owed_crossed[i]) == 2'd0);
         cand_open_busy[i] <= open && !idle;
         cand_open_idle[i] <= open && idle;
         {cand_owed[3][i], cand_owed[2][i], cand_owed[1][i]} <= at_least(rounds_owed);
@@ -969,7 +972,6 @@ module asfs_shard_picker #(
   // Crossing unit. Every crossing of a cycle falls in the pass group: the
   // owed crossings of the last pick against the bits of the last cycle, and
   // its passes, one cycle ahead of the rule, against the bits of this cycle.
-  logic [2:0]            unit_owed_crossed [GROUP_SIZE];
   logic [2:0]            unit_crossed [GROUP_SIZE];
   logic [GROUP_SIZE-1:0] unit_open_clear;
   logic [GROUP_SIZE-1:0] unit_pass_idle;
