@@ -915,6 +915,93 @@
     pick_step("held then cleared, c before d");
   endtask
 
+  // The buffer manager drops the one packet of a flow whose head the block
+  // knows, which its rules never do.
+  function automatic void bm_withdraw(int s, int a, int f);
+    int x;
+    x = flow_index(s, a, f);
+    update_queue[f].push_back(update_word(s, a, OP_EMPTY, 0));
+    bm_sequence[x] += bm_count[x];
+    bm_count[x] = 0;
+    bm_known[x] = 0;
+  endfunction
+
+  // A crossing that finds rc > 0 only pays the round, even for an idle
+  // aggregate, so the new turn that passes an idle x with an open turn and
+  // one round owed must leave that turn open for the next pick. Under the
+  // buffer manager's rules a turn owes rounds only while its pick is in
+  // flight and x has a head, so here EMPTYs withdraw the heads of x and y
+  // while the owed pick of x decides. That pick leaves x idle, with its turn
+  // open and two rounds owed. The owed pick of v then lowers x to one, and
+  // its circuit passes x. The next request but one finds the early HEAD of
+  // x and resumes x with D + 100 bytes, which owes a round, so w comes
+  // ahead of x afterwards.
+  task automatic pass_keeps_open_turn(int s, int g);
+    int x;
+    int y;
+    int v;
+    int w;
+    int length;
+    x = g * GROUP_SIZE + 10;
+    y = g * GROUP_SIZE + 20;
+    v = g * GROUP_SIZE + 30;
+    w = g * GROUP_SIZE + 40;
+    bm_add(s, x, 0, 1, length_to(s, x, owing(s, x, 3)));
+    ask(s, g, x, 0, 0);
+    pick_step("pass keeps the open turn, x owes three");
+    bm_add(s, y, 0, 1, length_to(s, y, owing(s, y, 1)));
+    ask(s, g, y, 0, 0);
+    pick_step("pass keeps the open turn, y owes one");
+
+    // owed pick of x with m = 1, both heads gone before it decides
+    bm_add(s, x, 0, 1, 64);
+    bm_add(s, y, 1, 1, 64);
+    wait_updates(100);
+    grant_log.delete();
+    log_grants = 1;
+    bm_withdraw(s, x, 0);
+    bm_withdraw(s, y, 1);
+    send(0, channel_of(s, g, 0), cycle + 2);
+    drain(200);
+    log_grants = 0;
+    expect_true(grant_log.size() == 1 && grant_status(grant_log[0].word) == ST_NONE,
+                "pass keeps the open turn: the owed pick of x with its heads withdrawn is not NONE");
+    expect_true(model.open_turn[s][x] && model.rounds[s][x] == 2 && model.empty[s][0][x] && model.empty[s][1][x],
+                "pass keeps the open turn: x is not idle with an open turn and two rounds owed");
+
+    bm_add(s, v, 0, 1, length_to(s, v, owing(s, v, 1)));
+    ask(s, g, v, 0, 0);
+    pick_step("pass keeps the open turn, v owes one");
+
+    // The HEAD of x is accepted two cycles after the owed pick of v, so the
+    // picker counts it in the S1 of the next request but not in that of the
+    // owed pick, and x is still idle when the circuit passes it. Accepted
+    // with the owed pick, it makes x the owed pick.
+    bm_add(s, v, 0, 1, 64);
+    wait_updates(200);
+    length = model.deficit_start(s, x, 0, 0) + 100;
+    grant_log.delete();
+    log_grants = 1;
+    send(0, channel_of(s, g, 1), cycle + 2);
+    send(0, channel_of(s, g, 2), cycle + 4);
+    wait_core(2);
+    bm_add(s, x, 0, 1, length);
+    drain(400);
+    log_grants = 0;
+    expect_true(grant_log.size() == 2 && grant_aggregate(grant_log[0].word) == v
+                && grant_aggregate(grant_log[1].word) == x && grant_log[1].accepted == grant_log[0].accepted + 2,
+                "pass keeps the open turn: the owed pick of v and the request two cycles later did not grant v and x");
+    expect_true(!model.open_turn[s][x] && model.rounds[s][x] == 1,
+                "pass keeps the open turn: x did not resume its turn and owe a round");
+
+    bm_add(s, x, 0, 1, 64);
+    bm_add(s, w, 0, 1, 64);
+    ask(s, g, w, 0, 0);
+    pick_step("pass keeps the open turn, w before x");
+    ask(s, g, x, 0, 0);
+    pick_step("pass keeps the open turn, the head left");
+  endtask
+
   // The refill passes the burst by less than 2,048 tokens, close to where the
   // clamp decides, which no other case builds. The first grant of aggregate
   // a comes late enough in the run for its refill to pass the burst of 3,076
@@ -973,6 +1060,7 @@
     owed_clear(0, 1);
     lowering_in_decide(0, 2);
     held_then_cleared(0, 2);
+    pass_keeps_open_turn(0, 3);
     refill_near_burst(4, GROUP_SIZE + 4);
   endtask
 
