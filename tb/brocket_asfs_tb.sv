@@ -236,6 +236,7 @@ module brocket_asfs_tb;
   longint      bm_bytes [FLOWS];
   int          bm_grants [FLOWS];
   longint unsigned update_queue [2][$];
+  bit          update_hold;
   bit          resync_seen;
   int          resync_heads;
 
@@ -797,7 +798,8 @@ module brocket_asfs_tb;
       if (update_mask[j] && update_queue[j].size() > 0) begin
         void'(update_queue[j].pop_front());
       end
-      if (update_queue[j].size() > 0 && !resync_seen) begin
+      // A hold stops new words only, because an offered word stays until it is taken.
+      if (update_queue[j].size() > 0 && !resync_seen && (!update_hold || (upd_valid[j] && !update_mask[j]))) begin
         upd_valid[j] <= 1'b1;
         upd_data[j] <= 30'(update_queue[j][0]);
       end else begin
@@ -1070,7 +1072,7 @@ module brocket_asfs_tb;
     end
     if (!$value$plusargs("timeout_us=%f", timeout_us)) begin
       case (run)
-        "four_streams": timeout_us = 10.0;
+        "four_streams": timeout_us = 40.0;
         "backpressure", "workload": timeout_us = 20.0;
         "forwarding": timeout_us = 30.0;
         "consecutive": timeout_us = 40.0;
@@ -1153,6 +1155,7 @@ module brocket_asfs_tb;
       bm_bytes[x] = 0;
       bm_grants[x] = 0;
     end
+    update_hold = 0;
 
     start_up();
     case (test_name)

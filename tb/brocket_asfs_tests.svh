@@ -372,10 +372,127 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Crossings of open turns as the empty bits decide them. In every group
+  // of every shard, aggregate x owes three rounds with 16,383-byte packets
+  // and the others are subjects. Each subject opens a turn with a 64-byte
+  // packet on one flow, while the buffer manager holds back the HEAD of its
+  // second packet, so that the flow is not empty but has no head known.
+  // The owed pick of x then crosses every subject three times, which must
+  // keep its turn open with rounds due, because only one flow is empty.
+  // Once the HEADs are let through, the subjects must be resumed in order
+  // from the aggregate after x. Their last grants leave both flows empty, so
+  // the next owed pick of x must find them idle and close their turns, and
+  // the second pass, with the flows swapped, then starts its turns in
+  // pointer order. The fourth and fifth grants of x take D below -32,768,
+  // where it saturates and x keeps owing, so its group's next request goes
+  // to y, the aggregate after x, ahead of x.
+  function automatic int sweep_owing(int s, int g);
+    return g * GROUP_SIZE + 40 + 7 * g + s;
+  endfunction
+
+  // `count` requests to every group of every shard, shard s on stream s % 4
+  function automatic void sweep_requests(int count);
+    for (int k = 0; k < count; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int s = 0; s < SHARDS; s++) begin
+          send(s % STREAMS, channel_of(s, g, k % 8), cycle + 2);
+        end
+      end
+    end
+  endfunction
+
+  // every request answered, updates aside
+  task automatic wait_answers(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int i = 0; i < STREAMS; i++) begin
+        busy |= request_queue[i].size() > 0 || pending[i].size() > 0;
+      end
+      if (busy) begin
+        @(posedge clk_east);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("cycle %0d: sweep requests not answered in %0d cycles", cycle, limit));
+    end
+    wait_core(4);
+  endtask
+
+  task automatic empty_sweep();
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int g = 0; g < 4; g++) begin
+        bm_add(s, sweep_owing(s, g), 0, 6, 16383);
+      end
+    end
+    wait_updates(400);
+    sweep_requests(1);
+    wait_answers(400);
+    wait_updates(400);
+    expect_true(model.rounds[0][sweep_owing(0, 0)] == 3, "empty sweep: x does not owe three rounds");
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // owed pick across idle turns
+      if (pass == 1) begin
+        sweep_requests(1);
+        wait_answers(400);
+        wait_updates(400);
+      end
+
+      // open turns with the second HEAD held back
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int a = 0; a < AGGREGATES; a++) begin
+          if (a != sweep_owing(s, a / GROUP_SIZE)) begin
+            bm_add(s, a, (a + pass) & 1, 2, 64);
+          end
+        end
+      end
+      wait_updates(4000);
+      update_hold = 1;
+      sweep_requests(GROUP_SIZE - 1);
+      wait_answers(2000);
+      expect_true(model.open_turn[0][1] && !model.head_known[0][pass & 1][1],
+                  $sformatf("empty sweep pass %0d: aggregate 1 has no open turn, or a head", pass));
+
+      // owed pick across open turns with one flow empty
+      sweep_requests(1);
+      wait_answers(400);
+      update_hold = 0;
+      wait_updates(4000);
+      expect_true(model.open_turn[0][1] && model.rounds[0][1] < 0,
+                  $sformatf("empty sweep pass %0d: aggregate 1 lost its turn or its rounds due", pass));
+
+      // resumes in order
+      sweep_requests(GROUP_SIZE - 1);
+      wait_answers(2000);
+      wait_updates(4000);
+    end
+
+    // saturated D
+    sweep_requests(1);
+    wait_answers(400);
+    wait_updates(400);
+    expect_true(model.deficit[0][sweep_owing(0, 0)] == -32768,
+                $sformatf("empty sweep: D of x is %0d, not saturated", model.deficit[0][sweep_owing(0, 0)]));
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int g = 0; g < 4; g++) begin
+        bm_add(s, g * GROUP_SIZE + (sweep_owing(s, g) + 1) % GROUP_SIZE, 0, 1, 64);
+      end
+    end
+    wait_updates(400);
+    sweep_requests(2);
+    wait_answers(400);
+    wait_updates(400);
+  endtask
+
   task automatic test_four_streams();
     int s;
     int first_latency [STREAMS];
     s = 0;
+    empty_sweep();
     spread_backlog(8'h01, 8, 40);
     wait_updates(1000);
 
