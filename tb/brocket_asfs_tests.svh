@@ -643,6 +643,7 @@
 
     // distance 1 across a tick, with the refill over the burst
     tick_forward_over_burst();
+    tick_forward_below_burst();
   endtask
 
   // Aggregate a is granted L (300 bytes) and then C (400) by consecutive
@@ -724,6 +725,64 @@
                                 grant_log[g].stream, first + k, grant_text(grant_log[g].word)));
         end
       end
+    end
+  endtask
+
+  // Distance 1 with a refill of R only across a tick. Aggregate a has rate
+  // 1000 and burst 1000, and its L and C heads of 1001 bytes are picked in
+  // consecutive cycles, so the first grant leaves T at -1 and the second
+  // request must be RATE when no tick falls between their time values. The
+  // models do not know the phase of the tick to the cycle, so P is raised
+  // to 1024 and the pairs go out about 300 cycles after a tick in the model.
+  // Two pairs on every shard, 12 cycles apart.
+  task automatic tick_forward_below_burst();
+    int first;
+    first = 3 * GROUP_SIZE + 60;
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        ring_send(1, 1 + s, 5, first + 10 * k, make_config(1000, 1000, 0, 0));
+      end
+    end
+    ring_wait_idle(4000);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        backlog(s, first + 10 * k, 1, 1001);
+      end
+    end
+    wait_updates(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int a = 3 * GROUP_SIZE; a < AGGREGATES; a++) begin
+        if (a != first && a != first + 10) begin
+          expect_true(!model.head_known[s][0][a] && !model.head_known[s][1][a],
+                      $sformatf("tick below the burst: shard %0d aggregate %0d has a head", s, a));
+        end
+      end
+    end
+    register_write(0, 2, 1024);
+    do begin
+      @(posedge clk_east);
+      void'(model.now_of(cycle));
+    end while (model.tick_count != 300);
+    grant_log.delete();
+    log_grants = 1;
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        send(s % STREAMS, channel_of(s, 3, 2 * k), cycle + 2 + 12 * k);
+        send(s % STREAMS, channel_of(s, 3, 2 * k + 1), cycle + 2 + 12 * k);
+      end
+    end
+    drain(400);
+    log_grants = 0;
+    for (int s = 0; s < SHARDS; s++) begin
+      int rates;
+      rates = 0;
+      foreach (grant_log[g]) begin
+        if (int'(grant_log[g].word[39:37]) == s && grant_status(grant_log[g].word) == ST_RATE) begin
+          rates++;
+        end
+      end
+      expect_true(rates == 2, $sformatf("tick below the burst: shard %0d gave %0d RATE at distance 1, not 2", s,
+                                        rates));
     end
   endtask
 
