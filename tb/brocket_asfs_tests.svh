@@ -422,6 +422,33 @@
     wait_core(4);
   endtask
 
+  // A refill below the burst whose carry-save tree carries out of bit 5 at
+  // both inputs of its third level, which no other case builds. T = 4 and
+  // R = 57 with 1023 ticks elapsed refill to 58,315, so a 64-byte grant
+  // leaves 58,251. The case runs on every shard, and the token word is read
+  // back.
+  task automatic refill_tree_carry();
+    int a;
+    a = 2 * GROUP_SIZE + 90;
+    for (int s = 0; s < SHARDS; s++) begin
+      ring_send(1, 1 + s, 5, a, make_config(57, 'h7FFFFF, 0, 0));
+      ring_send(1, 1 + s, 1, a, longint'(4) | (longint'((model.now_of(cycle) - 3000) & 'hFFFF) << 24));
+      bm_add(s, a, 0, 1, 64);
+    end
+    ring_wait_idle(4000);
+    wait_updates(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      send(s % STREAMS, channel_of(s, 2, s), cycle + 2);
+    end
+    drain(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      expect_true(model.tokens[s][a] == 58251,
+                  $sformatf("refill tree carry: shard %0d has %0d tokens, not 58251", s, model.tokens[s][a]));
+      ring_send(0, 1 + s, 1, a, 0);
+    end
+    ring_wait_idle(4000);
+  endtask
+
   task automatic empty_sweep();
     for (int s = 0; s < SHARDS; s++) begin
       for (int g = 0; g < 4; g++) begin
@@ -492,6 +519,7 @@
     int s;
     int first_latency [STREAMS];
     s = 0;
+    refill_tree_carry();
     empty_sweep();
     spread_backlog(8'h01, 8, 40);
     wait_updates(1000);
