@@ -449,6 +449,30 @@
     ring_wait_idle(4000);
   endtask
 
+  // EMPTYs for flows that are already empty, as the last updates before
+  // the crossing. Each covers one low index of the decoder in one block of
+  // 16 aggregates. The flows of each index alternate between groups, so the
+  // EMPTYs of one group reach the indices whose turns are open in the next.
+  function automatic void sweep_decoys(int pass);
+    for (int f = 0; f < 2; f++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int g = 0; g < 4; g++) begin
+          for (int j = 0; j < 16; j++) begin
+            int a;
+            if (((j + pass + g) & 1) == f) begin
+              continue;
+            end
+            a = g * GROUP_SIZE + 16 * ((j / 2) % 6) + j;
+            if (a == sweep_owing(s, g)) begin
+              a += 16;
+            end
+            update_queue[f].push_back(update_word(s, a, OP_EMPTY, 0));
+          end
+        end
+      end
+    end
+  endfunction
+
   task automatic empty_sweep();
     for (int s = 0; s < SHARDS; s++) begin
       for (int g = 0; g < 4; g++) begin
@@ -473,15 +497,17 @@
       for (int s = 0; s < SHARDS; s++) begin
         for (int a = 0; a < AGGREGATES; a++) begin
           if (a != sweep_owing(s, a / GROUP_SIZE)) begin
-            bm_add(s, a, (a + pass) & 1, 2, 64);
+            bm_add(s, a, (a + pass + a / GROUP_SIZE) & 1, 2, 64);
           end
         end
       end
       wait_updates(4000);
+      sweep_decoys(pass);
+      wait_updates(400);
       update_hold = 1;
       sweep_requests(GROUP_SIZE - 1);
       wait_answers(2000);
-      expect_true(model.open_turn[0][1] && !model.head_known[0][pass & 1][1],
+      expect_true(model.open_turn[0][1] && !model.head_known[0][(1 + pass) & 1][1],
                   $sformatf("empty sweep pass %0d: aggregate 1 has no open turn, or a head", pass));
 
       // owed pick across open turns with one flow empty
