@@ -372,10 +372,181 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Crossings of open turns as the empty bits decide them. In every group
+  // of every shard, aggregate x owes three rounds with 16,383-byte packets
+  // and the others are subjects. Each subject opens a turn with a 64-byte
+  // packet on one flow, while the buffer manager holds back the HEAD of its
+  // second packet, so that the flow is not empty but has no head known.
+  // The owed pick of x then crosses every subject three times, which must
+  // keep its turn open with rounds due, because only one flow is empty.
+  // Once the HEADs are let through, the subjects must be resumed in order
+  // from the aggregate after x. Their last grants leave both flows empty, so
+  // the next owed pick of x must find them idle and close their turns, and
+  // the second pass, with the flows swapped, then starts its turns in
+  // pointer order. The fourth and fifth grants of x take D below -32,768,
+  // where it saturates and x keeps owing, so its group's next request goes
+  // to y, the aggregate after x, ahead of x.
+  function automatic int sweep_owing(int s, int g);
+    return g * GROUP_SIZE + 40 + 7 * g + s;
+  endfunction
+
+  // `count` requests to every group of every shard, shard s on stream s % 4
+  function automatic void sweep_requests(int count);
+    for (int k = 0; k < count; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        for (int s = 0; s < SHARDS; s++) begin
+          send(s % STREAMS, channel_of(s, g, k % 8), cycle + 2);
+        end
+      end
+    end
+  endfunction
+
+  // every request answered, updates aside
+  task automatic wait_answers(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int i = 0; i < STREAMS; i++) begin
+        busy |= request_queue[i].size() > 0 || pending[i].size() > 0;
+      end
+      if (busy) begin
+        @(posedge clk_east);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("cycle %0d: sweep requests not answered in %0d cycles", cycle, limit));
+    end
+    wait_core(4);
+  endtask
+
+  // A refill below the burst whose carry-save tree carries out of bit 5 at
+  // both inputs of its third level, which no other case builds. T = 4 and
+  // R = 57 with 1023 ticks elapsed refill to 58,315, so a 64-byte grant
+  // leaves 58,251. The case runs on every shard, and the token word is read
+  // back.
+  task automatic refill_tree_carry();
+    int a;
+    a = 2 * GROUP_SIZE + 90;
+    for (int s = 0; s < SHARDS; s++) begin
+      ring_send(1, 1 + s, 5, a, make_config(57, 'h7FFFFF, 0, 0));
+      ring_send(1, 1 + s, 1, a, longint'(4) | (longint'((model.now_of(cycle) - 3000) & 'hFFFF) << 24));
+      bm_add(s, a, 0, 1, 64);
+    end
+    ring_wait_idle(4000);
+    wait_updates(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      send(s % STREAMS, channel_of(s, 2, s), cycle + 2);
+    end
+    drain(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      expect_true(model.tokens[s][a] == 58251,
+                  $sformatf("refill tree carry: shard %0d has %0d tokens, not 58251", s, model.tokens[s][a]));
+      ring_send(0, 1 + s, 1, a, 0);
+    end
+    ring_wait_idle(4000);
+  endtask
+
+  // EMPTYs for flows that are already empty, as the last updates before
+  // the crossing. Each covers one low index of the decoder in one block of
+  // 16 aggregates. The flows of each index alternate between groups, so the
+  // EMPTYs of one group reach the indices whose turns are open in the next.
+  function automatic void sweep_decoys(int pass);
+    for (int f = 0; f < 2; f++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int g = 0; g < 4; g++) begin
+          for (int j = 0; j < 16; j++) begin
+            int a;
+            if (((j + pass + g) & 1) == f) begin
+              continue;
+            end
+            a = g * GROUP_SIZE + 16 * ((j / 2) % 6) + j;
+            if (a == sweep_owing(s, g)) begin
+              a += 16;
+            end
+            update_queue[f].push_back(update_word(s, a, OP_EMPTY, 0));
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic empty_sweep();
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int g = 0; g < 4; g++) begin
+        bm_add(s, sweep_owing(s, g), 0, 6, 16383);
+      end
+    end
+    wait_updates(400);
+    sweep_requests(1);
+    wait_answers(400);
+    wait_updates(400);
+    expect_true(model.rounds[0][sweep_owing(0, 0)] == 3, "empty sweep: x does not owe three rounds");
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // owed pick across idle turns
+      if (pass == 1) begin
+        sweep_requests(1);
+        wait_answers(400);
+        wait_updates(400);
+      end
+
+      // open turns with the second HEAD held back
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int a = 0; a < AGGREGATES; a++) begin
+          if (a != sweep_owing(s, a / GROUP_SIZE)) begin
+            bm_add(s, a, (a + pass + a / GROUP_SIZE) & 1, 2, 64);
+          end
+        end
+      end
+      wait_updates(4000);
+      sweep_decoys(pass);
+      wait_updates(400);
+      update_hold = 1;
+      sweep_requests(GROUP_SIZE - 1);
+      wait_answers(2000);
+      expect_true(model.open_turn[0][1] && !model.head_known[0][(1 + pass) & 1][1],
+                  $sformatf("empty sweep pass %0d: aggregate 1 has no open turn, or a head", pass));
+
+      // owed pick across open turns with one flow empty
+      sweep_requests(1);
+      wait_answers(400);
+      update_hold = 0;
+      wait_updates(4000);
+      expect_true(model.open_turn[0][1] && model.rounds[0][1] < 0,
+                  $sformatf("empty sweep pass %0d: aggregate 1 lost its turn or its rounds due", pass));
+
+      // resumes in order
+      sweep_requests(GROUP_SIZE - 1);
+      wait_answers(2000);
+      wait_updates(4000);
+    end
+
+    // saturated D
+    sweep_requests(1);
+    wait_answers(400);
+    wait_updates(400);
+    expect_true(model.deficit[0][sweep_owing(0, 0)] == -32768,
+                $sformatf("empty sweep: D of x is %0d, not saturated", model.deficit[0][sweep_owing(0, 0)]));
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int g = 0; g < 4; g++) begin
+        bm_add(s, g * GROUP_SIZE + (sweep_owing(s, g) + 1) % GROUP_SIZE, 0, 1, 64);
+      end
+    end
+    wait_updates(400);
+    sweep_requests(2);
+    wait_answers(400);
+    wait_updates(400);
+  endtask
+
   task automatic test_four_streams();
     int s;
     int first_latency [STREAMS];
     s = 0;
+    refill_tree_carry();
+    empty_sweep();
     spread_backlog(8'h01, 8, 40);
     wait_updates(1000);
 
@@ -526,6 +697,7 @@
 
     // distance 1 across a tick, with the refill over the burst
     tick_forward_over_burst();
+    tick_forward_below_burst();
   endtask
 
   // Aggregate a is granted L (300 bytes) and then C (400) by consecutive
@@ -607,6 +779,64 @@
                                 grant_log[g].stream, first + k, grant_text(grant_log[g].word)));
         end
       end
+    end
+  endtask
+
+  // Distance 1 with a refill of R only across a tick. Aggregate a has rate
+  // 1000 and burst 1000, and its L and C heads of 1001 bytes are picked in
+  // consecutive cycles, so the first grant leaves T at -1 and the second
+  // request must be RATE when no tick falls between their time values. The
+  // models do not know the phase of the tick to the cycle, so P is raised
+  // to 1024 and the pairs go out about 300 cycles after a tick in the model.
+  // Two pairs on every shard, 12 cycles apart.
+  task automatic tick_forward_below_burst();
+    int first;
+    first = 3 * GROUP_SIZE + 60;
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        ring_send(1, 1 + s, 5, first + 10 * k, make_config(1000, 1000, 0, 0));
+      end
+    end
+    ring_wait_idle(4000);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        backlog(s, first + 10 * k, 1, 1001);
+      end
+    end
+    wait_updates(400);
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int a = 3 * GROUP_SIZE; a < AGGREGATES; a++) begin
+        if (a != first && a != first + 10) begin
+          expect_true(!model.head_known[s][0][a] && !model.head_known[s][1][a],
+                      $sformatf("tick below the burst: shard %0d aggregate %0d has a head", s, a));
+        end
+      end
+    end
+    register_write(0, 2, 1024);
+    do begin
+      @(posedge clk_east);
+      void'(model.now_of(cycle));
+    end while (model.tick_count != 300);
+    grant_log.delete();
+    log_grants = 1;
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        send(s % STREAMS, channel_of(s, 3, 2 * k), cycle + 2 + 12 * k);
+        send(s % STREAMS, channel_of(s, 3, 2 * k + 1), cycle + 2 + 12 * k);
+      end
+    end
+    drain(400);
+    log_grants = 0;
+    for (int s = 0; s < SHARDS; s++) begin
+      int rates;
+      rates = 0;
+      foreach (grant_log[g]) begin
+        if (int'(grant_log[g].word[39:37]) == s && grant_status(grant_log[g].word) == ST_RATE) begin
+          rates++;
+        end
+      end
+      expect_true(rates == 2, $sformatf("tick below the burst: shard %0d gave %0d RATE at distance 1, not 2", s,
+                                        rates));
     end
   endtask
 
