@@ -10,9 +10,10 @@ set reports $shard_dir/reports
 
 # layers
 # M6 and up are the top's. The clock nets stay on M4 and M5, where their RC
-# was estimated.
+# was estimated. With the deficit round robin state at 67% utilization, a
+# derate of 25% left 190 edges over capacity (GRT-0116), so 20% is kept back.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 0.20
 
 # Without -allow_congestion an overflow stops the stage here, ahead of the
 # detailed route.
