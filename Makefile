@@ -27,15 +27,13 @@ MODEL_FILES := models/fakeregfile_128x64.sv models/fakeram_256x64.sv models/asfs
 # README's test command
 test: ci
 
-# CI runs four groups side by side on pinned threads. The top's mutants are
-# the longest: they build the mutated top once, in one Verilator session of
-# 15 to 18 minutes on one thread and 16 GB, which no job count shortens, then
-# compile it in four parts and run the mutants on eight jobs. In their first
-# minutes two Yosys runs for the proofs go beside that session, and the top
-# then needs about 28 GB. The shard's mutants follow its placement and run
-# on four jobs beside the rest of the flow. The model check takes two
-# threads, and then the bench and coverage of both levels take two. About
-# ten threads are busy at a time, and twelve while both levels run mutants.
+# CI runs four groups side by side on pinned threads. The shard's mutants
+# are the longest: they follow its placement and run on four jobs beside the
+# rest of the flow (2,657 s on 8fadb2f). The top's mutants keep the picker as
+# written (signoff/brocket_asfs.toml) and run on eight jobs from the start
+# (1,128 s on eca334e). The model check takes two threads, and then the bench
+# and coverage of both levels take two. Up to eighteen threads are busy
+# while both levels run their mutants.
 CI_GROUPS := function-top-mutants ci-flow-shard ci-model-bench lint
 CI_TOP_MUTANT_JOBS ?= 8
 CI_SHARD_MUTANT_JOBS ?= 4

@@ -475,6 +475,40 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 0 router markers
      - 50,215
      - 18,525 (136.1 x 136.1 um core)
+   * - shard-w1x
+     - ``asfs_shard``
+     - d2efc53 (W1 rule in ``rtl/``)
+     - global placement, 4 threads
+     - -173.5
+     - -53.9
+     - -10.0
+     - 0 (trial route)
+     - not routed
+     - 76,112
+     - 23,843 (154.4 x 154.4 um core)
+   * - shard-w1x67
+     - ``asfs_shard``
+     - d2efc53, with ``CORE_UTILIZATION`` 67
+     - global placement, 4 threads
+     - -85.0
+     - -12.7
+     - -11.0
+     - 0 (trial route)
+     - not routed
+     - 73,709
+     - 18,459 (135.9 x 135.8 um core)
+   * - shard-w1r
+     - ``asfs_shard``
+     - 8fadb2f (``make signoff``, 8 threads)
+     - global route stopped (GRT-0116), clock tree before it at -0.3
+       setup and +9.9 hold
+     - -79.1
+     - not recorded
+     - -10.9
+     - 190 at a 0.25 adjustment, 15 at 0.20
+     - not routed
+     - 76,112
+     - 18,687 (136.8 x 136.6 um core)
 
 The records of cause and fix are in ``placement.rst``, and for shard-r2 in
-``repaired_layout.rst``.
+``repaired_layout.rst``, and for the W1 rule in ``w1_layout.rst``.

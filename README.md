@@ -35,20 +35,20 @@ stop the ring, a short ring reset let old words out, a PLL control write
 during a reference reset was lost, and a ring reset without a core clock
 left the shard registers as they were) are repaired at both levels, each
 with a bench case that failed before the repair (doc/design_review.rst, D1
-to D5; runs/reset_repairs.rst). The results below are release 1.1's, of
-the RTL before the repairs. A layout trial of the repaired RTL, without
-the W1 rule below, ran `make signoff` to the shard's sign-off and found
-what the repairs need from the flow and the constraints (runs record
-*Layout trial of the repaired RTL*). Two flow stages that release 1.1 had
-passed stopped and are mended, and the shard's scan-shift reset paths
-missed the one-period crossing bound by 3.6 ns. Since 2f906fb the reset
-pins keep their 600 ps budget in shift and the shard registers' reset
-synchronizer is no longer bypassed by `test_mode`, and since 58ca69e the
-flow bounds the branch from the core reset synchronizer to the ring side's.
-A repair pass with that bound on a copy of the trial's global-route
-database left no failing shift path.
-That trial is not the rebuild: it has no W1 rule, its shard missed setup
-by 1.6 ps, and its top had not reached sign-off.
+to D5; runs/reset_repairs.rst). The RTL also has the revised deficit round
+robin rule of review finding W1, which gives every backlogged aggregate of
+a group at least 95% of the group's mean bytes under interleaved open
+turns (*brocket-asfs interface*, section "Byte shares") and bounds the
+deficit so that it can no longer wrap (D6). The
+rule's cases in the bench's ``drr`` run pass, and the model check replays
+every bench run with no mismatch. The results below are release 1.1's, of
+the RTL before these changes. The rebuild of both levels from this RTL is
+under way and has not reached a routed shard: its global route stopped on
+congestion at the mouth of one SRAM pin channel (runs record *Layout of
+the W1 rule*, with the floorplan, placement and mutant figures so far).
+The layout trial of the repairs alone, without the rule, found what they
+needed from the flow and the constraints (runs record *Layout trial of the
+repaired RTL*).
 
 A clean `make signoff` of 6d91e73, whose build inputs are release 1.1's,
 on a second machine built another top (top-17) and missed the clock skew
@@ -100,43 +100,41 @@ reference model, the testbench, and sign-off of both levels with every own
 check in the release run of e6a05ab, for the RTL before the reset repairs.
 
 Open: the rebuild and sign-off of both levels with the repaired RTL and
-the W1 rule, which have not been run. Some
-margins of release 1.1 are thin, among them the clock skew
-(96.1 ps against 100 ps), the clock insertion (587.0 ps against 600 ps),
-the slow-corner setup of the shard and of flat timing (+6.3 ps), and the
-fast-corner offset of the north request registers against the
+the W1 rule. Some margins of release 1.1 are thin, among them the clock
+skew (96.1 ps against 100 ps), the clock insertion (587.0 ps against
+600 ps), the slow-corner setup of the shard and of flat timing (+6.3 ps),
+and the fast-corner offset of the north request registers against the
 port-register bar (47.8 ps against 55.6 ps, since the ECO's pad step read
 the slow corner only). The integration notes list them. The flow of this
 commit judges the port registers at both corners (25.4 ps at SS and
 24.2 ps at FF on top-19) and gave 80.6 ps of skew and 581.5 ps of
-insertion there. Review finding W1 is open: with a group's requests every fourth cycle,
-aggregates with 64-byte packets get 89% of the group's mean bytes, because
-several open turns of the deficit round robin interleave. So is review row
-D6: a rate-limited aggregate's deficit can grow until its 16-bit field
-wraps. The revised rule that mends both stands as patches of the
-specification, the model, the RTL and the bench in `eco/w1/`, which
-`eco/w1/apply.sh` applies to a copy of this commit. On the patched tree
-every bench grant matches both models, and every aggregate of the
-six-aggregate case gets at least 98.4% of its share at one request every
-1, 2, 4 and 8 cycles. The RTL does not take the rule yet: its
-implementation has 79,989 shard cells against 47,359, it missed the
-clock by 225.8 ps at placement with the resume start (shard-w1c) and by
-340 ps before it, and the mutant
-build of that form ran out of the machine's 47 GB of memory in CI (runs
-record *Byte shares under interleaved turns*; doc/design_review.rst, W1,
-F1 to F11 and G1 to G7). The patches of the earlier functional ECO in
-`eco/` (`run.sh` and the patches beside it) run at commit 9270077 and are
-outside the build and CI. The test command took 61
-minutes on a clean clone of 885fb4c against the aim of 20 (34 minutes at
-96fc5ee), while other simulations and syntheses ran beside it. The top's
-mutant run binds it (3,660 s), and its one build of the mutated top takes
-about 27 minutes before the first mutant runs (run record *CI time*). Two
-mutants of each level survived there. The inverted burst compare of S4
-and the stuck config SRAM address bit now have bench cases that fail on
-them. The release half of the north reset stage held at 1 and the ring
-side's copy of ``init_done`` held at 1 change nothing that the
-specification fixes, one only a response time, so they have no case (run
-record *CI time*).
+insertion there.
+
+With the W1 rule the shard's cells grew by 45% at the same outline: the
+core is sized at 67% since eca334e, and the die of the rebuild is
+141.102 x 140.940 um (19,887 um2 against the goal of 19,950). The top's
+mutant check keeps `asfs_shard_picker` as written, since eight flattened
+copies of it took the check past the machine's 47 GB, and the picker's
+mutants are drawn by the shard's run on the same bench. With the bench of df6a716
+the top's mutants catch 28 of 30 and 19 of 20, against bars of 26 and 14.
+Its survivors are the release's two, the release half of the north reset
+stage and the ring side's copy of ``init_done`` held at 1, which change
+nothing that the specification fixes, one only a response time (run
+record *CI time*), and one bit of the deficit clamp's compare, which
+changes no result (runs record *Layout of the W1 rule*). The shard's
+mutants catch 26 of 30 and 20 of 20 on the same commit. Three of its four
+survivors, a term of an S4 settlement, one copy of an S4 outcome bit and
+one copy of an owed-crossing select, lie in the rule's logic and have no
+bench case yet. The fourth is the ``init_done`` copy.
+
+The patches of the first functional ECO for W1 in `eco/` (`run.sh` and the
+patches beside it) run at commit 9270077. The patches of the revised rule
+in `eco/w1/`, which first wrote it for the specification, the model, the
+RTL and the bench, apply with `eco/w1/apply.sh` at commit 5686aaf. Both
+are outside the build and CI. The test command took 66 minutes at
+5686aaf (3,963 s, run record *CI time*). On df6a716 the shard's mutants
+took 2,012 s on six jobs and the top's 1,080 s on six, in runs of our own
+beside other work.
 `make release` runs its steps in one call. Release 1.1
 ran them as `make signoff` and then, in the same build folder, the
 hand-off and the two `--release` runs.
@@ -157,8 +155,9 @@ It runs the function checks of both levels as two `signoff run`s a level
 against the Python reference model, the shard flow through global placement
 with its floorplan and scan check, and `signoff run --early` on the placed
 shard and on the top's synthesized netlist. These groups run side by side
-on pinned thread counts (about ten threads, and 31 GB of memory at the
-peak); the top's mutants take longest.
+on pinned thread counts (up to eighteen threads; the largest process is
+the Verilator build of the shard's mutants, 12.3 GB on eca334e); the
+shard's mutants take longest.
 
 `make signoff` rebuilds both levels from the checkout to GDS, the shard's
 ECO stage included, runs `signoff run --record` on the shard beside the
@@ -200,6 +199,6 @@ measure, each with its bad input), `make lint`, `make model-check` and `make vie
 | `scripts/` | floorplan check, model check and the own checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration per level, locked limits, open items |
-| `eco/` | patches of the first functional ECO for W1, which `run.sh` applies at commit 9270077, and in `w1/` the revised rule as patches of this tree's specification, model, RTL and bench |
+| `eco/` | patches of the first functional ECO for W1, which `run.sh` applies at commit 9270077, and in `w1/` the revised rule as patches of the specification, model, RTL and bench, which `w1/apply.sh` applies at commit 5686aaf |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
