@@ -1638,7 +1638,7 @@ top die is 678.82 x 339.41 um (230,398 um2, goal 231,700 um2), still 2.0:1,
 with channels of 11.96 and 11.88 um.
 
 With the rule of review finding W1, a core at 52% would need
-(8,936.4 + 3,370.8) / 0.52 = 23,668 um2 before the taps, more than the
+(9,091.5 + 3,370.8) / 0.52 = 23,966 um2 before the taps, more than the
 shard's goal for the whole die, so the core is sized at 67%. The floorplan
 stage reads:
 
@@ -1649,16 +1649,16 @@ stage reads:
      - utilization
      - cells
      - die
-   * - without the rule
+   * - without the rule (2f906fb)
      - 52%
      - 6,258.5 um2
      - 140.940 x 140.940 um, 19,864 um2
-   * - with the rule
+   * - with the rule (8fadb2f)
      - 67%
-     - 8,936.4 um2
-     - 140.238 x 140.130 um, 19,652 um2
+     - 9,091.5 um2
+     - 141.102 x 140.940 um, 19,887 um2
 
-With the rule the core is 135.918 x 135.810 um and holds 3,370.8 um2 of
+With the rule the core is 136.782 x 136.620 um and holds 3,370.8 um2 of
 macros. The top die of this RTL comes from its layout (run record *Layout
 of the W1 rule*).
 
@@ -1707,6 +1707,6 @@ The changes since the freeze are listed below.
        rate-limited aggregate's D wrapped after 24 rate-block periods, and
        the review of the rule, G1 to G7 (*brocket-asfs design review*)
      - the model check, the bench at both levels with the byte-share and
-       deficit-bound cases, coverage, mutants, and the layout and sign-off
-       of both levels (see the runs records, among them *Layout of the W1
-       rule*)
+       deficit-bound cases, coverage and the mutants of both levels. The
+       layout and sign-off of both levels have not passed yet (runs record
+       *Layout of the W1 rule*)
