@@ -321,13 +321,13 @@ the request.
      - S2 read
      - shard
      - macro data, parity check, forwards from S6 and S5, head write-through,
-       ``now - L`` and the first partial products of the refill, the
+       ``now - L`` and the odd multiples 3R, 5R and 7R of the rate, the
        aggregate's rounds count, empty and rate-blocked bits from the
        crossing unit
    * - 6
      - S3 refill
      - shard
-     - refill product finished, clamp candidates, weighted lengths, forward
+     - refill product (radix 8, carry-save), clamp, weighted lengths, forward
        from S5, the rounds count after the crossings of this cycle, the
        multiples of the group quantum for S4
    * - 7
@@ -408,10 +408,13 @@ update ports never stall.
 
 Two loops must close in one cycle. S1 includes its own choice of the
 previous cycle in the in-flight count, and S4 uses its own result of the
-previous cycle. Both are budgeted at one full period. The refill was split
-over S2 and S3 for the same reason. S2 starts ``now - L`` and the partial
-products of ``R * elapsed`` (16 x 10 bits) once the read data arrives, and
-S3 only finishes the product and the clamp.
+previous cycle. Both are budgeted at one full period. The refill is split
+over S2 and S3 for the same reason. Once the read data arrives, S2 finds
+``now - L`` for every forward source at once and selects one, and forms the
+odd multiples 3R, 5R and 7R. S3 selects one multiple of R for each 3-bit
+digit of the elapsed time (16 x 10 bits in four digits), adds them to T in
+carry-save form, and takes the clamp to B from a second final adder beside
+the sum.
 
 The rounds count keeps both loops as they are. In S1 the searches do not
 change, and the in-flight count takes the picks in S3 and S4 from flops
@@ -1572,6 +1575,12 @@ the window only if the cells come to at least
 0.51 x 19,983 - 5,758 = 4,433 um2. Because the scaled figure overstates the
 cells, A = 768 will most likely start below the window.
 
+These estimates come from before the rule of review finding W1, which added
+45% to the shard's cells at A = 384 (see RTL freeze). Scaled the same way,
+A = 768 would have about 6,500 um2 of cells, and the U would start at
+(6,525 + 5,758) / 19,983 = 61%, below the 67% at which the flow sizes the
+core, so the U would still set the outline.
+
 We made the choice from the first synthesis count at A = 512, because
 that count settles the shard's cell area and so its outline, whether the
 one-cycle loops in S1 and S4 close, and how far the real cells sit from the
@@ -1695,6 +1704,15 @@ The changes since the freeze are listed below.
      - the model check and the bench with a case for each fault, and the
        layout and sign-off of both levels in the same rebuild as the W1 rule
        (next row)
+   * - The shard registers' reset synchronizer stays in use in test mode,
+       so in scan shift they take the ring reset from its second stage on
+       the shift clock. Function mode is unchanged.
+     - the shard's sign-off run in shift mode failed setup at every corner
+       (-3.64 ns at SS, 130 endpoints), from ``ring_rst_n`` through the
+       synchronizer's bypass to the shard registers, against the bound of
+       one core period on a crossing
+     - the shard's constraints, and the layout and sign-off of both levels
+       in the same rebuild as the W1 rule
    * - The deficit round robin takes the rule of review finding W1: a 3-bit
        rounds count with a fresh mark in place of the 2-bit count of rounds
        owed, two empty bits an aggregate, a resume start per group, the
