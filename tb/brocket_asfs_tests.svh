@@ -1263,6 +1263,36 @@
     ring_send(1, 1 + s, 5, a, make_config('hFFFF, 'h7FFFFF, 0, 0));
   endtask
 
+  // A new turn that is due one round and settles three rounds owed. x owes
+  // a round, and its owed pick two cycles after the new turn of a crosses a
+  // before a decides. Under the default quantum the decision adds two quanta
+  // to D = 0 and takes a 6,400-byte head, so D2 = 3000 - 6400 and D is
+  // written as D2 + 3Q = 1,100 with three rounds owed. The deficit word of a
+  // is read back.
+  task automatic due_round_owing_three(int s, int g);
+    int a;
+    int x;
+    int length;
+    x = g * GROUP_SIZE + 20;
+    a = g * GROUP_SIZE + 30;
+    bm_add(s, x, 0, 1, length_to(s, x, owing(s, x, 1)));
+    ask(s, g, x, s % STREAMS, 0);
+    pick_step("due round owing three, x owes");
+    expect_true(!model.fresh[s][a] && model.rounds[s][a] == 0 && model.deficit[s][a] == 0,
+                "due round owing three: a is fresh, owes or has a deficit in the model");
+
+    length = model.deficit_start(s, a, 1, -1) + 3 * model.quantum[s][g] - 1100;
+    bm_add(s, a, 0, 1, length);
+    bm_add(s, x, 0, 1, 64);
+    ask(s, g, a, s % STREAMS, 0);
+    ask(s, g, x, s % STREAMS, 2);
+    pick_step("due round owing three, a and the owed pick of x");
+    expect_true(model.rounds[s][a] == 3 && model.deficit[s][a] == 1100,
+                $sformatf("due round owing three: a owes %0d rounds with D %0d in the model, not 3 with 1100",
+                          model.rounds[s][a], model.deficit[s][a]));
+    ring_send(0, 1 + s, 2, a >> 1, 0);
+  endtask
+
   // Directed cases for the pick's masks, the rounds counts and the refill
   // clamp, from the state that the sweep leaves
   task automatic owed_round_cases();
@@ -1292,6 +1322,7 @@
     held_then_cleared(0, 2);
     pass_keeps_open_turn(0, 3);
     refill_near_burst(4, GROUP_SIZE + 4);
+    due_round_owing_three(2, 1);
   endtask
 
   task automatic test_drr();
