@@ -385,7 +385,10 @@
   // the second pass, with the flows swapped, then starts its turns in
   // pointer order. The fourth and fifth grants of x take D below -32,768,
   // where it saturates and x keeps owing, so its group's next request goes
-  // to y, the aggregate after x, ahead of x.
+  // to y, the aggregate after x, ahead of x. The grants do not show how many
+  // circuits the first owed pick made, so the deficit word of x in every
+  // group of shard 1 is read back after it, before the resumes. Three
+  // circuits leave x one quantum more than two would.
   function automatic int sweep_owing(int s, int g);
     return g * GROUP_SIZE + 40 + 7 * g + s;
   endfunction
@@ -513,8 +516,14 @@
       // owed pick across open turns with one flow empty
       sweep_requests(1);
       wait_answers(400);
+      if (pass == 0) begin
+        for (int g = 0; g < 4; g++) begin
+          ring_send(0, 2, 2, sweep_owing(1, g) >> 1, 0);
+        end
+      end
       update_hold = 0;
       wait_updates(4000);
+      ring_wait_idle(4000);
       expect_true(model.open_turn[0][1] && model.rounds[0][1] < 0,
                   $sformatf("empty sweep pass %0d: aggregate 1 lost its turn or its rounds due", pass));
 
