@@ -110,9 +110,100 @@ timing-driven placer pulls the picker's S1 logic towards the SRAM address
 pins, and with 45% more cells at the same outline that channel's mouth is
 full. The trial without the placer's padding of one site on each side of
 every cell placed denser and overflowed more, in the same place, so the
-padding stays. The next step is a fix at that channel mouth in placement.
-The stage has not passed yet, so the detailed route, the ECO and the
-sign-off runs of this RTL are still to come.
+padding stays.
+
+Pin channels
+~~~~~~~~~~~~
+
+Each pin channel of the base is a pocket closed by the die's south edge
+and by macros on both sides, so every net of a cell in it that reaches
+past it crosses the mouth at the north end. On the clock-tree database of
+the rebuild the pocket between ``u_config_mem[1]`` and the token column
+held its rows at the same density as the open rows, and 943 nets crossed
+its boundary, 134 of them with an SRAM pin inside. Since f24d46d the
+placement stage finds every pin channel from the macros (facing edges
+more than 6 um apart with no macro between them) and puts a soft blockage
+with a maximum density of 60% over its rows. Global placement keeps that
+share of the sites for its cells, and the detailed placer ignores soft
+blockages, so buffers for the SRAM pins still find room. The blockages
+are removed after global placement. The figures are from our own count on
+each database (cells with their centre in the pocket's rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells in the pocket
+     - their share of its rows
+     - nets crossing its boundary
+     - setup WNS at placement (ps)
+     - global route
+   * - rebuild, 8fadb2f (after the clock tree)
+     - 4,509
+     - 65%
+     - 943
+     - -79.1
+     - 15 edges over after 50 extra iterations (GRT-0116)
+   * - f24d46d, 60% (8 threads, after placement)
+     - 2,641
+     - 38%
+     - 736
+     - -79.8
+     - no overflow after 14 extra iterations, usage 52.6% (58.1% before)
+   * - trial at 40% (6 threads, after placement)
+     - 1,717
+     - 26%
+     - 687
+     - -77.4
+     - stopped at its clock tree once 60% had routed
+
+Timing at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage of f24d46d (8 threads) ended with -83.3 ps of setup
+at SS (TNS -4,608.8 ps) and +9.4 ps of hold at FF, with 79,149 cells and
+16.2% SLVT. Its first repair had reached -25.2 ps, but every legalization
+and incremental route after a repair took part of it back:
+
+.. code-block:: text
+
+   before repair                        -437.7 ps
+   after the first repair               -25.2 ps, 43 endpoints
+   after the useful skew and its route  -319.4 ps
+   after the second repair              -51.1 ps, 56 endpoints
+   after hold repair and its route      -83.3 ps
+
+The worst paths run from ``u_datapath.s5_deficit_granted``, the S4
+result that the next decision uses, to ``u_datapath.s5_deficit_fields``.
+The path crosses the shard twice. It starts at x = 51 um, reaches the
+token side at x = 132 um through a 33.5 fF net (181.6 ps on the OR2
+behind it), and comes back to the deficit write flops at x = 22 um, near
+the deficit column. About 190 ps of it are wire. The capture flop is also
+clocked 36.7 ps before the launch flop (185.8 against 222.5 ps):
+
+.. code-block:: text
+
+   u_datapath.s5_deficit_granted$_SDFF_PN0_/QN   292.4   x  51.0 um
+   rebuffer18438/Y                               380.3   x  41.9 um
+   _072967_/Y (OR2x2, fanout 11)                 561.9   x 131.9 um
+   _075849_/Y                                    990.2   x  99.5 um
+   place7599/Y                                  1269.9   x  86.3 um
+   _097391_/Y                                   1341.4   x  22.1 um
+   slack                                         -83.3
+
+The deficit table stands in the west column and the token table in the
+east one, and the decision needs both, so the loop through S4 spans the
+shard. The global placer does little about it. Its timing-driven
+reweighting reported a worst net slack of -4e-09 s at every iteration,
+and the weights are scaled from that worst slack, so nets at -0.1 ns gain
+almost nothing. A trial with a weight of up to 5 and reweighting at
+overflows of 64, 49, 39, 29 and 19% (6 threads) gave -112.8 ps at
+placement against -79.8 ps and was stopped. Two sessions of global
+placement alone (2 and 4 threads), one of them with ``scan_en`` and
+``test_mode`` held by case analysis, printed the same -4e-09 s, and sta on
+the result of the other read -61.9 ps as its worst slack. The scan
+enable's unbuffered fan-out (-23.5 ns before placement) is therefore not
+what the placer weighs, and we have not found which net it is.
 
 Mutants
 -------
@@ -152,6 +243,10 @@ same.
      - 20 of 20
      - an S4 sum term, an S4 outcome copy, the ``init_done`` copy, an owed
        crossing copy
+   * - shard, bench of 384d430, 3 jobs (2,923 s)
+     - 28 of 30
+     - 20 of 20
+     - the S4 outcome copy, the ``init_done`` copy
 
 Most survivors of the first top run sat in logic that the rule added and
 that the bench reached in few aggregates: a late-update decoder of the
@@ -166,10 +261,30 @@ it in any other value lowers that value by 8,192 without taking it across
 -32,768. Its proof
 did not finish within the check's time, so it counts as a survivor. The
 other two are the release's survivors of run record *CI time*, which
-change nothing that the specification fixes. The shard's survivors in the
-rule's logic (``sum_deficit[42]`` held at 0 in the term of one round due
-and three owed, ``u_picker.outcome_copy[4].bit_copy[5]`` held at 0 and
-``owed_here[30]`` inverted) have no bench case yet.
+change nothing that the specification fixes.
+
+Two of the shard's survivors in the rule's logic now have cases. The
+``drr`` run settles a grant whose aggregate is due one round and then owes
+three (``sum_deficit[42]`` held at 0 in that term), and the empty-bit sweep
+reads back D after the first owed pick in every group of shard 1
+(``owed_here[30]`` inverted, a select of candidate 48 alone). Each case
+failed on a scratch copy of the RTL with its one change and passed on the
+committed RTL:
+
+.. code-block:: text
+
+   mutant 0,  +test=drr:          BENCH FAIL cycle 3302: ring response word 5 is 004c, expected 044c
+   mutant 21, +test=four_streams: BENCH FAIL cycle 9086: ring response word 5 is a906, expected aee2
+
+The third, ``u_picker.outcome_copy[4].bit_copy[5]`` held at 0, reaches
+only the term that corrects the open-turn candidate of the aggregate just
+granted when both its flows are empty. A grant needs a known head in the
+decision cycle, and the flow's empty bit follows its head-known bit a
+cycle later, so the granted flow is never empty at the end of that cycle
+and the corrected candidate never differs. This rests on our reading of
+the RTL (``asfs_shard_update``), not on a proof. The drr run takes 117 core cycles more (59,261). The
+bench and coverage of both levels pass with the cases (shard 16 of 16,
+lines 99.2% and branches 98.3%; top 17 of 17, 99.3% and 98.1%).
 
 Open turn at a pass
 -------------------

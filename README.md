@@ -121,11 +121,12 @@ Its survivors are the release's two, the release half of the north reset
 stage and the ring side's copy of ``init_done`` held at 1, which change
 nothing that the specification fixes, one only a response time (run
 record *CI time*), and one bit of the deficit clamp's compare, which
-changes no result (runs record *Layout of the W1 rule*). The shard's
-mutants catch 26 of 30 and 20 of 20 on the same commit. Three of its four
-survivors, a term of an S4 settlement, one copy of an S4 outcome bit and
-one copy of an owed-crossing select, lie in the rule's logic and have no
-bench case yet. The fourth is the ``init_done`` copy.
+changes no result (runs record *Layout of the W1 rule*). With the bench
+of 384d430 the shard's mutants catch 28 of 30 and 20 of 20 (2,923 s on
+three jobs). Its two survivors are one copy of an S4 outcome bit, which
+only corrects the open-turn candidate of an aggregate whose flows are both
+empty in the cycle of its grant, when its empty bits are still 0, and the
+``init_done`` copy, which changes only a response time.
 
 The patches of the first functional ECO for W1 in `eco/` (`run.sh` and the
 patches beside it) run at commit 9270077. The patches of the revised rule
