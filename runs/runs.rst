@@ -509,6 +509,19 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - not routed
      - 76,112
      - 18,687 (136.8 x 136.6 um core)
+   * - shard-w1b
+     - ``asfs_shard``
+     - 8fadb2f, flow f24d46d (pin-channel blockages), 8 threads
+     - detailed route; ECO stage started. Global route -83.3 setup and
+       +9.4 hold after its repairs, extracted before the ECO -135.4 setup
+       (TNS -17.3 ns) and +3.0 hold
+     - -79.8
+     - -13.95
+     - -10.9
+     - 0 in the global-route stage, after 14 extra iterations
+     - 0 markers, 0 antenna violations after the detailed route
+     - 79,149 after the global-route stage
+     - 18,687 (136.8 x 136.6 um core)
 
 The records of cause and fix are in ``placement.rst``, and for shard-r2 in
 ``repaired_layout.rst``, and for the W1 rule in ``w1_layout.rst``.

@@ -205,6 +205,41 @@ the result of the other read -61.9 ps as its worst slack. The scan
 enable's unbuffered fan-out (-23.5 ns before placement) is therefore not
 what the placer weighs, and we have not found which net it is.
 
+Detailed route and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We routed that database although setup was far from met, to learn how
+extraction compares with the global-route estimate on this RTL. The
+detailed route (8 threads, beside other work) took 37 iterations and
+2 h 33 min (peak 25.4 GB) and ended with no marker and no antenna
+violation. The last markers to go lay in a band at x = 78 um on M2 to M4.
+The ECO stage's first report on the extracted parasitics reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - setup WNS, SS (ps)
+     - setup TNS, SS (ps)
+     - hold WNS, FF (ps)
+   * - global route, after the stage's repairs
+     - -83.3
+     - -4,608.8
+     - +9.4
+   * - extracted, before the ECO
+     - -135.4
+     - -17,307.7
+     - +3.0
+
+Extraction reads 52 ps worse than the global-route estimate, where the
+shards of release 1.1 read alike in both. The ECO's candidates for useful
+skew show that the misses are no longer only the S4 loop: the S1 keys
+into S2 (``s2_deficit_key`` -80.7 ps, ``s2_token_key`` -62.8 ps) and
+``s2_new_turn`` (-50.4 ps) miss as well, beside ``s5_deficit_fields``
+(-87.7 ps). No ECO or threshold swap closes 135 ps, so the next layout
+must start from a placement that meets timing on its own, with
+timing-driven weights that reach these paths.
+
 Mutants
 -------
 
@@ -307,6 +342,6 @@ which the buffer manager's rules never send.
 Not run
 -------
 
-The detailed route, the ECO and the final stages of the shard, the shard's
-sign-off run, the top's build and its sign-off run, the own checks and the
-gate simulation of this RTL have not run.
+The final stages of the shard, its sign-off run, the top's build and its
+sign-off run, the own checks and the gate simulation of this RTL have not
+run.

@@ -100,7 +100,13 @@ reference model, the testbench, and sign-off of both levels with every own
 check in the release run of e6a05ab, for the RTL before the reset repairs.
 
 Open: the rebuild and sign-off of both levels with the repaired RTL and
-the W1 rule. Some margins of release 1.1 are thin, among them the clock
+the W1 rule. Since f24d46d the shard's placement keeps its pin channels
+thinner, and its global route ends with no overflow and its detailed
+route with no marker. Setup misses, though: -83.3 ps on the global-route
+estimate and -135.4 ps on extracted parasitics before the ECO (run
+shard-w1b, runs record *Layout of the W1 rule*), in the S4 loop and the S1
+keys into S2. The next shard layout must start from a placement that
+meets timing, so neither level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
 skew (96.1 ps against 100 ps), the clock insertion (587.0 ps against
 600 ps), the slow-corner setup of the shard and of flat timing (+6.3 ps),
 and the fast-corner offset of the north request registers against the
@@ -112,7 +118,10 @@ insertion there.
 
 With the W1 rule the shard's cells grew by 45% at the same outline: the
 core is sized at 67% since eca334e, and the die of the rebuild is
-141.102 x 140.940 um (19,887 um2 against the goal of 19,950). The top's
+141.102 x 140.940 um (19,887 um2 against the goal of 19,950). This misses
+the requirement that shards start at 52% utilization: at 52% the die of
+the rule's first RTL (d2efc53, run shard-w1x) came to 158.706 x 158.760 um
+(25,196 um2), over the goal, and we keep the goal. The top's
 mutant check keeps `asfs_shard_picker` as written, since eight flattened
 copies of it took the check past the machine's 47 GB, and the picker's
 mutants are drawn by the shard's run on the same bench. With the bench of df6a716
