@@ -236,9 +236,17 @@ shards of release 1.1 read alike in both. The ECO's candidates for useful
 skew show that the misses are no longer only the S4 loop: the S1 keys
 into S2 (``s2_deficit_key`` -80.7 ps, ``s2_token_key`` -62.8 ps) and
 ``s2_new_turn`` (-50.4 ps) miss as well, beside ``s5_deficit_fields``
-(-87.7 ps). No ECO or threshold swap closes 135 ps, so the next layout
-must start from a placement that meets timing on its own, with
-timing-driven weights that reach these paths.
+(-87.7 ps).
+
+The ECO stage clocked 268 flops later and changed 1,774 cells in all
+(12 buffers, 657 resized, 72 hold buffers). Its setup repair ended at
++10.0 ps (its margin) and its hold repair at +5.0 ps, but these figures
+take the extracted parasitics of the nets that did not change and none
+for the changed ones (EST-0027), so they are estimates. The stage then
+routes all 79,436 signal nets again, and that route had not ended when
+this record was written, so the slack after the ECO is not known. A
+placement that meets timing on its own, with timing-driven weights that
+reach these paths, would not have to rest on 268 skewed flops.
 
 Mutants
 -------

@@ -105,8 +105,9 @@ thinner, and its global route ends with no overflow and its detailed
 route with no marker. Setup misses, though: -83.3 ps on the global-route
 estimate and -135.4 ps on extracted parasitics before the ECO (run
 shard-w1b, runs record *Layout of the W1 rule*), in the S4 loop and the S1
-keys into S2. The next shard layout must start from a placement that
-meets timing, so neither level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
+keys into S2. The ECO stage's repair reported +10.0 ps on its estimates,
+with 268 flops clocked later, and its reroute has not ended, so neither
+level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
 skew (96.1 ps against 100 ps), the clock insertion (587.0 ps against
 600 ps), the slow-corner setup of the shard and of flat timing (+6.3 ps),
 and the fast-corner offset of the north request registers against the
