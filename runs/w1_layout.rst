@@ -157,6 +157,11 @@ each database (cells with their centre in the pocket's rows):
      - -77.4
      - stopped at its clock tree once 60% had routed
 
+.. figure:: asfs_shard_w1b_place.png
+
+   Placement of shard-w1b (f24d46d): the three pin channels between the
+   macros of the base hold fewer cells than the open rows above them.
+
 Timing at global route
 ~~~~~~~~~~~~~~~~~~~~~~
 
