@@ -143,7 +143,8 @@ patches beside it) run at commit 9270077. The patches of the revised rule
 in `eco/w1/`, which first wrote it for the specification, the model, the
 RTL and the bench, apply with `eco/w1/apply.sh` at commit 5686aaf. Both
 are outside the build and CI. The test command took 66 minutes at
-5686aaf (3,963 s, run record *CI time*). On df6a716 the shard's mutants
+5686aaf (3,963 s, run record *CI time*), and CI's run of 232f8de took
+4,036 s. On df6a716 the shard's mutants
 took 2,012 s on six jobs and the top's 1,080 s on six, in runs of our own
 beside other work.
 `make release` runs its steps in one call. Release 1.1
