@@ -410,7 +410,7 @@ least 95% of the mean bytes of those aggregates, provided that:
   flow needs more than half of the requests that its head can serve. With
   ``n(a, f)`` the mean packet length of flow f of aggregate a, and S the sum
   over the backlogged aggregates of ``(1 / n(a, 0) + 1 / n(a, 1)) / 2``,
-  this is ``1 / (n(a, f) * S) <= 1 / (2 * ceil(13 / s))`` for every flow.
+  this is ``1 / (n(a, f) * S) <= 1 / ceil(13 / s)`` for every flow.
 
 When a flow needs more, its aggregate is bound by what its heads can carry,
 ``C(a) = (n(a, 0) + n(a, 1)) * T / (ceil(13 / s) * s)``, and gets C(a) less
