@@ -8,8 +8,8 @@ picker applies every crossing of a cycle in one unit of A/4 aggregates,
 and S4 prepares a settlement for each value of the rounds count and lets
 the count select last (*brocket-asfs plan*, section "Pipeline and
 latency"). This record follows that RTL from synthesis towards sign-off.
-The rebuild has not reached the routed shard yet, so no sign-off figure
-of this RTL exists.
+The rebuild has a routed shard (run shard-w1b) but no sign-off run, so no
+sign-off figure of this RTL exists.
 
 Size and outline
 ----------------

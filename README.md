@@ -42,11 +42,8 @@ turns (*brocket-asfs interface*, section "Byte shares") and bounds the
 deficit so that it can no longer wrap (D6). The
 rule's cases in the bench's ``drr`` run pass, and the model check replays
 every bench run with no mismatch. The results below are release 1.1's, of
-the RTL before these changes. The rebuild of both levels from this RTL is
-under way and has not reached a routed shard: its global route stopped on
-congestion at the mouth of one SRAM pin channel (runs record *Layout of
-the W1 rule*, with the floorplan, placement and mutant figures so far).
-The layout trial of the repairs alone, without the rule, found what they
+the RTL before these changes, and how far the rebuild from this RTL has
+got is stated under *What is closed and what is open*. The layout trial of the repairs alone, without the rule, found what they
 needed from the flow and the constraints (runs record *Layout trial of the
 repaired RTL*).
 
@@ -83,6 +80,7 @@ run yet.
 | shard cells | 48,000 planned size | 47,350 after synthesis, 49,377 routed |
 | top cells, own logic | at most 34,000 | 17,387 after synthesis, 22,677 routed |
 | shard die (goal) | 19,950 um2 | 140.724 x 140.670 um, 19,796 um2, 53.86% routed |
+| shard utilization at the floorplan | 52% +/- 1 | inside the window (targets script); the RTL of this commit reads 67.12% (floorplan check, run shard-w1b), listed in `signoff/pending` |
 | SLVT share of cells | at most 25% | shard 11.7%, top 3.4%, die 11.2% |
 | outline, top die (goal) | 2:1, 231,700 um2 | 678.82 x 339.41 um (2.0:1), 230,398 um2 |
 | channels between shards | at most 12 um | 11.96 um widest |
@@ -122,7 +120,10 @@ core is sized at 67% since eca334e, and the die of the rebuild is
 141.102 x 140.940 um (19,887 um2 against the goal of 19,950). This misses
 the requirement that shards start at 52% utilization: at 52% the die of
 the rule's first RTL (d2efc53, run shard-w1x) came to 158.706 x 158.760 um
-(25,196 um2), over the goal, and we keep the goal. The top's
+(25,196 um2), over the goal, and we keep the goal. The floorplan check
+and the targets script hold the shard to 52% and report 67.12%, and the
+miss stands in `signoff/pending`, so this RTL cannot be signed off with
+this outline. The top's
 mutant check keeps `asfs_shard_picker` as written, since eight flattened
 copies of it took the check past the machine's 47 GB, and the picker's
 mutants are drawn by the shard's run on the same bench. With the bench of df6a716
