@@ -405,7 +405,8 @@ hand-off. Each is listed with the run that shows its fix or its state.
        155.5 um core at 52%. The RTL applies the crossings of each cycle in
        one unit of A/4 aggregates instead, and the floorplan sizes the
        shard core at 67% (*brocket-asfs plan*, section "RTL freeze"), which
-       keeps the die of the floorplan stage within its goal.
+       keeps the die of the floorplan stage within its goal and misses the
+       52% start, a miss listed in ``signoff/pending``.
      - floorplan report of the shard; sign-off goal ``die_area_um2``; run
        record *Layout of the W1 rule*
    * - G3

@@ -612,8 +612,9 @@ Partitions and floorplan
 ------------------------
 
 Utilization counts standard cells and macros over the core area, as the
-flow and sign-off count it. Shards were planned at 52%, and the floorplan
-sizes the shard core at 67% (see RTL freeze).
+flow and sign-off count it. Shards start at 52%. With the rule of review
+finding W1 the flow sizes the shard core at 67% (``CORE_UTILIZATION``) to
+keep the die-area goal, which misses the 52% (see RTL freeze).
 
 The shard outline is first derived for A = 512. The cell area is the
 trial estimate, and the macro area follows from the macro sizes. The first
@@ -910,7 +911,8 @@ Floorplan rules
 ~~~~~~~~~~~~~~~
 
 The CI floorplan check holds the placed design and the flow settings to
-these figures.
+these figures. It prints every miss, and a miss whose check name stands as
+a key in ``signoff/pending`` does not fail CI.
 
 .. list-table::
    :header-rows: 1
@@ -918,7 +920,7 @@ these figures.
    * - rule
      - figure
    * - shard utilization at the floorplan, cells and macros
-     - 67% +/- 1 (``CORE_UTILIZATION``)
+     - 52% +/- 1
    * - die outline
      - 2:1
    * - channels between shards
@@ -1648,7 +1650,9 @@ with channels of 11.96 and 11.88 um.
 
 With the rule of review finding W1, a core at 52% would need
 (9,091.5 + 3,370.8) / 0.52 = 23,966 um2 before the taps, more than the
-shard's goal for the whole die, so the core is sized at 67%. The floorplan
+shard's goal for the whole die, so the core is sized at 67%. This misses
+the 52% start, and the miss stands in ``signoff/pending`` with its figure
+(key ``shard_utilization``) until one floorplan meets both. The floorplan
 stage reads:
 
 .. list-table:: Shard floorplan stage

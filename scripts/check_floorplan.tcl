@@ -4,12 +4,35 @@
 
 set failures 0
 set checks 0
+set listed 0
+
+# open items
+# A miss whose name stands as a key in signoff/pending is still printed as a
+# failure, but does not fail the run. A row for a check that passes fails it.
+set pending {}
+if {![file exists signoff/pending]} {
+  error "signoff/pending not found"
+}
+set channel [open signoff/pending]
+foreach row [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+\S} $row all key] && [string first : $key] < 0} {
+    lappend pending $key
+  }
+}
+close $channel
 
 proc result {name ok detail} {
-  global failures checks
+  global failures checks listed pending
   incr checks
-  if {$ok} {
+  set open [expr {$name in $pending}]
+  if {$ok && !$open} {
     puts "PASS $name"
+  } elseif {$ok} {
+    puts "FAIL $name: passes, but signoff/pending still lists it"
+    incr failures
+  } elseif {$open} {
+    puts "FAIL $name: $detail (listed in signoff/pending)"
+    incr listed
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -64,7 +87,15 @@ proc oriented_side {side orient} {
 
 set db_file $::env(CHECK_DB)
 set floorplan_file $::env(CHECK_FLOORPLAN)
-set target [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) : 52}]
+
+# The utilization target is the plan's floorplan rule, not the flow's
+# CORE_UTILIZATION setting.
+set plan [open doc/plan.rst]
+set plan_text [read $plan]
+close $plan
+if {![regexp {shard utilization at the floorplan, cells and macros\n\s+- (\d+)% \+/- (\d+)} $plan_text all target window]} {
+  error "no shard utilization rule in doc/plan.rst"
+}
 set clearance 8.0
 
 # utilization at the floorplan stage
@@ -80,7 +111,8 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_of $inst]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {abs($utilization - $target) <= 1.0}] [format "%.2f%% against %s%% +/- 1" $utilization $target]
+result shard_utilization [expr {abs($utilization - $target) <= $window}] \
+  [format "%.2f%% against %s%% +/- %s" $utilization $target $window]
 puts [format "  floorplan utilization %.2f%%, core %.1f x %.1f um" $utilization [um [$core dx]] [um [$core dy]]]
 
 # placed design
@@ -376,7 +408,7 @@ foreach inst [$block getInsts] {
 result chains_cover_scan_flops [expr {![llength $loose]}] "[llength $loose] scan flops in no chain, e.g. [lindex $loose 0]"
 puts "  plain flops left (synchronizer stages): [expr {[llength $synchronizers]}] beside the first stages"
 
-puts "$checks checks, $failures failed"
+puts "$checks checks, [expr {$failures + $listed}] failed, $listed of them listed in signoff/pending"
 if {$failures} {
   exit 1
 }
