@@ -513,7 +513,8 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - ``asfs_shard``
      - 8fadb2f, flow f24d46d (pin-channel blockages), 8 threads
      - detailed route; the ECO's repair reported +10.0 setup on its
-       estimates, its reroute did not end. Global route -83.3 setup and
+       estimates, and the stage stopped in its incremental global route
+       (GRT-0232) before the reroute. Global route -83.3 setup and
        +9.4 hold after its repairs, extracted before the ECO -135.4 setup
        (TNS -17.3 ns) and +3.0 hold
      - -79.8

@@ -247,11 +247,60 @@ The ECO stage clocked 268 flops later and changed 1,774 cells in all
 (12 buffers, 657 resized, 72 hold buffers). Its setup repair ended at
 +10.0 ps (its margin) and its hold repair at +5.0 ps, but these figures
 take the extracted parasitics of the nets that did not change and none
-for the changed ones (EST-0027), so they are estimates. The stage then
-routes all 79,436 signal nets again, and that route had not ended when
-this record was written, so the slack after the ECO is not known. A
-placement that meets timing on its own, with timing-driven weights that
-reach these paths, would not have to rest on 268 skewed flops.
+for the changed ones (EST-0027), so they are estimates. A placement that
+meets timing on its own, with timing-driven weights that reach these
+paths, would not have to rest on 268 skewed flops.
+
+ECO route
+~~~~~~~~~
+
+The ECO stage of shard-w1b never reached its detailed route. Both of its
+runs (8 threads) stopped in the incremental global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage had destroyed every signal wire before it ended the incremental
+global route, so all 79,436 nets counted as changed and were routed again
+at once, and a legalization of all 79,395 cells came with them. The stage
+now ends the incremental global route first and destroys the wires after
+it. That order has not yet run to the end.
+
+The stage lays every signal wire again along the global-route guides,
+which takes as long as the first route. We tried routing only the 4,791
+nets of the 1,774 changed cells, with a retry that would free the nets
+around any pin left without an access point (DRT-1231). The router found
+access for every pin. After its first pass the design had 584,609 um of
+wire, as after the first pass of the full route, and 69,781 violations
+where the full route had 50,209. The second pass raised them to 139,894
+where the full route had come down to 17,538, so we stopped it after 43
+minutes of the stage and kept the full reroute. We did not check whether
+the router had kept the wires of the unchanged nets (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - violations after pass 1
+     - after pass 2
+     - pass 1 time
+   * - first route, all nets
+     - 50,209
+     - 17,538
+     - 21 min
+   * - ECO, changed nets only
+     - 69,781
+     - 139,894
+     - 12 min
+
+Two sessions of the repair alone on the extracted database (2 threads,
+without the useful skew) show that the scan flops' drive is not what holds
+the repair back. The flow keeps every scan flop at the drive that
+synthesis gave (``SDF*`` is in the cells not to use). With the larger
+``SDFHx2`` to ``SDFHx4`` allowed, the repair upsized 13 scan flops and
+ended at +0.5 ps on its estimates with 680 cells resized, against +3.7 ps
+and 885 cells without them, so the flow keeps its cell list.
 
 Mutants
 -------

@@ -103,8 +103,12 @@ check_placement -verbose
 # wires
 # Routing only the changed nets again stopped twice in the first routed
 # shard with DRT-1231, on the scan-enable pin of a flop whose net and
-# neighbours had not changed. Every signal wire is therefore laid again
-# along the kept global-route guides.
+# neighbours had not changed, and in shard-w1b the router laid every net
+# again anyway. Every signal wire is therefore laid again along the
+# global-route guides. The wires go only after the incremental global
+# route has ended: destroyed before it, they made every net dirty, and the
+# incremental route of all 79,436 nets of shard-w1b stopped with GRT-0232.
+global_route -end_incremental
 set changed 0
 foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
@@ -119,7 +123,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed cells new, resized, moved or swapped, $rerouted nets to route again"
-global_route -end_incremental
 
 # fill and detailed route
 filler_placement $::env(FILL_CELLS)

@@ -104,8 +104,10 @@ route with no marker. Setup misses, though: -83.3 ps on the global-route
 estimate and -135.4 ps on extracted parasitics before the ECO (run
 shard-w1b, runs record *Layout of the W1 rule*), in the S4 loop and the S1
 keys into S2. The ECO stage's repair reported +10.0 ps on its estimates,
-with 268 flops clocked later, and its reroute has not ended, so neither
-level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
+with 268 flops clocked later, but the stage stopped in its incremental
+global route with GRT-0232 before the reroute. The stage now ends that
+route before it lays the wires again, and it has not yet run to the end
+in that order, so neither level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
 skew (96.1 ps against 100 ps), the clock insertion (587.0 ps against
 600 ps), the slow-corner setup of the shard and of flat timing (+6.3 ps),
 and the fast-corner offset of the north request registers against the
@@ -174,8 +176,10 @@ shard's mutants take longest.
 
 `make signoff` rebuilds both levels from the checkout to GDS, the shard's
 ECO stage included, runs `signoff run --record` on the shard beside the
-top's build and then on the top, and runs the project's own checks. It
-takes about six hours at 8 threads. `make release` adds `make handoff`,
+top's build and then on the top, and runs the project's own checks. For
+release 1.1 it took about six hours at 8 threads. With the RTL of this
+commit the shard's detailed route and the ECO stage's reroute take about
+2.5 hours each (run shard-w1b), so the run takes longer. `make release` adds `make handoff`,
 `make handoff-timing` and a `signoff run --release` of each level.
 
 `make handoff` writes the hand-off files of both levels into
