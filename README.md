@@ -123,7 +123,8 @@ core is sized at 67% since eca334e, and the die of the rebuild is
 the requirement that shards start at 52% utilization: at 52% the die of
 the rule's first RTL (d2efc53, run shard-w1x) came to 158.706 x 158.760 um
 (25,196 um2), over the goal, and we keep the goal. The floorplan check
-and the targets script hold the shard to 52% and report 67.12%, and the
+holds the shard to 52% and reports 67.12% (run shard-w1b), the targets
+script holds it to the same window but has not run on this RTL, and the
 miss stands in `signoff/pending`, so this RTL cannot be signed off with
 this outline. The top's
 mutant check keeps `asfs_shard_picker` as written, since eight flattened
