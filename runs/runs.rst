@@ -525,5 +525,31 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
      - 79,149 after the global-route stage
      - 18,687 (136.8 x 136.6 um core)
 
+   * - shard-w1c
+     - ``asfs_shard``
+     - 8fadb2f, flow f24d46d, 8 threads, new machine
+     - detailed route under way; every stage through the global route
+       repeated shard-w1b's figures
+     - -79.8
+     - -13.95
+     - -10.9
+     - 0 in the global-route stage
+     - 50,209, 17,538 and 16,192 violations after the first three passes
+     - 79,149 after the global-route stage
+     - 18,687 (136.8 x 136.6 um core)
+   * - top-w1t
+     - ``brocket_asfs``
+     - 8fadb2f, on shard-w1c's global-route views, 4 threads
+     - global route; the second repair round stopped with GRT-0229.
+       Clock tree skew 146.5 over both levels (SS); global route -28.9
+       setup and +9.7 hold after the first round
+     - -157.7 (global route, before repair)
+     - -1.99
+     - -55.7 (global route, before repair)
+     - 0 in the first global route
+     - not routed
+     - not recorded
+     - not recorded
+
 The records of cause and fix are in ``placement.rst``, and for shard-r2 in
 ``repaired_layout.rst``, and for the W1 rule in ``w1_layout.rst``.

@@ -8,8 +8,10 @@ picker applies every crossing of a cycle in one unit of A/4 aggregates,
 and S4 prepares a settlement for each value of the rounds count and lets
 the count select last (*brocket-asfs plan*, section "Pipeline and
 latency"). This record follows that RTL from synthesis towards sign-off.
-The rebuild has a routed shard (run shard-w1b) but no sign-off run, so no
-sign-off figure of this RTL exists.
+Run shard-w1b routed the shard, but its build folder did not survive a
+change of machine, and the shard was built again from the same inputs
+(run shard-w1c). Neither level has a sign-off run, so no sign-off figure
+of this RTL exists.
 
 Size and outline
 ----------------
@@ -400,6 +402,45 @@ eca334e and passes on c4996a6:
 
 The case reaches the corner only with EMPTYs that withdraw known heads,
 which the buffer manager's rules never send.
+
+Second build and a top trial
+----------------------------
+
+Run shard-w1c built the shard again on a new machine from the RTL of
+8fadb2f and the stages of f24d46d through the detailed route (8 threads).
+Every stage repeated shard-w1b's figures: the floorplan (141.102 x
+140.940 um, 67.12%), placement (-79.8 ps, TNS -13,951.9 ps, hold
+-10.9 ps), the clock tree (-0.4 ps and +9.9 ps on placement estimates),
+the global route (-83.3 ps, TNS -4,608.8 ps, +9.4 ps, 79,149 cells, 16.2%
+SLVT) and the router's first three passes (50,209, 17,538 and 16,192
+violations). Its passes took 30, 39 and 29 minutes, where shard-w1b's
+first took 21, so the route takes longer on this machine.
+
+The top had not been laid out with this RTL. We built it on the views of
+shard-w1c's global-route database (``make shard-views
+SHARD_VIEW_DB=5_grt``, then ``make top-route`` in a folder of its own,
+4 threads). These are not the views that the top is signed off on, so the
+figures only show what the top's flow meets:
+
+- At the clock tree the skew over both levels is 146.5 ps at SS and
+  126.0 ps at FF, against 100 ps. The four east groups of top flops (561
+  each) are clocked at 576.0 to 595.6 ps and the north groups at 449.1 to
+  484.5 ps (SS).
+- At global route, setup is -157.7 ps before repair and -28.9 ps after the
+  first repair round (``u_grant_merge.grant_taken``), hold +9.7 ps, skew
+  129.4 ps.
+- The second repair round stops on its first move:
+
+  .. code-block:: text
+
+     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1171, 356) usage=65535 limit=3400
+
+  Run in a session of its own from the first round's database, the round
+  stopped the same way (GRT-0228, gcell (1170, 396)). With buffer removal
+  skipped, its repair ran, but the incremental route ended with GRT-0116.
+  Both gcells lie at x = 667 um, y = 203 to 226 um, in the east strip
+  among the grant FIFO of stream 0 and its leaf clock buffers. We have not
+  found the net whose rip-up underflows, and the flow is unchanged.
 
 Not run
 -------

@@ -107,7 +107,13 @@ keys into S2. The ECO stage's repair reported +10.0 ps on its estimates,
 with 268 flops clocked later, but the stage stopped in its incremental
 global route with GRT-0232 before the reroute. The stage now ends that
 route before it lays the wires again, and it has not yet run to the end
-in that order, so neither level has a sign-off run of this RTL. Some margins of release 1.1 are thin, among them the clock
+in that order, so neither level has a sign-off run of this RTL. Run
+shard-w1c built the shard again on a new machine and repeated shard-w1b's
+figures through the global route. A top built on its global-route views
+(run top-w1t, a trial) had 146.5 ps of skew over both levels at the clock
+tree, against 100 ps, and its route stage stopped in the second repair
+round with GRT-0229, an edge-usage underflow of the incremental global
+route in the east strip (runs record *Layout of the W1 rule*). Some margins of release 1.1 are thin, among them the clock
 skew (96.1 ps against 100 ps), the clock insertion (587.0 ps against
 600 ps), the slow-corner setup of the shard and of flat timing (+6.3 ps),
 and the fast-corner offset of the north request registers against the
