@@ -528,13 +528,13 @@ runs are in ``shard_route.rst`` and ``top_route.rst``.
    * - shard-w1c
      - ``asfs_shard``
      - 8fadb2f, flow f24d46d, 8 threads, new machine
-     - detailed route under way; every stage through the global route
-       repeated shard-w1b's figures
+     - detailed route, 37 passes in 3 h 27 min, as shard-w1b's; every
+       stage through the global route repeated shard-w1b's figures
      - -79.8
      - -13.95
      - -10.9
      - 0 in the global-route stage
-     - 50,209, 17,538 and 16,192 violations after the first three passes
+     - 0 markers, 0 antenna violations after the detailed route
      - 79,149 after the global-route stage
      - 18,687 (136.8 x 136.6 um core)
    * - top-w1t

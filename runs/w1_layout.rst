@@ -413,8 +413,11 @@ Every stage repeated shard-w1b's figures: the floorplan (141.102 x
 -10.9 ps), the clock tree (-0.4 ps and +9.9 ps on placement estimates),
 the global route (-83.3 ps, TNS -4,608.8 ps, +9.4 ps, 79,149 cells, 16.2%
 SLVT) and the router's first three passes (50,209, 17,538 and 16,192
-violations). Its passes took 30, 39 and 29 minutes, where shard-w1b's
-first took 21, so the route takes longer on this machine.
+violations). The route ended after 37 passes with no marker and no
+antenna violation, as shard-w1b's did, but took 3 h 27 min against
+2 h 33 min. Its first three passes took 30, 39 and 29 minutes while the
+top trial below ran beside it, where shard-w1b's first took 21. The ECO
+stage has not run on this database.
 
 The top had not been laid out with this RTL. We built it on the views of
 shard-w1c's global-route database (``make shard-views

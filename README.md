@@ -108,8 +108,9 @@ with 268 flops clocked later, but the stage stopped in its incremental
 global route with GRT-0232 before the reroute. The stage now ends that
 route before it lays the wires again, and it has not yet run to the end
 in that order, so neither level has a sign-off run of this RTL. Run
-shard-w1c built the shard again on a new machine and repeated shard-w1b's
-figures through the global route. A top built on its global-route views
+shard-w1c built the shard again on a new machine, repeated shard-w1b's
+figures through the global route and routed it with no marker in 3 h
+27 min, and its ECO stage has not run. A top built on its global-route views
 (run top-w1t, a trial) had 146.5 ps of skew over both levels at the clock
 tree, against 100 ps, and its route stage stopped in the second repair
 round with GRT-0229, an edge-usage underflow of the incremental global
