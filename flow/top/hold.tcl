@@ -34,11 +34,13 @@ report_worst_slack -min
 # The func session repairs hold with scan_en held at 0, where the scan
 # inputs carry no hold check, so the ring-domain scan inputs and the chains
 # of the top are repaired here.
-# At the route stage only the nets that the repair changed are routed again.
+# At the route stage the repair routes the nets it changes itself, and the
+# stage's incremental route, opened after it, takes those that the
+# legalization moves (route.tcl).
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 if {$stage eq "route"} {
   global_route -start_incremental
 }
-repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 if {$stage eq "route"} {
   global_route -end_incremental -congestion_report_file $top_build/6_route_congestion_shift.rpt

@@ -85,9 +85,14 @@ report_tns
 # 50 ps. Slew and capacitance get a 20% margin, since the extracted top-6 had
 # 27 signal pins up to 115 ps over the 320 ps limit that its global route
 # met.
+# On global-route parasitics each repair command routes the nets it changes
+# itself, in an incremental route of its own, so the repairs run outside
+# the stage's own incremental route, which takes only the nets that the
+# legalization moves. Opened around the repairs, it was opened twice, and
+# the second round of trial top-w1t stopped in it with an edge usage of
+# 65535 (GRT-0229), a count taken below zero.
 set constant_pins [get_pins {u_shard*/gnt_aggregate[9]}]
 for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis $constant_pins
   repair_design -slew_margin 20 -cap_margin 20
@@ -95,6 +100,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 10 -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $top_build/6_route_congestion_repair.rpt
   estimate_parasitics -global_routing
